@@ -1,0 +1,136 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work from the requirements and the plan alone, and reviewed again later from the
+same two documents. Each fault below was worked through with a concrete case, and the plan was then fixed. The last
+column names the test or run that covers it; an item marked open has no covering run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the slot taken from the packet sequence number, a retransmission of packet 0 re-arms slot 0 behind younger
+       entries. The head search skips it, so a lost resend expires thousands of cycles late and packet 32 finds slot 0
+       busy.
+     - high
+     - Records carry a per-path TSN that every transmission takes, retransmissions included. Slot order is send order.
+       The resend flag only withholds the RTT sample.
+     - Message model; bench run ``hazards`` (lost retransmission)
+   * - R2
+     - An ACK clears slot 4 five cycles after it arrives, but the send that its freed window allows arrives a cycle
+       later and reaches the ring first. The send finds the slot valid, is refused, and is never tracked.
+     - high
+     - A send waits behind every ACK for its slot accepted in the same cycle or earlier, in the distributor, the ACK
+       queue or the ring pipeline.
+     - Pipeline model; bench run ``hazards`` (skew 0 to 12 cycles, four bank phases)
+   * - R3
+     - Ages wrap at 2^24. A timeout near 2^24, or an expiry held past 2^24 cycles by ``rtx`` back-pressure, makes an
+       overdue head look young. An ACK of such an entry gives a false short RTT.
+     - medium
+     - Timeouts are clamped below 2^23, an age with bit 23 set always expires, a pending mark lets the next visit
+       expire a held entry without a new compare, and samples with bit 23 set are dropped.
+     - Bench run ``limits`` (clamp, held ``rtx``)
+   * - R4
+     - ``rst_n`` falls just before an edge while ``send_valid`` is high. ``send_ready`` was high, so the sender retires
+       the record, but the port register loads its reset value and the record is lost. ``apb_ready`` has the same
+       fault after ``presetn``.
+     - medium
+     - Both resets are synchronized for assertion and release, and every ready output is gated by its domain's
+       synchronized reset.
+     - Bench run ``resets``
+   * - R5
+     - BIST leaves March data in the rings while the valid bits stay set. An ACK then fails its epoch check and the
+       scanner requests a TSN that was never sent. A BIST start with ``bist_mode`` low leaves the ports open.
+     - medium
+     - BIST runs only with ``bist_mode`` high, which closes the record ports and drains the slices. A start with
+       ``bist_mode`` low is refused. When ``bist_mode`` falls the rings and histograms are cleared before the ports open.
+     - Bench run ``bist``
+   * - R6
+     - HIST_SHIFT changed in mid-traffic from 10 to 6 shifts the meaning of every bucket sixteenfold. Every timeout
+       falls at the next walk and thousands of packets expire falsely.
+     - medium
+     - A write to HIST_SHIFT clears the histograms, so each path uses TIMEOUT_DEFAULT until it has MIN_SAMPLES new
+       samples.
+     - Bench run ``limits``
+   * - R7
+     - A quantile walk reads three words, stalls for the halving sweep, and reads the rest halved. With 985 samples in
+       bucket 9 and 15 in bucket 21 at quantile 0.99 it picks bucket 9, a timeout 64 times too short.
+     - medium
+     - The halving sweep takes a bank's read port only between two walks.
+     - Bench run ``learning`` (bimodal RTT across a halving)
+   * - R8
+     - Neither IR run counts the current along the slice's M5 straps between the top's drops (about 1.7% under a ring
+       macro), and the kit's macro views add about 5.4 mW of clock-pin energy to the specified macro power.
+     - medium
+     - The slice's supply pins are small M5 shapes at the top's drop sites only. The macros' run-time views carry no
+       internal power, so each macro counts exactly its specified power.
+     - Open: sign-off IR runs at both levels, after routing
+   * - R9
+     - At x = 400 um the spine carries about 373 east-west wires against 250 M4 and 187 M6 tracks, and M4 over a slice
+       belongs to the slice.
+     - medium
+     - Broadcasts and the time base run in the spine on M4, the expiry buses on M6 over their own row of slices, and
+       crossings on M5 in the channels and on M7.
+     - Open: global route of the top (overflow and layer use)
+   * - R10
+     - An ACK whose bank the scanner owns waits a cycle and takes 6 cycles. A repeater stage on the spine would make
+       it 7, with nothing to spare.
+     - medium
+     - The specification states 5 or 6 cycles, and each spine hop closes in one cycle.
+     - Bench run ``latency`` (ack_clear_cycles); placed timing of the spine hops
+   * - S1
+     - Path 0 sends TSN 0 to 31, TSN 0 is lost and 1 to 31 are acknowledged. With a limit of 32 unacknowledged the
+       sender may send TSN 32, which maps to slot 0, still held by TSN 0, and is refused as an overrun. If it is lost,
+       no request is ever raised.
+     - high
+     - The interface states a window: TSN n may be sent only after TSN n-32 has been acknowledged or its request has
+       moved on ``rtx``.
+     - Message model; bench run ``hazards``
+   * - S2
+     - ACKs to one bank fill a slice's ACK queue, so an ACK for TSN 5 waits in the distributor while the send of TSN 37
+       (same slot) reaches the slice on its own credits and is refused.
+     - high
+     - The distributor holds a send while an ACK accepted in the same cycle or earlier is still held there.
+     - Pipeline model; bench run ``hazards`` (full ACK queue)
+   * - S3
+     - TSN 5 expired. A late ACK of TSN 5 reads the old entry data just before TSN 37 writes slot 5, and compares after
+       it. The valid bit is set and the old epoch matches, so TSN 37's entry is cleared.
+     - high
+     - An ACK whose slot was written by a send since its read is stale.
+     - Pipeline model; bench run ``hazards``
+   * - S4
+     - With ``rtx`` held, the scanner marks path 3 pending for slot 4. An ACK then clears slot 4. At the next visit the
+       mark makes the scanner expire slot 5, a fresh entry, without comparing its age.
+     - medium
+     - The pending mark stores its slot and is removed when that entry is cleared.
+     - Pipeline model; bench run ``limits``
+   * - S5
+     - ``bist_mode`` drives live logic across the die but was neither synchronized nor timed at 1 GHz, since case
+       analysis held it in every mode. Slices and the distributor could see its change in different cycles.
+     - medium
+     - ``bist_mode`` passes through ``rto_sync`` and every unit uses the synchronized copy. Case analysis holds only the
+       port, so the paths after the synchronizer are timed.
+     - Sign-off timing in func and bist; bench run ``bist``
+   * - S6
+     - The plan asked for reset synchronizers asserted asynchronously and also for synchronous assertion. With the
+       asynchronous form, ``send_ready`` can fall inside the sender's setup window while some flip-flops see reset a
+       cycle before others.
+     - medium
+     - Both synchronizers are two plain flip-flops, so assertion and release are clocked and timed, and their delay is
+       counted in the minimum reset lengths.
+     - Bench run ``resets``; sign-off crossings
+   * - H1
+     - A head pointer that moves only when the scanner finds an entry goes stale when a path sends more than a ring's
+       worth between two visits: with head 5 and TSN 9 to 40 outstanding, the search from slot 5 finds TSN 37 first and
+       the oldest entry, TSN 9, is never looked at.
+     - high
+     - The head pointer is the slot after the path's most recent send. Under the window rule the first valid slot
+       after it is always the oldest entry.
+     - Message model; bench run ``workload``

@@ -1,0 +1,504 @@
+=========================
+Imperatriz-RTO interface
+=========================
+
+This document gives everything that can be seen at the ports and registers of ``rto_engine``: the record streams,
+their timing and order, the registers, the resets, the memory test and scan. The testbench is written from it, so
+every number that a test needs is stated here once.
+
+Ports
+=====
+
+All ports but the APB group and ``presetn`` are on ``clk``. The APB group is on ``pclk``. ``rst_n``, ``presetn``,
+``bist_mode`` and ``bist_start`` are asynchronous inputs and are synchronized inside.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - Port
+     - Dir
+     - Bits
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 1.0 GHz in function and BIST, 100 MHz in scan shift
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, active low
+   * - ``pclk``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk``
+   * - ``presetn``
+     - in
+     - 1
+     - APB reset, active low
+   * - ``send_valid``, ``send_ready``, ``send_data``
+     - in, out, in
+     - 1, 1, 48
+     - Send records from the transmit pipeline (west edge)
+   * - ``ack_valid``, ``ack_ready``, ``ack_data``
+     - in, out, in
+     - 1, 1, 48
+     - ACK records from the ACK parser (west edge)
+   * - ``rtx_valid``, ``rtx_ready``, ``rtx_data``
+     - out, in, out
+     - 1, 1, 48
+     - Retransmit requests to the retransmit scheduler (east edge)
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``
+     - in
+     - 1 each
+     - APB control (PSEL, PENABLE, PWRITE)
+   * - ``apb_addr``
+     - in
+     - 12
+     - Byte address; bits 1:0 must be zero
+   * - ``apb_wdata``, ``apb_rdata``
+     - in, out
+     - 32 each
+     - APB data
+   * - ``apb_ready``, ``apb_slverr``
+     - out
+     - 1 each
+     - PREADY and PSLVERR
+   * - ``test_mode``
+     - in
+     - 1
+     - High for scan test; bypasses the reset synchronizers and opens the clock gates' test enables
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 52 each
+     - Scan chains (see `Scan`_)
+   * - ``bist_mode``
+     - in
+     - 1
+     - Memory test mode; closes the record ports
+   * - ``bist_start``
+     - in
+     - 1
+     - Starts a BIST run on a rising edge (level, synchronized)
+   * - ``bist_done``, ``bist_pass``
+     - out
+     - 1 each
+     - End and result of the last BIST run
+
+Every output is driven straight from a flip-flop, through at most the reset gate described in `Resets`_.
+
+Records
+=======
+
+A record moves in a cycle in which valid and ready are both high. A sender must hold valid and data until the
+record moves. Bits marked ignored may take any value.
+
+.. list-table:: Send record (``send_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Fabric path
+   * - 31:8
+     - TSN, the per-path transmission sequence number
+   * - 32
+     - Resend flag: the packet is a retransmission
+   * - 47:33
+     - Ignored
+
+.. list-table:: ACK record (``ack_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Fabric path
+   * - 31:8
+     - TSN of the transmission acknowledged
+   * - 47:32
+     - Ignored
+
+.. list-table:: Retransmit request (``rtx_data``)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 7:0
+     - Fabric path
+   * - 19:8
+     - TSN[11:0] of the expired transmission
+   * - 43:20
+     - Age at expiry, in core cycles
+   * - 47:44
+     - Zero
+
+Rules for the sender
+--------------------
+
+Every transmission on a path takes the next TSN, retransmissions included. A path may send TSN n only after the ACK
+of TSN n-32 has been accepted at the west port, or the retransmit request for TSN n-32 has moved on ``rtx``. Under this
+window rule every send is tracked. A send that breaks it can be refused (see `Overrun`_).
+
+Only TSN[11:0] is stored and compared. The engine serves paths 0 to 8P-1, where P is the number of local paths per
+slice (``PATHS_PER_SLICE``, read from the ID register; 32 in this build). Path p is served by slice p[2:0] as its
+local path p[7:3].
+
+Time base and ages
+==================
+
+The engine counts core cycles in a 24-bit time base that starts at 0 when the core reset ends and wraps at 2^24. Each
+cycle has a count. A record is stamped with the count of the cycle in which it moved at the west port, so waiting
+inside the engine never changes a measured round-trip time. All ages and round-trip times are differences of counts
+modulo 2^24.
+
+An entry's age in a cycle with count c is c minus its send stamp. The age field of a retransmit request is the age in
+the cycle in which the scanner decided to expire the entry (the decision cycle).
+
+Tracking
+========
+
+Each path has a ring of 32 entries. The entry of TSN n sits in slot n[4:0] and holds the send stamp, the epoch n[11:5]
+and the resend flag, with a valid bit.
+
+Send
+----
+
+A send record writes its entry and sets the valid bit. The path's head pointer becomes the slot after it. A send
+waits in the engine while any ACK for the same path and slot that moved at the west port in the same cycle or earlier
+is still to be applied. This is case 4 below.
+
+Overrun
+-------
+
+A send that finds its slot valid once those ACKs are applied is refused: it is dropped and counted in OVERRUN. This
+happens only when the sender breaks the window rule.
+
+ACK
+---
+
+An ACK reads its entry and compares it. It clears the entry when, at the compare, the valid bit is set, the stored
+epoch equals the ACK's TSN[11:5], and no send has written the same slot since the ACK's read. It then counts in ACKED
+and gives a round-trip sample (ACK stamp minus send stamp) to the path's histogram, unless the entry's resend flag
+is set or the sample has bit 23 set. Any other ACK is stale: it counts in STALE_ACK and changes nothing.
+
+Expiry
+------
+
+The head scanner decides on one local path in every cycle, in a fixed order: in the cycle with count c every slice
+decides on its local path c mod 32 (a local path that the build does not have is skipped). It looks at the path's
+oldest entry, which is the first valid slot at or after the head pointer, counting round the ring. The entry expires
+when its age is greater than the path's timeout, or its age has bit 23 set. Expiry clears the valid bit, counts in
+EXPIRED, and queues a retransmit request with the age of the decision cycle.
+
+Only the oldest entry of a path is looked at, so a path expires at most one entry every 32 cycles. Every head is
+revisited every 32 cycles.
+
+Hazards and order
+=================
+
+Where two events meet on one entry, the outcome is as follows. The testbench tests each case.
+
+1. ACK against expiry of the same entry. The ACK wins. The scanner drops its expiry when an ACK for the same path and
+   slot has read the entry and has not yet compared it, or compares in the decision cycle, or has already cleared it.
+   Seen at the ports with no other traffic, an ACK that moves at the west port in the cycle with count c - 3 or
+   earlier wins over the decision in cycle c, and one that moves in cycle c - 2 or later does not: the request is sent
+   and the ACK counts as stale. If the winning ACK turns out stale itself (wrong epoch), the entry stays valid and is
+   looked at again 32 cycles later.
+2. A send that clears and re-arms a slot. An entry cleared by an ACK and re-armed by a send between the scanner's read
+   and its decision is not expired, because the data that the scanner read is no longer that entry's. Likewise an ACK
+   whose slot is written by a send after the ACK's read is stale (see ACK above).
+3. Expiry queue full. When ``rtx`` is held and the slice's expiry queue is full, the scanner leaves the entry valid and
+   marks it pending for its path. At the next visit a pending entry expires without its age being compared again, so
+   no request is lost and no age wraps, however long ``rtx`` is held. The mark names the slot, and it is removed when
+   that entry is cleared by an ACK or by its expiry, so it never expires a younger entry.
+4. ACK and send for the same path and slot. A send never overtakes an ACK for its slot that moved at the west port in
+   the same cycle or earlier: the send is written after that ACK has been applied. An ACK that moves after the send of
+   the same slot may be applied before or after that send is written (the order is free); a sender that keeps the
+   window rule never does this, since an ACK cannot arrive a few cycles after its own send.
+5. Histogram words. Back-to-back samples on one word, a sample against the halving sweep, and a timeout computation
+   that reads a word with a write pending all see the latest value. A timeout computation never straddles a halving
+   sweep: it sees all 32 buckets of a path either before or after a halving.
+
+Two records in one cycle on one stream cannot occur. Expiries of different slices leave on ``rtx`` in round-robin
+order, and those of one slice in the order of their decisions.
+
+Latency and throughput
+======================
+
+Edges are counted from the edge at which a record moves at a port (edge 1). With no other traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - ACK clear
+     - Expiry
+   * - 1
+     - ACK moves at the west port (port register)
+     - decision cycle ends: valid cleared, request queued in the slice
+   * - 2
+     - spine hop, slice input register
+     - slice output register
+   * - 3
+     - read address into the ring bank
+     - spine hop, merge queue in the east strip
+   * - 4
+     - read data registered
+     - arbiter, ``rtx`` output register: ``rtx_valid`` high after this edge
+   * - 5
+     - epoch compare, valid bit cleared
+     -
+
+The scanner's read address enters the ring bank at the edge that ends the cycle two before the decision cycle, so
+the head read to the request at the ``rtx`` port takes 5 cycles: ``rtx_valid`` first rises in the cycle with count
+c + 4, where c is the decision cycle's count. The age field then tells the bench the decision cycle, and the request
+is expiry_cycles = 5 after the head read.
+
+An ACK is cleared 5 cycles after it moves at the west port. It waits one cycle more when its ring bank is the
+scanner's in the cycle of its read: the scanner reads bank (c + 2) mod 4 in the cycle with count c, which is local
+path (c + 2) mod 32. The worst case, ack_clear_cycles, is 6 cycles. Both are within the bound of 7.
+
+ACK_LATENCY_MAX shows the longest ACK clear since the last counter clear, counted from the cycle in which the ACK
+moved at the west port to the cycle of its compare, both included (5 with no contention).
+
+The engine accepts one send and one ACK in every cycle when records are spread over the paths. A slice accepts one
+send per cycle. One ring bank serves ACKs in three cycles of four, so ACKs that keep hitting one bank of one slice fill
+its 8-entry queue, and ``ack_ready`` then falls until the queue drains. Sends are held back only by their own credits
+and by case 4.
+
+Timeouts and histograms
+=======================
+
+Each path has 32 buckets of 16 bits that count its round-trip samples, saturating at 65,535. With shift s
+(HIST_SHIFT) and a sample r whose leading one is bit L:
+
+- r < 2^s falls in bucket 0;
+- otherwise the bucket is 2(L - s) + 1 + r[L-1], where r[L-1] is the bit below the leading one (0 when L is 0), capped
+  at 31.
+
+So each octave above 2^s has two buckets, split at 1.5 times its lower edge. The upper edge E(b) of bucket b is 2^s
+for b = 0, 1.5 x 2^(s+(b-1)/2) for odd b, and 2^(s+b/2) for even b; for example with s = 10 bucket 5 holds samples
+from 6,144 to 8,191 and its edge is 8,192.
+
+The quantile unit visits each path in turn. It reads the path's 32 buckets, and with their sum N and the programmed
+quantile q (QUANTILE / 1024) finds the first bucket b whose running count C(b) meets 1024 x C(b) >= QUANTILE x N. The
+path's timeout becomes min(E(b) x MARGIN / 16, 2^23 - 1), rounded down. A path with N below MIN_SAMPLES (or N = 0), and
+every path while CTRL.FIXED_TIMEOUT is set, uses TIMEOUT_DEFAULT instead. Every path gets a fresh timeout at least
+every 2,048 cycles while the banks are not saturated with samples; PATH_TIMEOUT shows the current value of one path.
+
+Every HALVE_PERIOD cycles (0 turns it off) every bucket of every path is halved, rounding down. After a core reset,
+after BIST, and after any write to HIST_SHIFT, every bucket is set to zero and every path uses TIMEOUT_DEFAULT until it
+has MIN_SAMPLES new samples. Samples that arrive while a HIST_SHIFT clear is in progress (about 70 cycles) are dropped;
+record traffic goes on.
+
+Registers
+=========
+
+Registers are 32 bits at word addresses. An access to an unmapped address, or with ``apb_addr[1:0]`` not zero, ends
+with ``apb_slverr`` and has no effect. Writes to read-only registers are ignored without an error. Fields not shown
+read as zero. Every register except ID lives in the core clock domain, so an access takes several ``pclk`` cycles
+(``apb_ready`` low) while it crosses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 22 40
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5254_0820
+     - [31:16] 0x5254, [15:8] slices (8), [7:0] PATHS_PER_SLICE
+   * - 0x004
+     - CTRL
+     - RW
+     - 0
+     - [0] FIXED_TIMEOUT: every path uses TIMEOUT_DEFAULT; [1] COUNTER_CLEAR: writing 1 clears the six counters (reads 0)
+   * - 0x008
+     - STATUS
+     - RO
+     - --
+     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: histograms being cleared
+   * - 0x010
+     - QUANTILE
+     - RW
+     - 1014
+     - [9:0] quantile in units of 1/1024
+   * - 0x014
+     - MARGIN
+     - RW
+     - 24
+     - [7:0] timeout multiplier in units of 1/16
+   * - 0x018
+     - TIMEOUT_DEFAULT
+     - RW
+     - 65,536
+     - [22:0] timeout in core cycles
+   * - 0x01C
+     - MIN_SAMPLES
+     - RW
+     - 32
+     - [15:0]
+   * - 0x020
+     - HIST_SHIFT
+     - RW
+     - 8
+     - [3:0] shift s; any write clears the histograms
+   * - 0x024
+     - HALVE_PERIOD
+     - RW
+     - 1,048,576
+     - [31:0] core cycles between halvings; 0 turns halving off
+   * - 0x030
+     - SENT
+     - RO
+     - 0
+     - Sends written into a ring
+   * - 0x034
+     - ACKED
+     - RO
+     - 0
+     - ACKs that cleared an entry
+   * - 0x038
+     - STALE_ACK
+     - RO
+     - 0
+     - Stale ACKs
+   * - 0x03C
+     - OVERRUN
+     - RO
+     - 0
+     - Sends refused at an occupied slot
+   * - 0x040
+     - BAD_PATH
+     - RO
+     - 0
+     - Records (send or ACK) for a path of 8P or more, accepted and dropped
+   * - 0x044
+     - EXPIRED
+     - RO
+     - 0
+     - Entries expired
+   * - 0x048
+     - ACK_LATENCY_MAX
+     - RO
+     - 0
+     - [7:0] longest ACK clear in cycles since the last counter clear, saturating at 255
+   * - 0x050
+     - PATH_SELECT
+     - RW
+     - 0
+     - [7:0] path shown in PATH_TIMEOUT
+   * - 0x054
+     - PATH_TIMEOUT
+     - RO
+     - --
+     - [22:0] current timeout of the selected path; [31] 1 when it comes from the histogram
+   * - 0x060
+     - BIST_CTRL
+     - WO
+     - 0
+     - [0] START: starts a BIST run; refused with ``apb_slverr`` while BIST_MODE is low
+   * - 0x064
+     - BIST_STATUS
+     - RO
+     - 0
+     - [0] DONE, [1] PASS, [2] BUSY
+   * - 0x068
+     - BIST_FAIL_LO
+     - RO
+     - 0
+     - Fail flags of slices 0 to 3: bit 8i+m for macro m of slice i
+   * - 0x06C
+     - BIST_FAIL_HI
+     - RO
+     - 0
+     - Fail flags of slices 4 to 7: bit 8(i-4)+m
+
+The counters count events from all slices, wrap at 2^32, and are cleared by the core reset and by CTRL.COUNTER_CLEAR,
+which also clears ACK_LATENCY_MAX.
+A clear and a count in the same cycle leave zero. Macro m of a slice is ring bank m for m = 0 to 3 and histogram bank
+m-4 for m = 4 to 7.
+
+Resets
+======
+
+Each reset is synchronized in its own domain by two flip-flops, so that both its assertion and its release are
+clocked. Every ready output of a domain (``send_ready``, ``ack_ready`` and ``apb_ready``) is forced low by that
+domain's synchronized reset, so a port closes at the edge at which its logic first sees reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Effect of this reset alone
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Every entry, queue, pending mark, counter and register of the core domain returns to its reset value, and the
+       histograms are cleared. ``send_ready`` and ``ack_ready`` are low from the second edge after ``rst_n`` falls
+       until about 80 cycles after it rises. ``rtx_valid`` is low during reset. An APB access to any register but ID
+       while the core is in reset ends with ``apb_slverr`` and has no effect.
+   * - ``presetn``
+     - 4 ``pclk`` cycles
+     - The APB side returns to idle and ``apb_ready`` is low. An access that the core had already started is finished
+       by the core. The core domain, its registers and the record ports are not affected.
+
+An access to any register in the first ``pclk`` cycle after ``presetn`` rises is served normally (with wait states).
+The first record after ``rst_n`` rises is accepted as soon as ``send_ready`` or ``ack_ready`` is high; STATUS.READY
+tells the same over APB.
+
+Modes and memory test
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - bist_mode
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - 0
+     - ``clk`` 1.0 GHz, ``pclk`` 100 MHz
+   * - bist
+     - 0
+     - 0
+     - 1
+     - ``clk`` 1.0 GHz, ``pclk`` 100 MHz
+   * - shift
+     - 1
+     - 1 or 0
+     - --
+     - both 100 MHz from the tester
+
+``bist_mode`` is synchronized. While it is high the record ports are closed (``send_ready`` and ``ack_ready`` low),
+records already accepted are applied, and expiries still leave on ``rtx``. A BIST run starts on a rising edge of
+``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is high. It runs March C- over solid and checkerboard
+backgrounds and one element with alternating write masks on all 64 macros together, and takes 3,200 cycles or fewer
+(bound 10,000). ``bist_done`` then rises and stays high until the next start, ``bist_pass`` is high when no macro
+failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
+
+When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
+after a reset, and the record ports open again about 80 cycles later. Counters and registers keep their values.
+
+Scan
+====
+
+Scan uses muxed-D flip-flops with ``scan_en`` high to shift. There are 52 chains. Each slice holds 12 equal segments.
+Chain k for k below 48 is segment k mod 12 of bottom-row slice k / 12 (slices 0 to 3) followed by the same segment of
+the top-row slice facing it (slice k / 12 + 4). Chains 48 to 50 hold the top's ``clk`` flip-flops and chain 51 its
+``pclk`` flip-flops. No chain holds more than 1,000 flip-flops or mixes clocks. The chains are stitched after
+placement, so in RTL ``scan_out`` is low.

@@ -1,0 +1,426 @@
+==============================
+Imperatriz-RTO specification
+==============================
+
+Imperatriz-RTO is the retransmit timeout engine of an 800G scale-out NIC. The NIC sprays its traffic over 256 fabric
+paths. The engine stamps every packet that the transmit pipeline sends, clears the packet's entry when its ACK arrives,
+learns the round-trip time of each path, and asks the retransmit scheduler to resend a packet that has outlived its
+path's timeout. It is built in ASAP7 at 1.0 GHz as a top level (``rto_engine``) around eight copies of one hardened
+partition (``rto_slice``), with 64 SRAM macros, memory BIST and scan.
+
+What is seen at the ports and registers is given in the interface document (Imperatriz-RTO interface). This document
+explains how the design delivers it: the units and their pipelines, the memories, clocks, resets, modes, test, and the
+floorplan with its budgets.
+
+Data flow
+=========
+
+Send and ACK records enter on the west edge. The distributor stamps each record with the time base in the cycle in
+which it moves, and broadcasts it along the spine to the slice that owns its path (slice p[2:0], local path p[7:3]).
+Each slice keeps 32 rings of 32 entries, one per local path. A send writes an entry, an ACK clears it and hands a
+round-trip sample to the path's histogram, and the head scanner looks at the oldest entry of one path per cycle and
+expires it when it is older than the path's timeout. Expiries go back along the spine to the merge at the east edge,
+which drives the retransmit requests on ``rtx``.
+
+.. code-block:: text
+
+     west edge                    spine (12 um)                                east edge
+   send ──► port reg ─► distributor ──► slice input regs ──► ring ─► scanner ─► expiry queue ──► merge ─► rtx
+   ack  ──► port reg ─┘   (stamps,      (8 slices, 2 rows)    │                                 (8 x 4 entries,
+                           credits)                           └─► histogram ─► quantile          round robin)
+                                                                   (timeouts back to the scanner)
+
+Sizing
+======
+
+The number of local paths per slice, P (``PATHS_PER_SLICE``), moves the size most. The plan is 32, and 24 to 32 are
+accepted; the engine then serves paths 0 to 8P-1. The build's value stands in the package ``rto_pkg`` and is chosen
+from the first synthesis to come nearest 25,000 cells per slice (see the run record on synthesis). Records for a path
+of 8P or more are dropped and counted.
+
+The main figures for P = 32:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Per slice
+     - Derivation
+   * - Ring entries
+     - 1,024
+     - 32 paths x 32 slots
+   * - Ring storage
+     - 4 x 128 x 64 bits
+     - two 32-bit entries per word; 32 paths x 16 words / 4 banks = 128 words
+   * - Valid bits
+     - 1,024 flip-flops
+     - cleared without an SRAM write
+   * - Histogram storage
+     - 4 x 64 x 64 bits
+     - 32 paths x 32 buckets x 16 bits / 4 banks = 64 words of 4 buckets
+   * - Timeout table
+     - 32 x 23 bits
+     - flip-flops in the quantile unit
+   * - Head pointers and pending marks
+     - 32 x (5 + 6) bits
+     -
+
+Slice
+=====
+
+Input queues
+------------
+
+The slice registers every input at its edge (the spine hop ends in these registers). Sends and ACKs each have an
+8-entry queue. An empty queue is bypassed, so a record in the input register can reach the ring in the next cycle.
+Every record that leaves a queue returns a credit to the distributor. Eight entries cover the credit loop: one cycle
+on the spine to the slice, one into the queue, one back to the top and one to update the counter, about five cycles.
+
+Ring manager
+------------
+
+A ring entry holds the send stamp (24 bits), the epoch TSN[11:5] (7 bits) and the resend flag. Two entries share a
+64-bit word, and the write mask selects the half. A path's ring lies in one bank, bank = local path[1:0], at words
+{local path[4:2], slot[4:1]}.
+
+Sends. A send at the head of the send queue is checked against every ACK in the slice for the same path and slot (the
+ACK input register, the ACK queue and the ACK pipeline before its compare). It waits while one is there. Otherwise, if
+the valid bit is set, the send is refused as an overrun. Else it is written through the bank's write port, its valid
+bit is set and the path's head pointer becomes the next slot. The ring's write port serves only sends, so sends never
+wait for the scanner.
+
+ACKs. An ACK needs its bank's read port. The scanner owns one bank in every cycle, so an ACK to that bank waits a
+cycle. The ACK pipeline then reads the entry, registers it, and compares in the next cycle:
+
+.. list-table:: ACK pipeline (edges from the west port)
+   :header-rows: 1
+
+   * - Edge
+     - Stage
+   * - 1
+     - west port register (top), stamp
+   * - 2
+     - slice input register (spine hop)
+   * - 3
+     - bank grant, read address into the ring macro
+   * - 4
+     - read data after bank steering, registered
+   * - 5
+     - valid bit and epoch compare, valid bit cleared; sample and events registered
+
+An ACK clears the entry when the valid bit is set, the epoch matches, and no send has written the same slot since the
+ACK's read. The last condition keeps a late ACK from clearing a new entry that a send wrote between the ACK's read and
+its compare (the stale entry data it read would still match the old epoch). A clearing ACK without the resend flag
+gives a round-trip sample of ACK stamp minus send stamp, which is dropped if bit 23 is set.
+
+Head pointer. The head pointer of a path is the slot after its most recent send. Because a path sends TSN n only after
+TSN n-32 is done (the interface's window rule), the valid entries of a path always lie within the 32 TSNs that end at
+its newest send. Counting round the ring from the head pointer therefore meets them in TSN order, and the first valid
+slot is the oldest entry. A head pointer that moved only when the scanner found an entry would go stale when a path
+sends more than a ring's worth between two visits, so the send sets it.
+
+Head scanner
+------------
+
+The scanner decides on local path c mod 32 in the cycle with time-base count c, so each path is visited every 32
+cycles, half the bound of 64.
+
+.. list-table:: Scanner pipeline (decision cycle c)
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+   * - c - 3
+     - the path's valid bits, head pointer and pending mark registered (later changes merged)
+   * - c - 2
+     - first valid slot at or after the head pointer; read address into the bank at the end of the cycle
+   * - c - 1
+     - macro read (240 ps with derate), bank steering, data registered
+   * - c
+     - age = c - stamp, compare with the timeout, hazard checks, valid bit cleared, request into the expiry queue
+   * - c + 1
+     - slice output register
+   * - c + 2
+     - merge queue (east strip)
+   * - c + 3
+     - ``rtx`` output register
+
+The entry expires when its age is above the path's timeout or has bit 23 set, or when the path's pending mark names
+it. The scanner drops the expiry when an ACK for the same slot is between its read and its compare or compares in the
+decision cycle, when the valid bit is already clear, or when a send wrote the slot after the scanner's read.
+
+When the expiry queue is full the scanner leaves the entry valid and sets the path's pending mark with the slot. The
+next visit then expires that entry without comparing its age, which may have wrapped. An ACK or an expiry that clears
+the marked slot removes the mark.
+
+Histogram unit
+--------------
+
+Each path has 32 buckets of 16 bits. A word holds four buckets, so a path's histogram is 8 words of one bank, and a
+sample is a read-modify-write of one 16-bit lane. The bucket follows from the sample's leading one as the interface
+gives. Samples have the bank's read port first. Back-to-back samples on one word, and a sample next to a halving write,
+are forwarded from the writes in flight, because the macro returns old data when a read and a write of one address meet.
+
+Every HALVE_PERIOD cycles the unit halves every bucket. The sweep takes a bank's read port only between two quantile
+walks, so no walk sees half its words halved. After a core reset, when BIST ends, and after any write to HIST_SHIFT,
+the unit writes zeros to all 64 words of each bank (banks in parallel), and the quantile unit returns every path to
+TIMEOUT_DEFAULT until the path has MIN_SAMPLES new samples. Changing the shift changes what every bucket means, so old
+counts cannot be kept. For example, moving HIST_SHIFT from 10 to 6 would make a bucket of 6,144 to 8,191 cycles mean
+384 to 511 cycles, and every learned timeout would fall sixteenfold at the next walk.
+
+Quantile unit
+-------------
+
+The quantile unit visits the local paths in turn. It reads a path's 8 words, sums the 32 buckets (N), finds the first
+bucket b with 1024 x C(b) >= QUANTILE x N, and stores min(E(b) x MARGIN / 16, 2^23 - 1) as the path's timeout. The
+products are formed over several cycles, since a walk has about 64 cycles to spare per path. The clamp below 2^23 keeps
+every timeout within half the age range, so an age compare never meets a wrapped age.
+
+Expiry queue
+------------
+
+Four entries of {local path, TSN[11:0], age}, sent to the merge under credits from the top.
+
+Top
+===
+
+Distributor
+-----------
+
+Each west port has a two-entry skid buffer, so ``send_ready`` and ``ack_ready`` come from flip-flops. The record in
+the port register is stamped and, when its slice has a credit, broadcast on the spine. Each stream keeps one 4-bit
+credit counter per slice.
+
+A send is held while an ACK that moved in the same cycle or earlier is still in the distributor. Without this rule an
+ACK that waits for credits of a busy slice could be overtaken by a send for the same slot, which would find the slot
+valid and be refused. Sends and ACKs may be broadcast in the same cycle, and the slice's check then covers the ACK in
+its input register.
+
+Merge
+-----
+
+Eight 4-entry queues in the east strip take the slices' expiries. A round-robin arbiter picks one per cycle into a
+two-entry skid buffer that drives ``rtx``, so ``rtx_ready`` goes straight into a flip-flop.
+
+Registers and crossing
+----------------------
+
+The APB slave runs on ``pclk``. It holds the address, write data and direction of an access in registers without
+reset, raises a request, and waits for the acknowledge. The request and acknowledge each cross through a two-flop
+synchronizer (``rto_sync``), and the held values are qualified by them, so they are stable for at least two cycles of
+the receiving clock before they are used. The register file and counters live on ``clk``. Configuration goes to the
+slices as registered static buses.
+
+BIST controller
+---------------
+
+The controller starts the eight slice sequencers together, collects their 64 fail flags, and drives ``bist_done`` and
+``bist_pass``.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - func, bist
+     - shift
+     - Loads
+   * - clk
+     - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - every slice, the west, east and south strips
+   * - pclk
+     - ``pclk``
+     - 10 ns, asynchronous to clk
+     - 10 ns
+     - APB slave in the south strip
+
+The only crossings are the APB request and acknowledge with their held data, the synchronized ``bist_mode`` and
+``bist_start`` inputs, and the two reset synchronizers. Each is listed in the sign-off configuration with its scheme.
+
+``clk`` enters at the middle of the south edge and runs up the middle channel to a trunk along the spine, which feeds
+the eight slice clock pins and the strips' registers. The top's tree allows for each slice's own insertion delay,
+taken from the slice's timing views.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` each pass through a synchronizer of two plain flip-flops in their own domain. Both assertion
+and release are therefore clocked and timed, and no flip-flop sees a reset edge that its neighbours see a cycle later.
+Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset. In
+``test_mode`` the reset pins drive the reset nets directly.
+
+Every ready output is ANDed with its domain's synchronized reset. A port therefore closes at the edge after which its
+logic sees reset, and no record or access moves at a port while the logic behind it is in reset.
+
+Minimum lengths. ``rst_n`` must stay low for 16 ``clk`` cycles. The synchronizer takes two edges to assert, the reset
+reaches each slice through two more registers, and the longest state that must see it (the queues' credits, the ring
+pipeline and the APB crossing's core half) needs one edge of reset. Sixteen cycles leave room for a metastable first
+stage and a rounded start. ``presetn`` must stay low for 4 ``pclk`` cycles: two to assert through the synchronizer and
+one to clear the APB state machine, with one to spare.
+
+Core reset alone. The core side of the crossing answers every request that it sees during reset with an error and no
+effect, because its acknowledge follows the synchronized request while reset is held. An access that the APB side
+started before the core reset therefore ends with ``apb_slverr``. After release, the histograms are cleared (about 70
+cycles) before the record ports open.
+
+APB reset alone. The APB side drops its request and returns to idle. An access that the core side had already seen is
+finished by the core, using the held values, which the APB reset does not touch. The APB side starts no new request
+until the acknowledge of the old one has fallen.
+
+Modes
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Held by case analysis
+     - Notes
+   * - func
+     - test_mode = 0, scan_en = 0, bist_mode = 0
+     - normal traffic
+   * - shift
+     - test_mode = 1
+     - scan_en is timed; both clocks at 100 MHz from the tester
+   * - bist
+     - test_mode = 0, scan_en = 0, bist_mode = 1
+     - March at 1.0 GHz through the collars; record ports closed
+
+``bist_mode`` passes through ``rto_sync`` at the top, and every unit that reacts to it (the distributor's port gates,
+the slices' drain and clear, the collars) takes the synchronized copy. Case analysis holds the port only, so the paths
+after the synchronizer are timed at 1.0 GHz in every mode.
+
+Memory test
+===========
+
+Every macro sits behind a collar (``rto_sram_collar``) that muxes its address, data, mask and enables between the
+functional logic and the slice's March sequencer (``rto_mbist_seq``), compares registered read data with the expected
+value, and keeps a sticky fail flag. The functional read data passes through the collar's mux only, and is registered
+by its consumer after bank steering.
+
+One sequencer per slice drives its eight collars in parallel over 128 addresses; the four 64-word collars act on the
+lower half only. The algorithm is March C- (10 operations per address) over a solid and a checkerboard background,
+and one element with alternating write masks: about 2 x 10 x 128 + 3 x 128 = 2,944 cycles plus the pipeline, against
+the bound of 10,000.
+
+Raising ``bist_mode`` closes the record ports and lets the slices apply what they hold. The controller starts the
+sequencers once every slice is drained. When ``bist_mode`` falls, the slices clear their valid bits, head pointers and
+pending marks and zero the histograms before the ports open, because BIST has left March data in both memories.
+
+Scan
+====
+
+Scan uses muxed-D flip-flops (ASAP7's SDFH cells). A slice has S equal segments (S = 12 for P = 32). Chain k joins
+segment j of bottom-row slice i with segment j of the top-row slice that faces it across the spine, so a chain crosses
+the spine once, on M5 in a channel. The top's ``clk`` flip-flops and its ``pclk`` flip-flops form chains of their own,
+so no chain mixes clocks. No chain holds more than 1,000 flip-flops. The chains are stitched in placement order after
+global placement, and a scan shift simulation flushes every chain.
+
+Floorplan
+=========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+   * - Slice core
+     - about 122 x 93 um at 52% utilization, resized from the first synthesis
+   * - Channel between slices in a row
+     - 10 um
+   * - Spine
+     - 12 um, also a channel between the rows
+   * - West and east strips
+     - 14 um each: port registers, distributor, merge queues
+   * - South strip
+     - 14 um: APB, crossing, BIST controller, scan and BIST port buffers
+   * - Die
+     - about 546 x 216 um (2.53:1)
+
+The bottom row holds ``u_slice_0`` to ``u_slice_3`` from west to east in R0 with pins on their north edges. The top
+row holds ``u_slice_4`` to ``u_slice_7`` mirrored (MX) with pins on their south edges, so slice i faces slice i+4
+across the spine.
+
+Inside a slice the eight macros stand in one row along the edge away from the spine, ring banks in the west half and
+histogram banks in the east half, flush with the core edge. Their pins are all on the left edge on M4, so each faces a
+logic channel. The logic fills the band between the macros and the pin edge. Slice pins are on M5 along the spine
+edge: records in at the west end, expiries out at the east end, and configuration, status, BIST, scan and clock
+between them.
+
+Routing layers. Slices route signals on M1 to M5 and the top on M1 to M7, so above a slice the top has only M6 and M7.
+At x = 400 um the spine carries about 373 east-west wires (two record broadcasts of about 42 bits each with their
+valids and credits, the time base, and the eight 42-bit expiry buses). The 12 um spine gives about 250 M4 and 187 M6
+tracks, so the broadcasts and the time base run in the spine on M4, and each expiry bus runs east on M6 over its own
+row of slices (about 1,450 M6 tracks per slice), with repeaters in the channels and the spine, clear of the power
+stacks. Everything that crosses the spine (scan, BIST, configuration from the south strip) runs north-south on M5 in
+the channels and on M7.
+
+Power grid
+==========
+
+A slice's grid is M1 and M2 rails with M5 straps. Its supply pins are small M5 shapes at the sites where the top's M8
+stacks land, so the slice's own IR run counts the current along its straps. The top's grid is an M8/M9 mesh that drops
+onto those sites and onto the top's own rows.
+
+The 3% static IR limit is shared between the levels, since their drops add: 1% in the slice and 2% at the top. Each
+macro counts its specified 2.0 mW (128x64) or 1.2 mW (64x64) at 1.0 GHz, which are estimates. The kit's macro views
+would add about 5.4 mW each from clock-pin energy, so the run-time views used for power carry no internal power of
+their own.
+
+Budgets
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Plan
+   * - Cells
+     - 25,000 per slice, 12,000 at the top
+     - P set after the first synthesis
+   * - Slice utilization
+     - 52% at start
+     - core sized from the first synthesis
+   * - Channels
+     - at most 12 um
+     - 10 um, spine 12 um
+   * - ACK to clear
+     - at most 7 cycles
+     - 5, or 6 behind the scanner
+   * - Head read to request
+     - at most 7 cycles
+     - 5
+   * - Head revisit
+     - at most 64 cycles
+     - 32
+   * - BIST run
+     - at most 10,000 cycles
+     - about 2,950
+   * - Scan chain
+     - at most 1,000 flip-flops
+     - at most 950
+   * - SLVT
+     - at most 35% of cells
+     -
+   * - SRAM pin setup slack
+     - at least 40 ps
+     - read data registered right after bank steering
+   * - Static IR drop
+     - 3% per rail
+     - 1% slice plus 2% top
+
+Timing budget of a spine hop
+----------------------------
+
+Both latency bounds count registered ports and the SRAM read, so the spine has no spare stage, and each hop must close
+in one cycle. The far slice sits about four slice pitches (about 420 um) from the edge that it talks to. At SS an
+optimally repeated M4 or M6 wire in ASAP7 costs roughly 60 to 80 ps per 100 um, so the 420 um hop takes about 300 ps of
+wire and repeaters, plus about 60 ps of clock-to-output and 30 ps of setup, against 1,000 ps less 30 ps of uncertainty
+and 5% derates. The slice's port budgets follow from this split: the source flip-flop is at the top, the capture
+flip-flop is right behind the slice pin, and the slice is given the share that lies inside its outline.
