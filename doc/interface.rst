@@ -327,7 +327,7 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - STATUS
      - RO
      - --
-     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: histograms being cleared
+     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: the slices are clearing after a core reset or after BIST
    * - 0x010
      - QUANTILE
      - RW
@@ -426,7 +426,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
 
 The counters count events from all slices, wrap at 2^32, and are cleared by the core reset and by CTRL.COUNTER_CLEAR,
 which also clears ACK_LATENCY_MAX.
-A clear and a count in the same cycle leave zero. Macro m of a slice is ring bank m for m = 0 to 3 and histogram bank
+Events reach the counters through a short pipeline, so an event within a few cycles of a clear may be counted
+before or after it (the order is free). Macro m of a slice is ring bank m for m = 0 to 3 and histogram bank
 m-4 for m = 4 to 7.
 
 Resets

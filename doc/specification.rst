@@ -130,10 +130,12 @@ cycles, half the bound of 64.
 
    * - Cycle
      - Stage
+   * - c - 4
+     - the path's valid bits, head pointer and pending mark registered, with the clear and write landing at that edge
    * - c - 3
-     - the path's valid bits, head pointer and pending mark registered (later changes merged)
+     - first valid slot at or after the head pointer, registered (a clear in flight is merged by a second search)
    * - c - 2
-     - first valid slot at or after the head pointer; read address into the bank at the end of the cycle
+     - read address into the bank from flip-flops, sampled at the end of the cycle
    * - c - 1
      - macro read (240 ps with derate), bank steering, data registered
    * - c
@@ -251,8 +253,13 @@ Resets
 
 ``rst_n`` and ``presetn`` each pass through a synchronizer of two plain flip-flops in their own domain. Both assertion
 and release are therefore clocked and timed, and no flip-flop sees a reset edge that its neighbours see a cycle later.
-Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset. In
-``test_mode`` the reset pins drive the reset nets directly.
+Every other flip-flop has a synchronous reset or none, since ASAP7's scan flip-flops have no asynchronous reset.
+
+The core reset leaves its synchronizer in two branches. The port gates take the synchronizer's last flip-flop, so that
+``send_ready`` and ``ack_ready`` are one AND gate behind a flip-flop and meet their 500 ps output budget. The core logic
+takes the reset one flip-flop later, where ``test_mode`` selects the ``rst_n`` pin instead, and each slice registers it
+once more at its edge. The ports therefore close an edge before the logic enters reset and open only after it has left.
+The APB reset reaches its logic straight from its synchronizer, with the same ``test_mode`` bypass.
 
 Every ready output is ANDed with its domain's synchronized reset. A port therefore closes at the edge after which its
 logic sees reset, and no record or access moves at a port while the logic behind it is in reset.
