@@ -283,7 +283,7 @@ Each path has 32 buckets of 16 bits that count its round-trip samples, saturatin
 
 So each octave above 2^s has two buckets, split at 1.5 times its lower edge. The upper edge E(b) of bucket b is 2^s
 for b = 0, 1.5 x 2^(s+(b-1)/2) for odd b, and 2^(s+b/2) for even b; for example with s = 10 bucket 5 holds samples
-from 6,144 to 8,191 and its edge is 8,192.
+from 4,096 to 6,143 and its edge is 6,144.
 
 The quantile unit visits each path in turn. It reads the path's 32 buckets, and with their sum N and the programmed
 quantile q (QUANTILE / 1024) finds the first bucket b whose running count C(b) meets 1024 x C(b) >= QUANTILE x N. The
