@@ -1,0 +1,161 @@
+# Imperatriz-RTO: synthesis, layout stages, checks and pictures
+
+include tools/tools.mk
+
+PNR_THREADS ?= 8
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
+PNR_DIR := build/pnr
+SLICE_DIR := $(PNR_DIR)/rto_slice
+ENGINE_DIR := $(PNR_DIR)/rto_engine
+
+# The top is synthesized and laid out against the slice's own views
+SLICE_LIB := $(SLICE_DIR)/rto_slice.lib
+SLICE_LEF := $(SLICE_DIR)/rto_slice.lef
+$(SYNTH_DIR)/rto_engine/synth.v: $(SLICE_LIB)
+
+FLOW_COMMON := flow/kit.tcl flow/chip.cfg.tcl
+
+# Stage inputs
+# A stage reruns when the digest of its inputs changes, and the digest file is only rewritten when it does, so
+# touching a file without changing it, or rerunning an earlier stage to the same result, reruns nothing.
+%.digest: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+define level_inputs
+$(PNR_DIR)/$(1)/1_floorplan.digest: flow/floorplan.tcl flow/floorplan_$(1).tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
+    $(SYNTH_DIR)/$(1)/synth.v $(MACRO_LIBS) $(2)
+$(PNR_DIR)/$(1)/2_scan_swap.digest: flow/scan_swap.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(PNR_DIR)/$(1)/1_floorplan.odb
+$(PNR_DIR)/$(1)/3_pdn.digest: flow/pdn.tcl flow/pdn_$(1).tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
+    $(PNR_DIR)/$(1)/2_scan_swap.odb
+$(PNR_DIR)/$(1)/4_place.digest: flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
+    constraints/$(1).sdc constraints/$(1).func.sdc $(PNR_DIR)/$(1)/3_pdn.odb $(2)
+endef
+$(eval $(call level_inputs,rto_slice,))
+$(eval $(call level_inputs,rto_engine,$(SLICE_LEF) $(SLICE_LIB)))
+$(SLICE_DIR)/views.digest: flow/abstract.tcl flow/rto_slice.cfg.tcl $(FLOW_COMMON) constraints/rto_slice.sdc \
+    constraints/rto_slice.views.sdc $(SLICE_DIR)/4_place.odb
+
+# One stage of one level, with its log and run time
+run_stage = \
+	start=$$(date +%s); \
+	DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
+	SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_DIR) \
+	$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }; \
+	echo "$(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/$(1)/times.txt
+
+$(PNR_DIR)/%/1_floorplan.odb: $(PNR_DIR)/%/1_floorplan.digest
+	@$(call run_stage,$*,floorplan,1_floorplan)
+
+$(PNR_DIR)/%/2_scan_swap.odb: $(PNR_DIR)/%/2_scan_swap.digest
+	@$(call run_stage,$*,scan_swap,2_scan_swap)
+
+$(PNR_DIR)/%/3_pdn.odb: $(PNR_DIR)/%/3_pdn.digest
+	@$(call run_stage,$*,pdn,3_pdn)
+
+$(PNR_DIR)/%/4_place.odb: $(PNR_DIR)/%/4_place.digest
+	@$(call run_stage,$*,place,4_place)
+	@grep -E '^4_place(_groute)?:' $(PNR_DIR)/$*/4_place.log || true
+
+$(SLICE_LIB) $(SLICE_LEF) &: $(SLICE_DIR)/views.digest
+	@$(call run_stage,rto_slice,abstract,views)
+
+# Level targets
+slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
+slice-scan: $(SLICE_DIR)/2_scan_swap.odb
+slice-pdn: $(SLICE_DIR)/3_pdn.odb
+slice-place: $(SLICE_DIR)/4_place.odb
+slice-views: $(SLICE_LIB) $(SLICE_LEF)
+engine-floorplan: $(ENGINE_DIR)/1_floorplan.odb
+engine-scan: $(ENGINE_DIR)/2_scan_swap.odb
+engine-pdn: $(ENGINE_DIR)/3_pdn.odb
+engine-place: $(ENGINE_DIR)/4_place.odb
+place: slice-place engine-place
+
+# Floorplan and scan check
+# The bad case edits the placed slice before the check and must make it fail on each item that it breaks.
+CHECK_RUN = $(PNR_RUN) scripts/check_floorplan.tcl
+check_env = DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
+	SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_DIR)
+
+check-floorplan: $(SLICE_DIR)/4_place.odb $(ENGINE_DIR)/4_place.odb
+	$(call check_env,rto_slice) $(CHECK_RUN) > $(SLICE_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -E '^(FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan.log; tail -3 $(SLICE_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan.log
+	$(call check_env,rto_engine) $(CHECK_RUN) > $(ENGINE_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan.log; tail -3 $(ENGINE_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan.log
+
+check-floorplan-bad: $(SLICE_DIR)/4_place.odb
+	$(call check_env,rto_slice) CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK_RUN) \
+	    > $(SLICE_DIR)/check_floorplan_bad.log 2>&1; test $$? -ne 0
+	@grep -E '^(FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan_bad.log
+	@for item in $$(cat tests/cases/floorplan_bad.expected); do \
+	    grep -q "^FAIL $$item" $(SLICE_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: $$item was not caught"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the bad case failed as expected"
+
+# Pictures
+# The router's reader can't read the layout database, so OpenROAD draws them from the DEF, off screen.
+IMAGES := doc/images/rto_slice_placed.png doc/images/rto_engine_placed.png
+
+doc/images/rto_slice_placed.png: $(SLICE_DIR)/4_place.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_DIR)/4_place.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.1 \
+	    openroad -no_splash -exit flow/image.tcl > $(SLICE_DIR)/image.log 2>&1 || { tail $(SLICE_DIR)/image.log; exit 1; }
+
+doc/images/rto_engine_placed.png: $(ENGINE_DIR)/4_place.odb $(SLICE_LEF) flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ENGINE_DIR)/4_place.def IMAGE_LEFS=$(SLICE_LEF) IMAGE_PNG=$@ \
+	    IMAGE_RESOLUTION=0.25 openroad -no_splash -exit flow/image.tcl > $(ENGINE_DIR)/image.log 2>&1 \
+	    || { tail $(ENGINE_DIR)/image.log; exit 1; }
+
+images: $(IMAGES)
+
+# Early sign-off on the placed layouts
+early-slice: $(SLICE_DIR)/4_place.odb
+	signoff run signoff/rto_slice.toml --early $(SLICE_DIR)/4_place.def
+
+early-engine: $(ENGINE_DIR)/4_place.odb
+	signoff run signoff/rto_engine.toml --early $(ENGINE_DIR)/4_place.def
+
+# Continuous integration
+# Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
+CI_STEPS := ci-signoff-slice ci-signoff-engine ci-place ci-equiv ci-early-slice ci-early-engine ci-check
+
+ci-signoff-slice:
+	signoff run signoff/rto_slice.toml --only lock,design,bench
+
+ci-signoff-engine:
+	signoff run signoff/rto_engine.toml --only lock,design,bench
+
+ci-place: slice-place engine-place
+
+# The placed netlist carries the stitched chains; tools.mk proves it against the RTL with scan_en held low
+PLACED_SLICE_NETLIST := $(SLICE_DIR)/4_place.v
+
+ci-equiv: slice-place
+	$(MAKE) --no-print-directory equiv-slice-placed
+
+ci-early-slice: early-slice
+
+ci-early-engine: early-engine
+
+ci-check: check-floorplan check-floorplan-bad
+
+ci:
+	@passed=0; failed=""; \
+	for step in $(CI_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci: failed steps:$$failed"; fi; \
+	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+FORCE:
+
+.PHONY: FORCE slice-floorplan slice-scan slice-pdn slice-place slice-views engine-floorplan engine-scan engine-pdn \
+    engine-place place check-floorplan check-floorplan-bad images early-slice early-engine ci $(CI_STEPS)
+.PRECIOUS: %.digest $(PNR_DIR)/%.odb

@@ -1,0 +1,37 @@
+# Placement: global placement, scan stitch by location, repair, detailed placement
+
+source [file dirname [info script]]/kit.tcl
+read_checkpoint 3_pdn
+setup_timing
+
+set_routing_layers -signal $cfg(min_layer)-$cfg(max_layer) -clock $cfg(min_layer)-$cfg(max_layer)
+set_dont_use $cfg(dont_use)
+
+global_placement -timing_driven -routability_driven -density $cfg(density) -random_seed 1
+
+source [file dirname [info script]]/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+detailed_placement
+improve_placement
+
+# Setup repair on the legal placement. Pins keep their order, so that the placed netlist stays close to the
+# synthesized one for the equivalence check.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage 4_place
+write_checkpoint 4_place
+
+# The netlist for equivalence leaves out the taps, which have no function and no timing view
+write_verilog -remove_cells [list $cfg(tap_cell)] $build_dir/4_place.v
+
+# Congestion and timing on global routes, read only: the checkpoint above keeps no routes
+set_global_routing_layer_adjustment $cfg(min_layer)-$cfg(max_layer) $cfg(layer_adjustment)
+global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place_congestion.rpt
+estimate_parasitics -global_routing
+report_stage 4_place_groute

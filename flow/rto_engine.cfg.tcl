@@ -1,0 +1,41 @@
+# Engine settings
+
+source [file dirname [info script]]/chip.cfg.tcl
+
+# Inputs
+set cfg(netlist) $::env(NETLIST)
+set cfg(sdc) $::env(SDC)
+set cfg(extra_lefs) [list $::env(SLICE_VIEWS)/rto_slice.lef]
+set cfg(extra_libs) [list $::env(SLICE_VIEWS)/rto_slice.lib]
+
+# Floorplan
+set cfg(margin_south) 1.08
+set cfg(slice_halo) 0.54
+
+# Registers of each strip, by instance name
+set cfg(strip_modules) {
+  west {u_distributor.* u_time_base.*}
+  east {u_merge.output_* u_merge.skid_* u_merge.rtx_valid*}
+  south {u_regs.u_apb_slave.* u_apb_reset_sync.* u_mbist_ctrl.* u_bist_sync.*}
+}
+
+# Pins: records west, requests east, the rest south
+set cfg(pin_length) 0.6
+set cfg(pins_west) {send_* ack_*}
+set cfg(pins_east) {rtx_*}
+set cfg(pins_south_middle) {clk rst_n pclk presetn apb_* test_mode scan_en bist_*}
+set cfg(west_layer) M4
+set cfg(east_layer) M4
+set cfg(south_layer) M5
+
+# Placement and routing
+set cfg(min_layer) M2
+set cfg(max_layer) M7
+set cfg(density) 0.60
+set cfg(layer_adjustment) 0.25
+
+# Scan: the top's own chains, clk first, pins on the south edge
+set cfg(scan_clock_chains) {clk 3 pclk 1}
+set cfg(scan_band) 2.16
+set cfg(scan_pins_north) 0
+set cfg(async_inputs) {rst_n presetn bist_mode bist_start}

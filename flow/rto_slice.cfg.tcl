@@ -1,0 +1,37 @@
+# Slice settings
+
+source [file dirname [info script]]/chip.cfg.tcl
+
+# Inputs
+set cfg(netlist) $::env(NETLIST)
+set cfg(sdc) $::env(SDC)
+set cfg(views_sdc) constraints/rto_slice.views.sdc
+set cfg(extra_lefs) {}
+set cfg(extra_libs) {}
+
+# Floorplan
+# The pins sit in the 1.08 um above the rows, clear of the supply straps.
+set cfg(utilization) 0.52
+set cfg(margin_x) 0.0
+set cfg(margin_south) 0.27
+set cfg(margin_north) 1.08
+set cfg(macro_halo) 1.08
+
+# Pins along the spine edge, west to east
+set cfg(pin_layer) M5
+set cfg(pin_length) 0.6
+set cfg(pins_west) {send_* ack_* time_now*}
+set cfg(pins_middle) {rst_n cfg_* hist_clear halve_tick path_* event_* clk bist_* slice_* test_mode scan_*}
+set cfg(pins_east) {expiry_*}
+
+# Placement and routing
+set cfg(min_layer) M2
+set cfg(max_layer) M5
+set cfg(density) 0.62
+set cfg(layer_adjustment) 0.25
+
+# Scan: one clock over every open chain port, pins on the north edge
+set cfg(scan_clock_chains) {clk all}
+set cfg(scan_band) 1.08
+set cfg(scan_pins_north) 1
+set cfg(async_inputs) {}
