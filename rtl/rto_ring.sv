@@ -339,9 +339,18 @@ module rto_ring
   assign busy = send_check_valid || write_valid || read_valid || compare_valid;
 
 `ifndef SYNTHESIS
+  // The checks start once this module has seen reset, so that a random start state is never judged
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Set and clear of one valid bit never meet, and the scanner never clears what an ACK clears
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(write_valid && compare_clear && write_key == compare_key))
         else $error("send write and ACK clear of one entry");
       assert (!(write_valid && scan_expire && write_key == scan_key))

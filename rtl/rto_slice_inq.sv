@@ -91,8 +91,17 @@ module rto_slice_inq #(
   // Credit discipline
   // The distributor holds DEPTH credits, so a record never arrives at a full queue, and the consumer pops only a head.
 `ifndef SYNTHESIS
+  // The checks start once this module has seen reset, so that a random start state is never judged
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checks_armed) begin
       assert (!(in_valid && !shift && entry_valid[DEPTH-1]))
         else $error("input queue overflow");
       assert (!(pop && !head_valid))
