@@ -1,0 +1,121 @@
+# Tool commands and the logic-side targets, included by the Makefile from the project's root
+
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM ?= poppy
+EQUIV ?= eqcheck
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYNTH_DIR := build/synth
+
+# Run-time macro views
+MACRO_LIBS := $(SYNTH_DIR)/macros/fakeregfile_128x64.lib $(SYNTH_DIR)/macros/fakeregfile_64x64.lib
+
+$(SYNTH_DIR)/macros/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_liberty.tcl
+	mkdir -p $(@D)
+	tclsh scripts/macro_liberty.tcl $< $@
+
+macro-libs: $(MACRO_LIBS)
+
+# Sources, as the design files list them
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+SLICE_FILES := $(call design_files,rto_slice)
+ENGINE_FILES := $(call design_files,rto_engine)
+
+# Slice timing view for the top's synthesis; none until the slice has been laid out
+SLICE_LIB ?= none
+
+# Synthesis
+$(SYNTH_DIR)/rto_slice/synth.v: tools/synth.tcl designs/rto_slice.json $(SLICE_FILES) constraints/rto_slice.sdc \
+                                constraints/rto_slice.func.sdc $(MACRO_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH) tools/synth.tcl rto_slice $(@D) none "$(MACRO_LIBS)" $(SLICE_FILES) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+
+$(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_FILES) constraints/rto_engine.sdc \
+                                 constraints/rto_engine.func.sdc $(MACRO_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+
+synth-slice: $(SYNTH_DIR)/rto_slice/synth.v
+
+synth-engine: $(SYNTH_DIR)/rto_engine/synth.v
+
+# Equivalence of a slice netlist with its RTL
+# The checker refuses inputs in its working folder and paths through a link, so each job runs in the real build
+# folder with its inputs one level below. The reference holds x where the RTL leaves a value open (its findings list
+# each), so such an x may match any value, and the proof starts from four cycles of reset. A netlist with stitched
+# chains is compared in function mode, without its scan outputs.
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+                $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) $(abspath $(MACRO_LIBS))
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equiv_slice,FOLDER,NETLIST,REMOVED_PORTS)
+EQUIV_ROOT = $(realpath $(SYNTH_DIR))
+
+define equiv_slice
+	test -n "$(EQUIV_ROOT)"
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(SYNTH) ref --top rto_slice $(addprefix --lib ,$(EQUIV_LIBS)) $(addprefix --remove-port ,$(3)) \
+	    --findings $(1)/in/ref.found -o $(1)/in/ref.v $(SLICE_FILES) > $(1)/ref.log 2>&1 || (tail -5 $(1)/ref.log; exit 1)
+	tclsh tools/equiv_netlist.tcl $(2) $(1)/in/netlist.v $(3)
+	cp -r $(SYNTH_DIR)/rto_slice/stages $(1)/in/stages
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/netlist.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'rto_slice'" \
+	    "verilog_design2_top: 'rto_slice'" \
+	    "liberty_files: ['$(subst $(space),'$(comma) ',$(strip $(EQUIV_LIBS)))']" \
+	    "mode: replace" \
+	    "golden_x: dont_care" \
+	    "coarse_cells: true" \
+	    "clock: ['clk']" \
+	    "reset: {rst_n: 0}" \
+	    "reset_cycles: 4" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "report_json: 'report.json'" \
+	    "log_file: 'equiv.log'" \
+	    "threads: 8" \
+	    "budget_wall_s: 3600" > $(1)/job.yaml
+	cd $(1) && $(EQUIV) --config job.yaml > run.log 2>&1 || (tail -5 run.log; exit 1)
+	tail -1 $(1)/run.log
+endef
+
+PLACED_SLICE_NETLIST ?= build/pnr/rto_slice/4_place.v
+
+equiv-slice: $(SYNTH_DIR)/rto_slice/synth.v
+	$(call equiv_slice,$(EQUIV_ROOT)/rto_slice/equiv,$(SYNTH_DIR)/rto_slice/synth.v,)
+
+equiv-slice-placed: $(PLACED_SLICE_NETLIST) $(SYNTH_DIR)/rto_slice/synth.v
+	$(call equiv_slice,$(EQUIV_ROOT)/rto_slice/equiv_placed,$(PLACED_SLICE_NETLIST),scan_out)
+
+.PHONY: macro-libs synth-slice synth-engine equiv-slice equiv-slice-placed
+
+# One bench run in the four-state simulator
+# RANDOM_START=1 starts the design from a random two-state value instead of unknowns.
+KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine.json)
+TEST ?= workload
+SEED ?= 1
+RANDOM_START ?= 0
+SIM_START = $(if $(filter 1,$(RANDOM_START)),--two-state=random:$(SEED) --two-state-module rto_engine,)
+
+sim-bench:
+	mkdir -p build/sim
+	$(SIM) sim $(BENCH_FILES) rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v $(KIT_SEQ_MODEL) \
+	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) > build/sim/$(TEST).log 2>&1 \
+	    || (tail -20 build/sim/$(TEST).log; exit 1)
+	tail -1 build/sim/$(TEST).log
+
+.PHONY: sim-bench
