@@ -1,0 +1,3 @@
+# rto_engine in function mode
+set rto_mode func
+source [file join [file dirname [info script]] rto_engine.sdc]

@@ -1,0 +1,17 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,record
+slice_place_free,rto_slice,placement,0.0,0.0,,,,3498,slice_place_collars.rst
+slice_place_free,rto_slice,global route estimate,-211.0,-722.4,,29,,3498,slice_place_collars.rst
+slice_place_collars,rto_slice,placement,0.0,0.0,,,,3501,slice_place_collars.rst
+slice_place_collars,rto_slice,global route estimate,0.0,0.0,,6,,3501,slice_place_collars.rst
+engine_place_free,rto_engine,placement,-35.3,-605.3,,,,2333,engine_place_strips.rst
+engine_place_free,rto_engine,global route estimate,-75.5,-1938.0,,96,,2333,engine_place_strips.rst
+engine_place_fenced,rto_engine,placement,-460.4,-26594.2,,,,,engine_place_strips.rst
+engine_place_strips,rto_engine,placement,-115.4,-1051.8,,,,,engine_place_strips.rst
+engine_place_repaired,rto_engine,placement,0.0,0.0,,,,2346,engine_place_strips.rst
+engine_place_repaired,rto_engine,global route estimate,0.0,0.0,,85,,2346,engine_place_strips.rst
+synth_first,rto_slice,synthesis,2.0,,,,,2998,synthesis.rst
+synth_first,rto_engine,synthesis,-3.0,,,,,1443,synthesis.rst
+slice_place_final,rto_slice,placement,58.7,0.0,,,,3519,slice_place_collars.rst
+slice_place_final,rto_slice,global route estimate,58.6,0.0,,6,,3519,slice_place_collars.rst
+engine_place_final,rto_engine,placement,45.9,0.0,,,,2338,engine_place_strips.rst
+engine_place_final,rto_engine,global route estimate,4.3,0.0,,73,,2338,engine_place_strips.rst

@@ -1,0 +1,82 @@
+# Engine top level around eight hardened slices
+include = "signoff/rto_engine.limits.toml"
+design = "designs/rto_engine.json"
+
+[files]
+synth = "build/synth/rto_engine/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rto_engine.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rto_engine.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rto_engine.bist.sdc"]
+
+# Slices
+[[macro]]
+name = "rto_slice"
+
+# Macros inside the slices: the project's models, and run-time views without the macros' own power
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/synth/macros/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/synth/macros/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func", "bist"]
+reason = "outside pins, each asserted and released through a two-flop reset synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers and the tester drives both resets in step with the clocks"
+
+# Memory test controls
+[[crossing]]
+scheme = "synchroniser"
+from = ["bist_mode", "bist_start"]
+reason = "outside pins, each through a two-flop synchronizer on clk"
+
+# APB access: a four-phase request and acknowledge, each through a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb_slave.request$*"]
+reason = "request level from pclk, held until the acknowledge returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_reg_file.acknowledge$*"]
+reason = "acknowledge level from clk, held until the request falls"
+
+# Held request and response, loaded only under the synchronized handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb_slave.request_address*", "u_regs.u_apb_slave.request_write*", "u_regs.u_apb_slave.request_wdata*"]
+reason = "address and data are held from the request's rise until the acknowledge, and read on clk only behind the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_reg_file.response_rdata*", "u_regs.u_reg_file.response_error*"]
+reason = "the response is held while the acknowledge is high, and read on pclk only behind the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"

@@ -1,0 +1,55 @@
+# Slice partition, eight copies in rto_engine
+include = "signoff/rto_slice.limits.toml"
+design = "designs/rto_slice.json"
+
+[files]
+synth = "build/synth/rto_slice/synth.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rto_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rto_slice.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rto_slice.bist.sdc"]
+
+# Port budgets from the spine hop: 420 um on M4 with three BUFx12f repeaters, 263 ps at SS with derates
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 35.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift: 30% of the tester's cycle on each side, as at the top
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Macros: the project's models, and run-time views without the macros' own power
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/synth/macros/fakeregfile_128x64.lib" }
+model = ["rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/synth/macros/fakeregfile_64x64.lib" }
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
