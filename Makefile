@@ -1,6 +1,8 @@
 # Imperatriz-RTO: synthesis, layout stages, checks and pictures
 
 include tools/tools.mk
+include mk/model.mk
+include mk/checks.mk
 
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
@@ -31,6 +33,16 @@ $(PNR_DIR)/$(1)/3_pdn.digest: flow/pdn.tcl flow/pdn_$(1).tcl flow/$(1).cfg.tcl $
     $(PNR_DIR)/$(1)/2_scan_swap.odb
 $(PNR_DIR)/$(1)/4_place.digest: flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
     constraints/$(1).sdc constraints/$(1).func.sdc $(PNR_DIR)/$(1)/3_pdn.odb $(2)
+$(PNR_DIR)/$(1)/5_cts.digest: flow/cts.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/4_place.odb $(2)
+$(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/5_cts.odb $(2)
+$(PNR_DIR)/$(1)/7_route.digest: flow/route.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/6_groute.odb $(2)
+$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/7_route.odb $(2)
+$(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/8_eco.odb $(2)
 endef
 $(eval $(call level_inputs,rto_slice,))
 $(eval $(call level_inputs,rto_engine,$(SLICE_LEF) $(SLICE_LIB)))
@@ -58,6 +70,44 @@ $(PNR_DIR)/%/4_place.odb: $(PNR_DIR)/%/4_place.digest
 	@$(call run_stage,$*,place,4_place)
 	@grep -E '^4_place(_groute)?:' $(PNR_DIR)/$*/4_place.log || true
 
+$(PNR_DIR)/%/5_cts.odb: $(PNR_DIR)/%/5_cts.digest
+	@$(call run_stage,$*,cts,5_cts)
+	@grep -E '^(cts|5_cts(_tree)?):' $(PNR_DIR)/$*/5_cts.log || true
+
+$(PNR_DIR)/%/6_groute.odb: $(PNR_DIR)/%/6_groute.digest
+	@$(call run_stage,$*,groute,6_groute)
+	@grep -E '^(6_groute(_first)?:|\[INFO GRT-90(10|11)\])' $(PNR_DIR)/$*/6_groute.log || true
+
+$(PNR_DIR)/%/7_route.odb: $(PNR_DIR)/%/7_route.digest
+	@$(call run_stage,$*,route,7_route)
+	@grep -E '^7_route:' $(PNR_DIR)/$*/7_route.log || true
+
+$(PNR_DIR)/%/8_eco.odb: $(PNR_DIR)/%/8_eco.digest
+	@$(call run_stage,$*,eco,8_eco)
+	@grep -E '^(eco|8_eco(_before)?):' $(PNR_DIR)/$*/8_eco.log || true
+
+$(PNR_DIR)/%/9_final.odb: $(PNR_DIR)/%/9_final.digest
+	@$(call run_stage,$*,final,9_final)
+	@grep -E '^9_final:' $(PNR_DIR)/$*/9_final.log || true
+
+# GDS: the level's DEF with the kit's cell layouts, and the slice's below the engine. The fakeregfile layouts are
+# empty stubs, so those cells stay empty.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(KIT_DIR)/lef/fakeregfile_128x64.lef $(KIT_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS := $(foreach vt,R L SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fakeregfile_.*
+
+define stream_gds
+	klayout -zz -r flow/gds.py -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd layout_def=$(1) -rd lefs="$(KIT_LEFS) $(3)" \
+	    -rd gds="$(KIT_GDS) $(4)" -rd allow_empty='$(GDS_ALLOW_EMPTY)' -rd out=$(2) > $(2:.gds=.log) 2>&1 \
+	    || { tail -5 $(2:.gds=.log); exit 1; }
+	@tail -1 $(2:.gds=.log) | cut -c1-200
+endef
+
+$(SLICE_DIR)/rto_slice.gds: $(SLICE_DIR)/9_final.odb flow/gds.py
+	$(call stream_gds,$(SLICE_DIR)/9_final.def,$@,,)
+
 $(SLICE_LIB) $(SLICE_LEF) &: $(SLICE_DIR)/views.digest
 	@$(call run_stage,rto_slice,abstract,views)
 
@@ -66,6 +116,12 @@ slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-scan: $(SLICE_DIR)/2_scan_swap.odb
 slice-pdn: $(SLICE_DIR)/3_pdn.odb
 slice-place: $(SLICE_DIR)/4_place.odb
+slice-cts: $(SLICE_DIR)/5_cts.odb
+slice-groute: $(SLICE_DIR)/6_groute.odb
+slice-route: $(SLICE_DIR)/7_route.odb
+slice-eco: $(SLICE_DIR)/8_eco.odb
+slice-final: $(SLICE_DIR)/9_final.odb
+slice-gds: $(SLICE_DIR)/rto_slice.gds
 slice-views: $(SLICE_LIB) $(SLICE_LEF)
 engine-floorplan: $(ENGINE_DIR)/1_floorplan.odb
 engine-scan: $(ENGINE_DIR)/2_scan_swap.odb

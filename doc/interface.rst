@@ -144,6 +144,16 @@ Every transmission on a path takes the next TSN, retransmissions included. A pat
 of TSN n-32 has been accepted at the west port, or the retransmit request for TSN n-32 has moved on ``rtx``. Under this
 window rule every send is tracked. A send that breaks it can be refused (see `Overrun`_).
 
+Three further rules keep the window exact:
+
+- An ACK counts for the window only if it moves 8 or more cycles after its own send. An ACK that moves sooner may
+  reach the ring before the send is written, and then counts as stale. No real round trip is that short.
+- A core reset and the end of BIST discard every outstanding entry, and no request will follow for them. The sender
+  starts every path's window afresh at that point.
+- A request names TSN[11:0] only, and a late ACK can free the window while the request for the same TSN still waits
+  on a held ``rtx``. The scheduler therefore matches a request to the transmission with those TSN bits that was sent
+  ``age`` cycles before the request was decided, not to the most recent one.
+
 Only TSN[11:0] is stored and compared. The engine serves paths 0 to 8P-1, where P is the number of local paths per
 slice (``PATHS_PER_SLICE``, read from the ID register; 32 in this build). Path p is served by slice p[2:0] as its
 local path p[7:3].
@@ -218,8 +228,8 @@ Where two events meet on one entry, the outcome is as follows. The testbench tes
    that entry is cleared by an ACK or by its expiry, so it never expires a younger entry.
 4. ACK and send for the same path and slot. A send never overtakes an ACK for its slot that moved at the west port in
    the same cycle or earlier: the send is written after that ACK has been applied. An ACK that moves after the send of
-   the same slot may be applied before or after that send is written (the order is free); a sender that keeps the
-   window rule never does this, since an ACK cannot arrive a few cycles after its own send.
+   the same slot may be applied before or after that send is written (the order is free); an ACK that moves within
+   8 cycles of its own send is outside the sender's rules for this reason.
 5. Histogram words. Back-to-back samples on one word, a sample against the halving sweep, and a timeout computation
    that reads a word with a write pending all see the latest value. A timeout computation never straddles a halving
    sweep: it sees all 32 buckets of a path either before or after a halving.
