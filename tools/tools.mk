@@ -119,3 +119,7 @@ sim-bench:
 	tail -1 build/sim/$(TEST).log
 
 .PHONY: sim-bench
+
+# Simulator options for the project's own checks (mk/checks.mk)
+CHECK_SIM = $(SIM) sim --seed 1 --threads 4
+CHECK_NETLIST_OPTIONS := -nospecify
