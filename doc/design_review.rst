@@ -134,3 +134,21 @@ column names the test or run that covers it; an item marked open has no covering
      - The head pointer is the slot after the path's most recent send. Under the window rule the first valid slot
        after it is always the oldest entry.
      - Message model; bench run ``workload``
+   * - M1
+     - Found by the pipeline model: a send of TSN 0 and its ACK one cycle later. The ACK reads slot 0 in the cycle in
+       which TSN 0 is written, so it is stale, but a sender that counts it sends TSN 32, which is refused.
+     - medium
+     - An ACK counts for the sender's window only if it moves 8 or more cycles after its send.
+     - Pipeline model (``pipe_fast_ack``); bench run ``hazards`` (ACK 0 to 6 cycles after its send)
+   * - M2
+     - Found by the message model: BIST or a core reset drops an outstanding TSN whose packet was lost, so it gets
+       neither an ACK nor a request, and a sender that keeps its window waits for ever.
+     - medium
+     - The sender starts every window afresh after a core reset and after BIST.
+     - Message model (``msg_bist_keeps_window``); bench run ``bist``
+   * - M3
+     - Found by the message model: a late ACK frees the window while the request for the same TSN waits on a held
+       ``rtx``; after 4,096 more TSNs the request's 12 TSN bits also name a newer transmission.
+     - low
+     - The scheduler matches a request by its TSN bits and its age together.
+     - Message model (first run); no bench run, since the case needs 4,096 TSNs on one path
