@@ -177,6 +177,7 @@ module rto_engine_tb;
   bit gen_bimodal = 0;
   int low_sent[PATHS];
   int high_sent[PATHS];
+  bit lose_next[PATHS];
   logic [47:0] calendar[4096][$];
   logic [47:0] ack_fifo[$];
   int retransmit_queue[$];
@@ -521,7 +522,8 @@ module rto_engine_tb;
       end
       return;
     end
-    send_current_lost = (below(1024) < gen_loss_per_1024);
+    send_current_lost = (below(1024) < gen_loss_per_1024) || lose_next[path];
+    lose_next[path] = 0;
     send_current_rtt = gen_rtt_base + below(gen_rtt_spread);
   endfunction
 
@@ -884,6 +886,21 @@ module rto_engine_tb;
     sends_start = sends_moved;
     acks_start = acks_moved;
     fillers_start = fillers_moved;
+
+    // Three rounds of one loss on every path, once every path has learned, so that each path's own timeout gives
+    // its requests
+    fork
+      begin
+        wait_cycles(3500);
+        for (int round = 0; round < 3; round++) begin
+          foreach (gen_paths[i]) begin
+            lose_next[gen_paths[i]] = 1;
+            wait_cycles(2);
+          end
+          wait_cycles(1500);
+        end
+      end
+    join_none
     for (int i = 0; i < 10; i++) begin
       check_path_timeout(gen_paths[below(gen_paths.size())], "workload", value);
       wait_cycles(600);
@@ -956,6 +973,47 @@ module rto_engine_tb;
       if (edges > worst_expiry)
         worst_expiry = edges;
       wait_cycles(8);
+    end
+
+    // A newer send of the same path lands while the scanner searches: the oldest entry still expires at its visit.
+    // Each round takes one path of every slice, on local paths that differ so that their decisions do too.
+    for (int gap = 0; gap < 12; gap++) begin
+      int round_paths[8];
+      int round_tsn[8];
+      longint round_stamp[8];
+      longint round_decision[8];
+      int round_ids[8];
+      longint last;
+      for (int slice = 0; slice < 8; slice++) begin
+        round_paths[slice] = 8 * (12 + (gap + slice) % 12) + slice;
+        round_tsn[slice] = next_tsn[round_paths[slice]];
+        round_ids[slice] = send_next(round_paths[slice], 0, cycle + 2);
+      end
+      last = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        wait_moved(round_ids[slice], 50);
+        round_stamp[slice] = moved_at(round_ids[slice]);
+        round_decision[slice] = expected_decision(round_paths[slice], round_stamp[slice], 40);
+        round_ids[slice] = send_next(round_paths[slice], 0, round_decision[slice] - gap);
+        if (round_decision[slice] > last)
+          last = round_decision[slice];
+      end
+      while (cycle < last + 24)
+        @(tick);
+      for (int slice = 0; slice < 8; slice++) begin
+        path = round_paths[slice];
+        if (moved_at(round_ids[slice]) != round_decision[slice] - gap)
+          fail($sformatf("path %0d: second send moved in cycle %0d, not %0d", path, moved_at(round_ids[slice]),
+                         round_decision[slice] - gap));
+        wait_rtx(path, round_tsn[slice], 0, index);
+        if (index < 0)
+          fail($sformatf("path %0d: no request for TSN %0d with a send %0d cycles before its decision", path,
+                         round_tsn[slice], gap));
+        else if (round_stamp[slice] + rtx_log[index].age != round_decision[slice])
+          fail($sformatf("path %0d: send %0d cycles before the decision moved it from cycle %0d to %0d", path, gap,
+                         round_decision[slice], round_stamp[slice] + rtx_log[index].age));
+      end
+      wait_cycles(80);
     end
 
     // ACK to clear, every bank against every scanner phase
@@ -1038,6 +1096,9 @@ module rto_engine_tb;
     int due_tsn[$];
     int waiting_id;
     int learned_path;
+    int epoch_path;
+    int epoch_first;
+    int id;
     longint start;
     longint bist_cycles;
     longint worst;
@@ -1068,6 +1129,15 @@ module rto_engine_tb;
       lost_tsn.push_back(next_tsn[128 + 8 * i + (i % 8)]);
       void'(send_next(128 + 8 * i + (i % 8), 0, cycle + 10 + i));
     end
+
+    // A full window on an idle path: TSN 0 and 1, the ACK of 0, then TSN 2 to 32, all outstanding into BIST
+    epoch_path = 8 * (model.paths_per_slice - 1) + 2;
+    epoch_first = next_tsn[epoch_path];
+    void'(send_next(epoch_path, 0, cycle + 2));
+    void'(send_next(epoch_path, 0, cycle + 3));
+    void'(queue_ack(epoch_path, epoch_first, cycle + 20));
+    for (int i = 2; i <= 32; i++)
+      void'(send_next(epoch_path, 0, cycle + 30 + i));
     wait_cycles(1500);
     gen_send = 0;
     learned_path = gen_paths[5];
@@ -1148,8 +1218,13 @@ module rto_engine_tb;
     if (moved_at(waiting_id) >= 0)
       fail("a send moved while bist_mode was high");
 
-    // Leave BIST: every entry is gone and the histograms are empty
+    // A start from the port that bist_mode leaves before the run begins, then leave BIST: every entry is gone and
+    // the histograms are empty
+    bist_start_next = 1'b1;
+    wait_cycles(2);
     bist_mode_next = 1'b0;
+    wait_cycles(2);
+    bist_start_next = 1'b0;
     @(tick);
     model.discard(cycle);
     model.late_check = 1;
@@ -1159,8 +1234,24 @@ module rto_engine_tb;
     reg_read(ADDR_PATH_TIMEOUT, value);
     if (value !== 32'd12000)
       fail($sformatf("PATH_TIMEOUT of path %0d after BIST %h, expected the default", learned_path, value));
+    reg_read(ADDR_BIST_STATUS, value);
+    if (value[2] !== 1'b0)
+      fail($sformatf("BIST_STATUS %h: a start left busy after bist_mode fell", value));
     reg_write(ADDR_TIMEOUT_DEFAULT, 200);
+
+    // The sender's window is fresh: TSN 33 takes the slot of the discarded TSN 1, and a late duplicate ACK of
+    // TSN 1 is stale and leaves TSN 33 to expire
+    for (int s = 0; s < SLOTS; s++)
+      out_tsn[epoch_path][s] = -1;
+    id = send_next(epoch_path, 0, cycle + 1);
+    wait_moved(id, 40);
+    void'(queue_ack(epoch_path, epoch_first + 1, cycle + 12));
+    for (int i = 2; i <= 32; i++)
+      void'(queue_ack(epoch_path, epoch_first + i, cycle + 12 + i));
     wait_cycles(1200);
+    if (!rtx_seen(epoch_path, epoch_first + 33))
+      fail($sformatf("path %0d TSN %0d not requested after the stale ACK of TSN %0d", epoch_path, epoch_first + 33,
+                     epoch_first + 1));
     foreach (lost_paths[i]) begin
       if (rtx_seen(lost_paths[i], lost_tsn[i]))
         fail($sformatf("entry of path %0d TSN %0d expired after BIST discarded it", lost_paths[i], lost_tsn[i]));
@@ -1357,6 +1448,48 @@ module rto_engine_tb;
     model.late_check = 1;
     wait_cycles(100);
     check_counters("held rtx");
+
+    // Pending marks on most paths, then a longer timeout before rtx frees: a marked entry expires at its next visit
+    // with room and without a new age compare. Twelve paths of each slice go first to fill its expiry and merge
+    // queues, and they change between the two rounds.
+    for (int round = 0; round < 2; round++) begin
+      int marked_paths[$];
+      int marked_tsn[$];
+      int missing;
+      reg_write(ADDR_TIMEOUT_DEFAULT, 300);
+      model.late_check = 0;
+      rtx_mode = 2;
+      @(tick);
+      for (int pass = 0; pass < 2; pass++)
+        for (int p = 0; p < PATHS; p++) begin
+          bit filler;
+          filler = (round == 0) ? ((p >> 3) < 12) : ((p >> 3) >= model.paths_per_slice - 12);
+          if (!model.path_served(p) || filler != (pass == 0))
+            continue;
+          marked_paths.push_back(p);
+          marked_tsn.push_back(next_tsn[p]);
+          void'(send_next(p, 0, cycle + 1 + 200 * pass));
+        end
+      wait_records_out(800);
+      wait_cycles(700);
+      reg_write(ADDR_TIMEOUT_DEFAULT, 60000);
+      rtx_mode = 0;
+      missing = marked_paths.size();
+      for (int waited = 0; waited < 3000 && missing > 0; waited += 50) begin
+        wait_cycles(50);
+        missing = 0;
+        foreach (marked_paths[i])
+          if (!rtx_seen(marked_paths[i], marked_tsn[i]))
+            missing++;
+      end
+      foreach (marked_paths[i])
+        if (!rtx_seen(marked_paths[i], marked_tsn[i]))
+          fail($sformatf("round %0d: marked entry of path %0d TSN %0d not requested after rtx freed", round,
+                         marked_paths[i], marked_tsn[i]));
+      model.late_check = 1;
+      wait_cycles(40);
+      check_counters($sformatf("pending marks, round %0d", round));
+    end
 
     // HIST_SHIFT in mid-traffic: learned timeouts on 32 paths, then the shift changes
     reg_write(ADDR_CTRL, 0);
@@ -1803,6 +1936,49 @@ module rto_engine_tb;
     end
     wait_cycles(700);
     check_counters("hazards");
+
+    // Full input queues on every slice: a burst of ACKs on one bank takes every credit of the slice's ACK queue,
+    // and a send held behind its own slot's ACK at the end of the burst keeps later sends waiting in the send queue
+    reg_write(ADDR_TIMEOUT_DEFAULT, 50000);
+    for (int slice = 0; slice < 8; slice++) begin
+      int queue_paths[$];
+      int queue_first[$];
+      int held_ids[$];
+      for (int local_path = 2; local_path < model.paths_per_slice; local_path += 4) begin
+        queue_paths.push_back(8 * local_path + slice);
+        queue_first.push_back(next_tsn[8 * local_path + slice]);
+      end
+      for (int i = 0; i < 32; i++)
+        void'(send_next(queue_paths[0], 0, cycle + 2));
+      for (int j = 1; j < queue_paths.size(); j++)
+        for (int i = 0; i < 6; i++)
+          void'(send_next(queue_paths[j], 0, cycle + 2));
+      wait_records_out(200);
+      wait_cycles(20);
+
+      target = cycle + 2;
+      ack_ready_fell = 0;
+      for (int j = 1; j < queue_paths.size(); j++)
+        for (int i = 0; i < 6; i++)
+          void'(queue_ack(queue_paths[j], queue_first[j] + i, target));
+      ack_id = queue_ack(queue_paths[0], queue_first[0], target);
+      held_ids.push_back(send_linked(queue_paths[0], ack_id, 1));
+      for (int j = 1; j < queue_paths.size() && j < 6; j++)
+        held_ids.push_back(send_linked(queue_paths[j], ack_id, 1 + j));
+      foreach (held_ids[i])
+        wait_moved(held_ids[i], 200);
+      if (!ack_ready_fell)
+        fail($sformatf("slice %0d: ack_ready never fell during the ACK burst", slice));
+      wait_cycles(30);
+
+      for (int i = 1; i <= 32; i++)
+        void'(queue_ack(queue_paths[0], queue_first[0] + i, cycle + 1));
+      for (int j = 1; j < queue_paths.size() && j < 6; j++)
+        void'(queue_ack(queue_paths[j], queue_first[j] + 6, cycle + 1));
+      wait_records_out(200);
+      wait_cycles(20);
+    end
+    check_counters("full input queues");
   endtask
 
   // Bimodal round-trip times across halvings
@@ -1881,6 +2057,7 @@ module rto_engine_tb;
       next_tsn[p] = 0;
       low_sent[p] = 0;
       high_sent[p] = 0;
+      lose_next[p] = 0;
     end
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
