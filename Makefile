@@ -3,6 +3,7 @@
 include tools/tools.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/flat.mk
 
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
@@ -11,8 +12,9 @@ SLICE_DIR := $(PNR_DIR)/rto_slice
 ENGINE_DIR := $(PNR_DIR)/rto_engine
 
 # The top is synthesized and laid out against the slice's own views
-SLICE_LIB := $(SLICE_DIR)/rto_slice.lib
+SLICE_LIB := $(SLICE_DIR)/rto_slice_SS.lib
 SLICE_LEF := $(SLICE_DIR)/rto_slice.lef
+SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_DIR)/rto_slice_$(corner).lib)
 $(SYNTH_DIR)/rto_engine/synth.v: $(SLICE_LIB)
 
 FLOW_COMMON := flow/kit.tcl flow/chip.cfg.tcl
@@ -45,14 +47,14 @@ $(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) 
     constraints/$(1).func.sdc $(PNR_DIR)/$(1)/8_eco.odb $(2)
 endef
 $(eval $(call level_inputs,rto_slice,))
-$(eval $(call level_inputs,rto_engine,$(SLICE_LEF) $(SLICE_LIB)))
+$(eval $(call level_inputs,rto_engine,$(SLICE_VIEWS)))
 $(SLICE_DIR)/views.digest: flow/abstract.tcl flow/rto_slice.cfg.tcl $(FLOW_COMMON) constraints/rto_slice.sdc \
-    constraints/rto_slice.views.sdc $(SLICE_DIR)/4_place.odb
+    constraints/rto_slice.views.sdc $(SLICE_DIR)/9_final.odb
 
 # One stage of one level, with its log and run time
 run_stage = \
 	start=$$(date +%s); \
-	DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
+	$(4) DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
 	SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_DIR) \
 	$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }; \
 	echo "$(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/$(1)/times.txt
@@ -108,8 +110,14 @@ endef
 $(SLICE_DIR)/rto_slice.gds: $(SLICE_DIR)/9_final.odb flow/gds.py
 	$(call stream_gds,$(SLICE_DIR)/9_final.def,$@,,)
 
-$(SLICE_LIB) $(SLICE_LEF) &: $(SLICE_DIR)/views.digest
-	@$(call run_stage,rto_slice,abstract,views)
+# Each corner's view in a session of its own
+$(ENGINE_DIR)/rto_engine.gds: $(ENGINE_DIR)/9_final.odb $(SLICE_DIR)/rto_slice.gds flow/gds.py
+	$(call stream_gds,$(ENGINE_DIR)/9_final.def,$@,$(SLICE_LEF),$(SLICE_DIR)/rto_slice.gds)
+
+$(SLICE_VIEWS) &: $(SLICE_DIR)/views.digest
+	@$(call run_stage,rto_slice,abstract,views_SS,CORNER=SS)
+	@$(call run_stage,rto_slice,abstract,views_TT,CORNER=TT)
+	@$(call run_stage,rto_slice,abstract,views_FF,CORNER=FF)
 
 # Level targets
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
@@ -122,12 +130,19 @@ slice-route: $(SLICE_DIR)/7_route.odb
 slice-eco: $(SLICE_DIR)/8_eco.odb
 slice-final: $(SLICE_DIR)/9_final.odb
 slice-gds: $(SLICE_DIR)/rto_slice.gds
-slice-views: $(SLICE_LIB) $(SLICE_LEF)
+slice-views: $(SLICE_VIEWS)
 engine-floorplan: $(ENGINE_DIR)/1_floorplan.odb
 engine-scan: $(ENGINE_DIR)/2_scan_swap.odb
 engine-pdn: $(ENGINE_DIR)/3_pdn.odb
 engine-place: $(ENGINE_DIR)/4_place.odb
+engine-cts: $(ENGINE_DIR)/5_cts.odb
+engine-groute: $(ENGINE_DIR)/6_groute.odb
+engine-route: $(ENGINE_DIR)/7_route.odb
+engine-eco: $(ENGINE_DIR)/8_eco.odb
+engine-final: $(ENGINE_DIR)/9_final.odb
+engine-gds: $(ENGINE_DIR)/rto_engine.gds
 place: slice-place engine-place
+layout: slice-gds slice-views engine-gds
 
 # Floorplan and scan check
 # The bad case edits the placed slice before the check and must make it fail on each item that it breaks.
@@ -154,7 +169,8 @@ check-floorplan-bad: $(SLICE_DIR)/4_place.odb
 
 # Pictures
 # The router's reader can't read the layout database, so OpenROAD draws them from the DEF, off screen.
-IMAGES := doc/images/rto_slice_placed.png doc/images/rto_engine_placed.png
+IMAGES := doc/images/rto_slice_placed.png doc/images/rto_engine_placed.png doc/images/rto_slice_routed.png \
+    doc/images/rto_engine_routed.png
 
 doc/images/rto_slice_placed.png: $(SLICE_DIR)/4_place.odb flow/image.tcl
 	mkdir -p $(@D)
@@ -167,6 +183,18 @@ doc/images/rto_engine_placed.png: $(ENGINE_DIR)/4_place.odb $(SLICE_LEF) flow/im
 	    IMAGE_RESOLUTION=0.25 openroad -no_splash -exit flow/image.tcl > $(ENGINE_DIR)/image.log 2>&1 \
 	    || { tail $(ENGINE_DIR)/image.log; exit 1; }
 
+doc/images/rto_slice_routed.png: $(SLICE_DIR)/9_final.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_DIR)/9_final.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
+	    openroad -no_splash -exit flow/image.tcl > $(SLICE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(SLICE_DIR)/image_routed.log; exit 1; }
+
+doc/images/rto_engine_routed.png: $(ENGINE_DIR)/9_final.odb $(SLICE_LEF) flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ENGINE_DIR)/9_final.def IMAGE_LEFS=$(SLICE_LEF) IMAGE_PNG=$@ \
+	    IMAGE_RESOLUTION=0.8 openroad -no_splash -exit flow/image.tcl > $(ENGINE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(ENGINE_DIR)/image_routed.log; exit 1; }
+
 images: $(IMAGES)
 
 # Early sign-off on the placed layouts
@@ -178,13 +206,15 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
-CI_STEPS := ci-signoff-slice ci-signoff-engine ci-place ci-equiv ci-early-slice ci-early-engine ci-check
+# Layout comes first, since the engine's configuration reads the slice's views.
+CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check
 
 ci-signoff-slice:
 	signoff run signoff/rto_slice.toml --only lock,design,bench
 
+# The engine's bench covers the slices where they stand, so its mutants are drawn over the modules of both levels.
 ci-signoff-engine:
-	signoff run signoff/rto_engine.toml --only lock,design,bench
+	signoff run signoff/rto_engine.toml --only lock,design,bench,mutants -j 12
 
 ci-place: slice-place engine-place
 
@@ -210,8 +240,52 @@ ci:
 	echo "ci: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
+# Sign-off
+# Rebuilds both levels to GDS, runs the sign-off command on the slice and then on the engine (whose levels check reads
+# the slice's report), flat timing across both levels, and the project's own checks on the final layouts. It runs
+# outside CI, and each step runs even when an earlier one failed.
+SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own
+
+signoff-slice:
+	signoff run signoff/rto_slice.toml
+
+signoff-engine:
+	signoff run signoff/rto_engine.toml
+
+signoff-own:
+	$(MAKE) --no-print-directory check-own CHECK_STAGE=9_final
+
+signoff:
+	@passed=0; failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed steps:$$failed"; fi; \
+	echo "signoff: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+# Hand-off views of both levels, collected from the final stages
+HANDOFF_DIR := build/handoff
+HANDOFF_FILES := $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/9_final.v $(SLICE_DIR)/9_final.spef \
+    $(ENGINE_DIR)/rto_engine.gds $(ENGINE_DIR)/9_final.v $(ENGINE_DIR)/9_final.spef
+
+handoff: layout
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine
+	cp $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(HANDOFF_DIR)/rto_slice/
+	cp $(SLICE_DIR)/9_final.v $(HANDOFF_DIR)/rto_slice/rto_slice.v
+	cp $(SLICE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_slice/rto_slice.spef
+	cp $(ENGINE_DIR)/rto_engine.gds $(HANDOFF_DIR)/rto_engine/
+	cp $(ENGINE_DIR)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
+	cp $(ENGINE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
+	cp constraints/rto_slice*.sdc $(HANDOFF_DIR)/rto_slice/
+	cp constraints/rto_engine*.sdc $(HANDOFF_DIR)/rto_engine/
+	ls -R $(HANDOFF_DIR)
+
 FORCE:
 
-.PHONY: FORCE slice-floorplan slice-scan slice-pdn slice-place slice-views engine-floorplan engine-scan engine-pdn \
-    engine-place place check-floorplan check-floorplan-bad images early-slice early-engine ci $(CI_STEPS)
+.PHONY: FORCE slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-groute slice-route slice-eco \
+    slice-final slice-gds slice-views engine-floorplan engine-scan engine-pdn engine-place engine-cts engine-groute \
+    engine-route engine-eco engine-final engine-gds place layout check-floorplan check-floorplan-bad images early-slice early-engine ci $(CI_STEPS) signoff handoff $(SIGNOFF_STEPS)
 .PRECIOUS: %.digest $(PNR_DIR)/%.odb

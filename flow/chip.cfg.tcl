@@ -21,9 +21,20 @@ set cfg(m8_pitch_target) 10.8
 set cfg(m9_width) 1.6
 set cfg(m9_pitch) 32.0
 
+# Modes timed together after the tree, the first one the main mode
+set cfg(modes) {func shift bist}
+
 # Cells
 set cfg(site) asap7sc7p5t
 set cfg(tap_cell) TAPCELL_ASAP7_75t_R
 set cfg(tap_distance) 25
+# Fill in every flavor, since a gap takes the threshold implant of the cells beside it
+set cfg(fill_cells) {}
+foreach flavor {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend cfg(fill_cells) ${cell}_ASAP7_75t_$flavor
+  }
+}
+set cfg(port_buffer) BUFx2_ASAP7_75t_R
 set cfg(scan_cell_map) {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set cfg(dont_use) {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx* DFFLQ* SDFL* DFFASRHQN* DHL* DLL* ICG*}

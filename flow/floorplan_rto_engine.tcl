@@ -32,10 +32,14 @@ initialize_floorplan -site $cfg(site) \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # Slices: bottom row west to east in R0, top row mirrored about the spine so that slice i faces slice i+4
+# Each column starts on an M5 track, since the slice's pins stand on its own M5 tracks and the top's wires reach
+# them only on the same grid. Mirroring about the x axis keeps them there.
 set bottom_y $cfg(strip_south)
 set top_y [expr {$cfg(strip_south) + $slice_height + $cfg(spine)}]
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set track_step [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
 for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {$cfg(strip_west) + $column * ($slice_width + $cfg(channel))}]
+  set x [snap [expr {$cfg(strip_west) + $column * ($slice_width + $cfg(channel))}] $track_step]
   place_macro -macro_name [$slice($column) getName] -location [list $x $bottom_y] -orientation R0 -exact
   place_macro -macro_name [$slice([expr {$column + $columns}]) getName] -location [list $x $top_y] \
     -orientation MX -exact
@@ -46,6 +50,15 @@ foreach index $slices {
 
 tapcell -distance $cfg(tap_distance) -tapcell_master $cfg(tap_cell) -endcap_master $cfg(tap_cell) \
   -halo_width_x $cfg(slice_halo) -halo_width_y $cfg(slice_halo)
+
+# Spine
+# The spine carries the broadcasts and the expiry buses between the two rows of slice pins. Left open, the placer
+# filled it with the merge queues, whose pins then competed with about 390 wires passing on M2 to M6. A soft
+# blockage keeps the placer out and still lets repair put repeaters there.
+set spine_y0 [expr {$cfg(strip_south) + $slice_height}]
+set spine [odb::dbBlockage_create $block [expr {round($cfg(strip_west) * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
+  [expr {round(($die_width - $cfg(strip_east)) * $dbu)}] [expr {round(($spine_y0 + $cfg(spine)) * $dbu)}]]
+$spine setSoft
 
 # Strips
 # The distributor and time base stand in the west strip, the merge's request registers in the east strip, and the

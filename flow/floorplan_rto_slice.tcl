@@ -73,6 +73,32 @@ foreach inst $macros index {0 1 2 3 4 5 6 7} {
 }
 set pair_channel [expr {floor(($core_width - $macro_width) / 4.0 / $site_width) * $site_width}]
 
+# The macros' pins stand on their M4 edge one M4 track pitch apart, so the row sits at the first height from the
+# core edge up that puts them on the M4 tracks. The router finds no way into a pin between two tracks.
+set m4_tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_origin [lindex $m4_tracks 0]
+set track_step [expr {[lindex $m4_tracks 1] - $track_origin}]
+set macro_y ""
+foreach inst $macros {
+  set pin_y ""
+  foreach mterm [[$inst getMaster] getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {$pin_y eq "" && [[$box getTechLayer] getName] eq "M4"} {
+          set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+      }
+    }
+  }
+  set y [expr {round($core_y0 * $dbu)}]
+  set y [expr {$y + (($track_origin - $y - $pin_y) % $track_step + $track_step) % $track_step}]
+  if {$macro_y ne "" && $y != $macro_y} {
+    error "floorplan: the macros' M4 pins need different row heights"
+  }
+  set macro_y $y
+}
+set macro_y [expr {$macro_y / double($dbu)}]
+
 # The west half starts at the west edge and the east half ends at the east edge, so any spare width
 # lies between the ring and histogram halves.
 set x $core_x0
@@ -83,7 +109,7 @@ foreach inst $macros {
   if {$index == 4} {
     set x [expr {$core_x0 + $core_width - $east_width - 2 * $pair_channel}]
   }
-  place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation $orient -exact
+  place_macro -macro_name [$inst getName] -location [list $x $macro_y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
   set x [expr {$x + $width}]
   if {$index % 2 == 0} {
@@ -91,7 +117,7 @@ foreach inst $macros {
   }
   incr index
 }
-puts [format "floorplan: macro channels %.3f um" $pair_channel]
+puts [format "floorplan: macro channels %.3f um, macro row at y = %.3f um" $pair_channel $macro_y]
 
 # Collar registers
 # Each macro's collar registers stand in the channel that its pins face, so that the compare logic between

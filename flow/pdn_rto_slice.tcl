@@ -51,9 +51,14 @@ foreach net_name {VDD VSS} phase {0.0 0.5} {
         continue
       }
       foreach y $sites {
+        set y0 [expr {round(($y - $site_height / 2.0) * $dbu)}]
+        set y1 [expr {round(($y + $site_height / 2.0) * $dbu)}]
+        # Straps stop short of the macros' halos, so a site there has no metal under it.
+        if {$y0 < [$box yMin] || $y1 > [$box yMax]} {
+          continue
+        }
         set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m5 [$box xMin] [expr {round(($y - $site_height / 2.0) * $dbu)}] \
-          [$box xMax] [expr {round(($y + $site_height / 2.0) * $dbu)}]
+        odb::dbBox_create $bpin $m5 [$box xMin] $y0 [$box xMax] $y1
         $bpin setPlacementStatus FIRM
         incr pins
       }

@@ -11,6 +11,27 @@ global_placement -timing_driven -routability_driven -density $cfg(density) -rand
 
 source [file dirname [info script]]/scan_stitch.tcl
 
+# A buffer at every port. buffer_ports passes over inputs that case analysis holds, so those get theirs here.
+buffer_ports -inputs -outputs
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND}
+      || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  insert_buffer -net [$net getName] -buffer_cell $cfg(port_buffer) -buffer_name input_buffer
+}
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

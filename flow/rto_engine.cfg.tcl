@@ -6,7 +6,7 @@ source [file dirname [info script]]/chip.cfg.tcl
 set cfg(netlist) $::env(NETLIST)
 set cfg(sdc) $::env(SDC)
 set cfg(extra_lefs) [list $::env(SLICE_VIEWS)/rto_slice.lef]
-set cfg(extra_libs) [list $::env(SLICE_VIEWS)/rto_slice.lib]
+set cfg(extra_libs) [list $::env(SLICE_VIEWS)/rto_slice_CORNER.lib]
 
 # Floorplan
 set cfg(margin_south) 1.08
@@ -39,3 +39,23 @@ set cfg(scan_clock_chains) {clk 3 pclk 1}
 set cfg(scan_band) 2.16
 set cfg(scan_pins_north) 0
 set cfg(async_inputs) {rst_n presetn bist_mode bist_start}
+
+# Clock tree
+# The slices' clock pins stay on the tree, which allows for their insertion delay from their timing views.
+set cfg(clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_SL
+set cfg(clock_max_skew) 20
+set cfg(clock_max_slew) 45
+set cfg(detached_clock_pins) {}
+
+# Repair after the tree
+set cfg(setup_margin) 10
+set cfg(hold_margin) 15
+set cfg(tight_outputs) {}
+
+# Routing
+set cfg(layer_adjustments) {M2-M7 0.25}
+
+# ECO on the routed database
+set cfg(eco_setup_margin) 0
+set cfg(eco_hold_margin) 5

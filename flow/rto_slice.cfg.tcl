@@ -10,10 +10,11 @@ set cfg(extra_lefs) {}
 set cfg(extra_libs) {}
 
 # Floorplan
-# The pins sit in the 1.08 um above the rows, clear of the supply straps.
+# The pins sit in the 1.08 um above the rows, clear of the supply straps. The south margin is a multiple of both the
+# row height and the M4 pitch, so that the macro row is flush with the core edge and its pins are on M4 tracks.
 set cfg(utilization) 0.52
 set cfg(margin_x) 0.0
-set cfg(margin_south) 0.27
+set cfg(margin_south) 2.16
 set cfg(margin_north) 1.08
 set cfg(macro_halo) 1.08
 
@@ -29,9 +30,29 @@ set cfg(min_layer) M2
 set cfg(max_layer) M5
 set cfg(density) 0.62
 set cfg(layer_adjustment) 0.25
+set cfg(layer_adjustments) {M2-M5 0.25}
 
 # Scan: one clock over every open chain port, pins on the north edge
 set cfg(scan_clock_chains) {clk all}
 set cfg(scan_band) 1.08
 set cfg(scan_pins_north) 1
 set cfg(async_inputs) {}
+
+# Clock tree
+set cfg(clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_SL
+set cfg(clock_max_skew) 20
+set cfg(clock_max_slew) 45
+set cfg(detached_clock_pins) {rclk wclk}
+
+# Repair after the tree
+set cfg(setup_margin) 10
+set cfg(hold_margin) 15
+# The top times the chain outputs at 1 GHz in function mode, from the top row's slices down to its south pins, and
+# has about 130 ps less for them than the slice's own budget assumes.
+set cfg(tight_outputs) {scan_out*}
+set cfg(tight_output_share) 0.75
+
+# ECO on the routed database
+set cfg(eco_setup_margin) 0
+set cfg(eco_hold_margin) 5

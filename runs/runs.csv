@@ -15,3 +15,13 @@ slice_place_final,rto_slice,placement,58.7,0.0,,,,3519,slice_place_collars.rst
 slice_place_final,rto_slice,global route estimate,58.6,0.0,,6,,3519,slice_place_collars.rst
 engine_place_final,rto_engine,placement,45.9,0.0,,,,2338,engine_place_strips.rst
 engine_place_final,rto_engine,global route estimate,4.3,0.0,,73,,2338,engine_place_strips.rst
+slice_route_flat_copy,rto_slice,detailed route,35.0,0.0,11.2,10,0,3592,slice_route.rst
+engine_route_spine_open,rto_engine,global route,24.2,0.0,15.0,80,,2432,engine_route.rst
+engine_route_spine_blocked,rto_engine,global route,11.6,0.0,15.2,53,,2729,engine_route.rst
+engine_route_scan_out,rto_engine,detailed route,-68.3,-169.2,10.4,81,0,2944,engine_route.rst
+slice_route_scenes,rto_slice,global route,47.6,0.0,12.8,10,,3607,slice_route.rst
+slice_route_scenes,rto_slice,final,52.0,0.0,14.2,,0,3607,slice_route.rst
+slice_route_flush,rto_slice,global route,26.6,0.0,15.0,3,,3629,slice_route.rst
+slice_route_flush,rto_slice,final,51.0,0.0,11.6,,0,3629,slice_route.rst
+engine_route_final,rto_engine,global route,-7.9,-26.8,-0.2,76,,2834,engine_route.rst
+engine_route_final,rto_engine,final,27.1,0.0,13.7,,0,2834,engine_route.rst

@@ -4,6 +4,8 @@ design = "designs/rto_engine.json"
 
 [files]
 synth = "build/synth/rto_engine/synth.v"
+def = "build/pnr/rto_engine/9_final.def"
+gds = "build/pnr/rto_engine/rto_engine.gds"
 
 [[mode]]
 name = "func"
@@ -17,9 +19,12 @@ sdc = ["constraints/rto_engine.shift.sdc"]
 name = "bist"
 sdc = ["constraints/rto_engine.bist.sdc"]
 
-# Slices
+# Slices, from their own final layout: one timing view per corner, each written in a session of its own
 [[macro]]
 name = "rto_slice"
+lef = "build/pnr/rto_slice/rto_slice.lef"
+gds = "build/pnr/rto_slice/rto_slice.gds"
+lib = { slow = "build/pnr/rto_slice/rto_slice_SS.lib", typical = "build/pnr/rto_slice/rto_slice_TT.lib", fast = "build/pnr/rto_slice/rto_slice_FF.lib" }
 
 # Macros inside the slices: the project's models, and run-time views without the macros' own power
 [[macro]]

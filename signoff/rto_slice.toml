@@ -4,6 +4,8 @@ design = "designs/rto_slice.json"
 
 [files]
 synth = "build/synth/rto_slice/synth.v"
+def = "build/pnr/rto_slice/9_final.def"
+gds = "build/pnr/rto_slice/rto_slice.gds"
 
 [[mode]]
 name = "func"
@@ -53,3 +55,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# The slice's clock gates take scan_en as their test enable, and its reset arrives registered from the top, which
+# applies the test-mode bypass there, so test_mode has no load inside the slice. The pin stays so that every slice
+# pin of the test interface lines up with the top's test buses.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test-mode reset bypass is applied at the top; the slice's clock gates use scan_en"
