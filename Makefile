@@ -50,6 +50,8 @@ $(eval $(call level_inputs,rto_slice,))
 $(eval $(call level_inputs,rto_engine,$(SLICE_VIEWS)))
 $(SLICE_DIR)/views.digest: flow/abstract.tcl flow/rto_slice.cfg.tcl $(FLOW_COMMON) constraints/rto_slice.sdc \
     constraints/rto_slice.views.sdc $(SLICE_DIR)/9_final.odb
+$(ENGINE_DIR)/views.digest: flow/abstract.tcl flow/rto_engine.cfg.tcl $(FLOW_COMMON) constraints/rto_engine.sdc \
+    constraints/rto_engine.views.sdc $(ENGINE_DIR)/9_final.odb $(SLICE_VIEWS)
 
 # One stage of one level, with its log and run time
 run_stage = \
@@ -119,6 +121,13 @@ $(SLICE_VIEWS) &: $(SLICE_DIR)/views.digest
 	@$(call run_stage,rto_slice,abstract,views_TT,CORNER=TT)
 	@$(call run_stage,rto_slice,abstract,views_FF,CORNER=FF)
 
+ENGINE_VIEWS := $(ENGINE_DIR)/rto_engine.lef $(foreach corner,SS TT FF,$(ENGINE_DIR)/rto_engine_$(corner).lib)
+
+$(ENGINE_VIEWS) &: $(ENGINE_DIR)/views.digest
+	@$(call run_stage,rto_engine,abstract,views_SS,CORNER=SS)
+	@$(call run_stage,rto_engine,abstract,views_TT,CORNER=TT)
+	@$(call run_stage,rto_engine,abstract,views_FF,CORNER=FF)
+
 # Level targets
 slice-floorplan: $(SLICE_DIR)/1_floorplan.odb
 slice-scan: $(SLICE_DIR)/2_scan_swap.odb
@@ -141,6 +150,7 @@ engine-route: $(ENGINE_DIR)/7_route.odb
 engine-eco: $(ENGINE_DIR)/8_eco.odb
 engine-final: $(ENGINE_DIR)/9_final.odb
 engine-gds: $(ENGINE_DIR)/rto_engine.gds
+engine-views: $(ENGINE_VIEWS)
 place: slice-place engine-place
 layout: slice-gds slice-views engine-gds
 
@@ -212,9 +222,10 @@ CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice 
 ci-signoff-slice:
 	signoff run signoff/rto_slice.toml --only lock,design,bench
 
-# The engine's bench covers the slices where they stand, so its mutants are drawn over the modules of both levels.
+# The engine's bench covers the slices where they stand, so its coverage and mutants take in the modules of both
+# levels. Coverage joined at the RTL freeze.
 ci-signoff-engine:
-	signoff run signoff/rto_engine.toml --only lock,design,bench,mutants -j 12
+	signoff run signoff/rto_engine.toml --only lock,design,bench,coverage,mutants -j 12
 
 ci-place: slice-place engine-place
 
@@ -268,15 +279,15 @@ signoff:
 # Hand-off views of both levels, collected from the final stages
 HANDOFF_DIR := build/handoff
 HANDOFF_FILES := $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/9_final.v $(SLICE_DIR)/9_final.spef \
-    $(ENGINE_DIR)/rto_engine.gds $(ENGINE_DIR)/9_final.v $(ENGINE_DIR)/9_final.spef
+    $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(ENGINE_DIR)/9_final.v $(ENGINE_DIR)/9_final.spef
 
-handoff: layout
+handoff: layout engine-views
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine
 	cp $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(HANDOFF_DIR)/rto_slice/
 	cp $(SLICE_DIR)/9_final.v $(HANDOFF_DIR)/rto_slice/rto_slice.v
 	cp $(SLICE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_slice/rto_slice.spef
-	cp $(ENGINE_DIR)/rto_engine.gds $(HANDOFF_DIR)/rto_engine/
+	cp $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(HANDOFF_DIR)/rto_engine/
 	cp $(ENGINE_DIR)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
 	cp $(ENGINE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
 	cp constraints/rto_slice*.sdc $(HANDOFF_DIR)/rto_slice/
@@ -287,5 +298,5 @@ FORCE:
 
 .PHONY: FORCE slice-floorplan slice-scan slice-pdn slice-place slice-cts slice-groute slice-route slice-eco \
     slice-final slice-gds slice-views engine-floorplan engine-scan engine-pdn engine-place engine-cts engine-groute \
-    engine-route engine-eco engine-final engine-gds place layout check-floorplan check-floorplan-bad images early-slice early-engine ci $(CI_STEPS) signoff handoff $(SIGNOFF_STEPS)
+    engine-route engine-eco engine-final engine-gds engine-views place layout check-floorplan check-floorplan-bad images early-slice early-engine ci $(CI_STEPS) signoff handoff $(SIGNOFF_STEPS)
 .PRECIOUS: %.digest $(PNR_DIR)/%.odb
