@@ -1043,32 +1043,55 @@ module rto_engine_tb;
           worst_ack = value;
       end
 
-    // ACK moved k cycles before the decision: k >= 3 wins, k <= 2 loses
+    // ACK moved k cycles before the decision: k >= 3 wins, k <= 2 loses. At 6 to 8 cycles the ACK clears the
+    // oldest entry while the scanner finds and reads it, and the search must hand over to the next entry. Each round takes one path of every slice, on one bank and on local paths that differ between slices,
+    // so that the decisions and ACKs of a round never share a cycle.
     reg_write(ADDR_CTRL, 1);
     for (int phase = 0; phase < 4; phase++)
-      for (int k = 0; k <= 5; k++) begin
-        path = 8 * (8 + phase) + k;
-        tsn = next_tsn[path];
-        id = send_next(path, 0, cycle + 2);
-        wait_moved(id, 50);
-        stamp = moved_at(id);
-        decision = expected_decision(path, stamp, 40);
-        id = queue_ack(path, tsn, decision - k);
-        wait_moved(id, 100);
-        if (moved_at(id) != decision - k)
-          fail($sformatf("boundary ACK moved in cycle %0d, not %0d", moved_at(id), decision - k));
-        while (cycle < decision + 24)
+      for (int k = 0; k <= 12; k++) begin
+        int round_paths[$];
+        int round_tsn[$];
+        longint round_stamp[$];
+        longint round_decision[$];
+        int round_ids[$];
+        longint last;
+        for (int slice = 0; slice < 8; slice++) begin
+          int local_path;
+          local_path = 4 * ((slice + k + phase) % 8) + phase;
+          if (local_path >= model.paths_per_slice)
+            continue;
+          path = 8 * local_path + slice;
+          round_paths.push_back(path);
+          round_tsn.push_back(next_tsn[path]);
+          round_ids.push_back(send_next(path, 0, cycle + 2));
+        end
+        last = 0;
+        foreach (round_paths[i]) begin
+          wait_moved(round_ids[i], 50);
+          round_stamp.push_back(moved_at(round_ids[i]));
+          round_decision.push_back(expected_decision(round_paths[i], round_stamp[i], 40));
+          round_ids[i] = queue_ack(round_paths[i], round_tsn[i], round_decision[i] - k);
+          if (round_decision[i] > last)
+            last = round_decision[i];
+        end
+        while (cycle < last + 24)
           @(tick);
-        wait_rtx(path, tsn, 0, index);
-        if (k >= 3 && index >= 0)
-          fail($sformatf("path %0d: ACK %0d cycles before the decision lost to the expiry", path, k));
-        if (k <= 2 && index < 0)
-          fail($sformatf("path %0d: ACK %0d cycles before the decision won; the interface has the expiry win", path,
-                         k));
-        if (index >= 0) begin
-          edges = rtx_log[index].first_valid - (stamp + rtx_log[index].age) + 1;
-          if (edges > worst_expiry)
-            worst_expiry = edges;
+        foreach (round_paths[i]) begin
+          path = round_paths[i];
+          if (moved_at(round_ids[i]) != round_decision[i] - k)
+            fail($sformatf("boundary ACK of path %0d moved in cycle %0d, not %0d", path, moved_at(round_ids[i]),
+                           round_decision[i] - k));
+          wait_rtx(path, round_tsn[i], 0, index);
+          if (k >= 3 && index >= 0)
+            fail($sformatf("path %0d: ACK %0d cycles before the decision lost to the expiry", path, k));
+          if (k <= 2 && index < 0)
+            fail($sformatf("path %0d: ACK %0d cycles before the decision won; the interface has the expiry win", path,
+                           k));
+          if (index >= 0) begin
+            edges = rtx_log[index].first_valid - (round_stamp[i] + rtx_log[index].age) + 1;
+            if (edges > worst_expiry)
+              worst_expiry = edges;
+          end
         end
       end
 
@@ -1774,7 +1797,7 @@ module rto_engine_tb;
     longint target;
     int skews_seen[13];
     int held_trials;
-    watchdog_cycles = 45000;
+    watchdog_cycles = 90000;
     start_run();
     reg_write(ADDR_CTRL, 1);
     reg_write(ADDR_TIMEOUT_DEFAULT, 200);
@@ -1979,6 +2002,62 @@ module rto_engine_tb;
       wait_cycles(20);
     end
     check_counters("full input queues");
+
+    // Every ring wrapped with a full window outstanding, one slice at a time. Path p first acknowledges enough TSNs
+    // that its newest entry sits in slot p[7:3], so the last sends of the slice end in different slots. With the
+    // timeout then lowered, the first request of each path must name its oldest TSN, which the head pointer alone
+    // tells apart from the others.
+    for (int slice = 0; slice < 8; slice++) begin
+      int wrap_paths[$];
+      int wrap_base[$];
+      int wrap_acked[$];
+      int wrap_first[$];
+      int log_start;
+      int most;
+      for (int local_path = 0; local_path < model.paths_per_slice; local_path++) begin
+        path = 8 * local_path + slice;
+        wrap_paths.push_back(path);
+        wrap_base.push_back(next_tsn[path]);
+        wrap_acked.push_back(1 + ((local_path - next_tsn[path] - 32) % 32 + 32) % 32);
+        wrap_first.push_back(-1);
+      end
+      for (int i = 0; i < 32; i++)
+        foreach (wrap_paths[j])
+          void'(send_next(wrap_paths[j], 0, cycle + 2));
+      wait_records_out(1500);
+      most = 0;
+      foreach (wrap_paths[j])
+        if (wrap_acked[j] > most)
+          most = wrap_acked[j];
+      for (int i = 0; i < most; i++)
+        foreach (wrap_paths[j])
+          if (i < wrap_acked[j])
+            void'(queue_ack(wrap_paths[j], wrap_base[j] + i, cycle + 2));
+      wait_records_out(1500);
+      for (int i = 0; i < most; i++)
+        foreach (wrap_paths[j])
+          if (i < wrap_acked[j])
+            void'(send_next(wrap_paths[j], 0, cycle + 2));
+      wait_records_out(1500);
+      wait_cycles(20);
+
+      log_start = rtx_log.size();
+      reg_write(ADDR_TIMEOUT_DEFAULT, 200);
+      for (int waited = 0; waited < 3000 && open_count() > 0; waited++)
+        @(tick);
+      if (open_count() > 0)
+        fail($sformatf("slice %0d: %0d wrapped entries never expired", slice, open_count()));
+      for (int i = log_start; i < rtx_log.size(); i++)
+        foreach (wrap_paths[j])
+          if (rtx_log[i].path == wrap_paths[j] && wrap_first[j] < 0)
+            wrap_first[j] = rtx_log[i].tsn;
+      foreach (wrap_paths[j])
+        if (wrap_first[j] != wrap_base[j] + wrap_acked[j])
+          fail($sformatf("path %0d: first request of a wrapped ring names TSN %0d, oldest is TSN %0d", wrap_paths[j],
+                         wrap_first[j], wrap_base[j] + wrap_acked[j]));
+      reg_write(ADDR_TIMEOUT_DEFAULT, 50000);
+    end
+    check_counters("wrapped rings");
   endtask
 
   // Bimodal round-trip times across halvings
@@ -1989,9 +2068,45 @@ module rto_engine_tb;
     bit done;
     int paths[$];
     longint halve_start;
+    longint halve_gap;
+    int sample_base[$];
     longint next_loss;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 40000;
     start_run();
+
+    // A halving tick in the middle of a HIST_SHIFT clear halves nothing, since the buckets are zero, and must not
+    // be kept for later. We time the tick from the spacing of two back-to-back register writes, then acknowledge
+    // 18 samples on local path 31 of every slice right after the clear, before a held-over sweep would reach that
+    // path's words, and with MIN_SAMPLES at 16 each path must learn its timeout.
+    reg_write(ADDR_TIMEOUT_DEFAULT, 20000);
+    reg_write(ADDR_MIN_SAMPLES, 16);
+    for (int i = 0; i < 8; i++)
+      paths.push_back(8 * (model.paths_per_slice - 1) + i);
+    foreach (paths[i])
+      sample_base.push_back(next_tsn[paths[i]]);
+    for (int n = 0; n < 18; n++)
+      foreach (paths[i])
+        void'(send_next(paths[i], 0, cycle + 2));
+    wait_records_out(400);
+    reg_write(ADDR_HALVE_PERIOD, 0);
+    halve_start = apb_end_cycle;
+    reg_write(ADDR_HALVE_PERIOD, 0);
+    halve_gap = apb_end_cycle - halve_start;
+    reg_write(ADDR_HALVE_PERIOD, halve_gap + 30);
+    reg_write(ADDR_HIST_SHIFT, 8);
+    for (int n = 0; n < 18; n++)
+      foreach (paths[i])
+        void'(queue_ack(paths[i], sample_base[i] + n, apb_end_cycle + 80 + 8 * n + i));
+    reg_write(ADDR_HALVE_PERIOD, 0);
+    wait_records_out(400);
+    wait_cycles(2700);
+    foreach (paths[i]) begin
+      check_path_timeout(paths[i], "samples after a clear with a halving tick", value);
+      if (!value[31])
+        fail($sformatf("path %0d: 18 samples after the clear, PATH_TIMEOUT %h not learned", paths[i], value));
+    end
+    reg_write(ADDR_MIN_SAMPLES, 32);
+    paths.delete();
 
     // Timeouts stay at the default while the histograms fill, so that the slow mode is not cut short
     reg_write(ADDR_CTRL, 1);
