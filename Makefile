@@ -178,31 +178,20 @@ check-floorplan-bad: $(SLICE_DIR)/4_place.odb
 	@echo "check-floorplan-bad: the bad case failed as expected"
 
 # Pictures
-# The router's reader can't read the layout database, so OpenROAD draws them from the DEF, off screen.
-IMAGES := doc/images/rto_slice_placed.png doc/images/rto_engine_placed.png doc/images/rto_slice_routed.png \
-    doc/images/rto_engine_routed.png
-
-doc/images/rto_slice_placed.png: $(SLICE_DIR)/4_place.odb flow/image.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_DIR)/4_place.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.1 \
-	    openroad -no_splash -exit flow/image.tcl > $(SLICE_DIR)/image.log 2>&1 || { tail $(SLICE_DIR)/image.log; exit 1; }
-
-doc/images/rto_engine_placed.png: $(ENGINE_DIR)/4_place.odb $(SLICE_LEF) flow/image.tcl
-	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ENGINE_DIR)/4_place.def IMAGE_LEFS=$(SLICE_LEF) IMAGE_PNG=$@ \
-	    IMAGE_RESOLUTION=0.25 openroad -no_splash -exit flow/image.tcl > $(ENGINE_DIR)/image.log 2>&1 \
-	    || { tail $(ENGINE_DIR)/image.log; exit 1; }
+# The router's reader can't read the layout database, so OpenROAD draws them from the DEF, off screen. One routed
+# picture per level, drawn coarse enough (um per pixel) to keep each file near 100 KB.
+IMAGES := doc/images/rto_slice_routed.png doc/images/rto_engine_routed.png
 
 doc/images/rto_slice_routed.png: $(SLICE_DIR)/9_final.odb flow/image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_DIR)/9_final.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.2 \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(SLICE_DIR)/9_final.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.35 \
 	    openroad -no_splash -exit flow/image.tcl > $(SLICE_DIR)/image_routed.log 2>&1 \
 	    || { tail $(SLICE_DIR)/image_routed.log; exit 1; }
 
 doc/images/rto_engine_routed.png: $(ENGINE_DIR)/9_final.odb $(SLICE_LEF) flow/image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ENGINE_DIR)/9_final.def IMAGE_LEFS=$(SLICE_LEF) IMAGE_PNG=$@ \
-	    IMAGE_RESOLUTION=0.8 openroad -no_splash -exit flow/image.tcl > $(ENGINE_DIR)/image_routed.log 2>&1 \
+	    IMAGE_RESOLUTION=1.0 openroad -no_splash -exit flow/image.tcl > $(ENGINE_DIR)/image_routed.log 2>&1 \
 	    || { tail $(ENGINE_DIR)/image_routed.log; exit 1; }
 
 images: $(IMAGES)

@@ -1,4 +1,4 @@
-# rto_engine constraints for every mode, in ps and fF, read through a mode file that sets rto_mode
+# rto_engine constraints for every mode, in ps and fF, read through a file that sets rto_mode (func, shift, bist or views)
 
 # Clocks
 # In scan shift the tester runs both clocks at 100 MHz.
@@ -34,10 +34,16 @@ switch $rto_mode {
         # Scan: reset synchronizers bypassed and clock gates open, scan_en left free so that shift and capture are timed
         set_case_analysis 1 [get_ports test_mode]
     }
+    views {
+        # The timing views leave every mode pin free, so that they hold the arcs of all three modes.
+    }
 }
 
 # Boundary drive and load
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The views leave the driver out, since it would count into every arc and the level above has drivers of its own.
+if {$rto_mode ne "views"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Timing derates

@@ -354,8 +354,14 @@ row holds ``u_slice_4`` to ``u_slice_7`` mirrored (MX) with pins on their south 
 across the spine.
 
 Inside a slice the eight macros stand in one row along the edge away from the spine, ring banks in the west half and
-histogram banks in the east half, flush with the core edge. Their pins are all on the left edge on M4, so each faces a
-logic channel. The logic fills the band between the macros and the pin edge. Slice pins are on M5 along the spine
+histogram banks in the east half, flush with the core edge. Their pins are all on the left edge on M4. The macros
+stand in back-to-back pairs (one mirrored, MY), so four channels of about 12 um each face two pin edges, and each
+collar's registers are held in the channel that its macro's pins face. The macro row sits 2.16 um above the die edge,
+which puts the macros' M4 pins on the M4 track grid.
+
+As built, the slice is 116.5 x 92.1 um with 55% of its core in cells and macros, and the engine is 524.2 x 210.3 um
+(2.49:1). Both came out a little smaller than the plan, since the first synthesis gave 20,476 cells per slice against
+the estimate of 25,000. The logic fills the band between the macros and the pin edge. Slice pins are on M5 along the spine
 edge: records in at the west end, expiries out at the east end, and configuration, status, BIST, scan and clock
 between them.
 

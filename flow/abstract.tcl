@@ -1,4 +1,4 @@
-# Slice views for the top, one corner a session: abstract LEF and a Liberty timing model
+# Views of a level for the one above, one corner a session: abstract LEF and a Liberty timing model
 #
 # With several corners loaded, every model gets the slow corner's clock-to-output, which hides hold at the top.
 

@@ -64,10 +64,68 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Supply straps that reach the rows: M5 straps over a macro or its halo cross no rail
+set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
+set straps {VDD {} VSS {}}
+if {[dict size $detached] > 0} {
+  set halo [expr {round($cfg(macro_halo) * $dbu)}]
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box getTechLayer] ne $m5 || [$box getDY] < [$box getDX]} {
+          continue
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set over_macro 0
+        foreach inst [dict keys $detached] {
+          set bbox [$inst getBBox]
+          if {$x > [$bbox xMin] - $halo && $x < [$bbox xMax] + $halo} {
+            set over_macro 1
+          }
+        }
+        if {!$over_macro} {
+          dict lappend straps $net_name [list $x [$box yMin] [$box yMax]]
+        }
+      }
+    }
+  }
+}
+
+# Centre of the strap pair nearest to x whose straps both pass height y
+proc nearest_strap_pair {straps x y} {
+  set best ""
+  foreach strap [dict get $straps VDD] {
+    lassign $strap vdd_x y0 y1
+    if {$y < $y0 || $y > $y1} {
+      continue
+    }
+    set vss_x ""
+    foreach other [dict get $straps VSS] {
+      lassign $other other_x other_y0 other_y1
+      if {$y >= $other_y0 && $y <= $other_y1 && ($vss_x eq "" || abs($other_x - $vdd_x) < abs($vss_x - $vdd_x))} {
+        set vss_x $other_x
+      }
+    }
+    if {$vss_x eq ""} {
+      continue
+    }
+    set centre [expr {($vdd_x + $vss_x) / 2}]
+    if {$best eq "" || abs($centre - $x) < abs($best - $x)} {
+      set best $centre
+    }
+  }
+  return $best
+}
+
 # Each macro gets a leaf buffer of its own, fed from the net of the nearest register leaf. Its two clock pins load as
 # much as a full leaf, so hanging them on an existing leaf made that leaf's registers and the macro 60 ps late, and a
 # copy of the leaf's small buffer left the macro 25 ps behind its registers. The largest tree buffer drives them.
+# These buffers draw the most current of any cell in the slice. Beside the macro pins, at the end of a channel, the
+# first one fed its 45 uA through 4.2 um of 18 nm rail and dropped 7.4 mV, so each stands across the strap pair
+# nearest to its macro's pins instead, a few um further from them.
 set macro_buffer [[ord::get_db] findMaster [lindex $cfg(clock_buffers) end]]
+set buffer_width [$macro_buffer getWidth]
 set index 0
 dict for {inst iterms} $detached {
   lassign [[lindex $iterms 0] getAvgXY] found x y
@@ -89,10 +147,15 @@ dict for {inst iterms} $detached {
   foreach iterm $iterms {
     $iterm connect $net
   }
+  set pin_x $x
+  set strap_x [nearest_strap_pair $straps $x $y]
+  if {$strap_x ne ""} {
+    set x [expr {$strap_x - $buffer_width / 2}]
+  }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s on a buffer beside %s, %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / double($dbu)}]]
+  puts [format "cts: %s on a buffer beside %s, %.1f um away, %.1f um from its pins" [$inst getName] \
+    [$best getName] [expr {$best_distance / double($dbu)}] [expr {abs($x + $buffer_width / 2 - $pin_x) / double($dbu)}]]
   incr index
 }
 global_connect

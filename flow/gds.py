@@ -2,6 +2,7 @@
 #
 # klayout -zz -r flow/gds.py -rd tech=LYT -rd layout_def=DEF -rd lefs="LEF ..." -rd gds="GDS ..." -rd allow_empty=REGEX -rd out=GDS
 
+import os
 import re
 import sys
 
@@ -10,8 +11,14 @@ import pya
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-# The technology names its LEF relative to a folder of the flow's own, so we give every LEF by its full path.
-options.lefdef_config.lef_files = lefs.split()
+# The reader takes a relative LEF path from the DEF's folder and, not finding it there, only warns and makes a dummy
+# macro of no size, which put the mirrored slices one height low. So every LEF goes by its full path, and must exist.
+lef_files = [os.path.abspath(name) for name in lefs.split()]
+absent = [name for name in lef_files if not os.path.isfile(name)]
+if absent:
+    print(f"gds: no LEF file {' '.join(absent)}")
+    sys.exit(1)
+options.lefdef_config.lef_files = lef_files
 options.lefdef_config.macro_resolution_mode = 2
 
 layout = pya.Layout()

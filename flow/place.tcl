@@ -32,8 +32,23 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   insert_buffer -net [$net getName] -buffer_cell $cfg(port_buffer) -buffer_name input_buffer
 }
 
+# Case analysis holds the static mode pins in every mode, and repair passes over a constant net, so their slew is
+# never repaired. At the top test_mode still crosses the die to every slice, so we lift its case analysis while the
+# design is repaired.
+set static_values {}
+if {[info exists cfg(static_inputs)]} {
+  foreach name $cfg(static_inputs) {
+    set port [get_ports $name]
+    dict set static_values $name [sta::pin_case_logic_value [sta::get_port_pin $port]]
+    unset_case_analysis $port
+  }
+}
+
 estimate_parasitics -placement
 repair_design
+dict for {name value} $static_values {
+  set_case_analysis $value [get_ports $name]
+}
 detailed_placement
 improve_placement
 

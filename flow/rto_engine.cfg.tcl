@@ -5,6 +5,7 @@ source [file dirname [info script]]/chip.cfg.tcl
 # Inputs
 set cfg(netlist) $::env(NETLIST)
 set cfg(sdc) $::env(SDC)
+set cfg(views_sdc) constraints/rto_engine.views.sdc
 set cfg(extra_lefs) [list $::env(SLICE_VIEWS)/rto_slice.lef]
 set cfg(extra_libs) [list $::env(SLICE_VIEWS)/rto_slice_CORNER.lib]
 
@@ -33,6 +34,8 @@ set cfg(min_layer) M2
 set cfg(max_layer) M7
 set cfg(density) 0.60
 set cfg(layer_adjustment) 0.25
+# Mode pins that case analysis holds in every mode
+set cfg(static_inputs) {test_mode}
 
 # Scan: the top's own chains, clk first, pins on the south edge
 set cfg(scan_clock_chains) {clk 3 pclk 1}

@@ -85,7 +85,7 @@ where the merge queues gather the expiry buses. SLVT cells are 1,405 of 14,938 (
 851, 851, 852 (clk) and 86 (pclk) flops. With the later slice (115.5 x 91.0 um) the die is 520.1 x 208.2 um, the
 worst slack is +45.9 ps on the placement estimate and +4.3 ps on the global routes, with 73 overflowed edges and
 9.6% SLVT cells. The stitch puts the four first synchronizer stages of clk and the two of pclk at the fronts of
-their chains. The picture is doc/images/rto_engine_placed.png.
+their chains.
 
 Not checked
 -----------

@@ -25,3 +25,9 @@ slice_route_flush,rto_slice,global route,26.6,0.0,15.0,3,,3629,slice_route.rst
 slice_route_flush,rto_slice,final,51.0,0.0,11.6,,0,3629,slice_route.rst
 engine_route_final,rto_engine,global route,-7.9,-26.8,-0.2,76,,2834,engine_route.rst
 engine_route_final,rto_engine,final,27.1,0.0,13.7,,0,2834,engine_route.rst
+slice_ir_buffers,rto_slice,global route,33.2,0.0,15.0,6,,3615,slice_ir.rst
+slice_ir_buffers,rto_slice,final,50.7,0.0,14.1,,0,3615,slice_ir.rst
+engine_static_inputs,rto_engine,global route,13.4,0.0,5.2,98,,3027,engine_signoff.rst
+engine_static_inputs,rto_engine,final,19.2,0.0,11.3,,0,3027,engine_signoff.rst
+engine_pdn_vias,rto_engine,global route,3.3,0.0,15.0,57,,3094,engine_signoff.rst
+engine_pdn_vias,rto_engine,final,-18.5,-59.6,10.0,,0,3094,engine_signoff.rst

@@ -57,7 +57,7 @@ Routing usage is 29.9% over M2 to M5 (M4 38.4%). SLVT cells are 599 of 22,051 (2
 
 A later netlist of the same RTL (20,476 cells, 4,435 flops) gives a slice of 115.5 x 91.0 um with 12.15 um
 channels, a worst slack of +58.7 ps on the placement estimate and +58.6 ps on the global routes, 6 overflowed edges,
-5.0% SLVT cells and chains of at most 740 flops. The picture is doc/images/rto_slice_placed.png.
+5.0% SLVT cells and chains of at most 740 flops.
 
 Not checked
 -----------

@@ -92,3 +92,16 @@ reason = "scan flops are swapped in after the floorplan and the chains stitched 
 what = "unread_input"
 names = ["apb_enable"]
 reason = "a transfer is taken in its setup phase and completed in its access phase without reading PENABLE"
+
+# Only TSN[11:0] is stored and compared, and the records' spare bits are ignored by the interface, so these inputs
+# have no load: send_data[31:20] and ack_data[31:20] (TSN[23:12]), send_data[47:33] and ack_data[47:32].
+[[allow]]
+what = "unread_input"
+names = ["send_data[20]", "send_data[21]", "send_data[22]", "send_data[23]", "send_data[24]", "send_data[25]", "send_data[26]", "send_data[27]", "send_data[28]", "send_data[29]", "send_data[30]", "send_data[31]", "send_data[33]", "send_data[34]", "send_data[35]", "send_data[36]", "send_data[37]", "send_data[38]", "send_data[39]", "send_data[40]", "send_data[41]", "send_data[42]", "send_data[43]", "send_data[44]", "send_data[45]", "send_data[46]", "send_data[47]", "ack_data[20]", "ack_data[21]", "ack_data[22]", "ack_data[23]", "ack_data[24]", "ack_data[25]", "ack_data[26]", "ack_data[27]", "ack_data[28]", "ack_data[29]", "ack_data[30]", "ack_data[31]", "ack_data[32]", "ack_data[33]", "ack_data[34]", "ack_data[35]", "ack_data[36]", "ack_data[37]", "ack_data[38]", "ack_data[39]", "ack_data[40]", "ack_data[41]", "ack_data[42]", "ack_data[43]", "ack_data[44]", "ack_data[45]", "ack_data[46]", "ack_data[47]"]
+reason = "upper TSN bits and spare record bits, which the interface defines as not stored or ignored"
+
+# Bits 47:44 of a retransmit request are zero by the interface's record format.
+[[allow]]
+what = "constant_output"
+names = ["rtx_data[44]", "rtx_data[45]", "rtx_data[46]", "rtx_data[47]"]
+reason = "zero bits of the retransmit request format"
