@@ -18,6 +18,44 @@ set hold [sta::worst_slack -min]
 if {$setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_margin)} {
   puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, nothing to change" $setup $hold]
 } else {
+  # Hold buffers on failing setup paths
+  # Hold repair before routing judged the clock on estimated wires, and detailed routing moved some capture clocks
+  # by tens of ps, so buffers it put on setup paths can stand where hold at FF has long been met. We take such a
+  # buffer out where the hold slack through it, less its delay at SS, stays above the hold margin. The SS delay
+  # overstates the FF one, and slack is read again after each removal. A level without cfg(eco_hold_keep) keeps them.
+  set candidates {}
+  set ends {}
+  if {[info exists cfg(eco_hold_keep)]} {
+    set ends [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max $cfg(eco_setup_margin)]
+  }
+  foreach end $ends {
+    set points [get_property $end points]
+    for {set index [expr {[llength $points] - 1}]} {$index > 0} {incr index -1} {
+      set pin [get_property [lindex $points $index] pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_property $pin instance]
+      set name [get_full_name $inst]
+      if {[string match hold* $name] && [string match BUF* [get_property $inst ref_name]]
+          && ![dict exists $candidates $name]} {
+        dict set candidates $name [expr {[get_property [lindex $points $index] arrival] \
+          - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      }
+    }
+  }
+
+  set removed {}
+  dict for {name delay} $candidates {
+    if {[get_property [get_pins $name/Y] slack_min] - $delay >= $cfg(eco_hold_margin) + $cfg(eco_hold_keep)} {
+      remove_buffers $name
+      lappend removed $name
+    }
+  }
+  puts [format "eco: %d hold buffers off %d failing setup paths, setup %.1f ps, hold %.1f ps" [llength $removed] \
+    [llength $ends] [sta::worst_slack -max] [sta::worst_slack -min]]
+
   # Only the cells that the repair adds or resizes may move.
   set block [ord::get_db_block]
   set locked {}

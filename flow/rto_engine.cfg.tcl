@@ -62,3 +62,5 @@ set cfg(layer_adjustments) {M2-M7 0.25}
 # ECO on the routed database
 set cfg(eco_setup_margin) 0
 set cfg(eco_hold_margin) 5
+# Hold slack, above the margin, that a hold buffer taken off a failing setup path must leave
+set cfg(eco_hold_keep) 10

@@ -31,3 +31,5 @@ engine_static_inputs,rto_engine,global route,13.4,0.0,5.2,98,,3027,engine_signof
 engine_static_inputs,rto_engine,final,19.2,0.0,11.3,,0,3027,engine_signoff.rst
 engine_pdn_vias,rto_engine,global route,3.3,0.0,15.0,57,,3094,engine_signoff.rst
 engine_pdn_vias,rto_engine,final,-18.5,-59.6,10.0,,0,3094,engine_signoff.rst
+engine_setup_fix,rto_engine,global route,3.3,0.0,15.0,57,,3077,engine_setup_fix.rst
+engine_setup_fix,rto_engine,final,15.3,0.0,10.0,,0,3077,engine_setup_fix.rst

@@ -1,4 +1,22 @@
 name,figure,value
+rto_engine,bench_ack_clear_cycles,6
+rto_engine,bench_ack_rate_permille,1000
+rto_engine,bench_bist_cycles,2966
+rto_engine,bench_expiry_cycles,5
+rto_engine,bench_send_rate_permille,1000
+rto_engine,cell_area_um2,2843.52
+rto_engine,core_area_um2,109684
+rto_engine,die_area_um2,110250
+rto_engine,excepted_endpoints,1264
+rto_engine,exceptions,13
+rto_engine,hold_slack_ns,0.012275
+rto_engine,max_delays_ns,1
+rto_engine,period_ns,1
+rto_engine,power_mw,166.769
+rto_engine,setup_slack_ns,0.016901
+rto_engine,synth_cells,9949
+rto_engine,timed_endpoints,23590
+rto_engine,wire_length_um,440136
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
