@@ -71,14 +71,16 @@ column names the test or run that covers it; an item marked open has no covering
      - medium
      - The slice's supply pins are small M5 shapes at the top's drop sites only. The macros' run-time views carry no
        internal power, so each macro counts exactly its specified power.
-     - Open: sign-off IR runs at both levels, after routing
+     - Sign-off ir at both levels: slice 0.39% and 0.50%, top 1.22% and 0.93% (run records on the slice IR drop
+       and the engine sign-off); ``make check-ir-split``
    * - R9
      - At x = 400 um the spine carries about 373 east-west wires against 250 M4 and 187 M6 tracks, and M4 over a slice
        belongs to the slice.
      - medium
      - Broadcasts and the time base run in the spine on M4, the expiry buses on M6 over their own row of slices, and
        crossings on M5 in the channels and on M7.
-     - Open: global route of the top (overflow and layer use)
+     - Global route of the top, 76 edges one or two tracks over the adjusted capacity, M4 20.8% and M6 12.2%
+       used; detailed route with no violations (run record on the engine route)
    * - R10
      - An ACK whose bank the scanner owns waits a cycle and takes 6 cycles. A repeater stage on the spine would make
        it 7, with nothing to spare.
