@@ -38,6 +38,17 @@ accepted; the engine then serves paths 0 to 8P-1. The build's value stands in th
 from the first synthesis to come nearest 25,000 cells per slice (see the run record on synthesis). Records for a path
 of 8P or more are dropped and counted.
 
+The estimates of the requirements are about 25,000 cells per slice and 12,000 at the top, about 212,000 in all. The
+limits locked for sign-off give ``cells = 50000`` for ``rto_slice`` and ``cells = 24000`` for ``rto_engine``: twice
+each estimate, as a ceiling that the sign-off's cell check then allows a further 1.5 times. They are ceilings, not
+planned sizes, and do not restate the estimates.
+
+Corrected size. P is at its maximum of 32, and the first synthesis gives 20,476 cells per slice and 9,983 at the top,
+so the engine measures 8 x 20,476 + 9,983 = 173,791 cells, about 174,000, against the estimate of about 212,000.
+The difference is the estimate's, not a cut: every unit of the plan is built at full size, and P cannot rise above
+32 without widening the path field and the record formats of the interface. The design is neither padded to the
+estimate nor cut below it. The layouts add clock and repair buffers to these counts (runs/runs.csv).
+
 The main figures for P = 32:
 
 .. list-table::
@@ -395,8 +406,8 @@ Budgets
      - Target
      - Plan
    * - Cells
-     - 25,000 per slice, 12,000 at the top
-     - P set after the first synthesis
+     - 25,000 per slice, 12,000 at the top (estimate)
+     - 20,476 per slice and 9,983 at the top at P = 32, the maximum: about 174,000 in all (Sizing)
    * - Slice utilization
      - 52% at start
      - core sized from the first synthesis

@@ -84,3 +84,8 @@ max = 7
 [[goal]]
 figure = "bench_bist_cycles"
 max = 10000
+
+# Outline at the RTL freeze: eight slices at 52%, 10 um channels, 12 um spine, 14 um strips
+[[goal]]
+figure = "die_area_um2"
+max = 113000

@@ -28,3 +28,8 @@ top_layer = "M5"
 [power]
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at the RTL freeze: 52% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 11000
