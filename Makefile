@@ -245,12 +245,16 @@ ci:
 # the slice's report), flat timing across both levels, and the project's own checks on the final layouts. It runs
 # outside CI, and each step runs even when an earlier one failed.
 SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own
+# Cores for the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes a run's figures to
+# runs/signoff.csv, and without it the record check holds the figures to those already there
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 
 signoff-slice:
-	signoff run signoff/rto_slice.toml
+	signoff run signoff/rto_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-engine:
-	signoff run signoff/rto_engine.toml
+	signoff run signoff/rto_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-own:
 	$(MAKE) --no-print-directory check-own CHECK_STAGE=9_final
