@@ -269,23 +269,8 @@ signoff:
 	echo "signoff: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
-# Hand-off views of both levels, collected from the final stages
-HANDOFF_DIR := build/handoff
-HANDOFF_FILES := $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(SLICE_DIR)/9_final.v $(SLICE_DIR)/9_final.spef \
-    $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(ENGINE_DIR)/9_final.v $(ENGINE_DIR)/9_final.spef
-
-handoff: layout engine-views
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine
-	cp $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(HANDOFF_DIR)/rto_slice/
-	cp $(SLICE_DIR)/9_final.v $(HANDOFF_DIR)/rto_slice/rto_slice.v
-	cp $(SLICE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_slice/rto_slice.spef
-	cp $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(HANDOFF_DIR)/rto_engine/
-	cp $(ENGINE_DIR)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
-	cp $(ENGINE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
-	cp constraints/rto_slice*.sdc $(HANDOFF_DIR)/rto_slice/
-	cp constraints/rto_engine*.sdc $(HANDOFF_DIR)/rto_engine/
-	ls -R $(HANDOFF_DIR)
+# Hand-off views, maps, port budgets and BIST log
+include mk/handoff.mk
 
 FORCE:
 

@@ -1,0 +1,151 @@
+# Hand-off of both levels: views, macro and chain maps, port budgets, insertion delays and the BIST log
+
+HANDOFF_DIR := build/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_SCRIPTS := scripts/handoff
+HANDOFF_CASES := tests/cases/handoff
+HANDOFF_THREADS ?= 2
+HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -exit
+HANDOFF_MODES := func shift bist
+HANDOFF_CORNERS := SS TT FF
+FLAG_RTL := $(addprefix rtl/,rto_pkg.sv rto_slice.sv rto_engine.sv rto_mbist_ctrl.sv rto_regs.sv rto_reg_file.sv)
+
+# $(call handoff_log,COMMAND,LOG): runs a generator into its log, shows its verdict, and fails with it
+handoff_log = $(1) > $(2) 2>&1; status=$$?; grep -E '^[a-z-]+: (PASS|FAIL)' $(2) || tail -5 $(2); exit $$status
+
+# Layout and views that the steps read
+# Only this step starts layout targets, which are digest-based, so an unchanged layout is not rebuilt. The steps
+# after it read what stands in the build and fail on a missing file.
+HANDOFF_LAYOUT ?= layout engine-views
+
+handoff-layout: $(HANDOFF_LAYOUT)
+
+# Views
+# The flow extracts once, with the kit's one set of RC rules, so each level has one SPEF for every corner.
+handoff-views:
+	rm -rf $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine
+	mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine $(HANDOFF_WORK)
+	cp $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(HANDOFF_DIR)/rto_slice/
+	cp $(SLICE_DIR)/9_final.v $(HANDOFF_DIR)/rto_slice/rto_slice.v
+	cp $(SLICE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_slice/rto_slice.spef
+	cp $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(HANDOFF_DIR)/rto_engine/
+	cp $(ENGINE_DIR)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
+	cp $(ENGINE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
+	cp constraints/rto_slice.sdc $(foreach mode,$(HANDOFF_MODES) views,constraints/rto_slice.$(mode).sdc) \
+	    $(HANDOFF_DIR)/rto_slice/
+	cp constraints/rto_engine.sdc $(foreach mode,$(HANDOFF_MODES) views,constraints/rto_engine.$(mode).sdc) \
+	    $(HANDOFF_DIR)/rto_engine/
+	@$(call handoff_log,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_DIR)/rto_engine/rto_engine.gds \
+	    -rd top=rto_engine -rd block=rto_slice -rd copies=8,$(HANDOFF_WORK)/gds_check.log)
+
+# Macro map
+# $(call block_places,LEVEL,OUT,CASE): hard blocks of a level's final database
+block_places = test -f $(PNR_DIR)/$(1)/9_final.odb || { echo "no database $(PNR_DIR)/$(1)/9_final.odb"; exit 1; }; \
+	HANDOFF_DB=$(PNR_DIR)/$(1)/9_final.odb HANDOFF_OUT=$(2) HANDOFF_CASE=$(3) $(HANDOFF_PNR) \
+	    $(HANDOFF_SCRIPTS)/block_places.tcl > $(2:.tsv=.log) 2>&1 || { tail -5 $(2:.tsv=.log); exit 1; }
+
+handoff-blocks:
+	mkdir -p $(HANDOFF_WORK)
+	$(call block_places,rto_slice,$(HANDOFF_WORK)/rto_slice_blocks.tsv,)
+	$(call block_places,rto_engine,$(HANDOFF_WORK)/rto_engine_blocks.tsv,)
+
+handoff-macro-map: handoff-blocks
+	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_WORK)/rto_slice_blocks.tsv \
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl rtl --out $(HANDOFF_DIR)/macro_map.txt,$(HANDOFF_WORK)/macro_map.log)
+
+# Chain map, traced in the stitched netlists and held to the scan shift simulation's count
+CHAIN_MAP_ARGS = --engine $(ENGINE_DIR)/9_final.v --slice $(SLICE_DIR)/9_final.v --lef $(KIT_LEFS)
+
+handoff-chain-map:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/chain_map.py $(CHAIN_MAP_ARGS) --out $(HANDOFF_DIR)/chain_map.txt,$(HANDOFF_WORK)/chain_map.log)
+
+handoff-scan-match:
+	$(MAKE) --no-print-directory check-scan CHECK_STAGE=9_final CHECKS_DIR=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check_scan.log 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/check_scan.log; exit 1; }
+	@simulated=$$(grep -o 'rto_engine: .*' $(HANDOFF_WORK)/check_scan.log | cut -d' ' -f2-); \
+	traced=$$(tail -1 $(HANDOFF_DIR)/chain_map.txt | sed 's/^# //'); \
+	echo "scan shift simulation: $$simulated"; echo "chain map:             $$traced"; \
+	test -n "$$simulated" && test "$$simulated" = "$$traced" || { echo "handoff-scan-match: FAIL, the two differ"; exit 1; }
+
+# Port budgets, from the committed constraints
+handoff-budgets:
+	@mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine $(HANDOFF_WORK)
+	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(SLICE_LEF) --complete \
+	    --table $(HANDOFF_DIR)/rto_slice/port_budgets.txt --sdc $(HANDOFF_DIR)/rto_slice/rto_slice_budgets.MODE.sdc \
+	    && python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_engine --lef $(ENGINE_DIR)/rto_engine.lef \
+	    --table $(HANDOFF_DIR)/rto_engine/port_budgets.txt,$(HANDOFF_WORK)/port_budgets.log)
+
+# Insertion delay and port arcs in the timing views
+handoff-insertion:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/clock_insertion.py \
+	    $(foreach level,rto_slice rto_engine,$(foreach corner,$(HANDOFF_CORNERS),$(PNR_DIR)/$(level)/$(level)_$(corner).lib)) \
+	    --out $(HANDOFF_DIR)/clock_insertion.txt,$(HANDOFF_WORK)/clock_insertion.log)
+
+# Testbench BIST log
+# bist-log writes $(HANDOFF_DIR)/bist_log.txt; where that target is not defined yet, make stops here with no rule for it.
+HANDOFF_BIST_LOG := $(HANDOFF_DIR)/bist_log.txt
+
+handoff-bist-log:
+	rm -f $(HANDOFF_BIST_LOG)
+	$(MAKE) --no-print-directory bist-log
+	@python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_BIST_LOG) --macro-map $(HANDOFF_DIR)/macro_map.txt
+
+# Every step runs even when an earlier one failed, so that one run shows each miss; the target fails if any did.
+HANDOFF_STEPS := handoff-layout handoff-views handoff-macro-map handoff-chain-map handoff-scan-match handoff-budgets handoff-insertion \
+    handoff-bist-log
+
+handoff:
+	@passed=0; failed=""; \
+	for step in $(HANDOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	find $(HANDOFF_DIR) -path $(HANDOFF_WORK) -prune -o -type f -print | sort; \
+	if [ -n "$$failed" ]; then echo "handoff: failed steps:$$failed"; fi; \
+	echo "handoff: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+# Each generator on a bad input
+# A database without one macro, a stitched netlist with one chain cut, constraints without one port group, RTL with
+# two fail flags swapped, a timing view without its insertion delay, a BIST log without a clean run and a merged GDS
+# without its slices. Each must fail and say why.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+# $(call handoff_expect,COMMAND,TEXT): the command must fail and say TEXT
+handoff_expect = output=$$($(1) 2>&1); status=$$?; echo "$$output" | grep -E '^[a-z-]+: (PASS|FAIL)' || echo "$$output" | tail -3; \
+	test $$status -ne 0 || { echo "handoff-selftest: passed where it must fail"; exit 1; }; \
+	echo "$$output" | grep -q -F -- '$(2)' || { echo "handoff-selftest: failed without '$(2)'"; exit 1; }
+
+handoff-selftest: handoff-blocks
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	$(call block_places,rto_slice,$(HANDOFF_BAD)/rto_slice_blocks.tsv,$(HANDOFF_CASES)/macro_missing.tcl)
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_BAD)/rto_slice_blocks.tsv \
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --out $(HANDOFF_BAD)/macro_map.txt,missing hist bank 2)
+	cp -r rtl $(HANDOFF_BAD)/rtl
+	sed -i -f $(HANDOFF_CASES)/flag_swap.sed $(HANDOFF_BAD)/rtl/rto_slice.sv
+	! cmp -s rtl/rto_slice.sv $(HANDOFF_BAD)/rtl/rto_slice.sv
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_WORK)/rto_slice_blocks.tsv \
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl $(HANDOFF_BAD)/rtl --out $(HANDOFF_BAD)/macro_map.txt,differ from the interface)
+	sed -f $(HANDOFF_CASES)/chain_cut.sed $(SLICE_DIR)/9_final.v > $(HANDOFF_BAD)/rto_slice.v
+	! cmp -s $(SLICE_DIR)/9_final.v $(HANDOFF_BAD)/rto_slice.v
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(ENGINE_DIR)/9_final.v \
+	    --slice $(HANDOFF_BAD)/rto_slice.v --lef $(KIT_LEFS) --out $(HANDOFF_BAD)/chain_map.txt,the chain is cut after)
+	cp -r constraints $(HANDOFF_BAD)/constraints
+	sed -i -f $(HANDOFF_CASES)/budget_group_missing.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
+	! cmp -s constraints/rto_slice.sdc $(HANDOFF_BAD)/constraints/rto_slice.sdc
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(SLICE_LEF) --complete \
+	    --constraints $(HANDOFF_BAD)/constraints --table $(HANDOFF_BAD)/port_budgets.txt,has no max budget)
+	sed -f $(HANDOFF_CASES)/no_insertion.sed $(ENGINE_DIR)/rto_engine_SS.lib > $(HANDOFF_BAD)/rto_engine_SS.lib
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/clock_insertion.py $(HANDOFF_BAD)/rto_engine_SS.lib \
+	    --out $(HANDOFF_BAD)/clock_insertion.txt,carries no insertion delay)
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_CASES)/bist_log_no_clean_run.txt,no clean run)
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_BAD)/no_such_log.txt,no BIST log)
+	klayout -zz -r $(HANDOFF_CASES)/gds_unmerged.py -rd gds=$(ENGINE_DIR)/rto_engine.gds -rd out=$(HANDOFF_BAD)/rto_engine.gds
+	@$(call handoff_expect,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_BAD)/rto_engine.gds -rd top=rto_engine \
+	    -rd block=rto_slice -rd copies=8,holds no shapes of its own)
+	@echo "handoff-selftest: every bad input failed as expected"
+
+.PHONY: handoff handoff-selftest handoff-blocks $(HANDOFF_STEPS)

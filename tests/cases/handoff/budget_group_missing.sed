@@ -1,0 +1,2 @@
+# The expiry outputs lose their budget
+/^slice_outputs {expiry_valid/d
