@@ -31,12 +31,28 @@ handoff-views:
 	cp $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(HANDOFF_DIR)/rto_engine/
 	cp $(ENGINE_DIR)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
 	cp $(ENGINE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
-	cp constraints/rto_slice.sdc $(foreach mode,$(HANDOFF_MODES) views,constraints/rto_slice.$(mode).sdc) \
-	    $(HANDOFF_DIR)/rto_slice/
-	cp constraints/rto_engine.sdc $(foreach mode,$(HANDOFF_MODES) views,constraints/rto_engine.$(mode).sdc) \
-	    $(HANDOFF_DIR)/rto_engine/
+	mkdir -p $(HANDOFF_DIR)/rto_slice/constraints $(HANDOFF_DIR)/rto_engine/constraints
+	cp constraints/rto_slice*.sdc $(HANDOFF_DIR)/rto_slice/constraints/
+	cp constraints/rto_engine*.sdc $(HANDOFF_DIR)/rto_engine/constraints/
 	@$(call handoff_log,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_DIR)/rto_engine/rto_engine.gds \
 	    -rd top=rto_engine -rd block=rto_slice -rd copies=8,$(HANDOFF_WORK)/gds_check.log)
+
+# SDC of each mode
+# The committed constraints source the sign-off's helper, which sets each port budget against the register nearest
+# the mean clock arrival. The timer writes them out as read on the final layout, with that register named.
+# $(call mode_sdc,LEVEL,MODE,CONSTRAINTS,OUT): fails where the written SDC has no port delay
+mode_sdc = $(call check_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(3) HANDOFF_OUT=$(4) \
+	$(HANDOFF_PNR) $(HANDOFF_SCRIPTS)/mode_sdc.tcl > $(HANDOFF_WORK)/sdc_$(notdir $(4:.sdc=.log)) 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/sdc_$(notdir $(4:.sdc=.log)); exit 1; }; \
+	grep -q '^set_input_delay' $(4) || { echo "handoff-sdc: FAIL, no port delays in $(4)"; exit 1; }
+
+handoff-sdc:
+	mkdir -p $(HANDOFF_WORK)
+	for level in rto_slice rto_engine; do \
+	    for mode in $(HANDOFF_MODES); do \
+	        $(call mode_sdc,$$level,$$mode,constraints,$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc); \
+	    done; \
+	done
 
 # Macro map
 # $(call block_places,LEVEL,OUT,CASE): hard blocks of a level's final database
@@ -93,7 +109,7 @@ handoff-bist-log:
 	@python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_BIST_LOG) --macro-map $(HANDOFF_DIR)/macro_map.txt
 
 # Every step runs even when an earlier one failed, so that one run shows each miss; the target fails if any did.
-HANDOFF_STEPS := handoff-layout handoff-views handoff-macro-map handoff-chain-map handoff-scan-match handoff-budgets handoff-insertion \
+HANDOFF_STEPS := handoff-layout handoff-views handoff-sdc handoff-macro-map handoff-chain-map handoff-scan-match handoff-budgets handoff-insertion \
     handoff-bist-log
 
 handoff:
@@ -138,6 +154,8 @@ handoff-selftest: handoff-blocks
 	! cmp -s constraints/rto_slice.sdc $(HANDOFF_BAD)/constraints/rto_slice.sdc
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(SLICE_LEF) --complete \
 	    --constraints $(HANDOFF_BAD)/constraints --table $(HANDOFF_BAD)/port_budgets.txt,has no max budget)
+	sed -i -f $(HANDOFF_CASES)/no_port_delays.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
+	@$(call handoff_expect,$(call mode_sdc,rto_slice,func,$(HANDOFF_BAD)/constraints,$(HANDOFF_BAD)/rto_slice_func.sdc),no port delays)
 	sed -f $(HANDOFF_CASES)/no_insertion.sed $(ENGINE_DIR)/rto_engine_SS.lib > $(HANDOFF_BAD)/rto_engine_SS.lib
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/clock_insertion.py $(HANDOFF_BAD)/rto_engine_SS.lib \
 	    --out $(HANDOFF_BAD)/clock_insertion.txt,carries no insertion delay)

@@ -1,0 +1,2 @@
+# Every port group loses its budget
+/^slice_\(inputs\|outputs\) {/d
