@@ -2,72 +2,247 @@
 Integration notes
 =================
 
-This note is for the team that places ``rto_engine`` in the NIC. It lists what the block needs at its edges, the
-views that the build hands over, and the maps of macros and scan chains. Port behaviour is in the interface document
-(Imperatriz-RTO interface); the reasons behind the numbers are in the specification.
+``rto_engine`` is a hard block of 524 x 210 um in ASAP7 that runs at 1.0 GHz on one core clock, with a 100 MHz APB
+clock for its registers. It holds eight hardened ``rto_slice`` partitions in two rows on either side of an east-west
+spine, 64 SRAM macros with memory BIST, and 52 scan chains. Records enter on the west edge and retransmit requests
+leave on the east edge. Everything else (clocks, resets, APB, scan and BIST) sits on the south edge.
 
-Edges and timing
-================
+These notes are for the team that places the engine. Port behaviour and registers are specified in the interface
+document (Imperatriz-RTO interface), and the reasons behind the numbers are in the specification. Figures that the
+coming re-layout will change stand once, in `Layout figures`_, each with the run that made it.
+
+Views
+=====
+
+``make handoff`` writes the hand-off under ``build/handoff`` from the final layout databases of both levels. It
+depends on the layout targets, which are digest-based, so an unchanged layout is not rebuilt. Nothing under
+``build/handoff`` is committed, and every file is regenerated from the committed sources.
 
 .. list-table::
    :header-rows: 1
+   :widths: 28 36 36
+
+   * - View
+     - File (per level, under ``rto_slice/`` and ``rto_engine/``)
+     - Made from
+   * - GDS
+     - ``LEVEL.gds``
+     - final DEF streamed with the kit's cell layouts; the engine's has the slice layout merged into its eight
+       instances, which ``make handoff`` checks
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - final database, written at SS
+   * - Liberty
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - final database with its SPEF, one corner a session, from the views constraints (every mode pin free)
+   * - Netlist
+     - ``LEVEL.v``
+     - final netlist with the stitched scan chains, without tap and fill cells
+   * - SPEF
+     - ``LEVEL.spef``
+     - the final extraction (see below)
+   * - SDC of each mode
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``, ``LEVEL_bist.sdc``
+     - the committed constraints of that mode as the timer reads them on the final layout, written out at SS
+   * - Committed constraints
+     - ``constraints/``
+     - copies of the sources of the SDC above
+   * - Port budgets
+     - ``port_budgets.txt``; for the slice also ``rto_slice_budgets.MODE.sdc``
+     - the committed constraints of each mode (`Slice port budgets`_)
+   * - Macro map
+     - ``macro_map.txt`` (engine only)
+     - block placements of both final databases and the flag wiring of the RTL (`Memory test`_)
+   * - Chain map
+     - ``chain_map.txt`` (engine only)
+     - the stitched netlists of both levels (`Scan`_)
+   * - Clock insertion delay
+     - ``clock_insertion.txt``
+     - the clock pins of every Liberty view (`Clocking`_)
+   * - Testbench BIST log
+     - ``bist_log.txt``
+     - ``make bist-log``, held to the macro map
+
+The flow extracts parasitics once, with the kit's single set of RC rules, so each level has one SPEF, which serves at
+SS, TT and FF alike. The committed constraints source the sign-off's own helper to set each port budget against the
+register nearest the mean clock arrival. The hand-off SDC of each mode is therefore the timer's own output, which
+names that register and needs no helper.
+
+``make handoff-selftest`` runs every generator on a bad input (a database without one macro, a stitched netlist with
+one chain cut, constraints without a port group or without any, RTL with two fail flags swapped, a Liberty view
+without its insertion delay, a BIST log without a clean run, and a GDS whose slices were not merged), and each must
+fail and say why. The bad inputs stand in ``tests/cases/handoff``.
+
+Edges and budgets
+=================
+
+Every budget counts from the mean clock arrival at the block's own port registers. In the block's own timing each
+input is driven by a BUFx4 and each output loaded with 5 fF. ``build/handoff/rto_engine/port_budgets.txt`` lists the
+same budgets by port group, as read from the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 52
 
    * - Edge
      - Ports
-     - Budget outside the block
+     - Budget outside the block (func and bist)
    * - West
      - ``send_*``, ``ack_*``
-     - inputs arrive at most 450 ps after the clock edge
+     - inputs arrive at most 450 ps after the clock edge, ``send_ready`` and ``ack_ready`` are needed at most 500 ps
+       before the next edge
    * - East
      - ``rtx_*``
-     - outputs are needed at most 500 ps before the next edge; ``rtx_ready`` arrives within 450 ps
+     - outputs are needed at most 500 ps before the next edge, ``rtx_ready`` arrives within 450 ps
    * - South
-     - ``apb_*``, ``pclk``, ``presetn``
+     - ``apb_*``
      - 4.5 ns in and out, on ``pclk``
    * - South
-     - ``clk``, ``rst_n``, ``test_mode``, ``scan_*``, ``bist_*``
-     - ``clk`` enters at the middle of the south edge; scan ports take 3.0 ns in shift
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, ``bist_done``, ``bist_pass``
+     - 450 ps in and 500 ps out on ``clk`` (``scan_in[51]`` and ``scan_out[51]`` on ``pclk``); in scan shift every
+       port has 3.0 ns of the 10 ns tester cycle
+   * - South
+     - ``clk``, ``pclk``, ``rst_n``, ``presetn``, ``bist_mode``, ``bist_start``
+     - clocks, and asynchronous inputs that need only their minimum lengths (`Resets`_)
 
-All budgets count from the mean clock arrival at the block's port registers. Each port is driven by a BUFx4 and
-loaded with 5 fF in the block's own timing. ``rst_n``, ``presetn``, ``bist_mode`` and ``bist_start`` are asynchronous
-and synchronized inside, so they need no timing beyond their minimum lengths (``rst_n`` 16 ``clk`` cycles,
-``presetn`` 4 ``pclk`` cycles, ``bist_start`` high for at least 3 ``clk`` cycles).
+Signal pins are on M4 on the west and east edges and on M5 on the south edge. ``send_data[31:20]``,
+``send_data[47:33]``, ``ack_data[47:20]`` and ``apb_enable`` have no load inside, so the Liberty views give them no
+arcs, and ``rtx_data[47:44]`` are constant zero.
 
 Slice port budgets
 ==================
 
-Each slice port crosses one spine hop to or from a register in the top's strips. The hop was timed at up to 420 um
-with three BUFx12f repeaters at 263 ps (SS, 5% derates). The slice's own constraints give it the rest of the cycle.
+Each slice port crosses one spine hop to or from a register in the top's strips. The source or capture register at
+the top is a plain flip-flop, and the register at the slice end sits right behind the slice pin, so the slice is
+given only the share of the cycle that lies inside its outline. The split, as the slice constraints derive it:
+
+- The spine hop is up to 420 um on M4 (M6 for the expiry buses) with three BUFx12f repeaters, 263 ps at SS with 5%
+  derates.
+- An input budget is the top's clock-to-output (95 ps), the hop and 40 ps of skew between the top's tree and the
+  slice's, 398 ps in all, given as 40% of the period.
+- An output budget is the hop, the top's setup time (24 ps) and the same skew, 327 ps, given as 35%.
+- In scan shift each side has 30% of the 10 ns cycle.
+
+.. list-table:: Slice budgets by port group, outside the slice, counted from the mean clock arrival at its registers
+   :header-rows: 1
+   :widths: 40 10 10 20 20
+
+   * - Group
+     - Dir
+     - Bits
+     - func, bist (1.0 ns)
+     - shift (10 ns)
+   * - Send and ACK broadcasts with the time base (``send_*``, ``ack_*``, ``time_now``)
+     - in
+     - 109
+     - 400 ps (40%)
+     - 3,000 ps (30%)
+   * - Credits back to the distributor (``send_credit``, ``ack_credit``)
+     - out
+     - 2
+     - 350 ps (35%)
+     - 3,000 ps (30%)
+   * - Expiries towards the merge (``expiry_*``)
+     - out
+     - 42
+     - 350 ps (35%)
+     - 3,000 ps (30%)
+   * - Expiry credit (``expiry_credit``)
+     - in
+     - 1
+     - 400 ps (40%)
+     - 3,000 ps (30%)
+   * - Configuration (``cfg_*``, ``hist_clear``, ``halve_tick``)
+     - in
+     - 69
+     - 400 ps (40%)
+     - 3,000 ps (30%)
+   * - Timeout lookup and events (``path_timeout``, ``path_learned``, ``event_*``)
+     - out
+     - 37
+     - 350 ps (35%)
+     - 3,000 ps (30%)
+   * - Reset, memory test and scan in (``rst_n``, ``bist_mode``, ``bist_start``, ``test_mode``, ``scan_en``, ``scan_in``)
+     - in
+     - 17
+     - 400 ps (40%)
+     - 3,000 ps (30%)
+   * - Status, memory test and scan out (``slice_ready``, ``slice_drained``, ``bist_done``, ``bist_fail``,
+       ``scan_out``)
+     - out
+     - 23
+     - 350 ps (35%)
+     - 3,000 ps (30%)
+
+Every hold-side (minimum) budget is 0 ps. The table is generated as ``build/handoff/rto_slice/port_budgets.txt`` from
+the slice constraints, which the sign-off holds to the slice's port limits (40% in and 35% out in func and bist, 30% in
+shift). The same budgets stand as SDC in ``rto_slice_budgets.MODE.sdc``, one file a mode, against the slice clock.
+Their delays count from the mean clock arrival at the slice's registers, so a tool that times them against the slice
+clock pin must add the slice's insertion delay (`Clocking`_). The measured margin of the hops on the current layout is
+in `Layout figures`_.
+
+Clocking
+========
+
+``clk`` enters at the middle of the south edge and runs up the middle channel to a trunk along the spine, which feeds
+the eight slice clock pins and the registers of the west, east and south strips. The integrating tree must balance
+the engine's insertion delay from the ``clk`` pin to its registers. The Liberty views carry it as the clock pin's
+minimum and maximum clock tree path, and the clock-to-output arcs include it. ``make handoff`` reads it from each view
+into ``clock_insertion.txt``, and the current values are in `Layout figures`_.
+
+``pclk`` is the APB clock, 100 MHz and asynchronous to ``clk``. It reaches only the APB slave in the south strip. The
+two clocks meet only at two-flop synchronizers and at held data qualified by them, so the integration needs no timing
+relation between them. In scan shift the tester runs both clocks at 100 MHz.
+
+Resets
+======
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 22 60
 
-   * - Mode
-     - Input delay (of the period)
-     - Output delay (of the period)
-   * - func, bist (1.0 ns)
-     - 40%: top clock-to-output 95 ps, hop 263 ps, 40 ps of skew between the trees
-     - 35%: hop 263 ps, top setup 24 ps, 40 ps of skew
-   * - shift (10 ns)
-     - 30%
-     - 30%
+   * - Input
+     - Minimum length
+     - Effect
+   * - ``rst_n``
+     - low for 16 ``clk`` cycles
+     - resets the core domain; ``send_ready`` and ``ack_ready`` stay low until about 80 cycles after release, while
+       the histograms are cleared
+   * - ``presetn``
+     - low for 4 ``pclk`` cycles
+     - returns the APB side to idle; the core domain and the record ports are not affected
+   * - ``bist_start``
+     - high for 3 ``clk`` cycles
+     - starts a BIST run on its synchronized rising edge while ``bist_mode`` is high
 
-Hand-off views
-==============
+``rst_n``, ``presetn``, ``bist_mode`` and ``bist_start`` are asynchronous and synchronized inside. Each reset can be asserted alone, and
+its effect on the other domain is given in the interface document (Resets). With ``test_mode`` high the reset
+synchronizers are bypassed, and the tester drives ``rst_n`` and ``presetn`` as data in step with the clocks.
 
-``make handoff`` collects the views of both levels under ``build/handoff/``: GDS, LEF abstract, Liberty for the SS,
-TT and FF corners (each written in a session of its own), the final netlist with stitched chains, SPEF per corner,
-and the SDC of each mode. Generated views are not committed; they are rebuilt from the committed sources. Timing
-views of the macros are typical only, so every figure that passes through a macro is an estimate.
+Memory test
+===========
 
-Memories and BIST flags
-=======================
+Every macro has a collar and a March sequencer in its slice, which the top's controller starts in all eight slices
+together. One run covers all 64 macros with March C- over solid and checkerboard backgrounds and one element with
+alternating write masks. The procedure over APB:
 
-Each slice holds eight macros. Macro m of slice i has its fail flag at bit 8i + m of the 64 flags (BIST_FAIL_LO for
-slices 0 to 3, BIST_FAIL_HI for slices 4 to 7).
+#. Raise ``bist_mode`` and wait until STATUS (0x008) shows BIST_MODE (bit 1). The record ports close, and records
+   already accepted are applied.
+#. Write 1 to BIST_CTRL.START (0x060, bit 0), or raise ``bist_start``. The write ends with ``apb_slverr`` while
+   BIST_MODE is low. The controller starts the sequencers once every slice is drained.
+#. Poll BIST_STATUS (0x064) until DONE (bit 0) is set, or wait for ``bist_done``. PASS (bit 1) and ``bist_pass`` are
+   high when no macro failed. The run takes 3,200 cycles or fewer, against the specification's bound of 10,000 (the
+   measured count is in `Layout figures`_).
+#. Read BIST_FAIL_LO (0x068) and BIST_FAIL_HI (0x06C). Each bit flags one macro.
+#. Lower ``bist_mode``. The slices clear every entry and zero the histograms, because the test left March data in
+   both memories, and the record ports open about 80 cycles later (STATUS.READY, bit 0).
+
+Macro m of slice i has its fail flag at bit 8i + m of the 64 flags, so slices 0 to 3 are in BIST_FAIL_LO and
+slices 4 to 7 in BIST_FAIL_HI at bit 8(i - 4) + m.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 30 60
 
    * - m
      - Macro
@@ -79,35 +254,120 @@ slices 0 to 3, BIST_FAIL_HI for slices 4 to 7).
      - ``fakeregfile_64x64``, histogram bank m - 4
      - ``g_hist_bank[m-4].u_collar.g_histogram_macro.u_sram.u_regfile``
 
-Inside a slice the macros stand in one row along the edge away from the spine, ring banks west and histogram banks
-east, in back-to-back pairs so that each channel between macros is faced by two pin edges.
+``build/handoff/macro_map.txt`` lists each of the 64 macros with its flag bit, register and register bit, slice,
+instance path, master, lower-left corner in engine coordinates and orientation. The generator takes the placements
+from both final databases, combining each slice's place and orientation in the engine with the macro's place in the
+slice, and traces the flag bits through the RTL (collar to slice flag, slice flag to the landed flags, controller and
+register file). It fails unless the RTL gives exactly the interface's rule above. ``make handoff`` also holds the
+testbench BIST log to the map: each fault run must flag exactly the bit of the macro that it names.
 
-Scan chains
-===========
+Inside a slice the macros stand in one row along the edge away from the spine, ring banks west and histogram banks
+east, in back-to-back pairs. The macros of the bottom row therefore lie along the engine's south edge, and those of
+the mirrored top row along its north edge.
+
+Scan
+====
+
+Shift with ``test_mode`` and ``scan_en`` high at 100 MHz on both clocks, and capture with ``scan_en`` low. There are
+52 chains, stitched in placement order after global placement.
 
 .. list-table::
    :header-rows: 1
+   :widths: 14 56 30
 
    * - Chain k
      - Path
-     - Flops
+     - Clock
    * - 0 to 47
-     - ``scan_in[k]``, segment k mod 12 of ``u_slice_(k/12)``, the same segment of ``u_slice_(k/12+4)``, ``scan_out[k]``
-     - 740 (two segments of 369 or 370)
+     - ``scan_in[k]``, segment k mod 12 of ``u_slice_(k/12)``, the same segment of ``u_slice_(k/12+4)``,
+       ``scan_out[k]``
+     - ``clk``
    * - 48 to 50
-     - the top's ``clk`` flip-flops, west, middle and east
-     - 851 to 852
+     - the top's ``clk`` flip-flops (west, middle and east)
+     - ``clk``
    * - 51
      - the top's ``pclk`` flip-flops
-     - 86
+     - ``pclk``
 
-Shift with ``test_mode`` and ``scan_en`` high at 100 MHz on both clocks. ASAP7's scan flip-flop has only an inverting
-output, so a chain inverts at each flop; ``make check-scan`` flushes every chain of the placed netlists and reports
-each chain's length and polarity.
+ASAP7's scan flip-flop has only an inverting output, so a chain inverts at each flop, and the repeaters on a chain
+can add inverters. ``build/handoff/chain_map.txt`` gives each chain's pins, clock, the slices and segments that it
+passes with their lengths, its first and last flop, the inversions from ``scan_in`` to ``scan_out`` and the resulting
+polarity. It is traced in the stitched netlists of both levels, fails on a cut, fork or loop, on a chain that mixes
+clocks and on a scan flop left off every chain, and ``make handoff`` holds its count and lengths to those of the scan
+shift simulation (``make check-scan``).
 
 Power
 =====
 
-The block has one supply pair, VDD and VSS, fed from the M8/M9 mesh. The static IR limit of 3% per rail is shared:
-1% inside each slice and 2% in the top's mesh. Macro power is taken as 2.0 mW per 128x64 and 1.2 mW per 64x64 macro
-at 1.0 GHz (estimates).
+The block has one supply pair, VDD and VSS, with its pins on M9. The top's grid is an M8/M9 mesh that drops onto the
+top's own rows and onto small M5 pin shapes of each slice, where the slice's own grid (M1 and M2 rails with M5
+straps) takes over. The specification shares the static IR limit of 3% per rail between the levels, because their
+drops add: 1% inside a slice and 2% in the top's mesh. Power on the sustained workload and the measured drops are in
+`Layout figures`_. The macro power in both is the specification's estimate of 2.0 mW per 128x64 and 1.2 mW per 64x64
+macro at 1.0 GHz, 12.8 mW per slice.
+
+Known limits
+============
+
+- The design is not yet declared signed off. Each level has passed the sign-off on its current layout, but an end-to-end
+  ``make signoff`` from a clean checkout has not been run (README, Sign-off status).
+- The macros have typical-only timing views, taken with a 10% derate at every corner, so every figure that passes
+  through a macro is an estimate.
+- The SDC of each mode names registers of the current layout as the reference of its port budgets, and the register
+  is chosen at SS. Both change with the re-layout.
+- The chain map's polarity comes from the netlist trace alone. The scan shift simulation confirms each chain's length
+  and integrity, but prints no polarity.
+
+What the views leave out
+========================
+
+- The macros' layouts in the kit are empty stubs, so the GDS holds no geometry inside the 64 macro outlines.
+- The Liberty views are one timing model for all three modes, written with every mode pin free, so case analysis at
+  the top prunes no arc inside them. They carry leakage but no internal power, and no noise or crosstalk data.
+- The engine's LEF obstructs M1 to M9 over the whole outline, so nothing can be routed over the block.
+- One SPEF serves every corner, since the kit has one set of RC rules.
+
+Layout figures
+==============
+
+These figures belong to the current layouts of both levels and will change with the re-layout. Each names the run or
+the make target that produced it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Value
+     - Source
+   * - Engine and slice outlines
+     - 524.178 x 210.330 um, 116.532 x 92.070 um
+     - LEF abstracts (``make handoff``)
+   * - ``clk`` insertion delay of the engine, min to max, at 20 ps input slew
+     - SS 247.5 to 288.7 ps, TT 200.0 to 230.7 ps, FF 173.4 to 201.1 ps
+     - ``clock_insertion.txt`` (``make handoff``)
+   * - ``pclk`` insertion delay of the engine, same conditions
+     - SS 54.6 to 70.7 ps, TT 42.2 to 57.4 ps, FF 34.8 to 49.7 ps
+     - ``clock_insertion.txt`` (``make handoff``)
+   * - ``clk`` insertion delay of a slice, same conditions
+     - SS 103.1 to 129.2 ps, TT 79.4 to 100.7 ps, FF 64.9 to 85.9 ps
+     - ``clock_insertion.txt`` (``make handoff``)
+   * - Worst slack over both levels, every mode
+     - +16.6 ps setup at SS, +12.2 ps hold at FF (estimate, typical-only macro views)
+     - ``make flat-timing``
+   * - Worst setup slack of the spine hops at SS
+     - top to slice +178.5 ps, slice to top +201.1 ps
+     - ``make flat-timing``
+   * - Scan chains
+     - 52 chains, 38,121 flops; 738 to 740 through the slices, 851, 852 and 852 in the top's ``clk`` chains, 86 in
+       the ``pclk`` chain; chain 48 (851 flops) inverting, every other chain non-inverting
+     - ``chain_map.txt`` (``make handoff``), matched by ``make check-scan``
+   * - One BIST run over all 64 macros
+     - 2,966 cycles, clean on every macro
+     - bench run ``bist`` (figure bench_bist_cycles of both sign-off runs in ``runs/signoff.csv``)
+   * - Power on the sustained workload (run ``workload``, func, TT)
+     - 166.8 mW, of which 8 x 20.32 mW in the slices (estimate, macro power as specified)
+     - figure power_mw of the engine and slice sign-off runs in ``runs/signoff.csv``
+   * - Static IR drop, VDD and VSS
+     - slice 0.39% and 0.50%, top 1.22% and 0.93%, together 1.61% and 1.44%
+     - slice and engine sign-off runs, added up by ``make check-ir-split``
