@@ -70,8 +70,8 @@ names that register and needs no helper.
 
 ``make handoff-selftest`` runs every generator on a bad input (a database without one macro, a stitched netlist with
 one chain cut, constraints without a port group or without any, RTL with two fail flags swapped, a Liberty view
-without its insertion delay, a BIST log without a clean run, and a GDS whose slices were not merged), and each must
-fail and say why. The bad inputs stand in ``tests/cases/handoff``.
+without its insertion delay, BIST logs without a clean run or with a macro named for the wrong flag, and a GDS whose
+slices were not merged), and each must fail and say why. The bad inputs stand in ``tests/cases/handoff``.
 
 Edges and budgets
 =================

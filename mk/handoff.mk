@@ -124,9 +124,9 @@ handoff:
 	test -z "$$failed"
 
 # Each generator on a bad input
-# A database without one macro, a stitched netlist with one chain cut, constraints without one port group, RTL with
-# two fail flags swapped, a timing view without its insertion delay, a BIST log without a clean run and a merged GDS
-# without its slices. Each must fail and say why.
+# A database without one macro, a stitched netlist with one chain cut, constraints without one port group or any, RTL with
+# two fail flags swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro
+# named for the wrong flag, and a merged GDS without its slices. Each must fail and say why.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 # $(call handoff_expect,COMMAND,TEXT): the command must fail and say TEXT
@@ -161,6 +161,10 @@ handoff-selftest: handoff-blocks
 	    --out $(HANDOFF_BAD)/clock_insertion.txt,carries no insertion delay)
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_CASES)/bist_log_no_clean_run.txt,no clean run)
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_BAD)/no_such_log.txt,no BIST log)
+	python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_WORK)/rto_slice_blocks.tsv \
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --out $(HANDOFF_BAD)/macro_map.txt
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_CASES)/bist_log_wrong_macro.txt \
+	    --macro-map $(HANDOFF_BAD)/macro_map.txt,the macro map)
 	klayout -zz -r $(HANDOFF_CASES)/gds_unmerged.py -rd gds=$(ENGINE_DIR)/rto_engine.gds -rd out=$(HANDOFF_BAD)/rto_engine.gds
 	@$(call handoff_expect,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_BAD)/rto_engine.gds -rd top=rto_engine \
 	    -rd block=rto_slice -rd copies=8,holds no shapes of its own)

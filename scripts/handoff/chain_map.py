@@ -284,6 +284,8 @@ class Tracer:
     def segment(self, port):
         if port not in self.segments:
             flops, inversions, out_port, _ = self.walk(self.block, port, f"port {port}")
+            if out_port.replace("scan_out", "scan_in") != port:
+                raise ChainError(f"{self.block_name}: the segment from {port} leaves at {out_port}")
             clocks = {self.clock_root(self.block, clock, flop) for flop, clock in flops}
             if clocks != {"clk"} and flops:
                 raise ChainError(f"{self.block_name}: segment {port} is clocked by {sorted(clocks)}")
@@ -376,12 +378,11 @@ def main():
         "# inversions: scan flops (ASAP7's SDFH has QN only) plus inverters between scan_in and scan_out",
         "",
         f"{'chain':>5}  {'scan_in':<12} {'scan_out':<13} {'clock':<5} {'flops':>5} {'inv':>4}  {'polarity':<13} "
-        f"{'segments':<58} first flop | last flop",
+        f"{'segments (slice:segment, flops)':<58} first flop | last flop",
     ]
     for chain in chains:
         parts = ", ".join(f"top ({count})" if instance == "top" else
-                          f"{instance} {pin.replace('scan_in', 'seg')} ({count})" for instance, pin, count in
-                          chain["parts"])
+                          f"{instance}:{pin[len('scan_in['):-1]} ({count})" for instance, pin, count in chain["parts"])
         polarity = "inverting" if chain["inversions"] % 2 else "non-inverting"
         lines.append(f"{chain['index']:>5}  {chain['scan_in']:<12} {chain['scan_out']:<13} {chain['clock']:<5} "
                      f"{len(chain['flops']):>5} {chain['inversions']:>4}  {polarity:<13} {parts:<58} "
