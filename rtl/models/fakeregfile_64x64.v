@@ -1,4 +1,41 @@
 // Simulation model of the 64x64 1R1W register file macro, with the pins of its library views
+
+// Fault planted by the testbench
+// The testbench names the instance by the end of its path. Synthesis and layout take the macro from its library
+// views and never read this file.
+package fakeregfile_64x64_fault;
+  typedef enum int {
+    NONE,
+    STUCK_AT_0,
+    STUCK_AT_1,
+    NO_RISE,
+    ADDRESS_ALIAS,
+    MASK_IGNORED
+  } kind_t;
+
+  kind_t kind = NONE;
+  string target = "";
+  int    address = 0;
+  int    alias_address = 0;
+  int    bit_index = 0;
+  int    generation = 0;
+
+  function automatic void plant(kind_t fault_kind, string fault_target, int fault_address, int fault_alias_address,
+                                int fault_bit_index);
+    kind = fault_kind;
+    target = fault_target;
+    address = fault_address;
+    alias_address = fault_alias_address;
+    bit_index = fault_bit_index;
+    generation++;
+  endfunction
+
+  function automatic void clear();
+    kind = NONE;
+    generation++;
+  endfunction
+endpackage
+
 module fakeregfile_64x64 (
   input  wire        rclk,
   input  wire        ren_in,
@@ -10,6 +47,7 @@ module fakeregfile_64x64 (
   input  wire [63:0] wdata_in,
   input  wire [63:0] wmask_in
 );
+  import fakeregfile_64x64_fault::*;
 
   reg [63:0] memory [0:63];
 
@@ -17,14 +55,70 @@ module fakeregfile_64x64 (
   // return the old word.
   always @(posedge rclk) begin
     if (ren_in) begin
-      rdata_out <= memory[raddr_in];
+      rdata_out <= read_word(raddr_in);
     end
   end
 
   always @(posedge wclk) begin
     if (wen_in) begin
-      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      memory[row(waddr_in)] <= written_word(row(waddr_in), wdata_in, wmask_in);
     end
   end
+
+  // Planted fault
+  // The path comparison runs once for each fault that the testbench plants, not at every access.
+  string path = "";
+  int    seen_generation = -1;
+  bit    targeted = 1'b0;
+
+  initial begin
+    path = $sformatf("%m");
+  end
+
+  function automatic bit planted();
+    int start;
+    if (kind == NONE)
+      return 1'b0;
+    if (generation != seen_generation) begin
+      seen_generation = generation;
+      start = path.len() - target.len();
+      targeted = start >= 0 && path.substr(start, path.len() - 1) == target;
+    end
+    return targeted;
+  endfunction
+
+  // An aliased address reaches the word of another: both ports then read and write that word.
+  function automatic [5:0] row(input [5:0] address_in);
+    if (planted() && kind == ADDRESS_ALIAS && address_in == address)
+      return alias_address[5:0];
+    return address_in;
+  endfunction
+
+  function automatic [63:0] read_word(input [5:0] address_in);
+    reg [63:0] word;
+    word = memory[row(address_in)];
+    if (planted() && row(address_in) == address) begin
+      if (kind == STUCK_AT_0)
+        word[bit_index] = 1'b0;
+      if (kind == STUCK_AT_1)
+        word[bit_index] = 1'b1;
+    end
+    return word;
+  endfunction
+
+  // A cell that cannot rise keeps a stored 0; a write driver that ignores its mask bit always writes that bit.
+  function automatic [63:0] written_word(input [5:0] word_address, input [63:0] data, input [63:0] mask);
+    reg [63:0] old;
+    reg [63:0] mask_used;
+    reg [63:0] word;
+    old = memory[word_address];
+    mask_used = mask;
+    if (planted() && kind == MASK_IGNORED)
+      mask_used[bit_index] = 1'b1;
+    word = (old & ~mask_used) | (data & mask_used);
+    if (planted() && kind == NO_RISE && word_address == address && old[bit_index] === 1'b0)
+      word[bit_index] = 1'b0;
+    return word;
+  endfunction
 
 endmodule
