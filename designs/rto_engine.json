@@ -63,6 +63,7 @@
       "+test=workload",
       "+test=latency",
       "+test=bist",
+      "+test=bist_faults",
       "+test=limits",
       "+test=resets",
       "+test=resets +seed=7 +verilator+rand+reset+2",

@@ -1105,6 +1105,134 @@ module rto_engine_tb;
       fail($sformatf("expiry_cycles %0d", worst_expiry));
   endtask
 
+  // Memory test results
+  // Macro m of slice i has fail flag 8i + m, in BIST_FAIL_LO for slices 0 to 3 and BIST_FAIL_HI for 4 to 7. Macro
+  // m is ring bank m for m below 4 and histogram bank m - 4 from 4 on.
+  localparam int BIST_BOUND = 10000;
+  localparam int NO_MACRO = -1;
+  localparam int EVERY_MACRO = 64;
+
+  function automatic string macro_instance(int flag);
+    if (flag % 8 < 4)
+      return $sformatf("g_ring_bank[%0d].u_collar.g_ring_macro.u_sram.u_regfile", flag % 8);
+    return $sformatf("g_hist_bank[%0d].u_collar.g_histogram_macro.u_sram.u_regfile", flag % 8 - 4);
+  endfunction
+
+  function automatic logic [63:0] flags_of(int flag);
+    if (flag == EVERY_MACRO)
+      return '1;
+    if (flag == NO_MACRO)
+      return '0;
+    return 64'd1 << flag;
+  endfunction
+
+  // One run from the port; bist_done must fall at the start and rise within the bound
+  task automatic bist_port_run(output longint cycles);
+    longint start;
+    bit done_fell;
+    done_fell = 0;
+    bist_start_next = 1'b1;
+    start = cycle + 1;
+    repeat (12) begin
+      @(tick);
+      if (bist_done === 1'b0)
+        done_fell = 1;
+    end
+    bist_start_next = 1'b0;
+    if (!done_fell)
+      fail("bist_done did not fall at the start of a BIST run");
+    while (bist_done !== 1'b1 && cycle < start + BIST_BOUND)
+      @(tick);
+    cycles = cycle - start;
+    if (bist_done !== 1'b1)
+      fail($sformatf("no bist_done within %0d cycles of the start", BIST_BOUND));
+  endtask
+
+  // Reads the result over APB, checks it and prints the run's BIST_LOG line
+  task automatic check_bist_result(string run, string fault, int flag, longint cycles);
+    logic [31:0] status;
+    logic [31:0] fail_lo;
+    logic [31:0] fail_hi;
+    logic [63:0] expected;
+    logic pass;
+    string macro;
+    string flag_text;
+    expected = flags_of(flag);
+    pass = bist_pass;
+    if (pass !== (expected == '0))
+      fail($sformatf("run %s: bist_pass %b with expected flags %h", run, pass, expected));
+    reg_read(ADDR_BIST_STATUS, status);
+    reg_read(ADDR_BIST_FAIL_LO, fail_lo);
+    reg_read(ADDR_BIST_FAIL_HI, fail_hi);
+    if (status !== {29'd0, 1'b0, expected == '0, 1'b1})
+      fail($sformatf("run %s: BIST_STATUS %h", run, status));
+    if ({fail_hi, fail_lo} !== expected)
+      fail($sformatf("run %s: BIST_FAIL_HI/LO %h_%h, expected %h", run, fail_hi, fail_lo, expected));
+    if (flag == NO_MACRO) begin
+      macro = "-";
+      flag_text = "-";
+    end else if (flag == EVERY_MACRO) begin
+      macro = "all";
+      flag_text = "all";
+    end else begin
+      macro = $sformatf("u_slice_%0d/%s", flag / 8, macro_instance(flag));
+      flag_text = $sformatf("%0d", flag);
+    end
+    $display("BIST_LOG run=%s fault=%s macro=%s bit=%s cycles=%0d status=%h fail_lo=%h fail_hi=%h pass=%b", run, fault,
+             macro, flag_text, cycles, status, fail_lo, fail_hi, pass);
+  endtask
+
+  // Faults in the macro models
+  // A model takes the fault when the end of its path matches the target, so ".u_sram.u_regfile" plants it in
+  // every macro of that size.
+  typedef struct {
+    string kind;
+    int flag;
+    int address;
+    int alias_address;
+    int bit_index;
+  } fault_t;
+
+  task automatic plant_fault(fault_t fault);
+    string target;
+    target = ".u_sram.u_regfile";
+    if (fault.flag != EVERY_MACRO)
+      target = $sformatf("dut.u_slice_%0d.%s", fault.flag / 8, macro_instance(fault.flag));
+    if (fault.flag == EVERY_MACRO || fault.flag % 8 < 4)
+      case (fault.kind)
+        "stuck_at_0": fakeregfile_128x64_fault::plant(fakeregfile_128x64_fault::STUCK_AT_0, target, fault.address,
+                                                      fault.alias_address, fault.bit_index);
+        "stuck_at_1": fakeregfile_128x64_fault::plant(fakeregfile_128x64_fault::STUCK_AT_1, target, fault.address,
+                                                      fault.alias_address, fault.bit_index);
+        "no_rise": fakeregfile_128x64_fault::plant(fakeregfile_128x64_fault::NO_RISE, target, fault.address,
+                                                   fault.alias_address, fault.bit_index);
+        "address_alias": fakeregfile_128x64_fault::plant(fakeregfile_128x64_fault::ADDRESS_ALIAS, target,
+                                                         fault.address, fault.alias_address, fault.bit_index);
+        "mask_ignored": fakeregfile_128x64_fault::plant(fakeregfile_128x64_fault::MASK_IGNORED, target,
+                                                        fault.address, fault.alias_address, fault.bit_index);
+        default: fail($sformatf("unknown fault %s", fault.kind));
+      endcase
+    if (fault.flag == EVERY_MACRO || fault.flag % 8 >= 4)
+      case (fault.kind)
+        "stuck_at_0": fakeregfile_64x64_fault::plant(fakeregfile_64x64_fault::STUCK_AT_0, target, fault.address,
+                                                     fault.alias_address, fault.bit_index);
+        "stuck_at_1": fakeregfile_64x64_fault::plant(fakeregfile_64x64_fault::STUCK_AT_1, target, fault.address,
+                                                     fault.alias_address, fault.bit_index);
+        "no_rise": fakeregfile_64x64_fault::plant(fakeregfile_64x64_fault::NO_RISE, target, fault.address,
+                                                  fault.alias_address, fault.bit_index);
+        "address_alias": fakeregfile_64x64_fault::plant(fakeregfile_64x64_fault::ADDRESS_ALIAS, target,
+                                                        fault.address, fault.alias_address, fault.bit_index);
+        "mask_ignored": fakeregfile_64x64_fault::plant(fakeregfile_64x64_fault::MASK_IGNORED, target,
+                                                       fault.address, fault.alias_address, fault.bit_index);
+        default: fail($sformatf("unknown fault %s", fault.kind));
+      endcase
+  endtask
+
+  task automatic clear_faults();
+    fakeregfile_128x64_fault::clear();
+    fakeregfile_64x64_fault::clear();
+  endtask
+
   // Memory test: refused start, port and register starts, traffic around it
   task automatic test_bist();
     logic [31:0] value;
@@ -1212,9 +1340,7 @@ module rto_engine_tb;
     $display("BIST from the port: bist_done after %0d cycles, bist_pass %b", bist_cycles, bist_pass);
     if (bist_done !== 1'b1 || bist_pass !== 1'b1)
       fail($sformatf("BIST from the port: done %b pass %b", bist_done, bist_pass));
-    expect_reg(ADDR_BIST_STATUS, 3, "BIST_STATUS after the port's run");
-    expect_reg(ADDR_BIST_FAIL_LO, 0, "fail flags of slices 0 to 3");
-    expect_reg(ADDR_BIST_FAIL_HI, 0, "fail flags of slices 4 to 7");
+    check_bist_result("bist/1", "none", NO_MACRO, bist_cycles);
 
     // Start from the register
     apb_access(1, ADDR_BIST_CTRL, 1, rdata, slverr, done);
@@ -1232,9 +1358,7 @@ module rto_engine_tb;
     $display("BIST over APB: bist_done %0d cycles after the access began", bist_cycles);
     if (bist_pass !== 1'b1)
       fail("BIST over APB did not pass");
-    expect_reg(ADDR_BIST_STATUS, 3, "BIST_STATUS after the register's run");
-    expect_reg(ADDR_BIST_FAIL_LO, 0, "fail flags of slices 0 to 3");
-    expect_reg(ADDR_BIST_FAIL_HI, 0, "fail flags of slices 4 to 7");
+    check_bist_result("bist/2", "none", NO_MACRO, bist_cycles);
     $display("FIGURE bist_cycles %0d", worst);
     if (worst > 10000)
       fail($sformatf("BIST took %0d cycles", worst));
@@ -1290,6 +1414,41 @@ module rto_engine_tb;
     wait_cycles(1500);
     stop_traffic(4000);
     check_counters("bist");
+  endtask
+
+  // Memory test with one planted fault per run, each run followed by a clean one
+  task automatic test_bist_faults();
+    fault_t faults[$];
+    longint cycles;
+    watchdog_cycles = 60000;
+    start_run();
+    bist_mode_next = 1'b1;
+    model.late_check = 0;
+    wait_cycles(40);
+
+    // Both macro sizes, flags 0 and 63 among them; the mask fault is one that only the masked element finds
+    faults.push_back('{"stuck_at_0", 0, 77, 0, 9});
+    faults.push_back('{"stuck_at_1", 63, 63, 0, 63});
+    faults.push_back('{"no_rise", 21, 33, 0, 40});
+    faults.push_back('{"address_alias", 42, 100, 37, 0});
+    faults.push_back('{"mask_ignored", 33, 0, 0, 62});
+    faults.push_back('{"stuck_at_0", EVERY_MACRO, 12, 0, 31});
+
+    foreach (faults[i]) begin
+      plant_fault(faults[i]);
+      bist_port_run(cycles);
+      check_bist_result($sformatf("bist_faults/%0d", 2 * i + 1), faults[i].kind, faults[i].flag, cycles);
+      clear_faults();
+      bist_port_run(cycles);
+      check_bist_result($sformatf("bist_faults/%0d", 2 * i + 2), "none", NO_MACRO, cycles);
+    end
+
+    // Back to function
+    bist_mode_next = 1'b0;
+    @(tick);
+    model.discard(cycle);
+    model.late_check = 1;
+    wait_ports_open();
   endtask
 
   // Registers, overruns, stale ACKs, held rtx with pending marks, HIST_SHIFT in mid-traffic
@@ -2186,6 +2345,7 @@ module rto_engine_tb;
       "workload": test_workload();
       "latency": test_latency();
       "bist": test_bist();
+      "bist_faults": test_bist_faults();
       "limits": test_limits();
       "resets": test_resets();
       "hazards": test_hazards();
