@@ -1184,7 +1184,7 @@ module rto_engine_tb;
 
   // Faults in the macro models
   // A model takes the fault when the end of its path matches the target, so ".u_sram.u_regfile" plants it in
-  // every macro of that size.
+  // every macro of that size. The target starts at the slice instance, whose name a flattened netlist may prefix.
   typedef struct {
     string kind;
     int flag;
@@ -1197,7 +1197,7 @@ module rto_engine_tb;
     string target;
     target = ".u_sram.u_regfile";
     if (fault.flag != EVERY_MACRO)
-      target = $sformatf("dut.u_slice_%0d.%s", fault.flag / 8, macro_instance(fault.flag));
+      target = $sformatf("u_slice_%0d.%s", fault.flag / 8, macro_instance(fault.flag));
     if (fault.flag == EVERY_MACRO || fault.flag % 8 < 4)
       case (fault.kind)
         "stuck_at_0": fakeregfile_128x64_fault::plant(fakeregfile_128x64_fault::STUCK_AT_0, target, fault.address,
