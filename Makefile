@@ -1,6 +1,7 @@
 # Imperatriz-RTO: synthesis, layout stages, checks and pictures
 
 include tools/tools.mk
+include mk/bist_log.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/flat.mk

@@ -56,7 +56,8 @@
       "+test=resets",
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=hazards",
-      "+test=learning"
+      "+test=learning",
+      "+test=bist_faults"
     ]
   },
   "spec": "doc/specification.rst",
