@@ -10,6 +10,8 @@ foreach {layers adjustment} $cfg(layer_adjustments) {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# The router writes its congestion report only when some edge overflows
+file delete -force $build_dir/6_groute_congestion.rpt
 global_route -verbose -congestion_report_file $build_dir/6_groute_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 6_groute_first
@@ -19,6 +21,7 @@ tighten_outputs
 repair_timing -setup -skip_pin_swap -setup_margin $cfg(setup_margin)
 repair_timing -hold -hold_margin $cfg(hold_margin)
 detailed_placement
+file delete -force $build_dir/6_groute_congestion.rpt
 global_route -end_incremental -congestion_report_file $build_dir/6_groute_congestion.rpt
 check_placement
 setup_scenes

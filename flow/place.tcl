@@ -7,7 +7,8 @@ setup_timing
 set_routing_layers -signal $cfg(min_layer)-$cfg(max_layer) -clock $cfg(min_layer)-$cfg(max_layer)
 set_dont_use $cfg(dont_use)
 
-global_placement -timing_driven -routability_driven -density $cfg(density) -random_seed 1
+global_placement -timing_driven -routability_driven -density $cfg(density) \
+  -routability_target_rc_metric $cfg(routability_target) -random_seed 1
 
 source [file dirname [info script]]/scan_stitch.tcl
 
@@ -67,7 +68,11 @@ write_checkpoint 4_place
 write_verilog -remove_cells [list $cfg(tap_cell)] $build_dir/4_place.v
 
 # Congestion and timing on global routes, read only: the checkpoint above keeps no routes
-set_global_routing_layer_adjustment $cfg(min_layer)-$cfg(max_layer) $cfg(layer_adjustment)
+foreach {layers adjustment} $cfg(layer_adjustments) {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
+# The router writes its congestion report only when some edge overflows
+file delete -force $build_dir/4_place_congestion.rpt
 global_route -allow_congestion -verbose -congestion_report_file $build_dir/4_place_congestion.rpt
 estimate_parasitics -global_routing
 report_stage 4_place_groute

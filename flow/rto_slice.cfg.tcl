@@ -29,7 +29,9 @@ set cfg(pins_east) {expiry_*}
 set cfg(min_layer) M2
 set cfg(max_layer) M5
 set cfg(density) 0.62
-set cfg(layer_adjustment) 0.25
+# Placement aims at 85% of the routing capacity: at the default of 100% the global route overflowed by a track
+# where the histogram channels meet the logic band
+set cfg(routability_target) 0.85
 set cfg(layer_adjustments) {M2-M5 0.25}
 
 # Scan: one clock over every open chain port, pins on the north edge
@@ -43,6 +45,7 @@ set cfg(clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_
 set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_SL
 set cfg(clock_max_skew) 20
 set cfg(clock_max_slew) 45
+set cfg(clock_trunk) 0
 set cfg(detached_clock_pins) {rclk wclk}
 
 # Repair after the tree
