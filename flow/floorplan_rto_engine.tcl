@@ -16,7 +16,17 @@ set slice_width [expr {[$slice_master getWidth] / double($dbu)}]
 set slice_height [expr {[$slice_master getHeight] / double($dbu)}]
 
 set columns $cfg(slices_per_row)
-set die_width [expr {$cfg(strip_west) + $columns * $slice_width + ($columns - 1) * $cfg(channel) + $cfg(strip_east)}]
+if {[llength $cfg(channels)] != $columns - 1} {
+  error "floorplan: [llength $cfg(channels)] channel widths for $columns columns"
+}
+
+# West edge of a column of slices
+proc column_x {column} {
+  global cfg slice_width
+  return [expr {$cfg(strip_west) + $column * $slice_width + [tcl::mathop::+ 0 {*}[lrange $cfg(channels) 0 $column-1]]}]
+}
+
+set die_width [expr {[column_x $columns] + $cfg(strip_east)}]
 set die_height [expr {$cfg(strip_south) + 2 * $slice_height + $cfg(spine) + $cfg(strip_north)}]
 set die_width [snap $die_width $site_width]
 set die_height [expr {$cfg(margin_south) + [snap [expr {$die_height - $cfg(margin_south)}] $row_height]}]
@@ -39,7 +49,7 @@ set top_y [expr {$cfg(strip_south) + $slice_height + $cfg(spine)}]
 set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
 set track_step [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
 for {set column 0} {$column < $columns} {incr column} {
-  set x [snap [expr {$cfg(strip_west) + $column * ($slice_width + $cfg(channel))}] $track_step]
+  set x [snap [column_x $column] $track_step]
   place_macro -macro_name [$slice($column) getName] -location [list $x $bottom_y] -orientation R0 -exact
   place_macro -macro_name [$slice([expr {$column + $columns}]) getName] -location [list $x $top_y] \
     -orientation MX -exact
@@ -59,6 +69,19 @@ set spine_y0 [expr {$cfg(strip_south) + $slice_height}]
 set spine [odb::dbBlockage_create $block [expr {round($cfg(strip_west) * $dbu)}] [expr {round($spine_y0 * $dbu)}] \
   [expr {round(($die_width - $cfg(strip_east)) * $dbu)}] [expr {round(($spine_y0 + $cfg(spine)) * $dbu)}]]
 $spine setSoft
+
+# Channel mouths
+# Where a channel meets the spine, the wires that cross the spine and the expiry buses that turn down to the merge
+# queues meet the slices' corner pins. Cells kept out of the first few microns of each channel leave those tracks to
+# the wires.
+for {set column 1} {$column < $columns} {incr column} {
+  set x0 [expr {[column_x $column] - [lindex $cfg(channels) $column-1]}]
+  set x1 [column_x $column]
+  set mouth [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] \
+    [expr {round(($spine_y0 - $cfg(channel_mouth)) * $dbu)}] [expr {round($x1 * $dbu)}] \
+    [expr {round(($spine_y0 + $cfg(spine) + $cfg(channel_mouth)) * $dbu)}]]
+  $mouth setSoft
+}
 
 # Strips
 # The distributor and time base stand in the west strip, the merge's request registers in the east strip, and the
@@ -92,6 +115,43 @@ foreach {strip patterns} $cfg(strip_modules) {
     }
   }
   puts "floorplan: $members registers in the $strip strip"
+
+  # The placer keeps cells that are not in a strip's group out of its box, so a strip's registers also take the
+  # logic that feeds them alone. Without it that logic piled up at the ends of the box, around the register
+  # nearest to it, and overflowed the routing there.
+  if {$strip in $cfg(strip_cones)} {
+    set cone 0
+    set added 1
+    while {$added > 0} {
+      set added 0
+      foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+          continue
+        }
+        set loads 0
+        set inside 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+            continue
+          }
+          foreach load [[$iterm getNet] getITerms] {
+            if {$load ne $iterm} {
+              incr loads
+              if {[[$load getInst] getGroup] ne $group} {
+                set inside 0
+              }
+            }
+          }
+        }
+        if {$loads > 0 && $inside} {
+          $group addInst $inst
+          incr added
+          incr cone
+        }
+      }
+    }
+    puts "floorplan: $cone cells of logic join them"
+  }
 }
 
 # Pins
@@ -153,7 +213,7 @@ place_pin_row $ports(pins_east) east $cfg(east_layer) [expr {$spine_middle - $re
 
 # South edge: each column's chains under its slices, away from the middle channel, which takes the APB and test pins
 for {set column 0} {$column < $columns} {incr column} {
-  set x [expr {$cfg(strip_west) + $column * ($slice_width + $cfg(channel))}]
+  set x [column_x $column]
   if {$column < $columns / 2} {
     place_pin_row $ports(chains_$column) south $cfg(south_layer) $x [expr {$x + $slice_width * 0.8}]
   } else {
@@ -161,8 +221,8 @@ for {set column 0} {$column < $columns} {incr column} {
       [expr {$x + $slice_width}]
   }
 }
-set middle_x0 [expr {$cfg(strip_west) + ($columns / 2 - 1) * ($slice_width + $cfg(channel)) + $slice_width * 0.8}]
-set middle_x1 [expr {$cfg(strip_west) + ($columns / 2) * ($slice_width + $cfg(channel)) + $slice_width * 0.2}]
+set middle_x0 [expr {[column_x [expr {$columns / 2 - 1}]] + $slice_width * 0.8}]
+set middle_x1 [expr {[column_x [expr {$columns / 2}]] + $slice_width * 0.2}]
 place_pin_row $ports(pins_south_middle) south $cfg(south_layer) $middle_x0 $middle_x1
 place_pin_row $ports(own_west) south $cfg(south_layer) 1.0 [expr {$cfg(strip_west) - 1.0}]
 place_pin_row $ports(own_east) south $cfg(south_layer) [expr {$die_width - $cfg(strip_east) + 1.0}] \

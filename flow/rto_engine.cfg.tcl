@@ -12,6 +12,12 @@ set cfg(extra_libs) [list $::env(SLICE_VIEWS)/rto_slice_CORNER.lib]
 # Floorplan
 set cfg(margin_south) 1.08
 set cfg(slice_halo) 0.54
+# Channels between the columns, west to east. The middle one takes everything that crosses the spine from the south
+# strip, and the merge queues stand in the last one, where the expiry buses come down from the spine. At 10 um both
+# overflowed where they meet the spine.
+set cfg(channels) {10.0 11.95 11.95}
+# Length of each channel, above and below the spine, that is kept free of cells
+set cfg(channel_mouth) 6.0
 
 # Registers of each strip, by instance name
 set cfg(strip_modules) {
@@ -19,6 +25,8 @@ set cfg(strip_modules) {
   east {u_merge.output_* u_merge.skid_* u_merge.rtx_valid*}
   south {u_regs.u_apb_slave.* u_apb_reset_sync.* u_mbist_ctrl.* u_bist_sync.*}
 }
+# Strips whose registers take the logic that feeds them alone
+set cfg(strip_cones) {west}
 
 # Pins: records west, requests east, the rest south
 set cfg(pin_length) 0.6
@@ -33,7 +41,7 @@ set cfg(south_layer) M5
 set cfg(min_layer) M2
 set cfg(max_layer) M7
 set cfg(density) 0.60
-set cfg(layer_adjustment) 0.25
+set cfg(routability_target) 1.0
 # Mode pins that case analysis holds in every mode
 set cfg(static_inputs) {test_mode}
 
@@ -44,7 +52,14 @@ set cfg(scan_pins_north) 0
 set cfg(async_inputs) {rst_n presetn bist_mode bist_start}
 
 # Clock tree
-# The slices' clock pins stay on the tree, which allows for their insertion delay from their timing views.
+# The tree builder builds one tree from the south pin for the top's registers and the slices' clock pins, and
+# allows for the slices' insertion delay from their timing views. A trunk for the slice pins, with the registers on
+# a tree of their own, was built against it (clock_trunk.tcl, with clock_trunk set) and left more hold buffers and
+# less setup slack; the run record on the top's clock gives both.
+set cfg(clock_trunk) 0
+set cfg(clock_trunk_port) clk
+set cfg(clock_trunk_buffer) BUFx12f_ASAP7_75t_SL
+set cfg(clock_trunk_delay_stages) 0
 set cfg(clock_buffers) {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set cfg(clock_root_buffer) BUFx12f_ASAP7_75t_SL
 set cfg(clock_max_skew) 20
@@ -57,7 +72,10 @@ set cfg(hold_margin) 15
 set cfg(tight_outputs) {}
 
 # Routing
-set cfg(layer_adjustments) {M2-M7 0.25}
+# A quarter of M2 to M5 is kept back for pin access and vias. M6 and M7 carry no pins at the top, only the expiry
+# buses over the slices and the crossings, so they keep back less: at 0.25 the buses overflowed M6 by one track
+# where they leave the slices' edges for the merge queues.
+set cfg(layer_adjustments) {M2-M5 0.25 M6-M7 0.10}
 
 # ECO on the routed database
 set cfg(eco_setup_margin) 0
