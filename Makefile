@@ -35,7 +35,7 @@ $(PNR_DIR)/$(1)/3_pdn.digest: flow/pdn.tcl flow/pdn_$(1).tcl flow/$(1).cfg.tcl $
     $(PNR_DIR)/$(1)/2_scan_swap.odb
 $(PNR_DIR)/$(1)/4_place.digest: flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
     constraints/$(1).sdc constraints/$(1).func.sdc $(PNR_DIR)/$(1)/3_pdn.odb $(2)
-$(PNR_DIR)/$(1)/5_cts.digest: flow/cts.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+$(PNR_DIR)/$(1)/5_cts.digest: flow/cts.tcl flow/clock_trunk.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
     constraints/$(1).func.sdc $(PNR_DIR)/$(1)/4_place.odb $(2)
 $(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
     constraints/$(1).func.sdc $(PNR_DIR)/$(1)/5_cts.odb $(2)

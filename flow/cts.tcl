@@ -29,8 +29,12 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $detached] macros off the tree"
 
-clock_tree_synthesis -buf_list $cfg(clock_buffers) -root_buf $cfg(clock_root_buffer) \
-  -max_skew $cfg(clock_max_skew) -max_slew $cfg(clock_max_slew)
+if {$cfg(clock_trunk)} {
+  source [file dirname [info script]]/clock_trunk.tcl
+} else {
+  clock_tree_synthesis -buf_list $cfg(clock_buffers) -root_buf $cfg(clock_root_buffer) \
+    -max_skew $cfg(clock_max_skew) -max_slew $cfg(clock_max_slew)
+}
 
 # Leaves of the register tree: buffers and inverters that drive flop clock pins with no clock gate above them
 proc ungated {iterm} {
@@ -165,6 +169,13 @@ detailed_placement
 setup_scenes
 estimate_parasitics -placement
 report_stage 5_cts_tree
+if {$cfg(clock_trunk)} {
+  foreach cell [get_cells * -filter "ref_name == rto_slice"] {
+    set pin [get_pins [get_full_name $cell]/$cfg(clock_trunk_port)]
+    puts [format "cts: %s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  report_clock_latency -clock [get_clocks $cfg(clock_trunk_port)]
+}
 
 tighten_outputs
 repair_timing -setup -skip_pin_swap -setup_margin $cfg(setup_margin)
