@@ -131,10 +131,35 @@ check-clock-slew-bad: $(MACRO_LIBS)
 	@$(call expect_failure,$(call clock_slew_env,) $(CHECK_SCRIPTS)/clock_slew.sh $(CHECKS_DIR)/clock_slew_bad \
 	    rto_slice $(CHECK_CASES)/clock_slew_limit.sdc -- $(STAGE_SLICE_NETLIST),runs over 1 ps)
 
+# Skew between the top's port registers and the slice registers they talk to, on the routed engine with its
+# parasitics: at most 50 ps at SS and 30 ps at FF (specification, Clocks)
+PORT_SKEW_DIR := $(CHECKS_DIR)/port_skew
+port_skew_corner = CORNER=$(1) NETLIST=$(STAGE_ENGINE_NETLIST) SPEF=$(ENGINE_DIR)/$(CHECK_STAGE).spef \
+	    SDC=constraints/rto_engine.func.sdc LIBS="$(call corner_libs,$(1)) $(SLICE_DIR)/rto_slice_$(1).lib" \
+	    $(PNR) -threads 2 -exit $(CHECK_SCRIPTS)/port_skew.tcl > $(PORT_SKEW_DIR)/$(1).txt 2>&1 \
+	    || { tail -5 $(PORT_SKEW_DIR)/$(1).txt; echo "check-port-skew: FAIL, the timer stopped at $(1)"; exit 1; }; \
+	python3 $(CHECK_SCRIPTS)/port_skew.py $(PORT_SKEW_DIR)/$(1).txt $(SLICE_DIR)/rto_slice_$(1).lib --limit $(2) || status=1
+
+check-port-skew: $(MACRO_LIBS)
+	test -f $(ENGINE_DIR)/$(CHECK_STAGE).spef || { echo "check-port-skew: FAIL, no parasitics for $(CHECK_STAGE)"; exit 1; }
+	mkdir -p $(PORT_SKEW_DIR)
+	status=0; \
+	$(call port_skew_corner,SS,50); \
+	$(call port_skew_corner,FF,30); \
+	exit $$status
+
+check-port-skew-bad:
+	@$(call expect_failure,python3 $(CHECK_SCRIPTS)/port_skew.py $(CHECK_CASES)/port_skew_late.txt \
+	    $(CHECK_CASES)/port_skew_slice.lib --limit 30,skew 45.0 ps$(comma) above 30.0 ps)
+	@$(call expect_failure,python3 $(CHECK_SCRIPTS)/port_skew.py $(CHECK_CASES)/port_skew_cut.txt \
+	    $(CHECK_CASES)/port_skew_slice.lib --limit 30,no end marker)
+
 # Every check on the current build, and every check on its bad input
 # Each runs even when an earlier one failed, so that one run lists every miss.
-OWN_CHECKS := check-xprop check-xprop-netlist check-scan check-slvt check-sram-slack check-ir-split check-clock-slew
-SELFTESTS := check-xprop-bad check-scan-bad check-slvt-bad check-sram-slack-bad check-ir-split-bad check-clock-slew-bad
+OWN_CHECKS := check-xprop check-xprop-netlist check-scan check-slvt check-sram-slack check-ir-split check-clock-slew \
+    check-port-skew
+SELFTESTS := check-xprop-bad check-scan-bad check-slvt-bad check-sram-slack-bad check-ir-split-bad check-clock-slew-bad \
+    check-port-skew-bad
 
 run_checks = \
 	passed=0; failed=""; \
