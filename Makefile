@@ -169,14 +169,20 @@ check-floorplan: $(SLICE_DIR)/4_place.odb $(ENGINE_DIR)/4_place.odb
 	    || { grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan.log; tail -3 $(ENGINE_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan.log
 
-check-floorplan-bad: $(SLICE_DIR)/4_place.odb
+check-floorplan-bad: $(SLICE_DIR)/4_place.odb $(ENGINE_DIR)/4_place.odb
 	$(call check_env,rto_slice) CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK_RUN) \
 	    > $(SLICE_DIR)/check_floorplan_bad.log 2>&1; test $$? -ne 0
 	@grep -E '^(FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan_bad.log
 	@for item in $$(cat tests/cases/floorplan_bad.expected); do \
 	    grep -q "^FAIL $$item" $(SLICE_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: $$item was not caught"; exit 1; }; \
 	done
-	@echo "check-floorplan-bad: the bad case failed as expected"
+	$(call check_env,rto_engine) CHECK_CASE=tests/cases/floorplan_bad_engine.tcl $(CHECK_RUN) \
+	    > $(ENGINE_DIR)/check_floorplan_bad.log 2>&1; test $$? -ne 0
+	@grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan_bad.log
+	@for item in $$(cat tests/cases/floorplan_bad_engine.expected); do \
+	    grep -q "^FAIL $$item" $(ENGINE_DIR)/check_floorplan_bad.log || { echo "check-floorplan-bad: $$item was not caught"; exit 1; }; \
+	done
+	@echo "check-floorplan-bad: the bad cases failed as expected"
 
 # Pictures
 # The router's reader can't read the layout database, so OpenROAD draws them from the DEF, off screen. One routed

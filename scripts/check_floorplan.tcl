@@ -249,6 +249,33 @@ if {$design eq "rto_slice"} {
   result channels [expr {$widest <= $max_channel}] \
     "channels [join [lmap width $channels {format %.1f $width}] {, }] um, spine [format %.1f $spine] um, at most $max_channel"
 
+  # Merge queues: most of them in the channel between the last two columns, where the expiry buses come down from
+  # the spine, and none in the west or east strip
+  set last [expr {$cfg(slices_per_row) - 1}]
+  set channel_x0 [[[$block findInst "u_slice_[expr {$last - 1}]"] getBBox] xMax]
+  set channel_x1 [[[$block findInst "u_slice_$last"] getBBox] xMin]
+  set strip_x0 [expr {round($cfg(strip_west) * $dbu)}]
+  set strip_x1 [expr {[$die xMax] - round($cfg(strip_east) * $dbu)}]
+  set queues 0
+  set in_channel 0
+  set in_strips 0
+  foreach inst [$block getInsts] {
+    if {![string match u_merge.g_queue* [$inst getName]]} {
+      continue
+    }
+    incr queues
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x >= $channel_x0 && $x <= $channel_x1} {
+      incr in_channel
+    }
+    if {$x < $strip_x0 || $x > $strip_x1} {
+      incr in_strips
+    }
+  }
+  result merge [expr {$queues > 0 && 2 * $in_channel > $queues && $in_strips == 0}] \
+    "$in_channel of $queues queue cells in the channel between u_slice_[expr {$last - 1}] and u_slice_$last, $in_strips in the west or east strip"
+
   # Pins: records west, requests east, the rest south
   set wrong {}
   foreach bterm [$block getBTerms] {
