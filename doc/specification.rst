@@ -212,8 +212,9 @@ its input register.
 Merge
 -----
 
-Eight 4-entry queues in the east strip take the slices' expiries. A round-robin arbiter picks one per cycle into a
-two-entry skid buffer that drives ``rtx``, so ``rtx_ready`` goes straight into a flip-flop.
+Eight 4-entry queues take the slices' expiries where the expiry buses come down from the spine, mostly in the
+channel between ``u_slice_2`` and ``u_slice_3`` (Floorplan). A round-robin arbiter picks one per cycle into a
+two-entry skid buffer in the east strip that drives ``rtx``, so ``rtx_ready`` goes straight into a flip-flop.
 
 Registers and crossing
 ----------------------
@@ -255,9 +256,35 @@ Clocks
 The only crossings are the APB request and acknowledge with their held data, the synchronized ``bist_mode`` and
 ``bist_start`` inputs, and the two reset synchronizers. Each is listed in the sign-off configuration with its scheme.
 
-``clk`` enters at the middle of the south edge and runs up the middle channel to a trunk along the spine, which feeds
-the eight slice clock pins and the strips' registers. The top's tree allows for each slice's own insertion delay,
-taken from the slice's timing views.
+``clk`` enters at the middle of the south edge. One tree, built by the tree builder from that pin, clocks the eight
+slice clock pins and every register of the top, the strips' registers and the gated branches of the merge queues and
+the register file among them. The tree allows for each slice's own insertion delay, which it reads from the slice's
+timing views (the clock tree path of the slice's ``clk`` pin: about 136 ps at SS and 66 ps at FF).
+
+A slice register is therefore clocked at the slice pin's arrival plus that insertion delay, and the top's registers
+that talk to a slice are to be clocked at the same time. The targets are derived from the spine hop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Reason
+   * - Top register latency
+     - slice pin arrival plus the slice's insertion delay
+     - the spine hop's budget (Timing budget of a spine hop) assumes both ends on one clock edge
+   * - Skew between a top port register and the slice registers it talks to, SS
+     - at most 50 ps
+     - 5% of the period, against about 580 ps that the 420 um hop leaves of the cycle
+   * - The same skew, FF
+     - at most 30 ps
+     - a hop's shortest path (clock-to-output and one repeater, about 40 ps at FF) covers the 8 ps hold uncertainty,
+       the hold time and about 20 ps of skew; hold repair covers the rest
+
+``make check-port-skew`` measures this skew on the routed engine with its parasitics. A trunk up the middle channel
+and along the spine, which fed the slice pins with one buffer for each column while the top's registers had a tree of
+their own, was built against this tree and left more hold buffers and less setup slack (the run record on the top's
+clock), so the tree stands.
 
 Resets
 ======
@@ -350,11 +377,11 @@ Floorplan
    * - Slice core
      - about 122 x 93 um at 52% utilization, resized from the first synthesis
    * - Channel between slices in a row
-     - 10 um
+     - 10 um between columns 0 and 1, 11.95 um in the middle channel and between columns 2 and 3
    * - Spine
      - 12 um, also a channel between the rows
    * - West and east strips
-     - 14 um each: port registers, distributor, merge queues
+     - 14 um each: port registers, distributor and time base in the west, the merge's request registers in the east
    * - South strip
      - 14 um: APB, crossing, BIST controller, scan and BIST port buffers
    * - Die
@@ -370,13 +397,24 @@ stand in back-to-back pairs (one mirrored, MY), so four channels of about 12 um 
 collar's registers are held in the channel that its macro's pins face. The macro row sits 2.16 um above the die edge,
 which puts the macros' M4 pins on the M4 track grid.
 
-As built, the slice is 116.5 x 92.1 um with 55% of its core in cells and macros, and the engine is 524.2 x 210.3 um
-(2.49:1). Both came out a little smaller than the plan, since the first synthesis gave 20,476 cells per slice against
-the estimate of 25,000. The logic fills the band between the macros and the pin edge. Slice pins are on M5 along the spine
+As built, the slice is 116.5 x 92.1 um with 55% of its core in cells and macros, and the engine is 528.1 x 210.3 um
+(2.51:1, 111,067 um2). Both came out a little smaller than the plan, since the first synthesis gave 20,476 cells per
+slice against the estimate of 25,000.
+
+Channels and strips. Everything that crosses the spine from the south strip goes north in the middle channel, and the
+merge queues stand in the channel between ``u_slice_2`` and ``u_slice_3``, where the expiry buses come down from the
+spine, with some below it in the south strip and most of ``u_slice_1``'s queue in the middle channel.
+Both channels are 11.95 um wide (at most 12 um), and the first 6 um of every channel above and below the spine is kept
+free of cells, so that the wires that turn there have their tracks. The queues were tried in the east strip that the
+plan first gave them: at 14 um there, or at 24 um, the global route overflowed on thousands of edges and setup missed
+by 220 ps or more (the run record on global-route overflow). The west strip's registers take the logic that feeds
+them alone, since the placer keeps cells outside a strip's group out of its box. The logic fills the band between the macros and the pin edge. Slice pins are on M5 along the spine
 edge: records in at the west end, expiries out at the east end, and configuration, status, BIST, scan and clock
 between them.
 
 Routing layers. Slices route signals on M1 to M5 and the top on M1 to M7, so above a slice the top has only M6 and M7.
+The global route keeps back a quarter of M2 to M5 for pin access and vias and a tenth of M6 and M7, which carry no
+pins at the top.
 At x = 400 um the spine carries about 373 east-west wires (two record broadcasts of about 42 bits each with their
 valids and credits, the time base, and the eight 42-bit expiry buses). The 12 um spine gives about 250 M4 and 187 M6
 tracks, so the broadcasts and the time base run in the spine on M4, and each expiry bus runs east on M6 over its own

@@ -33,3 +33,18 @@ engine_pdn_vias,rto_engine,global route,3.3,0.0,15.0,57,,3094,engine_signoff.rst
 engine_pdn_vias,rto_engine,final,-18.5,-59.6,10.0,,0,3094,engine_signoff.rst
 engine_setup_fix,rto_engine,global route,3.3,0.0,15.0,57,,3077,engine_setup_fix.rst
 engine_setup_fix,rto_engine,final,15.3,0.0,10.0,,0,3077,engine_setup_fix.rst
+slice_routability,rto_slice,global route,39.7,0.0,15.1,0,,3565,global_route_overflow.rst
+slice_routability,rto_slice,final,42.4,0.0,14.2,,0,3565,global_route_overflow.rst
+engine_gr_base,rto_engine,global route,-7.5,-45.2,3.8,33,,2901,global_route_overflow.rst
+engine_gr_base,rto_engine,final,6.6,0.0,6.5,,0,2901,engine_clock.rst
+engine_east_strip,rto_engine,global route estimate,-327.4,-36917.3,,9338,,,global_route_overflow.rst
+engine_east_spine,rto_engine,global route estimate,-218.6,-10332.7,,3663,,,global_route_overflow.rst
+engine_clock_taps,rto_engine,global route,-19.9,-230.6,2.3,11,,,engine_clock.rst
+engine_clock_trunk,rto_engine,global route,-4.7,-25.9,15.0,33,,,engine_clock.rst
+engine_clock_trunk,rto_engine,final,2.5,0.0,14.5,,0,2946,engine_clock.rst
+engine_gr_m6,rto_engine,global route,18.4,0.0,15.6,2,,,global_route_overflow.rst
+engine_gr_cones,rto_engine,global route,25.9,0.0,12.1,2,,,global_route_overflow.rst
+engine_gr_middle,rto_engine,global route,20.7,0.0,15.0,0,,,global_route_overflow.rst
+engine_gr_1195,rto_engine,global route,17.9,0.0,15.4,1,,,global_route_overflow.rst
+engine_gr_mouths,rto_engine,global route,-6.6,-40.2,15.0,0,,2692,global_route_overflow.rst
+engine_gr_mouths,rto_engine,final,17.4,0.0,12.4,,0,2692,global_route_overflow.rst
