@@ -123,3 +123,18 @@ sim-bench:
 # Simulator options for the project's own checks (mk/checks.mk)
 CHECK_SIM = $(SIM) sim --seed 1 --threads 4
 CHECK_NETLIST_OPTIONS := -nospecify
+
+# The slice bench's runs in the four-state simulator (SLICE_RUNS in mk/slice_bench.mk)
+SLICE_SIM_FILES = $(SLICE_FILES) rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v $(KIT_SEQ_MODEL) \
+                  $(shell cat tb/rto_slice_tb.f)
+
+sim-slice-bench:
+	mkdir -p build/h_slice
+	for run in $(SLICE_RUNS); do \
+	    $(SIM) sim $(SLICE_SIM_FILES) --top rto_slice_tb --seed 1 --threads 4 +test=$$run \
+	        > build/h_slice/sim_$$run.log 2>&1 && grep -q '^BENCH PASS' build/h_slice/sim_$$run.log \
+	        || { tail -20 build/h_slice/sim_$$run.log; exit 1; }; \
+	    echo "$$run: BENCH PASS"; \
+	done
+
+.PHONY: sim-slice-bench
