@@ -55,7 +55,7 @@ HIST_PROOF_SOURCES := rtl/rto_pkg.sv rtl/rto_histogram.sv formal/hist_reads_copy
 RING_PROOF_SOURCES := rtl/rto_pkg.sv rtl/rto_ring.sv rtl/rto_head_scanner.sv formal/ring_reads_copy.sv
 
 # $(call mutant_proof,NAME,SOURCES,TOP,MUTANT_PARAMETERS,BLACKLIST,SEQ)
-mutant_proof = mkdir -p $(PROOF_DIR); start=$$(date +%s); \
+mutant_proof = mkdir -p $(PROOF_DIR); rm -f $(PROOF_DIR)/$(1).status; start=$$(date +%s); \
     PROOF_SOURCES="$(2)" PROOF_TOP=$(3) PROOF_GOLD="-G MUTANT=0" PROOF_GATE="-G MUTANT=1 $(4)" \
     PROOF_BLACKLIST=$(5) PROOF_SEQ=$(6) PROOF_STATUS=$(PROOF_DIR)/$(1).status \
     timeout 1800 yosys -q -c formal/mutant_equiv.tcl > $(PROOF_DIR)/$(1).log 2>&1; status=$$?; \
