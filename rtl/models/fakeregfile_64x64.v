@@ -71,18 +71,42 @@ module fakeregfile_64x64 (
   int    seen_generation = -1;
   bit    targeted = 1'b0;
 
+  // A gate-level netlist escapes the flattened instance names and may prefix them, so the target's slice instance
+  // (up to its first dot) is looked for anywhere in the path, and the rest must end the path.
+  string raw_path = "";
+
   initial begin
-    path = $sformatf("%m");
+    raw_path = $sformatf("%m");
+    for (int i = 0; i < raw_path.len(); i++)
+      if (raw_path[i] != "\\" && raw_path[i] != " ")
+        path = {path, raw_path.substr(i, i)};
   end
 
-  function automatic bit planted();
+  function automatic bit ends_with(string text, string tail);
     int start;
+    start = text.len() - tail.len();
+    return start >= 0 && text.substr(start, text.len() - 1) == tail;
+  endfunction
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++)
+      if (text.substr(i, i + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit planted();
+    int split;
     if (kind == NONE)
       return 1'b0;
     if (generation != seen_generation) begin
       seen_generation = generation;
-      start = path.len() - target.len();
-      targeted = start >= 0 && path.substr(start, path.len() - 1) == target;
+      split = 0;
+      while (split < target.len() && target[split] != ".")
+        split++;
+      targeted = split < target.len()
+                 && contains(path, target.substr(0, split))
+                 && ends_with(path, target.substr(split + 1, target.len() - 1));
     end
     return targeted;
   endfunction
