@@ -129,11 +129,11 @@ SLICE_SIM_FILES = $(SLICE_FILES) rtl/models/fakeregfile_128x64.v rtl/models/fake
                   $(shell cat tb/rto_slice_tb.f)
 
 sim-slice-bench:
-	mkdir -p build/h_slice
+	mkdir -p build/slice_bench
 	for run in $(SLICE_RUNS); do \
 	    $(SIM) sim $(SLICE_SIM_FILES) --top rto_slice_tb --seed 1 --threads 4 +test=$$run \
-	        > build/h_slice/sim_$$run.log 2>&1 && grep -q '^BENCH PASS' build/h_slice/sim_$$run.log \
-	        || { tail -20 build/h_slice/sim_$$run.log; exit 1; }; \
+	        > build/slice_bench/sim_$$run.log 2>&1 && grep -q '^BENCH PASS' build/slice_bench/sim_$$run.log \
+	        || { tail -20 build/slice_bench/sim_$$run.log; exit 1; }; \
 	    echo "$$run: BENCH PASS"; \
 	done
 
