@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include mk/bist_log.mk
+include mk/slice_bench.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/flat.mk
@@ -213,7 +214,7 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
 # Layout comes first, since the engine's configuration reads the slice's views.
-CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check
+CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check bench-slice
 
 ci-signoff-slice:
 	signoff run signoff/rto_slice.toml --only lock,design,bench
