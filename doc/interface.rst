@@ -505,6 +505,9 @@ failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
 after a reset, and the record ports open again about 80 cycles later. Counters and registers keep their values.
 
+While ``bist_mode`` is high, PATH_TIMEOUT is not defined: the quantile walk keeps running over the March data in the
+histogram macros. Read it after ``bist_mode`` has fallen.
+
 Scan
 ====
 
