@@ -2,14 +2,14 @@
 Integration notes
 =================
 
-``rto_engine`` is a hard block of 524 x 210 um in ASAP7 that runs at 1.0 GHz on one core clock, with a 100 MHz APB
+``rto_engine`` is a hard block of 528 x 210 um in ASAP7 that runs at 1.0 GHz on one core clock, with a 100 MHz APB
 clock for its registers. It holds eight hardened ``rto_slice`` partitions in two rows on either side of an east-west
 spine, 64 SRAM macros with memory BIST, and 52 scan chains. Records enter on the west edge and retransmit requests
 leave on the east edge. Everything else (clocks, resets, APB, scan and BIST) sits on the south edge.
 
 These notes are for the team that places the engine. Port behaviour and registers are specified in the interface
-document (Imperatriz-RTO interface), and the reasons behind the numbers are in the specification. Figures that the
-coming re-layout will change stand once, in `Layout figures`_, each with the run that made it.
+document (Imperatriz-RTO interface), and the reasons behind the numbers are in the specification. Figures of the
+layout stand once, in `Layout figures`_, each with the run that made it.
 
 Views
 =====
@@ -184,9 +184,10 @@ in `Layout figures`_.
 Clocking
 ========
 
-``clk`` enters at the middle of the south edge and runs up the middle channel to a trunk along the spine, which feeds
-the eight slice clock pins and the registers of the west, east and south strips. The integrating tree must balance
-the engine's insertion delay from the ``clk`` pin to its registers. The Liberty views carry it as the clock pin's
+``clk`` enters at the middle of the south edge. One tree from that pin clocks the eight slice clock pins and every
+register of the top, and it allows for the slices' own insertion delay, so a slice's registers and the top registers
+that talk to them are clocked together (``make check-port-skew`` holds them within 50 ps at SS and 30 ps at FF). The
+integrating tree must balance the engine's insertion delay from the ``clk`` pin to its registers. The Liberty views carry it as the clock pin's
 minimum and maximum clock tree path, and the clock-to-output arcs include it. ``make handoff`` reads it from each view
 into ``clock_insertion.txt``, and the current values are in `Layout figures`_.
 
@@ -330,8 +331,8 @@ What the views leave out
 Layout figures
 ==============
 
-These figures belong to the current layouts of both levels and will change with the re-layout. Each names the run or
-the make target that produced it.
+These figures belong to the final layouts of both levels, as the clean-checkout run of ``make signoff`` built them.
+Each names the run or the make target that produced it.
 
 .. list-table::
    :header-rows: 1
@@ -341,33 +342,37 @@ the make target that produced it.
      - Value
      - Source
    * - Engine and slice outlines
-     - 524.178 x 210.330 um, 116.532 x 92.070 um
+     - 528.066 x 210.330 um, 116.532 x 92.070 um
      - LEF abstracts (``make handoff``)
    * - ``clk`` insertion delay of the engine, min to max, at 20 ps input slew
-     - SS 247.5 to 288.7 ps, TT 200.0 to 230.7 ps, FF 173.4 to 201.1 ps
+     - SS 256.4 to 314.0 ps, TT 200.7 to 244.9 ps, FF 169.4 to 207.9 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - ``pclk`` insertion delay of the engine, same conditions
-     - SS 54.6 to 70.7 ps, TT 42.2 to 57.4 ps, FF 34.8 to 49.7 ps
+     - SS 53.8 to 63.7 ps, TT 41.0 to 52.9 ps, FF 33.7 to 47.3 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - ``clk`` insertion delay of a slice, same conditions
-     - SS 103.1 to 129.2 ps, TT 79.4 to 100.7 ps, FF 64.9 to 85.9 ps
+     - SS 106.5 to 134.2 ps, TT 81.2 to 104.4 ps, FF 66.5 to 88.7 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - Worst slack over both levels, every mode
-     - +16.6 ps setup at SS, +12.2 ps hold at FF (estimate, typical-only macro views)
-     - ``make flat-timing``
+     - +21.0 ps setup at SS, +12.4 ps hold at FF (estimate, typical-only macro views)
+     - ``make flat-timing`` in the clean-checkout sign-off run
    * - Worst setup slack of the spine hops at SS
-     - top to slice +178.5 ps, slice to top +201.1 ps
-     - ``make flat-timing``
+     - top to slice +216.0 ps, slice to top +196.5 ps
+     - ``make flat-timing`` in the clean-checkout sign-off run
+   * - Skew between the top's port registers and the slice registers they talk to
+     - 43.8 ps at SS, 24.7 ps at FF
+     - ``make check-port-skew CHECK_STAGE=9_final``
    * - Scan chains
-     - 52 chains, 38,121 flops; 738 to 740 through the slices, 851, 852 and 852 in the top's ``clk`` chains, 86 in
-       the ``pclk`` chain; chain 48 (851 flops) inverting, every other chain non-inverting
+     - 52 chains, 38,121 flops; 369 or 370 a segment, two segments a chain through the slices, 851, 852 and 852 in the
+       top's ``clk`` chains, 86 in the ``pclk`` chain; chain 48 (851 flops) inverting, every other chain
+       non-inverting
      - ``chain_map.txt`` (``make handoff``), matched by ``make check-scan``
    * - One BIST run over all 64 macros
      - 2,966 cycles, clean on every macro
-     - bench run ``bist`` (figure bench_bist_cycles of both sign-off runs in ``runs/signoff.csv``)
+     - bench run ``bist`` (figure bench_bist_cycles of both sign-off runs in ``runs/signoff.csv``; ``bist_log.txt``)
    * - Power on the sustained workload (run ``workload``, func, TT)
-     - 166.8 mW, of which 8 x 20.32 mW in the slices (estimate, macro power as specified)
+     - 166.5 mW, of which 8 x 20.3 mW in the slices (estimate, macro power as specified)
      - figure power_mw of the engine and slice sign-off runs in ``runs/signoff.csv``
    * - Static IR drop, VDD and VSS
-     - slice 0.39% and 0.50%, top 1.22% and 0.93%, together 1.61% and 1.44%
+     - slice 0.40% and 0.50%, top 0.67% and 0.47%, together 1.07% and 0.97%
      - slice and engine sign-off runs, added up by ``make check-ir-split``

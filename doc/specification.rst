@@ -275,7 +275,7 @@ that talk to a slice are to be clocked at the same time. The targets are derived
      - the spine hop's budget (Timing budget of a spine hop) assumes both ends on one clock edge
    * - Skew between a top port register and the slice registers it talks to, SS
      - at most 50 ps
-     - 5% of the period, against about 580 ps that the 420 um hop leaves of the cycle
+     - 5% of the period, against about 530 ps that the 420 um hop leaves of the cycle after uncertainty and derates
    * - The same skew, FF
      - at most 30 ps
      - a hop's shortest path (clock-to-output and one repeater, about 40 ps at FF) covers the 8 ps hold uncertainty,
@@ -377,7 +377,7 @@ Floorplan
    * - Slice core
      - about 122 x 93 um at 52% utilization, resized from the first synthesis
    * - Channel between slices in a row
-     - 10 um between columns 0 and 1, 11.95 um in the middle channel and between columns 2 and 3
+     - 10 um between columns 0 and 1, 11.96 um in the middle channel and between columns 2 and 3
    * - Spine
      - 12 um, also a channel between the rows
    * - West and east strips
@@ -404,7 +404,7 @@ slice against the estimate of 25,000.
 Channels and strips. Everything that crosses the spine from the south strip goes north in the middle channel, and the
 merge queues stand in the channel between ``u_slice_2`` and ``u_slice_3``, where the expiry buses come down from the
 spine, with some below it in the south strip and most of ``u_slice_1``'s queue in the middle channel.
-Both channels are 11.95 um wide (at most 12 um), and the first 6 um of every channel above and below the spine is kept
+Both channels are 11.96 um wide on the M5 track grid (at most 12 um), and the first 6 um of every channel above and below the spine is kept
 free of cells, so that the wires that turn there have their tracks. The queues were tried in the east strip that the
 plan first gave them: at 14 um there, or at 24 um, the global route overflowed on thousands of edges and setup missed
 by 220 ps or more (the run record on global-route overflow). The west strip's registers take the logic that feeds

@@ -1,0 +1,52 @@
+Sign-off from a clean checkout
+==============================
+
+The design counts as signed off when one ``make signoff`` of the committed sources, from a fresh clone whose
+``build`` link points at an empty folder, gives SIGNOFF PASS at ``rto_slice`` and ``rto_engine`` and its flat timing
+and own checks pass. Each run below used the pinned core counts (8 for the layout and for the sign-off command).
+
+Run 1, at 814801f, the layout that stood
+----------------------------------------
+
+Everything passed in 54 minutes, and the record check held every figure within 2% of those in ``runs/signoff.csv``,
+since the layout came out exactly as before:
+
+.. code-block:: text
+
+   SIGNOFF PASS rto_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check-own: 7 passed, 0 failed
+   signoff: 5 passed, 0 failed
+
+The layouts then changed (``runs/global_route_overflow.rst``), so this run signs off nothing that stands.
+
+Run 2, at c642c8c, with ``--record``
+------------------------------------
+
+The slice failed one check, and the engine's levels check failed with it:
+
+.. code-block:: text
+
+   FAIL  gatesim      16 of 18 items passed, 534 s
+         fail synth/test=bist_faults: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 3130:
+              run bist_faults/1: bist_pass 1 with expected flags 0000000000000001
+         fail final/test=bist_faults: ...
+   SIGNOFF FAIL rto_slice (not signed off): 27 passed; failed: gatesim
+   FAIL  levels       0 of 1 items passed
+         fail rto_slice: build/signoff/rto_slice/report.json says FAIL
+   SIGNOFF FAIL rto_engine (not signed off): 28 passed; failed: levels
+   check-own: 8 passed, 0 failed
+
+Cause. The slice's bench had just gained the run ``bist_faults``, whose faults the macro models take when the end of
+their own instance path matches the bench's target. In the slice's gate-level netlists the macros' instance names are
+flattened, escaped and prefixed (``\u_g_ring_bank[0].u_collar.g_ring_macro.u_sram.u_regfile``), so no model matched,
+no fault was planted, and every fault run passed BIST where it must fail. The engine's gate-level runs, whose names
+keep the slice's form, passed.
+
+Fix (369ff99). A model drops the escapes from its path, looks for the target's slice instance anywhere in it and
+requires the rest of the target to end it. The sign-off's own gate-level bench of the slice, built again with the
+fixed models, then ended with ``BENCH PASS``, every fault run setting exactly its flag. The RTL runs in Verilator
+(``--only design,bench``: 13 of 13) and in the four-state simulator (``make sim-bench TEST=bist_faults``) passed too.
+
+Every other figure of this run is that of the final layouts: slice setup +48.0 ps and hold +14.1 ps, engine +17.2 ps
+and +13.8 ps, flat timing +21.0 ps setup at SS and +12.4 ps hold at FF in every mode.
