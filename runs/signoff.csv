@@ -4,33 +4,33 @@ rto_engine,bench_ack_rate_permille,1000
 rto_engine,bench_bist_cycles,2966
 rto_engine,bench_expiry_cycles,5
 rto_engine,bench_send_rate_permille,1000
-rto_engine,cell_area_um2,2843.52
-rto_engine,core_area_um2,109684
-rto_engine,die_area_um2,110250
-rto_engine,excepted_endpoints,1264
+rto_engine,cell_area_um2,2458.55
+rto_engine,core_area_um2,110498
+rto_engine,die_area_um2,111068
+rto_engine,excepted_endpoints,1268
 rto_engine,exceptions,13
-rto_engine,hold_slack_ns,0.012275
+rto_engine,hold_slack_ns,0.013832
 rto_engine,max_delays_ns,1
 rto_engine,period_ns,1
-rto_engine,power_mw,166.769
-rto_engine,setup_slack_ns,0.016901
-rto_engine,synth_cells,9949
-rto_engine,timed_endpoints,23590
-rto_engine,wire_length_um,440136
+rto_engine,power_mw,166.46
+rto_engine,setup_slack_ns,0.017189
+rto_engine,synth_cells,10021
+rto_engine,timed_endpoints,23592
+rto_engine,wire_length_um,417428
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
 rto_slice,bench_expiry_cycles,5
 rto_slice,bench_send_rate_permille,1000
-rto_slice,cell_area_um2,3562.1
+rto_slice,cell_area_um2,3564.56
 rto_slice,core_area_um2,10351.5
 rto_slice,die_area_um2,10729.1
 rto_slice,excepted_endpoints,0
 rto_slice,exceptions,7
-rto_slice,hold_slack_ns,0.013894
+rto_slice,hold_slack_ns,0.01407
 rto_slice,period_ns,1
-rto_slice,power_mw,20.3197
-rto_slice,setup_slack_ns,0.056049
+rto_slice,power_mw,20.3453
+rto_slice,setup_slack_ns,0.04803
 rto_slice,synth_cells,20468
 rto_slice,timed_endpoints,34906
-rto_slice,wire_length_um,167203
+rto_slice,wire_length_um,168318

@@ -50,3 +50,23 @@ fixed models, then ended with ``BENCH PASS``, every fault run setting exactly it
 
 Every other figure of this run is that of the final layouts: slice setup +48.0 ps and hold +14.1 ps, engine +17.2 ps
 and +13.8 ps, flat timing +21.0 ps setup at SS and +12.4 ps hold at FF in every mode.
+
+Run 3, at bf42593, with ``--record``
+------------------------------------
+
+With the fixed models, everything passed in 38.5 minutes, and the run wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   SIGNOFF PASS rto_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   figures: ... setup_slack_ns=0.04803 hold_slack_ns=0.01407 ... power_mw=20.345
+   SIGNOFF PASS rto_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: ... synth_cells=10021 die_area_um2=1.1107e+05 ... power_mw=166.46 setup_slack_ns=0.017189
+            hold_slack_ns=0.013832
+   func  SS          21.0       0.0       0/0      32.4       0.0       0/0        7    1.5  meets
+   func  FF         230.4       0.0       0/0      12.4       0.0       0/0        8    1.5  meets
+   check-own: 8 passed, 0 failed
+   signoff: 5 passed, 0 failed
+
+The layout stages gave the same figures as run 2 and as the runs that made the layouts, so the flow repeats exactly
+at the pinned thread counts.
