@@ -3,8 +3,9 @@ Testbench BIST log
 =====================
 
 The lines below are an excerpt of ``build/handoff/bist_log.txt`` as ``make bist-log`` (``mk/bist_log.mk``) wrote it
-at commit 726110f. The target runs the testbench's ``bist`` and ``bist_faults`` runs in the four-state simulator
-and keeps one line per BIST run. The line format is described in the testbench's README (Memory faults and the BIST
+at commit 726110f; ``make handoff`` wrote the same lines from a clean checkout of the release commit 475b343. The
+target runs the testbench's ``bist`` and ``bist_faults`` runs in the four-state simulator and keeps one line per BIST
+run. The line format is described in the testbench's README (Memory faults and the BIST
 log).
 
 Every run over the 64 macros took 2,966 cycles from the rise of ``bist_start`` to ``bist_done``, against the bound of

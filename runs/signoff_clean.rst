@@ -70,3 +70,25 @@ With the fixed models, everything passed in 38.5 minutes, and the run wrote its 
 
 The layout stages gave the same figures as run 2 and as the runs that made the layouts, so the flow repeats exactly
 at the pinned thread counts.
+
+Run 4, at 475b343, with ``--release``, then ``make handoff``
+------------------------------------------------------------
+
+This run repeats run 3 under the release bars, which leave nothing open, and compares every figure with the record
+that run 3 wrote. It passed in 44 minutes, and ``make handoff`` then built every view in 36 seconds:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rto_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rto_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   func  SS          21.0       0.0       0/0      32.4       0.0       0/0       13    1.5  meets
+   func  FF         230.4       0.0       0/0      12.4       0.0       0/0       13    1.5  meets
+   check-own: 8 passed, 0 failed
+   signoff: 5 passed, 0 failed
+   handoff: 9 passed, 0 failed
+
+The testbench BIST log that it wrote has the same lines as the excerpt in ``runs/bist_log.rst``.
