@@ -88,7 +88,26 @@ Results
      - 2,946
      - 2,692
 
-The first two columns share the floorplan that stood; the last is the final floorplan of the record on global-route
+On the signed-off layouts, the tree on the floorplan that stood at 4ce92ab (sign-off's 60.3 ps of clock skew, 828 hold
+buffers) and the tree on the final floorplan (the clean-checkout run at bf42593) compare as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off and flat timing
+     - 4ce92ab
+     - bf42593
+   * - Setup at SS, engine sign-off / flat (ps)
+     - +16.9 / +16.6
+     - +17.2 / +21.0
+   * - Hold at FF, engine sign-off / flat (ps)
+     - +12.3 / +12.2
+     - +13.8 / +12.4
+   * - Hold buffers at the top
+     - 828
+     - 574
+
+The first two columns of the table above share the floorplan that stood; the last is the final floorplan of the record on global-route
 overflow, with the tree. The trunk gave 4 to 5 ps less port skew at SS and a few ps more hold slack, but 724 more hold
 buffers and 4 ps less setup slack. The tree stands, and the specification now describes it. Its skew targets (50 ps at
 SS, 30 ps at FF, derived in the specification under Clocks) hold on the final layout, and the flat timing of the
