@@ -332,7 +332,7 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - CTRL
      - RW
      - 0
-     - [0] FIXED_TIMEOUT: every path uses TIMEOUT_DEFAULT; [1] COUNTER_CLEAR: writing 1 clears the six counters (reads 0)
+     - [0] FIXED_TIMEOUT: every path uses TIMEOUT_DEFAULT; [1] COUNTER_CLEAR: writing 1 clears the seven counters, ACK_LATENCY_MAX and RTX_AGE_MAX (reads 0)
    * - 0x008
      - STATUS
      - RO
@@ -403,6 +403,11 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - RO
      - 0
      - [7:0] longest ACK clear in cycles since the last counter clear, saturating at 255
+   * - 0x04C
+     - RTX_HELD
+     - RO
+     - 0
+     - Core cycles in which ``rtx_valid`` is high and ``rtx_ready`` low (release 1.1)
    * - 0x050
      - PATH_SELECT
      - RW
@@ -413,6 +418,11 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - RO
      - --
      - [22:0] current timeout of the selected path; [31] 1 when it comes from the histogram
+   * - 0x058
+     - RTX_AGE_MAX
+     - RO
+     - 0
+     - [23:0] largest age field of any request that moved on ``rtx`` since the last counter clear (release 1.1)
    * - 0x060
      - BIST_CTRL
      - WO
@@ -435,9 +445,17 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - Fail flags of slices 4 to 7: bit 8(i-4)+m
 
 The counters count events from all slices, wrap at 2^32, and are cleared by the core reset and by CTRL.COUNTER_CLEAR,
-which also clears ACK_LATENCY_MAX.
+which also clears ACK_LATENCY_MAX and RTX_AGE_MAX.
 Events reach the counters through a short pipeline, so an event within a few cycles of a clear may be counted
-before or after it (the order is free). Macro m of a slice is ring bank m for m = 0 to 3 and histogram bank
+before or after it (the order is free).
+
+RTX_HELD and RTX_AGE_MAX watch the ``rtx`` handshake at the east pins, in every mode but scan. A cycle counts in
+RTX_HELD when ``rtx_valid`` is high and ``rtx_ready`` low at its closing edge, and a request moves when both are high;
+RTX_AGE_MAX then takes its age field (``rtx_data[43:20]``) if that is larger. Both lag the port by two cycles. A cycle
+or a request before the setup phase of the APB write that sets COUNTER_CLEAR lands before the clear, one after that
+write's ``apb_ready`` lands after it, and one in between may land on either side. A read returns the value of one core
+cycle inside the access. During a core reset nothing is counted, and both read 0 once it ends. RTX_HELD wraps at 2^32
+like the other counters, and RTX_AGE_MAX never wraps, since an age is at most 2^24 - 1. Macro m of a slice is ring bank m for m = 0 to 3 and histogram bank
 m-4 for m = 4 to 7.
 
 Resets

@@ -225,6 +225,45 @@ synchronizer (``rto_sync``), and the held values are qualified by them, so they 
 the receiving clock before they are used. The register file and counters live on ``clk``. Configuration goes to the
 slices as registered static buses.
 
+Retransmit port telemetry
+-------------------------
+
+The retransmit scheduler can hold ``rtx_ready`` low, and without help the driver cannot see how long requests wait at
+the east port or how old they are when they leave. Release 1.1 adds two read-only registers for this (RTX_HELD and
+RTX_AGE_MAX, Imperatriz-RTO interface, Registers). They watch the port and change nothing on it: record traffic, its
+throughput and both latency bounds are those of release 1.0, and no port is added.
+
+Both are built like the event counters, whose increment paths once limited the top's setup slack, so that no new
+path is longer than those that closed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Where
+     - Registers
+   * - end of the handshake cycle t
+     - east strip, beside the ``rtx`` output register
+     - held tap (``rtx_valid`` and not ``rtx_ready``), age tap (the age field of a request that moves, else zero)
+   * - t + 1
+     - register file
+     - held step, age step
+   * - t + 2
+     - register file
+     - RTX_HELD (adds the held step), RTX_AGE_MAX (takes the age step when it is larger)
+
+The taps load the output register's ``rtx_valid`` and age bits and the ``rtx_ready`` input with one pin each. Every
+new register has a synchronous reset from the core reset, and the two results are also cleared by the counter clear
+pulse, at the same edge as the other counters. The registers are read like the other counters, in the core cycle in
+which the register file takes the access, so a read returns one whole value and needs no new crossing. The read data
+gains two terms and the error decode one, since 0x04C and 0x058 were unmapped and answered with ``apb_slverr``.
+
+A hold of 2^32 cycles wraps RTX_HELD, as the other counters wrap. The age field is the scanner's 24-bit age, and a
+request after a long hold of ``rtx`` carries the age of its decision cycle (Imperatriz-RTO interface, Expiry), so
+RTX_AGE_MAX needs 24 bits and no saturation.
+
+The change is brought into the released layout as an engineering change (Engineering changes).
+
 BIST controller
 ---------------
 
@@ -365,6 +404,72 @@ segment j of bottom-row slice i with segment j of the top-row slice that faces i
 the spine once, on M5 in a channel. The top's ``clk`` flip-flops and its ``pclk`` flip-flops form chains of their own,
 so no chain mixes clocks. No chain holds more than 1,000 flip-flops. The chains are stitched in placement order after
 global placement, and a scan shift simulation flushes every chain.
+
+Engineering changes
+===================
+
+Release 1.0 (commit 475b343) is frozen. Its RTL, bench and layout scripts stay as they are, so that ``make`` still
+rebuilds its databases, and a change asked for after its layout is made as an engineering change order (ECO) on those
+databases. An RTL or bench change is a patch in ``eco/`` that make applies to a copy of the sources, and the copy is
+synthesized as the reference of the change. Each level then has an ECO stage that reads its 1.0 final database,
+leaves every placed cell where it stands, adds the new cells in the free sites nearest their loads, routes the touched
+nets incrementally, and ends with fill and the final stages of release 1.0. Fill is taken out before the new cells
+are placed and put back after them.
+
+The netlist of an ECO is the 1.0 netlist with the new logic added at the fewest points. New registers and the logic
+that feeds only them are copied from the synthesized patch, and a changed register of 1.0 keeps its cone and gets an
+added term at its input. New flip-flops are scan flip-flops, stitched into the existing chains in placement order
+without taking a chain past 1,000 flip-flops, and each is clocked from the nearest leaf net of the existing clock tree.
+The sign-off configurations ``rto_slice-eco`` and ``rto_engine-eco`` take the same limits as release 1.0 and a table
+of what must stay unchanged since the 1.0 database.
+
+Release 1.1 is such an ECO: the retransmit port telemetry (Retransmit port telemetry) at the top, and spare cells at
+both levels.
+
+Spare cells
+-----------
+
+Spare cells let a later fix be made in the metal layers alone. They stand in groups, and each group holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - added or inverted terms of a decode
+   * - ``INVx1``
+     - 2
+     - inversion, and with ``AO22x1`` a 2-input multiplexer (the kit has no multiplexer cell)
+   * - ``BUFx2``
+     - 1
+     - a repeater or a hold delay
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1 each
+     - and-or terms, a multiplexer
+   * - ``XOR2x1``
+     - 1
+     - a parity or compare bit
+   * - ``DFFHQNx1``
+     - 1
+     - one more register bit
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - constants for the fix; the low tie also holds the group's unused inputs
+
+That is 14 cells and about 4.4 um2 a group, all in the RVT flavor. Every input of a spare gate is tied to its group's
+low tie cell, and every output is left open. The spare flip-flop's data input is tied low and its clock pin joins the
+nearest leaf net of the clock tree, so that a fix can use it without a new clock route. It is not in a scan chain,
+and the scan check and the chain map list it as a spare. Its cells are named ``spare_G_KIND_N`` (group G), so a
+script finds every spare by the prefix ``spare_``.
+
+Groups are placed first where logic changes most: beside the ring managers, the head scanner and the quantile
+control in a slice, and beside the register file, the merge and the distributor at the top. More groups are then
+added where they are missing until every standard cell of the level has a complete group within 50 um (the largest
+Manhattan distance from the cell's centre to any cell of the group). ``make check-spares`` measures this on the final
+layout of each level.
 
 Floorplan
 =========
