@@ -154,3 +154,81 @@ column names the test or run that covers it; an item marked open has no covering
      - low
      - The scheduler matches a request by its TSN bits and its age together.
      - Message model (first run); no bench run, since the case needs 4,096 TSNs on one path
+
+Release 1.1 change
+==================
+
+The retransmit port telemetry, the spare cells and the method of the engineering change were reviewed before the
+patch was written, from the requirements, the change request and the plan alone (this specification and the
+interface). Nine faults were shown. Cases that showed none include a request that moves in the cycle a hold ends,
+back-to-back requests through the skid buffer, ages with bit 23 set, BIST and scan modes, a core reset in mid-hold,
+reads and writes of the new addresses during and after a core reset, read coherence across the crossing, a clear on
+the same edge as an event, and the side of a clear on which an event lands (at least 10 cycles of margin against the
+crossing's timing).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - New flops clocked from "the nearest leaf" land on a gated leaf of the register file. With ``rtx`` held for
+       1,000 cycles and no APB access or slice event, RTX_HELD gains less than 1,000. Spare flops have the same fault.
+     - high
+     - New and spare flops take only leaves whose clock comes from ``clk`` through buffers alone. The ECO stage
+       traces each leaf back to the pin.
+     - Sign-off ``clocks`` and gate simulation of ``rto_engine-eco``; bench run ``rtx_telemetry`` on the netlist
+   * - E2
+     - 81 flops on one or two leaves add about 36 fF of clock pins. A BUFx4 leaf passes the 60 ps clock slew bar at
+       about 23 fF, and the 1.0 sinks on that leaf move by 35 to 100 ps.
+     - medium
+     - A leaf takes at most two new flops, and the nearest free leaves take the rest.
+     - Sign-off ``clocks``, ``electrical`` and ``slack`` of ``rto_engine-eco``
+   * - E3
+     - The ECO has no repair step. The 25 tap-to-step wires run 250 to 355 um (47 to 67 fF against the 46 fF limit of
+       an SDFHx1 output), and the new path from ``rtx_ready`` reaches the taps in about 20 ps at FF, so hold fails.
+     - medium
+     - The ECO repairs slew, load, setup and hold on the new nets and cells only. Every start cell and every routed
+       net of 1.0 is untouchable for the repair, and start cells stay locked while new ones are placed.
+     - Sign-off ``slack`` and ``electrical`` of ``rto_engine-eco``; the run record of the top's ECO
+   * - E4
+     - 81 register-file flops stitched in placement order can take a chain of 950 to 1,031, and the ``pclk`` chain
+       beside the register file can take ``clk`` flops.
+     - medium
+     - New flops go only into the ``clk`` chains 48 to 50, each before the flop where it lengthens the chain least,
+       and no chain passes 1,000.
+     - ``make check-scan`` on the ECO netlists; the chain map
+   * - E5
+     - One product term for the error decode of 0x04C and 0x058 also covers 0x048 and 0x05C, and without
+       ``apb_addr[1:0]`` the misaligned 0x04D to 0x04F and 0x059 to 0x05B.
+     - low
+     - Two full matches of all twelve address bits.
+     - Bench run ``rtx_telemetry`` (the neighbours and misaligned addresses)
+   * - E6
+     - The plan gave about 4.4 um2 for a spare group; the kit's cells give 1.43 um2.
+     - low
+     - Corrected in the specification.
+     - ``make check-spares``
+   * - E7
+     - The spare flop is a DFFHQNx1 on no chain. Once a fix uses it, it is an unscanned register that the scan check
+       still passes by its name.
+     - low
+     - The scan check and the chain map accept a spare flop only while its data input is tied and its output open.
+       The specification says that a fix using it adds an unscanned register.
+     - ``make check-scan`` with a spare flop that drives logic
+   * - E8
+     - RTX_AGE_MAX takes the decision-cycle age. It leaves out the time queued after the decision, and a request held
+       pending for more than 2^24 cycles shows a wrapped age.
+     - low
+     - No logic change, since the change request defines the field. The interface says what the value leaves out.
+     - Bench run ``rtx_telemetry``
+   * - E9
+     - "The counters count events from all slices" also covered RTX_HELD, and the macro numbering now ended the
+       telemetry paragraph.
+     - low
+     - Reworded; the macro numbering stands apart, naming BIST_FAIL_LO and BIST_FAIL_HI.
+     - None (document)

@@ -444,8 +444,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - 0
      - Fail flags of slices 4 to 7: bit 8(i-4)+m
 
-The counters count events from all slices, wrap at 2^32, and are cleared by the core reset and by CTRL.COUNTER_CLEAR,
-which also clears ACK_LATENCY_MAX and RTX_AGE_MAX.
+SENT to EXPIRED count events from all slices and RTX_HELD counts cycles at the east port. All seven wrap at 2^32 and
+are cleared by the core reset and by CTRL.COUNTER_CLEAR, which also clears ACK_LATENCY_MAX and RTX_AGE_MAX.
 Events reach the counters through a short pipeline, so an event within a few cycles of a clear may be counted
 before or after it (the order is free).
 
@@ -455,8 +455,13 @@ RTX_AGE_MAX then takes its age field (``rtx_data[43:20]``) if that is larger. Bo
 or a request before the setup phase of the APB write that sets COUNTER_CLEAR lands before the clear, one after that
 write's ``apb_ready`` lands after it, and one in between may land on either side. A read returns the value of one core
 cycle inside the access. During a core reset nothing is counted, and both read 0 once it ends. RTX_HELD wraps at 2^32
-like the other counters, and RTX_AGE_MAX never wraps, since an age is at most 2^24 - 1. Macro m of a slice is ring bank m for m = 0 to 3 and histogram bank
-m-4 for m = 4 to 7.
+like the other counters, and RTX_AGE_MAX never wraps, since an age is at most 2^24 - 1. The age is the request's age
+field, so it is the age in the scanner's decision cycle modulo 2^24 (Time base and ages): it leaves out the time that
+the request waited in the queues after that cycle, and an entry held pending for more than 2^24 cycles shows a
+wrapped age.
+
+Macro m of a slice, in BIST_FAIL_LO and BIST_FAIL_HI, is ring bank m for m = 0 to 3 and histogram bank m-4 for
+m = 4 to 7.
 
 Resets
 ======

@@ -255,8 +255,9 @@ path is longer than those that closed:
 The taps load the output register's ``rtx_valid`` and age bits and the ``rtx_ready`` input with one pin each. Every
 new register has a synchronous reset from the core reset, and the two results are also cleared by the counter clear
 pulse, at the same edge as the other counters. The registers are read like the other counters, in the core cycle in
-which the register file takes the access, so a read returns one whole value and needs no new crossing. The read data
-gains two terms and the error decode one, since 0x04C and 0x058 were unmapped and answered with ``apb_slverr``.
+which the register file takes the access, so a read returns one whole value and needs no new crossing. Each read data
+bit gains an or-term for the two new addresses, and the error decode an and-term that clears the error at exactly
+0x04C and 0x058 (all twelve address bits compared), since both were unmapped and answered with ``apb_slverr``.
 
 A hold of 2^32 cycles wraps RTX_HELD, as the other counters wrap. The age field is the scanner's 24-bit age, and a
 request after a long hold of ``rtx`` carries the age of its decision cycle (Imperatriz-RTO interface, Expiry), so
@@ -418,8 +419,13 @@ are placed and put back after them.
 
 The netlist of an ECO is the 1.0 netlist with the new logic added at the fewest points. New registers and the logic
 that feeds only them are copied from the synthesized patch, and a changed register of 1.0 keeps its cone and gets an
-added term at its input. New flip-flops are scan flip-flops, stitched into the existing chains in placement order
-without taking a chain past 1,000 flip-flops, and each is clocked from the nearest leaf net of the existing clock tree.
+added term at its input. New flip-flops are scan flip-flops. Each goes into a ``clk`` chain of the top (chains 48 to
+50) before the flip-flop where it lengthens the chain least, and no chain passes 1,000 flip-flops, so no chain mixes
+clocks. Each is clocked from the leaf net of a nearby flip-flop of 1.0 whose clock comes from ``clk`` through buffers
+alone, never behind a clock gate, so that it sees every edge, and a leaf takes at most two new flip-flops so that its
+load and its old sinks' arrival stay close to what the tree was built for. The ECO's repairs (repeaters on long new
+wires, hold buffers) work on the new nets and cells alone: every start cell and every routed net of 1.0 is untouchable
+for them.
 The sign-off configurations ``rto_slice-eco`` and ``rto_engine-eco`` take the same limits as release 1.0 and a table
 of what must stay unchanged since the 1.0 database.
 
@@ -459,10 +465,11 @@ Spare cells let a later fix be made in the metal layers alone. They stand in gro
      - 1 each
      - constants for the fix; the low tie also holds the group's unused inputs
 
-That is 14 cells and about 4.4 um2 a group, all in the RVT flavor. Every input of a spare gate is tied to its group's
+That is 14 cells and about 1.43 um2 a group (98 sites), all in the RVT flavor. Every input of a spare gate is tied to its group's
 low tie cell, and every output is left open. The spare flip-flop's data input is tied low and its clock pin joins the
 nearest leaf net of the clock tree, so that a fix can use it without a new clock route. It is not in a scan chain,
-and the scan check and the chain map list it as a spare. Its cells are named ``spare_G_KIND_N`` (group G), so a
+and the scan check and the chain map list it as a spare while its data input is tied and its output open. A fix that
+uses it adds a register that scan does not reach, since a scan flip-flop can't be made from it in metal. Its cells are named ``spare_G_KIND_N`` (group G), so a
 script finds every spare by the prefix ``spare_``.
 
 Groups are placed first where logic changes most: beside the ring managers, the head scanner and the quantile
