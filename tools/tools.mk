@@ -138,3 +138,18 @@ sim-slice-bench:
 	done
 
 .PHONY: sim-slice-bench
+
+# Synthesis of the patched sources of release 1.1 (mk/eco.mk), against the slice views of release 1.0
+ECO_ENGINE_FILES = $(addprefix $(ECO_SRC)/,$(ENGINE_FILES))
+
+# mk/eco.mk adds the patched sources and the slice view, which are known only once it is read.
+$(SYNTH_DIR)/rto_engine_eco/synth.v: tools/synth.tcl constraints/rto_engine.sdc constraints/rto_engine.func.sdc \
+                                     $(MACRO_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ECO_ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+
+synth-engine-eco: $(SYNTH_DIR)/rto_engine_eco/synth.v
+
+.PHONY: synth-engine-eco
