@@ -1,0 +1,231 @@
+#!/usr/bin/env python3
+"""Spare cell groups of a final layout against the specification's mix, ties and 50 um reach."""
+
+import argparse
+import re
+import sys
+
+REACH_UM = 50.0
+MIX = {
+    "NAND2": ("NAND2x1_ASAP7_75t_R", 2),
+    "NOR2": ("NOR2x1_ASAP7_75t_R", 2),
+    "INV": ("INVx1_ASAP7_75t_R", 2),
+    "BUF": ("BUFx2_ASAP7_75t_R", 1),
+    "AOI21": ("AOI21x1_ASAP7_75t_R", 1),
+    "OAI21": ("OAI21x1_ASAP7_75t_R", 1),
+    "AO22": ("AO22x1_ASAP7_75t_R", 1),
+    "XOR2": ("XOR2x1_ASAP7_75t_R", 1),
+    "DFF": ("DFFHQNx1_ASAP7_75t_R", 1),
+    "TIELO": ("TIELOx1_ASAP7_75t_R", 1),
+    "TIEHI": ("TIEHIx1_ASAP7_75t_R", 1),
+}
+NOT_SERVED = {"SPACER", "WELLTAP", "TIELOW", "TIEHIGH"}
+SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Z0-9]+)_(\d+)$")
+SHOWN = 10
+
+
+class CheckError(Exception):
+    pass
+
+
+def read_lef(path, masters):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    for match in re.finditer(r"^\s*MACRO\s+(\S+)(.*?)^\s*END\s+\1\b", text, re.S | re.M):
+        name, body = match.groups()
+        size = re.search(r"^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body, re.M)
+        kind = re.search(r"^\s*CLASS\s+([A-Z]+)(?:\s+([A-Z]+))?", body, re.M)
+        if not size or not kind:
+            raise CheckError(f"{path}: macro {name} has no SIZE or CLASS")
+        pins = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\b", body, re.S | re.M):
+            direction = re.search(r"DIRECTION\s+(\w+)", pin.group(2))
+            use = re.search(r"USE\s+(\w+)", pin.group(2))
+            pins[pin.group(1)] = (direction.group(1) if direction else "INPUT", use.group(1) if use else "SIGNAL")
+        masters[name] = {"width": float(size.group(1)), "height": float(size.group(2)),
+                         "class": kind.group(1), "subclass": kind.group(2) or "", "pins": pins}
+
+
+def statements(text, section):
+    start = re.search(rf"^\s*{section}\s+(\d+)\s*;", text, re.M)
+    end = re.search(rf"^\s*END\s+{section}\b", text, re.M)
+    if not start or not end:
+        raise CheckError(f"no {section} section")
+    body = text[start.end():end.start()]
+    items = [item.strip() for item in body.split(";") if item.strip().startswith("-")]
+    if len(items) != int(start.group(1)):
+        raise CheckError(f"{section} declares {start.group(1)} and lists {len(items)}")
+    return items
+
+
+def read_def(path, masters):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    units = re.search(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text, re.M)
+    if not units:
+        raise CheckError(f"{path}: no UNITS")
+    dbu = float(units.group(1))
+
+    cells = {}
+    for item in statements(text, "COMPONENTS"):
+        words = item.split()
+        name, master = words[1], words[2]
+        if master not in masters:
+            raise CheckError(f"{path}: no LEF for master {master}")
+        place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item)
+        if not place:
+            raise CheckError(f"{path}: {name} is not placed")
+        width, height = masters[master]["width"], masters[master]["height"]
+        if place.group(3) in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        cells[name] = {"master": master, "x": int(place.group(1)) / dbu + width / 2,
+                       "y": int(place.group(2)) / dbu + height / 2}
+
+    nets = {}
+    pin_net = {}
+    for item in statements(text, "NETS"):
+        head = item.split("+", 1)
+        words = head[0].split()
+        use = re.search(r"\+\s*USE\s+(\w+)", item)
+        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head[0])
+        nets[words[1]] = {"pins": pins, "use": use.group(1) if use else "SIGNAL"}
+        for instance, pin in pins:
+            pin_net[(instance, pin)] = words[1]
+    return cells, nets, pin_net
+
+
+def check_level(path, masters):
+    cells, nets, pin_net = read_def(path, masters)
+    faults = []
+
+    # Groups and their mix
+    groups = {}
+    for name, cell in cells.items():
+        if name.startswith("spare_"):
+            match = SPARE_NAME.match(name)
+            if not match:
+                faults.append(f"spare {name} is not named spare_G_KIND_N")
+                continue
+            groups.setdefault(int(match.group(1)), []).append((match.group(2), name))
+    complete = {}
+    for group, members in sorted(groups.items()):
+        counts = {}
+        for kind, name in members:
+            if kind not in MIX:
+                faults.append(f"group {group}: {name} is no kind of the mix")
+            elif cells[name]["master"] != MIX[kind][0]:
+                faults.append(f"group {group}: {name} is a {cells[name]['master']}, not a {MIX[kind][0]}")
+            else:
+                counts[kind] = counts.get(kind, 0) + 1
+        short = [f"{kind} {counts.get(kind, 0)} of {count}" for kind, (master, count) in MIX.items()
+                 if counts.get(kind, 0) != count]
+        if short:
+            faults.append(f"group {group} incomplete: {', '.join(short)}")
+        elif len(members) == sum(count for master, count in MIX.values()):
+            complete[group] = [cells[name] for kind, name in members]
+
+    # Ties, open outputs and the flop's clock
+    for group, members in sorted(groups.items()):
+        tie_net = pin_net.get((f"spare_{group}_TIELO_0", "L"))
+        for kind, name in members:
+            pins = masters[cells[name]["master"]]["pins"]
+            for pin, (direction, use) in sorted(pins.items()):
+                net = pin_net.get((name, pin))
+                if use in ("POWER", "GROUND"):
+                    continue
+                if direction == "OUTPUT":
+                    if kind == "TIELO":
+                        if net is None:
+                            faults.append(f"{name}/{pin} drives no net")
+                    elif net is not None and len(nets[net]["pins"]) > 1:
+                        faults.append(f"{name}/{pin} is connected (net {net})")
+                elif use == "CLOCK":
+                    if net is None or nets[net]["use"] != "CLOCK":
+                        faults.append(f"{name}/{pin} is not on a clock net")
+                    else:
+                        registers = [(instance, other) for instance, other in nets[net]["pins"]
+                                     if instance in cells and instance != name
+                                     and masters[cells[instance]["master"]]["pins"].get(other, ("", ""))[1] == "CLOCK"]
+                        blocks = [instance for instance, other in nets[net]["pins"]
+                                  if instance == "PIN" or (instance in cells
+                                                           and masters[cells[instance]["master"]]["class"] == "BLOCK")]
+                        if not registers or blocks:
+                            faults.append(f"{name}/{pin} is on {net}, which is no leaf of the register tree")
+                elif tie_net is None or net != tie_net:
+                    where = f"on net {net}" if net else "unconnected"
+                    faults.append(f"{name}/{pin} is not tied to spare_{group}_TIELO_0 ({where})")
+
+    # Reach: each served cell to the group whose farthest member is nearest
+    extremes = []
+    for members in complete.values():
+        extremes.append([max(-sx * member["x"] - sy * member["y"] for member in members)
+                         for sx, sy in ((1, 1), (1, -1), (-1, 1), (-1, -1))])
+    served = 0
+    worst = 0.0
+    worst_cell = ""
+    out_of_reach = []
+    for name, cell in cells.items():
+        lef = masters[cell["master"]]
+        if lef["class"] != "CORE" or lef["subclass"] in NOT_SERVED or name.startswith("spare_"):
+            continue
+        served += 1
+        x, y = cell["x"], cell["y"]
+        distance = min((max(x + y + a, x - y + b, -x + y + c, -x - y + d) for a, b, c, d in extremes),
+                       default=float("inf"))
+        if distance > worst:
+            worst, worst_cell = distance, name
+        if distance > REACH_UM:
+            out_of_reach.append((distance, name))
+    if served == 0:
+        faults.append("no standard cells found")
+    if not groups:
+        faults.append("no spare cells found")
+    if out_of_reach:
+        out_of_reach.sort(reverse=True)
+        faults.append(f"{len(out_of_reach)} of {served} cells have no complete group within {REACH_UM:.0f} um, "
+                      f"first {', '.join(f'{name} {distance:.1f} um' for distance, name in out_of_reach[:3])}")
+
+    spare_cells = sum(len(members) for members in groups.values())
+    summary = (f"{len(groups)} groups ({len(complete)} complete), {spare_cells} spare cells, {served} cells served, "
+               f"worst distance {worst:.1f} um at {worst_cell}")
+    return summary, faults
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("defs", nargs="+", help="final DEF of each level")
+parser.add_argument("--lef", action="append", default=[], help="technology, cell and block LEF files")
+arguments = parser.parse_args()
+
+masters = {}
+status = 0
+try:
+    if not arguments.lef:
+        raise CheckError("no LEF given")
+    for lef in arguments.lef:
+        read_lef(lef, masters)
+except CheckError as error:
+    print(f"check-spares: FAIL, {error}")
+    sys.exit(1)
+
+for path in arguments.defs:
+    try:
+        summary, faults = check_level(path, masters)
+    except CheckError as error:
+        print(f"check-spares: FAIL, {error}")
+        status = 1
+        continue
+    for fault in faults[:SHOWN]:
+        print(f"FAIL {path}: {fault}")
+    if len(faults) > SHOWN:
+        print(f"FAIL {path}: {len(faults) - SHOWN} more faults")
+    verdict = "FAIL" if faults else "PASS"
+    print(f"check-spares: {verdict}, {path}: {summary}")
+    if faults:
+        status = 1
+sys.exit(status)
