@@ -75,6 +75,30 @@ check-scan-bad: $(CELL_MODELS)
 	    $(SCAN_BAD)/run $(SCAN_BAD)/rto_slice.v -- $(MACRO_MODELS) $(CELL_MODELS) > $(SCAN_BAD)/result.txt; \
 	    status=$$?; cat $(SCAN_BAD)/result.txt; test $$status -ne 0
 	grep -q '1 of 12 chains broken' $(SCAN_BAD)/result.txt
+	$(call spare_case_netlists,$(SCAN_BAD))
+	@$(call expect_failure,$(call scan_spare_case,spare_qn_used),$(SPARE_FAULT_spare_qn_used))
+	@$(call expect_failure,$(call scan_spare_case,spare_d_untied),$(SPARE_FAULT_spare_d_untied))
+	@$(call expect_failure,$(call scan_spare_case,plain_flop_added),$(SPARE_FAULT_plain_flop_added))
+
+# Spare flops that a fix has taken into use, and a plain flop wired like a spare but named otherwise, each with the
+# fault that the scan check and the chain map must give. The cases edit a slice netlist that holds spare groups.
+SPARE_CASE_NETLIST ?= $(ECO_SLICE_DIR)/9_final.v
+SPARE_CASES := spare_qn_used spare_d_untied plain_flop_added
+SPARE_FAULT_spare_qn_used := spare flop spare_2_DFF_0 drives spare_2_fix from QN
+SPARE_FAULT_spare_d_untied := spare flop spare_3_DFF_0 has D on spare_3_fix, which no tie cell drives
+SPARE_FAULT_plain_flop_added := unscanned flop eco_fix_reg (DFFHQNx1_ASAP7_75t_R) is on no chain and is not a spare
+
+# $(call spare_case_netlists,FOLDER): writes FOLDER/CASE.v for each case, and fails where one changes nothing
+spare_case_netlists = \
+	test -f $(SPARE_CASE_NETLIST) || { echo "no slice netlist with spare groups ($(SPARE_CASE_NETLIST))"; exit 1; }; \
+	mkdir -p $(1); \
+	for case in $(SPARE_CASES); do \
+	    sed -f $(CHECK_CASES)/$$case.sed $(SPARE_CASE_NETLIST) > $(1)/$$case.v; \
+	    ! cmp -s $(SPARE_CASE_NETLIST) $(1)/$$case.v || { echo "$$case.sed changes nothing"; exit 1; }; \
+	done
+
+scan_spare_case = SIM_COMMAND="$(CHECK_SIM)" NETLIST_OPTIONS="$(CHECK_NETLIST_OPTIONS)" $(CHECK_SCRIPTS)/scan.sh rto_slice \
+	    $(SCAN_BAD)/$(1) $(SCAN_BAD)/$(1).v -- $(MACRO_MODELS) $(CELL_MODELS)
 
 # SLVT share, the top's own cells and eight slices
 check-slvt:
@@ -103,8 +127,10 @@ check-sram-slack-bad:
 	@$(call expect_failure,python3 $(CHECK_SCRIPTS)/sram_slack.py $(CHECK_CASES)/sram_slack_no_section.rpt,no section)
 
 # IR drop shares of the two levels
+IR_SPLIT_REPORTS ?= build/signoff/rto_slice/report.json build/signoff/rto_engine/report.json
+
 check-ir-split:
-	python3 $(CHECK_SCRIPTS)/ir_split.py build/signoff/rto_slice/report.json build/signoff/rto_engine/report.json
+	python3 $(CHECK_SCRIPTS)/ir_split.py $(IR_SPLIT_REPORTS)
 
 check-ir-split-bad:
 	python3 $(CHECK_SCRIPTS)/ir_split.py $(CHECK_CASES)/ir_slice_ok.json $(CHECK_CASES)/ir_top_ok.json

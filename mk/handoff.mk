@@ -124,10 +124,14 @@ handoff:
 	test -z "$$failed"
 
 # Each generator on a bad input
-# A database without one macro, a stitched netlist with one chain cut, constraints without one port group or any, RTL with
-# two fail flags swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro
-# named for the wrong flag, and a merged GDS without its slices. Each must fail and say why.
+# A database without one macro, a stitched netlist with one chain cut, slice netlists with a spare flop in use or a
+# plain flop that is not a spare (mk/checks.mk), constraints without one port group or any, RTL with two fail flags
+# swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro named for the
+# wrong flag, and a merged GDS without its slices. Each must fail and say why.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+chain_map_spare_case = python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(ENGINE_DIR)/9_final.v \
+	--slice $(HANDOFF_BAD)/$(1).v --lef $(KIT_LEFS) --out $(HANDOFF_BAD)/$(1)_chain_map.txt
 
 # $(call handoff_expect,COMMAND,TEXT): the command must fail and say TEXT
 handoff_expect = output=$$($(1) 2>&1); status=$$?; echo "$$output" | grep -E '^[a-z-]+: (PASS|FAIL)' || echo "$$output" | tail -3; \
@@ -149,6 +153,10 @@ handoff-selftest: handoff-blocks
 	! cmp -s $(SLICE_DIR)/9_final.v $(HANDOFF_BAD)/rto_slice.v
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(ENGINE_DIR)/9_final.v \
 	    --slice $(HANDOFF_BAD)/rto_slice.v --lef $(KIT_LEFS) --out $(HANDOFF_BAD)/chain_map.txt,the chain is cut after)
+	$(call spare_case_netlists,$(HANDOFF_BAD))
+	@$(call handoff_expect,$(call chain_map_spare_case,spare_qn_used),$(SPARE_FAULT_spare_qn_used))
+	@$(call handoff_expect,$(call chain_map_spare_case,spare_d_untied),$(SPARE_FAULT_spare_d_untied))
+	@$(call handoff_expect,$(call chain_map_spare_case,plain_flop_added),$(SPARE_FAULT_plain_flop_added))
 	cp -r constraints $(HANDOFF_BAD)/constraints
 	sed -i -f $(HANDOFF_CASES)/budget_group_missing.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
 	! cmp -s constraints/rto_slice.sdc $(HANDOFF_BAD)/constraints/rto_slice.sdc

@@ -73,6 +73,7 @@ module scan_tb;
   // Length and integrity per chain
   task automatic check_chains();
     int expected = -1;
+    int spares = -1;
     int failed = 0;
     int shortest = PATTERN_CYCLES;
     int longest = 0;
@@ -107,13 +108,17 @@ module scan_tb;
       total += length;
     end
     void'($value$plusargs("flops=%d", expected));
-    if (failed != 0 || total != expected) begin
+    void'($value$plusargs("spares=%d", spares));
+    if (spares < 0) begin
+      $display("check-scan: FAIL, %s: no spare flop count given", LEVEL);
+      $error("check-scan: no spare flop count");
+    end else if (failed != 0 || total != expected) begin
       $display("check-scan: FAIL, %s: %0d of %0d chains broken or over %0d flops, %0d of %0d scan flops on sound chains",
                LEVEL, failed, CHAINS, MAX_FLOPS, total, expected);
       $error("check-scan: broken chains");
     end else begin
-      $display("check-scan: PASS, %s: %0d chains, %0d flops, %0d to %0d a chain", LEVEL, CHAINS, total, shortest,
-               longest);
+      $display("check-scan: PASS, %s: %0d chains, %0d flops, %0d to %0d a chain, %0d spare flops", LEVEL, CHAINS, total,
+               shortest, longest, spares);
     end
   endtask
 

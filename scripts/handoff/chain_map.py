@@ -8,6 +8,12 @@ from collections import defaultdict
 from pathlib import Path
 
 SCAN_FLOP = re.compile(r"SDFH")
+# Storage that no chain reaches: plain flops, latches and falling-edge scan flops. Of these only a spare flop
+# passes, while a tie cell drives its D and its QN is open.
+UNSCANNED = re.compile(r"^(DFF|DHL|DLL|SDFL)")
+SPARE_FLOP = re.compile(r"^spare_\d+_DFF_\d+$")
+SPARE_MASTER = re.compile(r"^DFFHQNx")
+TIE_CELL = re.compile(r"^TIE(LO|HI)x")
 # Cells that pass a chain or a clock on without storing it; an inverter flips the chain's polarity
 PASS_CELLS = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
 INVERTING = re.compile(r"^(INV|CKINV)")
@@ -169,6 +175,8 @@ def connect(modules, directions):
                 raise ChainError(f"{module.name}: no view of {master} ({name})")
             expanded = {}
             for pin, nets in pins.items():
+                if not nets:
+                    continue
                 if pin in widths:
                     bits = list(bit_range(widths[pin]))
                     if len(bits) != len(nets):
@@ -333,6 +341,32 @@ def count_flops(module):
     return sum(1 for master, _ in module.instances.values() if SCAN_FLOP.match(master))
 
 
+def off_chain(module):
+    """Spare flops of a module as (instance, clock net), and a line for each storage cell refused"""
+    spares = []
+    refused = []
+    for name, (master, pins) in module.instances.items():
+        if not UNSCANNED.match(master):
+            continue
+        if not (SPARE_FLOP.match(name) and SPARE_MASTER.match(master)):
+            refused.append(f"{module.name}: unscanned flop {name} ({master}) is on no chain and is not a spare")
+            continue
+        output = pins.get("QN")
+        data = pins.get("D")
+        driver = module.drivers.get(data) if data else None
+        if "QN" in pins:
+            refused.append(f"{module.name}: spare flop {name} drives {output or 'a constant'} from QN")
+        if "D" not in pins:
+            refused.append(f"{module.name}: spare flop {name} has D open")
+        elif not data:
+            refused.append(f"{module.name}: spare flop {name} has D on a constant, which no tie cell drives")
+        elif not (driver and TIE_CELL.match(module.instances[driver[0]][0])):
+            refused.append(f"{module.name}: spare flop {name} has D on {data}, which no tie cell drives")
+        spares.append((name, pins.get("CLK")))
+    spares.sort(key=lambda spare: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", spare[0])])
+    return spares, refused
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--engine", required=True, help="stitched netlist of the engine")
@@ -368,6 +402,27 @@ def main():
         outputs = [chain["scan_out"] for chain in chains]
         if len(set(outputs)) != len(outputs):
             raise ChainError("two chains end at one scan_out")
+
+        # Flops off the chains, the slice's in every copy
+        top_spares, refused = off_chain(engine)
+        slice_spares, slice_refused = off_chain(modules["rto_slice"])
+        refused += slice_refused
+        if refused:
+            more = f", and {len(refused) - 1} more refused flops" if len(refused) > 1 else ""
+            raise ChainError(refused[0] + more)
+        # Each spare with its clock net and the top's clock port behind it
+        spares = []
+        for name, clock in top_spares:
+            root = tracer.clock_root(engine, clock, name) if clock else "none"
+            spares.append((name, "rto_engine", clock or "open", root))
+        slices = sorted(name for name, (master, _) in engine.instances.items() if master == "rto_slice")
+        for copy in slices:
+            for name, clock in slice_spares:
+                root = "none"
+                if clock:
+                    port = tracer.clock_root(tracer.block, clock, name)
+                    root = tracer.clock_root(engine, engine.instances[copy][1].get(port), f"{copy}.{port}")
+                spares.append((f"{copy}/{name}", "rto_slice", clock or "open", root))
     except ChainError as error:
         print(f"chain-map: FAIL, {error}")
         return 1
@@ -387,11 +442,23 @@ def main():
         lines.append(f"{chain['index']:>5}  {chain['scan_in']:<12} {chain['scan_out']:<13} {chain['clock']:<5} "
                      f"{len(chain['flops']):>5} {chain['inversions']:>4}  {polarity:<13} {parts:<58} "
                      f"{chain['flops'][0]} | {chain['flops'][-1]}")
+
+    # Spare flops
+    lines += ["", "# Spare flops: on no chain, D on a tie cell, QN open", ""]
+    if spares:
+        width = max(len(name) for name, _, _, _ in spares)
+        clock_width = max(len(clock) for _, _, clock, _ in spares)
+        lines.append(f"{'instance':<{width}}  {'level':<10}  {'clock net':<{clock_width}}  clock")
+        lines += [f"{name:<{width}}  {level:<10}  {clock:<{clock_width}}  {root}" for name, level, clock, root in spares]
+    else:
+        lines.append("none")
+
     lengths = [len(chain["flops"]) for chain in chains]
-    lines += ["", f"# {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain"]
+    summary = (f"{len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain, "
+               f"{len(spares)} spare flops")
+    lines += ["", f"# {summary}"]
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    print(f"chain-map: PASS, rto_engine: {len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to "
-          f"{max(lengths)} a chain")
+    print(f"chain-map: PASS, rto_engine: {summary}")
     return 0
 
 
