@@ -214,7 +214,8 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
 # Layout comes first, since the engine's configuration reads the slice's views.
-CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check bench-slice
+CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check bench-slice \
+    ci-signoff-slice-eco ci-signoff-engine-eco
 
 ci-signoff-slice:
 	signoff run signoff/rto_slice.toml --only lock,design,bench
@@ -249,10 +250,12 @@ ci:
 	test -z "$$failed"
 
 # Sign-off
-# Rebuilds both levels to GDS, runs the sign-off command on the slice and then on the engine (whose levels check reads
-# the slice's report), flat timing across both levels, and the project's own checks on the final layouts. It runs
-# outside CI, and each step runs even when an earlier one failed.
-SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own
+# Rebuilds both levels of release 1.0 to GDS, runs the sign-off command on the slice and then on the engine (whose
+# levels check reads the slice's report), flat timing across both levels, and the project's own checks on the final
+# layouts, and then the same for release 1.1 on the ECO layouts (mk/eco.mk). It runs outside CI, and each step runs
+# even when an earlier one failed.
+SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own \
+    eco-layout signoff-slice-eco signoff-engine-eco flat-timing-eco signoff-own-eco
 # Cores for the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes a run's figures to
 # runs/signoff.csv, and without it the record check holds the figures to those already there
 SIGNOFF_JOBS ?= 8
@@ -279,6 +282,10 @@ signoff:
 
 # Hand-off views, maps, port budgets and BIST log
 include mk/handoff.mk
+
+# Release 1.1 engineering changes
+include mk/eco.mk
+include mk/spares.mk
 
 FORCE:
 

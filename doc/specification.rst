@@ -244,15 +244,17 @@ path is longer than those that closed:
      - Registers
    * - end of the handshake cycle t
      - east strip, beside the ``rtx`` output register
-     - held tap (``rtx_valid`` and not ``rtx_ready``), age tap (the age field of a request that moves, else zero)
+     - held tap (``rtx_valid`` and not ``rtx_ready``), moved tap (both high), age tap (the age field as it stands)
    * - t + 1
      - register file
-     - held step, age step
+     - held step, age step (the age tap when the moved tap is set, else zero)
    * - t + 2
      - register file
      - RTX_HELD (adds the held step), RTX_AGE_MAX (takes the age step when it is larger)
 
-The taps load the output register's ``rtx_valid`` and age bits and the ``rtx_ready`` input with one pin each. Every
+The taps load the output register's ``rtx_valid`` and age bits with one pin each. ``rtx_ready`` reaches only the held
+and moved taps: its 450 ps input budget leaves about 500 ps inside the engine, which a 24-bit select and the hold
+delay that a zero minimum input delay calls for would not fit together. Every
 new register has a synchronous reset from the core reset, and the two results are also cleared by the counter clear
 pulse, at the same edge as the other counters. The registers are read like the other counters, in the core cycle in
 which the register file takes the access, so a read returns one whole value and needs no new crossing. Each read data
