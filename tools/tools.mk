@@ -103,20 +103,25 @@ equiv-slice-placed: $(PLACED_SLICE_NETLIST) $(SYNTH_DIR)/rto_slice/synth.v
 .PHONY: macro-libs synth-slice synth-engine equiv-slice equiv-slice-placed
 
 # One bench run in the four-state simulator
-# RANDOM_START=1 starts the design from a random two-state value instead of unknowns.
+# RANDOM_START=1 starts the design from a random two-state value instead of unknowns. BENCH_DESIGN=rto_engine_eco
+# runs the patched bench and RTL of release 1.1 (mk/eco.mk, make eco-src), and BENCH_DIR takes the logs elsewhere.
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine.json)
+BENCH_DESIGN ?= rto_engine
+BENCH_DIR ?= build/sim
+BENCH_THREADS ?= 4
+BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/$(BENCH_DESIGN).json)
+BENCH_MODELS = $(addprefix $(dir $(firstword $(BENCH_FILES)))models/,fakeregfile_128x64.v fakeregfile_64x64.v)
 TEST ?= workload
 SEED ?= 1
 RANDOM_START ?= 0
 SIM_START = $(if $(filter 1,$(RANDOM_START)),--two-state=random:$(SEED) --two-state-module rto_engine,)
 
 sim-bench:
-	mkdir -p build/sim
-	$(SIM) sim $(BENCH_FILES) rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v $(KIT_SEQ_MODEL) \
-	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) > build/sim/$(TEST).log 2>&1 \
-	    || (tail -20 build/sim/$(TEST).log; exit 1)
-	tail -1 build/sim/$(TEST).log
+	mkdir -p $(BENCH_DIR)
+	$(SIM) sim $(BENCH_FILES) $(BENCH_MODELS) $(KIT_SEQ_MODEL) --threads $(BENCH_THREADS) \
+	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) > $(BENCH_DIR)/$(TEST).log 2>&1 \
+	    || (tail -20 $(BENCH_DIR)/$(TEST).log; exit 1)
+	tail -1 $(BENCH_DIR)/$(TEST).log
 
 .PHONY: sim-bench
 
