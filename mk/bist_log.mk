@@ -1,6 +1,8 @@
 # Testbench BIST log for the hand-off, from the bench's bist and bist_faults runs in the four-state simulator
+# The hand-off's release (mk/handoff.mk) picks the folder, the bench and the RTL.
 
-BIST_LOG := build/handoff/bist_log.txt
+BIST_LOG = $(HANDOFF_DIR)/bist_log.txt
+BIST_LOG_BENCH = $(HANDOFF_WORK)/bench
 BIST_LOG_RUNS := bist bist_faults
 BIST_LOG_LINES := bist/1 bist/2 $(addprefix bist_faults/,1 2 3 4 5 6 7 8 9 10 11 12)
 BIST_LOG_FORMAT := ^BIST_LOG run=[^ ]+ fault=[^ ]+ macro=[^ ]+ bit=[^ ]+ cycles=[0-9]+ status=[0-9a-f]{8} fail_lo=[0-9a-f]{8} fail_hi=[0-9a-f]{8} pass=[01]$$
@@ -10,9 +12,10 @@ bist-log:
 	mkdir -p $(dir $(BIST_LOG))
 	rm -f $(BIST_LOG) $(BIST_LOG).lines
 	for test in $(BIST_LOG_RUNS); do \
-	    $(MAKE) --no-print-directory sim-bench TEST=$$test SEED=1 || exit 1; \
-	    test "$$(tail -1 build/sim/$$test.log)" = "BENCH PASS" || { echo "bist-log: run $$test failed"; exit 1; }; \
-	    grep '^BIST_LOG ' build/sim/$$test.log >> $(BIST_LOG).lines; \
+	    $(MAKE) --no-print-directory sim-bench TEST=$$test SEED=1 BENCH_DESIGN=$(HANDOFF_BENCH) BENCH_DIR=$(BIST_LOG_BENCH) \
+	        || exit 1; \
+	    test "$$(tail -1 $(BIST_LOG_BENCH)/$$test.log)" = "BENCH PASS" || { echo "bist-log: run $$test failed"; exit 1; }; \
+	    grep '^BIST_LOG ' $(BIST_LOG_BENCH)/$$test.log >> $(BIST_LOG).lines; \
 	done
 
 # One line of the stated format for every BIST run, and no other
@@ -22,7 +25,8 @@ bist-log:
 	test "$$(wc -l < $(BIST_LOG).lines)" = "$(words $(BIST_LOG_LINES))" || { echo "bist-log: unexpected lines"; exit 1; }
 	! grep -E -v '$(BIST_LOG_FORMAT)' $(BIST_LOG).lines || { echo "bist-log: lines above break the format"; exit 1; }
 
-	{ echo "# make bist-log at commit $$(git describe --always --dirty)"; cat $(BIST_LOG).lines; } > $(BIST_LOG)
+	{ echo "# make bist-log, release $(HANDOFF_RELEASE) ($(HANDOFF_BENCH_SOURCES)), at commit $$(git describe --always --dirty)"; \
+	    cat $(BIST_LOG).lines; } > $(BIST_LOG)
 	rm -f $(BIST_LOG).lines
 	cat $(BIST_LOG)
 

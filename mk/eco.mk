@@ -101,9 +101,11 @@ $(ECO_ENGINE_VIEWS) &: $(ECO_ENGINE_DIR)/views.digest
 
 eco-engine: $(ECO_ENGINE_DIR)/rto_engine.gds
 
+eco-engine-views: $(ECO_ENGINE_VIEWS)
+
 eco-layout: eco-slice eco-engine
 
-.PHONY: eco-engine eco-layout
+.PHONY: eco-engine eco-engine-views eco-layout
 
 # Sign-off of release 1.1
 # The same steps as release 1.0 on the ECO layouts: the sign-off command on the slice and then on the engine, flat

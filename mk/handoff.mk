@@ -1,6 +1,33 @@
 # Hand-off of both levels: views, macro and chain maps, port budgets, insertion delays and the BIST log
 
+# Release 1.1 comes from the ECO layouts and the patched sources (mk/eco.mk), 1.0 from the frozen layouts and sources.
+# eco.mk is read after this file, so its folders are taken in recipes only.
+HANDOFF_RELEASE ?= 1.1
+
+ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := build/handoff
+HANDOFF_SLICE = $(ECO_SLICE_DIR)
+HANDOFF_ENGINE = $(ECO_ENGINE_DIR)
+HANDOFF_LAYOUT ?= eco-layout eco-engine-views
+HANDOFF_SOURCES := eco-src
+HANDOFF_RTL = $(ECO_SRC)/rtl
+HANDOFF_BENCH := rto_engine_eco
+HANDOFF_BENCH_SOURCES = bench and RTL of $(ECO_SRC) with $(notdir $(ECO_PATCHES))
+else ifeq ($(HANDOFF_RELEASE),1.0)
+HANDOFF_DIR := build/handoff_1.0
+HANDOFF_SLICE = $(SLICE_DIR)
+HANDOFF_ENGINE = $(ENGINE_DIR)
+HANDOFF_LAYOUT ?= layout engine-views
+HANDOFF_SOURCES :=
+HANDOFF_RTL := rtl
+HANDOFF_BENCH := rto_engine
+HANDOFF_BENCH_SOURCES := bench and RTL of tb/, model/ and rtl/
+else
+$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+endif
+
+HANDOFF_BUILD_rto_slice = $(HANDOFF_SLICE)
+HANDOFF_BUILD_rto_engine = $(HANDOFF_ENGINE)
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_SCRIPTS := scripts/handoff
 HANDOFF_CASES := tests/cases/handoff
@@ -8,56 +35,65 @@ HANDOFF_THREADS ?= 2
 HANDOFF_PNR = $(PNR) -threads $(HANDOFF_THREADS) -exit
 HANDOFF_MODES := func shift bist
 HANDOFF_CORNERS := SS TT FF
-FLAG_RTL := $(addprefix rtl/,rto_pkg.sv rto_slice.sv rto_engine.sv rto_mbist_ctrl.sv rto_regs.sv rto_reg_file.sv)
+
+# $(call handoff_views,LEVEL): the level's abstract and timing views
+handoff_views = $(HANDOFF_BUILD_$(1))/$(1).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/$(1)_$(corner).lib)
+
+# $(call handoff_env,LEVEL): the layout scripts' settings for one level of the release
+handoff_env = DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) VIEWS_DIR=$(SYNTH_DIR)/macros \
+	NETLIST=$(SYNTH_DIR)/$(1)/synth.v SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(HANDOFF_SLICE)
 
 # $(call handoff_log,COMMAND,LOG): runs a generator into its log, shows its verdict, and fails with it
 handoff_log = $(1) > $(2) 2>&1; status=$$?; grep -E '^[a-z-]+: (PASS|FAIL)' $(2) || tail -5 $(2); exit $$status
 
 # Layout and views that the steps read
 # Only this step starts layout targets, which are digest-based, so an unchanged layout is not rebuilt. The steps
-# after it read what stands in the build and fail on a missing file.
-HANDOFF_LAYOUT ?= layout engine-views
-
-handoff-layout: $(HANDOFF_LAYOUT)
+# after it read what stands in the build and fail on a missing file. HANDOFF_LAYOUT is set with the release above.
+handoff-layout: $(HANDOFF_LAYOUT) $(HANDOFF_SOURCES)
 
 # Views
-# The flow extracts once, with the kit's one set of RC rules, so each level has one SPEF for every corner.
+# The flow extracts once, with the kit's one set of RC rules, so each level has one SPEF for every corner. The GDS
+# check holds the slice merged into the engine to the release's own slice layout.
 handoff-views:
 	rm -rf $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine
 	mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine $(HANDOFF_WORK)
-	cp $(SLICE_DIR)/rto_slice.gds $(SLICE_VIEWS) $(HANDOFF_DIR)/rto_slice/
-	cp $(SLICE_DIR)/9_final.v $(HANDOFF_DIR)/rto_slice/rto_slice.v
-	cp $(SLICE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_slice/rto_slice.spef
-	cp $(ENGINE_DIR)/rto_engine.gds $(ENGINE_VIEWS) $(HANDOFF_DIR)/rto_engine/
-	cp $(ENGINE_DIR)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
-	cp $(ENGINE_DIR)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
+	cp $(HANDOFF_SLICE)/rto_slice.gds $(call handoff_views,rto_slice) $(HANDOFF_DIR)/rto_slice/
+	cp $(HANDOFF_SLICE)/9_final.v $(HANDOFF_DIR)/rto_slice/rto_slice.v
+	cp $(HANDOFF_SLICE)/9_final.spef $(HANDOFF_DIR)/rto_slice/rto_slice.spef
+	cp $(HANDOFF_ENGINE)/rto_engine.gds $(call handoff_views,rto_engine) $(HANDOFF_DIR)/rto_engine/
+	cp $(HANDOFF_ENGINE)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
+	cp $(HANDOFF_ENGINE)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
 	mkdir -p $(HANDOFF_DIR)/rto_slice/constraints $(HANDOFF_DIR)/rto_engine/constraints
 	cp constraints/rto_slice*.sdc $(HANDOFF_DIR)/rto_slice/constraints/
 	cp constraints/rto_engine*.sdc $(HANDOFF_DIR)/rto_engine/constraints/
 	@$(call handoff_log,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_DIR)/rto_engine/rto_engine.gds \
-	    -rd top=rto_engine -rd block=rto_slice -rd copies=8,$(HANDOFF_WORK)/gds_check.log)
+	    -rd top=rto_engine -rd block=rto_slice -rd copies=8 -rd block_gds=$(HANDOFF_DIR)/rto_slice/rto_slice.gds \
+	    ,$(HANDOFF_WORK)/gds_check.log)
 
 # SDC of each mode
 # The committed constraints source the sign-off's helper, which sets each port budget against the register nearest
 # the mean clock arrival. The timer writes them out as read on the final layout, with that register named.
 # $(call mode_sdc,LEVEL,MODE,CONSTRAINTS,OUT): fails where the written SDC has no port delay
-mode_sdc = $(call check_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(3) HANDOFF_OUT=$(4) \
+mode_sdc = $(call handoff_env,$(1)) HANDOFF_MODE=$(2) HANDOFF_CONSTRAINTS=$(3) HANDOFF_OUT=$(4) \
 	$(HANDOFF_PNR) $(HANDOFF_SCRIPTS)/mode_sdc.tcl > $(HANDOFF_WORK)/sdc_$(notdir $(4:.sdc=.log)) 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/sdc_$(notdir $(4:.sdc=.log)); exit 1; }; \
 	grep -q '^set_input_delay' $(4) || { echo "handoff-sdc: FAIL, no port delays in $(4)"; exit 1; }
 
+define mode_sdc_run
+$(call mode_sdc,$(1),$(2),constraints,$(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc)
+
+endef
+
 handoff-sdc:
 	mkdir -p $(HANDOFF_WORK)
-	for level in rto_slice rto_engine; do \
-	    for mode in $(HANDOFF_MODES); do \
-	        $(call mode_sdc,$$level,$$mode,constraints,$(HANDOFF_DIR)/$$level/$${level}_$$mode.sdc); \
-	    done; \
-	done
+	$(foreach level,rto_slice rto_engine,$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc_run,$(level),$(mode))))
 
 # Macro map
 # $(call block_places,LEVEL,OUT,CASE): hard blocks of a level's final database
-block_places = test -f $(PNR_DIR)/$(1)/9_final.odb || { echo "no database $(PNR_DIR)/$(1)/9_final.odb"; exit 1; }; \
-	HANDOFF_DB=$(PNR_DIR)/$(1)/9_final.odb HANDOFF_OUT=$(2) HANDOFF_CASE=$(3) $(HANDOFF_PNR) \
+block_places = test -f $(HANDOFF_BUILD_$(1))/9_final.odb \
+	    || { echo "no database $(HANDOFF_BUILD_$(1))/9_final.odb"; exit 1; }; \
+	HANDOFF_DB=$(HANDOFF_BUILD_$(1))/9_final.odb HANDOFF_OUT=$(2) HANDOFF_CASE=$(3) $(HANDOFF_PNR) \
 	    $(HANDOFF_SCRIPTS)/block_places.tcl > $(2:.tsv=.log) 2>&1 || { tail -5 $(2:.tsv=.log); exit 1; }
 
 handoff-blocks:
@@ -67,17 +103,20 @@ handoff-blocks:
 
 handoff-macro-map: handoff-blocks
 	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_WORK)/rto_slice_blocks.tsv \
-	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl rtl --out $(HANDOFF_DIR)/macro_map.txt,$(HANDOFF_WORK)/macro_map.log)
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl $(HANDOFF_RTL) --out $(HANDOFF_DIR)/macro_map.txt \
+	    ,$(HANDOFF_WORK)/macro_map.log)
 
 # Chain map, traced in the stitched netlists and held to the scan shift simulation's count
-CHAIN_MAP_ARGS = --engine $(ENGINE_DIR)/9_final.v --slice $(SLICE_DIR)/9_final.v --lef $(KIT_LEFS)
+CHAIN_MAP_ARGS = --engine $(HANDOFF_ENGINE)/9_final.v --slice $(HANDOFF_SLICE)/9_final.v --lef $(KIT_LEFS)
 
 handoff-chain-map:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/chain_map.py $(CHAIN_MAP_ARGS) --out $(HANDOFF_DIR)/chain_map.txt,$(HANDOFF_WORK)/chain_map.log)
 
 handoff-scan-match:
-	$(MAKE) --no-print-directory check-scan CHECK_STAGE=9_final CHECKS_DIR=$(HANDOFF_WORK)/checks > $(HANDOFF_WORK)/check_scan.log 2>&1 \
+	@mkdir -p $(HANDOFF_WORK)
+	$(MAKE) --no-print-directory check-scan CHECK_STAGE=9_final CHECKS_DIR=$(HANDOFF_WORK)/checks SLICE_DIR=$(HANDOFF_SLICE) \
+	    ENGINE_DIR=$(HANDOFF_ENGINE) > $(HANDOFF_WORK)/check_scan.log 2>&1 \
 	    || { tail -5 $(HANDOFF_WORK)/check_scan.log; exit 1; }
 	@simulated=$$(grep -o 'rto_engine: .*' $(HANDOFF_WORK)/check_scan.log | cut -d' ' -f2-); \
 	traced=$$(tail -1 $(HANDOFF_DIR)/chain_map.txt | sed 's/^# //'); \
@@ -87,21 +126,23 @@ handoff-scan-match:
 # Port budgets, from the committed constraints
 handoff-budgets:
 	@mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine $(HANDOFF_WORK)
-	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(SLICE_LEF) --complete \
-	    --table $(HANDOFF_DIR)/rto_slice/port_budgets.txt --sdc $(HANDOFF_DIR)/rto_slice/rto_slice_budgets.MODE.sdc \
-	    && python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_engine --lef $(ENGINE_DIR)/rto_engine.lef \
+	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(HANDOFF_SLICE)/rto_slice.lef \
+	    --complete --table $(HANDOFF_DIR)/rto_slice/port_budgets.txt --sdc $(HANDOFF_DIR)/rto_slice/rto_slice_budgets.MODE.sdc \
+	    && python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_engine --lef $(HANDOFF_ENGINE)/rto_engine.lef \
 	    --table $(HANDOFF_DIR)/rto_engine/port_budgets.txt,$(HANDOFF_WORK)/port_budgets.log)
 
 # Insertion delay and port arcs in the timing views
 handoff-insertion:
 	@mkdir -p $(HANDOFF_WORK)
 	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/clock_insertion.py \
-	    $(foreach level,rto_slice rto_engine,$(foreach corner,$(HANDOFF_CORNERS),$(PNR_DIR)/$(level)/$(level)_$(corner).lib)) \
+	    $(foreach level,rto_slice rto_engine,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(level))/$(level)_$(corner).lib)) \
 	    --out $(HANDOFF_DIR)/clock_insertion.txt,$(HANDOFF_WORK)/clock_insertion.log)
 
 # Testbench BIST log
-# bist-log writes $(HANDOFF_DIR)/bist_log.txt; where that target is not defined yet, make stops here with no rule for it.
+# bist-log (mk/bist_log.mk) writes $(HANDOFF_DIR)/bist_log.txt from the release's bench and RTL.
 HANDOFF_BIST_LOG := $(HANDOFF_DIR)/bist_log.txt
+
+bist-log: $(HANDOFF_SOURCES)
 
 handoff-bist-log:
 	rm -f $(HANDOFF_BIST_LOG)
@@ -127,10 +168,11 @@ handoff:
 # A database without one macro, a stitched netlist with one chain cut, slice netlists with a spare flop in use or a
 # plain flop that is not a spare (mk/checks.mk), constraints without one port group or any, RTL with two fail flags
 # swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro named for the
-# wrong flag, and a merged GDS without its slices. Each must fail and say why.
+# wrong flag, a merged GDS without its slices, and one whose slice is not the release's slice layout. Each must fail
+# and say why.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
-chain_map_spare_case = python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(ENGINE_DIR)/9_final.v \
+chain_map_spare_case = python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(HANDOFF_ENGINE)/9_final.v \
 	--slice $(HANDOFF_BAD)/$(1).v --lef $(KIT_LEFS) --out $(HANDOFF_BAD)/$(1)_chain_map.txt
 
 # $(call handoff_expect,COMMAND,TEXT): the command must fail and say TEXT
@@ -138,20 +180,21 @@ handoff_expect = output=$$($(1) 2>&1); status=$$?; echo "$$output" | grep -E '^[
 	test $$status -ne 0 || { echo "handoff-selftest: passed where it must fail"; exit 1; }; \
 	echo "$$output" | grep -q -F -- '$(2)' || { echo "handoff-selftest: failed without '$(2)'"; exit 1; }
 
-handoff-selftest: handoff-blocks
+handoff-selftest: handoff-blocks $(HANDOFF_SOURCES)
 	rm -rf $(HANDOFF_BAD)
 	mkdir -p $(HANDOFF_BAD)
 	$(call block_places,rto_slice,$(HANDOFF_BAD)/rto_slice_blocks.tsv,$(HANDOFF_CASES)/macro_missing.tcl)
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_BAD)/rto_slice_blocks.tsv \
-	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --out $(HANDOFF_BAD)/macro_map.txt,missing hist bank 2)
-	cp -r rtl $(HANDOFF_BAD)/rtl
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl $(HANDOFF_RTL) --out $(HANDOFF_BAD)/macro_map.txt \
+	    ,missing hist bank 2)
+	cp -r $(HANDOFF_RTL) $(HANDOFF_BAD)/rtl
 	sed -i -f $(HANDOFF_CASES)/flag_swap.sed $(HANDOFF_BAD)/rtl/rto_slice.sv
-	! cmp -s rtl/rto_slice.sv $(HANDOFF_BAD)/rtl/rto_slice.sv
+	! cmp -s $(HANDOFF_RTL)/rto_slice.sv $(HANDOFF_BAD)/rtl/rto_slice.sv
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_WORK)/rto_slice_blocks.tsv \
 	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl $(HANDOFF_BAD)/rtl --out $(HANDOFF_BAD)/macro_map.txt,differ from the interface)
-	sed -f $(HANDOFF_CASES)/chain_cut.sed $(SLICE_DIR)/9_final.v > $(HANDOFF_BAD)/rto_slice.v
-	! cmp -s $(SLICE_DIR)/9_final.v $(HANDOFF_BAD)/rto_slice.v
-	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(ENGINE_DIR)/9_final.v \
+	sed -f $(HANDOFF_CASES)/chain_cut.sed $(HANDOFF_SLICE)/9_final.v > $(HANDOFF_BAD)/rto_slice.v
+	! cmp -s $(HANDOFF_SLICE)/9_final.v $(HANDOFF_BAD)/rto_slice.v
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(HANDOFF_ENGINE)/9_final.v \
 	    --slice $(HANDOFF_BAD)/rto_slice.v --lef $(KIT_LEFS) --out $(HANDOFF_BAD)/chain_map.txt,the chain is cut after)
 	$(call spare_case_netlists,$(HANDOFF_BAD))
 	@$(call handoff_expect,$(call chain_map_spare_case,spare_qn_used),$(SPARE_FAULT_spare_qn_used))
@@ -160,22 +203,26 @@ handoff-selftest: handoff-blocks
 	cp -r constraints $(HANDOFF_BAD)/constraints
 	sed -i -f $(HANDOFF_CASES)/budget_group_missing.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
 	! cmp -s constraints/rto_slice.sdc $(HANDOFF_BAD)/constraints/rto_slice.sdc
-	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(SLICE_LEF) --complete \
-	    --constraints $(HANDOFF_BAD)/constraints --table $(HANDOFF_BAD)/port_budgets.txt,has no max budget)
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(HANDOFF_SLICE)/rto_slice.lef \
+	    --complete --constraints $(HANDOFF_BAD)/constraints --table $(HANDOFF_BAD)/port_budgets.txt,has no max budget)
 	sed -i -f $(HANDOFF_CASES)/no_port_delays.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
 	@$(call handoff_expect,$(call mode_sdc,rto_slice,func,$(HANDOFF_BAD)/constraints,$(HANDOFF_BAD)/rto_slice_func.sdc),no port delays)
-	sed -f $(HANDOFF_CASES)/no_insertion.sed $(ENGINE_DIR)/rto_engine_SS.lib > $(HANDOFF_BAD)/rto_engine_SS.lib
+	sed -f $(HANDOFF_CASES)/no_insertion.sed $(HANDOFF_ENGINE)/rto_engine_SS.lib > $(HANDOFF_BAD)/rto_engine_SS.lib
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/clock_insertion.py $(HANDOFF_BAD)/rto_engine_SS.lib \
 	    --out $(HANDOFF_BAD)/clock_insertion.txt,carries no insertion delay)
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_CASES)/bist_log_no_clean_run.txt,no clean run)
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_BAD)/no_such_log.txt,no BIST log)
 	python3 $(HANDOFF_SCRIPTS)/macro_map.py --slice $(HANDOFF_WORK)/rto_slice_blocks.tsv \
-	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --out $(HANDOFF_BAD)/macro_map.txt
+	    --engine $(HANDOFF_WORK)/rto_engine_blocks.tsv --rtl $(HANDOFF_RTL) --out $(HANDOFF_BAD)/macro_map.txt
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_CASES)/bist_log_wrong_macro.txt \
 	    --macro-map $(HANDOFF_BAD)/macro_map.txt,the macro map)
-	klayout -zz -r $(HANDOFF_CASES)/gds_unmerged.py -rd gds=$(ENGINE_DIR)/rto_engine.gds -rd out=$(HANDOFF_BAD)/rto_engine.gds
+	klayout -zz -r $(HANDOFF_CASES)/gds_unmerged.py -rd gds=$(HANDOFF_ENGINE)/rto_engine.gds -rd out=$(HANDOFF_BAD)/rto_engine.gds
 	@$(call handoff_expect,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_BAD)/rto_engine.gds -rd top=rto_engine \
 	    -rd block=rto_slice -rd copies=8,holds no shapes of its own)
+	klayout -zz -r $(HANDOFF_CASES)/gds_slice_edited.py -rd gds=$(HANDOFF_ENGINE)/rto_engine.gds \
+	    -rd out=$(HANDOFF_BAD)/rto_engine_edited.gds
+	@$(call handoff_expect,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_BAD)/rto_engine_edited.gds \
+	    -rd top=rto_engine -rd block=rto_slice -rd copies=8 -rd block_gds=$(HANDOFF_SLICE)/rto_slice.gds,is not the layout in)
 	@echo "handoff-selftest: every bad input failed as expected"
 
 .PHONY: handoff handoff-selftest handoff-blocks $(HANDOFF_STEPS)
