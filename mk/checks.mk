@@ -44,18 +44,27 @@ check-xprop-netlist: $(CELL_MODELS)
 	SIM_COMMAND="$(CHECK_SIM)" NETLIST_OPTIONS="$(CHECK_NETLIST_OPTIONS)" $(CHECK_SCRIPTS)/xprop.sh \
 	    $(CHECKS_DIR)/xprop_netlist $(XPROP_NETLISTS) $(MACRO_MODELS) $(CELL_MODELS)
 
-# The bad case runs a patched copy of the RTL
+# The bad cases run patched copies of the RTL. Queue counts of the merge without reset fail both cases, and fail
+# flags of the collars that are neither reset nor cleared fail the BIST case, which alone reads them.
 XPROP_BAD := $(CHECKS_DIR)/xprop_bad
+XPROP_BAD_BIST := $(CHECKS_DIR)/xprop_bad_bist
+
+# $(call xprop_bad_run,FOLDER,PATCH,CASES)
+define xprop_bad_run
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/
+	cd $(1) && patch -p1 -s < $(CURDIR)/$(CHECK_CASES)/$(2)
+	XPROP_CASES="$(3)" SIM_COMMAND="$(CHECK_SIM)" $(CHECK_SCRIPTS)/xprop.sh $(1)/run \
+	    $(addprefix $(1)/,$(ENGINE_FILES) $(MACRO_MODELS)) $(XPROP_KIT_MODELS) > $(1)/result.txt; \
+	    status=$$?; cat $(1)/result.txt; test $$status -ne 0
+endef
 
 check-xprop-bad:
-	rm -rf $(XPROP_BAD)
-	mkdir -p $(XPROP_BAD)
-	cp -r rtl $(XPROP_BAD)/
-	cd $(XPROP_BAD) && patch -p1 -s < $(CURDIR)/$(CHECK_CASES)/xprop_no_reset.patch
-	SIM_COMMAND="$(CHECK_SIM)" $(CHECK_SCRIPTS)/xprop.sh $(XPROP_BAD)/run \
-	    $(addprefix $(XPROP_BAD)/,$(ENGINE_FILES) $(MACRO_MODELS)) $(XPROP_KIT_MODELS) > $(XPROP_BAD)/result.txt; \
-	    status=$$?; cat $(XPROP_BAD)/result.txt; test $$status -ne 0
+	$(call xprop_bad_run,$(XPROP_BAD),xprop_no_reset.patch,traffic bist)
 	grep -q 'unknown output samples' $(XPROP_BAD)/result.txt
+	$(call xprop_bad_run,$(XPROP_BAD_BIST),xprop_bist_fail_flag.patch,bist)
+	grep -q 'FAIL, bist: [0-9]* unknown output samples' $(XPROP_BAD_BIST)/result.txt
 
 # Scan shift through every chain
 check-scan: $(CELL_MODELS)

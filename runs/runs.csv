@@ -48,3 +48,4 @@ engine_gr_middle,rto_engine,global route,20.7,0.0,15.0,0,,,global_route_overflow
 engine_gr_1195,rto_engine,global route,17.9,0.0,15.4,1,,,global_route_overflow.rst
 engine_gr_mouths,rto_engine,global route,-6.6,-40.2,15.0,0,,2692,global_route_overflow.rst
 engine_gr_mouths,rto_engine,final,17.4,0.0,12.4,,0,2692,global_route_overflow.rst
+bist_xprop,rto_engine,synthesis,,,,,,,bist_xprop.rst
