@@ -186,7 +186,10 @@ crossing's timing).
      - 81 flops on one or two leaves add about 36 fF of clock pins. A BUFx4 leaf passes the 60 ps clock slew bar at
        about 23 fF, and the 1.0 sinks on that leaf move by 35 to 100 ps.
      - medium
-     - A leaf takes at most two new flops, and the nearest free leaves take the rest.
+     - No new or spare flop loads a leaf directly at the top. Each group of up to twelve new flops, and each spare
+       flop, has a clock buffer of its own fed from the nearest ungated leaf, which carries one pin more. A first
+       layout that put up to four flops on a leaf took 35 clock pins to 61 to 108 ps at TT (run record of the top's
+       ECO).
      - Sign-off ``clocks``, ``electrical`` and ``slack`` of ``rto_engine-eco``
    * - E3
      - The ECO has no repair step. The 25 tap-to-step wires run 250 to 355 um (47 to 67 fF against the 46 fF limit of

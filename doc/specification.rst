@@ -423,9 +423,12 @@ The netlist of an ECO is the 1.0 netlist with the new logic added at the fewest 
 that feeds only them are copied from the synthesized patch, and a changed register of 1.0 keeps its cone and gets an
 added term at its input. New flip-flops are scan flip-flops. Each goes into a ``clk`` chain of the top (chains 48 to
 50) before the flip-flop where it lengthens the chain least, and no chain passes 1,000 flip-flops, so no chain mixes
-clocks. Each is clocked from the leaf net of a nearby flip-flop of 1.0 whose clock comes from ``clk`` through buffers
-alone, never behind a clock gate, so that it sees every edge, and a leaf takes at most two new flip-flops so that its
-load and its old sinks' arrival stay close to what the tree was built for. The ECO's repairs (repeaters on long new
+clocks. New flip-flops hang on the leaf nets of the existing tree, but never on them directly: the leaves of 1.0
+are near the clock slew limit of 60 ps at TT, and four extra flip-flops took some of their sinks to 61 to 108 ps. So
+each group of up to twelve new flip-flops gets a clock buffer of its own among them, fed from the nearest leaf whose
+clock comes from ``clk`` through buffers alone, never behind a clock gate, so that they see every edge. The leaf
+then carries one pin more. A leaf whose sinks are within 40 ps of setup or 15 ps of hold counts as 30 um further
+away. The ECO's repairs (repeaters on long new
 wires, hold buffers) work on the new nets and cells alone: every start cell and every routed net of 1.0 is untouchable
 for them.
 The sign-off configurations ``rto_slice-eco`` and ``rto_engine-eco`` take the same limits as release 1.0 and a table
@@ -468,8 +471,10 @@ Spare cells let a later fix be made in the metal layers alone. They stand in gro
      - constants for the fix; the low tie also holds the group's unused inputs
 
 That is 14 cells and about 1.43 um2 a group (98 sites), all in the RVT flavor. Every input of a spare gate is tied to its group's
-low tie cell, and every output is left open. The spare flip-flop's data input is tied low and its clock pin joins the
-nearest leaf net of the clock tree, so that a fix can use it without a new clock route. It is not in a scan chain,
+low tie cell, and every output is left open. The spare flip-flop's data input is tied low and its clock comes from the
+nearest ungated leaf of the clock tree, so that a fix can use it without a new clock route. In a slice it joins the
+leaf net itself. At the top, where the leaves are near the slew limit and some groups stand far from any leaf, each
+spare flip-flop has a clock buffer of its own beside that leaf's nearest flip-flop. It is not in a scan chain,
 and the scan check and the chain map list it as a spare while its data input is tied and its output open. A fix that
 uses it adds a register that scan does not reach, since a scan flip-flop can't be made from it in metal. Its cells are named ``spare_G_KIND_N`` (group G), so a
 script finds every spare by the prefix ``spare_``.

@@ -26,8 +26,8 @@ foreach inst [$block getInsts] {
 }
 
 # Margins of release 1.0 on its own parasitics
-# A new load on a leaf makes the leaf's sinks clock a little later. Leaves whose sinks are within 40 ps of setup
-# or 15 ps of hold are taken last.
+# A new load on a leaf makes the leaf's sinks clock a little later. A leaf whose sinks are within 40 ps of setup
+# or 15 ps of hold counts as 30 um further away.
 read_spef [file rootname $::env(START_DB)].spef
 set leaf_tight [dict create]
 foreach inst [$block getInsts] {
@@ -208,7 +208,7 @@ foreach {name master connections} $eco_cells {
       continue
     }
     if {![dict exists $patch_nets $net]} {
-      dict set patch_nets $net [new_net eco_$net]
+      dict set patch_nets $net [new_net eco_net_$net]
     }
     connect $inst $pin [dict get $patch_nets $net]
   }
@@ -268,7 +268,8 @@ proc port_net {name} {
 }
 
 # Each term gate starts where it is used: the address decode beside the held address, the access and select logic
-# beside the request synchronizer, and the gates of each bit beside its response flop.
+# beside the request synchronizer, each bit's and-or term beside the new counters, and its or-gate beside its
+# response flop, so that one wire a bit runs to the response flops, half of which stand 120 um west.
 set address_point [centroid {u_regs.u_apb_slave.request_address*}]
 set access_point [centroid {u_regs.u_reg_file.u_request_sync.sync_out*}]
 set reset_point [centroid {core_reset_flop_n*}]
@@ -276,7 +277,7 @@ set reset_point [centroid {core_reset_flop_n*}]
 proc gate {master name point args} {
   set inst [new_inst $master eco_term_$name]
   dict set ::position $inst $point
-  set net [new_net eco_term_$name]
+  set net [new_net eco_net_term_$name]
   foreach {pin source} $args {
     if {![string match eco_* [$source getName]]} {
       set source [nearest_copy $source $point]
@@ -333,9 +334,9 @@ for {set bit 0} {$bit < 32} {incr bit} {
   set held_n [[[new_register "u_regs.u_reg_file.rtx_held_count\[$bit\]"] findITerm QN] getNet]
   if {$bit < 24} {
     set age_n [[[new_register "u_regs.u_reg_file.rtx_age_maximum\[$bit\]"] findITerm QN] getNet]
-    set term [gate OAI22x1$lib_r read_term_$bit [center_um $flop] A1 $held_select_n A2 $held_n B1 $age_select_n B2 $age_n]
+    set term [gate OAI22x1$lib_r read_term_$bit $counter_anchor A1 $held_select_n A2 $held_n B1 $age_select_n B2 $age_n]
   } else {
-    set term [gate NOR2x1$lib_r read_term_$bit [center_um $flop] A $held_select_n B $held_n]
+    set term [gate NOR2x1$lib_r read_term_$bit $counter_anchor A $held_select_n B $held_n]
   }
   set data [gate OR2x2$lib_r read_data_$bit [center_um $flop] A $old_data B $term]
   connect $flop D $data
@@ -436,9 +437,10 @@ foreach item $boundary_pins {
 }
 
 # Clock and scan enable
-# Each new flop hangs on the leaf net of a nearby flop of release 1.0 whose clock comes from clk through buffers
-# alone, never behind a clock gate, so that it sees every edge. A leaf takes at most two new flops, which keeps its
-# load and its old sinks' arrival close to what the tree was built for. The flop takes that neighbour's scan enable.
+# The leaves of release 1.0 are near the clock slew limit of 60 ps at TT, so new flops never load one directly. Each
+# group of up to twelve new flops that share a nearest leaf gets a clock buffer of its own among them, fed from that
+# leaf, which then carries one pin more. A leaf counts only if its clock comes from clk through buffers alone, never
+# behind a clock gate, so that the new flops see every edge. The flops take the scan enable of that leaf's flops.
 proc ungated_leaf {iterm} {
   for {set depth 0} {$depth < 32} {incr depth} {
     set net [$iterm getNet]
@@ -463,7 +465,7 @@ proc ungated_leaf {iterm} {
 
 proc leaf_cost {flop distance} {
   if {[dict exists $::leaf_tight [[[$flop findITerm CLK] getNet] getName]]} {
-    return [expr {$distance + 150.0}]
+    return [expr {$distance + 30.0}]
   }
   return $distance
 }
@@ -475,32 +477,82 @@ foreach inst [$block getInsts] {
     lappend leaf_flops [list $inst {*}[center_um $inst]]
   }
 }
-set leaf_load [dict create]
-foreach flop $new_registers {
-  set here [center_um $flop]
-  set ranked {}
-  foreach item $leaf_flops {
+
+# The flop of release 1.0 on the cheapest ungated leaf for a point
+proc leaf_flop_near {here} {
+  set best ""
+  set best_cost inf
+  foreach item $::leaf_flops {
     lassign $item other x y
-    lappend ranked [list [leaf_cost $other [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]] $other]
-  }
-  set chosen ""
-  foreach item [lsort -real -index 0 $ranked] {
-    set other [lindex $item 1]
-    set clock_net [[$other findITerm CLK] getNet]
-    if {![dict exists $leaf_load [$clock_net getName]] || [dict get $leaf_load [$clock_net getName]] < 2} {
-      set chosen $other
-      break
+    set cost [leaf_cost $other [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]]
+    if {$cost < $best_cost} {
+      set best $other
+      set best_cost $cost
     }
   }
-  if {$chosen eq ""} {
-    error "eco: no clock leaf left for [$flop getName]"
-  }
-  set clock_net [[$chosen findITerm CLK] getNet]
-  connect $flop CLK $clock_net
-  connect $flop SE [[$chosen findITerm SE] getNet]
-  dict incr leaf_load [$clock_net getName]
+  return $best
 }
-puts "eco: [llength $new_registers] flops on [dict size $leaf_load] ungated clock leaves"
+
+# Legal sites for a few new cells, with every other cell held
+proc legalize_only {insts} {
+  set held {}
+  foreach inst [$::block getInsts] {
+    if {$inst ni $insts && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+set clock_buffers {}
+proc clock_buffer {name leaf_net point master} {
+  set buffer [new_inst $master $name]
+  set net [new_net eco_net_$name]
+  $net setSigType CLOCK
+  lassign $point x y
+  $buffer setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $buffer setPlacementStatus PLACED
+  connect $buffer A $leaf_net
+  connect $buffer Y $net
+  lappend ::clock_buffers $buffer
+  return $net
+}
+
+set by_leaf [dict create]
+foreach flop $new_registers {
+  set neighbour [leaf_flop_near [center_um $flop]]
+  dict lappend by_leaf [[[$neighbour findITerm CLK] getNet] getName] [list $flop $neighbour]
+}
+set group 0
+dict for {leaf_name members} $by_leaf {
+  set members [lsort -command {apply {{a b} {
+    expr {[lindex [center_um [lindex $a 0]] 0] < [lindex [center_um [lindex $b 0]] 0] ? -1 : 1}}}} $members]
+  for {set first 0} {$first < [llength $members]} {incr first 12} {
+    set chunk [lrange $members $first [expr {$first + 11}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $chunk {
+      lassign [center_um [lindex $item 0]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set point [list [expr {$sum_x / [llength $chunk]}] [expr {$sum_y / [llength $chunk]}]]
+    set leaf_net [[[lindex $chunk 0 1] findITerm CLK] getNet]
+    set net [clock_buffer eco_clock_$group $leaf_net $point BUFx4_ASAP7_75t_SL]
+    foreach item $chunk {
+      lassign $item flop neighbour
+      connect $flop CLK $net
+      connect $flop SE [[$neighbour findITerm SE] getNet]
+    }
+    incr group
+  }
+}
+legalize_only $clock_buffers
+puts "eco: [llength $new_registers] flops on $group clock buffers from [dict size $by_leaf] ungated leaves"
 
 # Scan chains
 # Each new flop goes in before the flop of a clk chain where it lengthens the chain least, and no chain passes 1,000
@@ -601,40 +653,23 @@ foreach net [spares_add $block {u_regs/u_reg_file u_merge u_distributor}] {
   touch $net
 }
 
-# A spare flop counts against its leaf like a new flop. It moves to the nearest ungated leaf with room when its own
-# is gated or already has three new loads; the top has 57 ungated leaves for 143 new and spare flops.
-proc leaf_with_room {here} {
-  set ranked {}
-  foreach item $::leaf_flops {
-    lassign $item other x y
-    lappend ranked [list [leaf_cost $other [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]] $other]
-  }
-  foreach item [lsort -real -index 0 $ranked] {
-    set clock_net [[[lindex $item 1] findITerm CLK] getNet]
-    if {![dict exists $::leaf_load [$clock_net getName]] || [dict get $::leaf_load [$clock_net getName]] < 3} {
-      return $clock_net
-    }
-  }
-  error "eco: no clock leaf left near $here"
-}
-
-set moved_spares 0
+# Each spare flop takes the nearest ungated leaf through a clock buffer of its own beside that leaf's nearest flop,
+# so the leaf carries one pin more and the buffer drives the wire to the spare.
+set spare_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match spare_*_DFF_* [$inst getName]]} {
+  if {![regexp {^spare_(\d+)_DFF_} [$inst getName] -> group]} {
     continue
   }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if {![ungated_leaf [$inst findITerm CLK]] || ([dict exists $leaf_load [$clock_net getName]]
-      && [dict get $leaf_load [$clock_net getName]] >= 3)} {
-    set clock_net [leaf_with_room [center_um $inst]]
-    $inst setDoNotTouch 0
-    connect $inst CLK $clock_net
-    $inst setDoNotTouch 1
-    incr moved_spares
-  }
-  dict incr leaf_load [$clock_net getName]
+  set neighbour [leaf_flop_near [center_um $inst]]
+  set net [clock_buffer eco_spare_clock_$group [[$neighbour findITerm CLK] getNet] [center_um $neighbour] \
+    BUFx2_ASAP7_75t_SL]
+  $inst setDoNotTouch 0
+  connect $inst CLK $net
+  $inst setDoNotTouch 1
+  lappend spare_buffers [lindex $clock_buffers end]
 }
-puts "eco: $moved_spares spare flops moved to a leaf with room"
+legalize_only $spare_buffers
+puts "eco: [llength $spare_buffers] spare flops clocked through a buffer of their own"
 
 # Timing of the new paths
 # Timing of the new paths

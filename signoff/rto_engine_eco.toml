@@ -112,8 +112,8 @@ reason = "zero bits of the retransmit request format"
 [frozen]
 start = "build/pnr/rto_engine/9_final.def"
 keep = ["placement", "pins", "outline", "clock_tree"]
-except = ["u_merge.rtx_*_tap*", "u_regs.u_reg_file.rtx_*", "spare_*"]
-reason = "u_merge.rtx_*_tap* and u_regs.u_reg_file.rtx_*: the flops of the retransmit port telemetry, each on an ungated clock leaf of release 1.0; spare_*: the spare groups of release 1.1, each spare flop on the nearest ungated clock leaf"
+except = ["u_merge.rtx_*_tap*", "u_regs.u_reg_file.rtx_*", "eco_clock_*", "spare_*", "eco_spare_clock_*"]
+reason = "u_merge.rtx_*_tap* and u_regs.u_reg_file.rtx_*: the flops of the retransmit port telemetry; eco_clock_*: a clock buffer for each group of up to twelve of them, fed from the nearest ungated leaf of release 1.0, whose sinks are near the 60 ps clock slew limit; spare_*: the spare groups of release 1.1; eco_spare_clock_*: a clock buffer for each spare flop beside the nearest ungated leaf's flop"
 
 # Targets of the change: both latency bounds as they were, and no start cell moved
 [[goal]]
