@@ -49,3 +49,8 @@ engine_gr_1195,rto_engine,global route,17.9,0.0,15.4,1,,,global_route_overflow.r
 engine_gr_mouths,rto_engine,global route,-6.6,-40.2,15.0,0,,2692,global_route_overflow.rst
 engine_gr_mouths,rto_engine,final,17.4,0.0,12.4,,0,2692,global_route_overflow.rst
 bist_xprop,rto_engine,synthesis,,,,,,,bist_xprop.rst
+eco_slice,rto_slice,final,43.6,0.0,14.7,,0,5686,eco_1_1.rst
+eco_top_2,rto_engine,ECO route,-399.2,-8162.2,10.6,,,,eco_1_1.rst
+eco_top_4,rto_engine,ECO route,0.0,0.0,-12.7,,,,eco_1_1.rst
+eco_top_5,rto_engine,final,-3.6,-3.6,6.0,,,,eco_1_1.rst
+eco_top_9,rto_engine,final,12.8,0.0,10.4,,0,,eco_1_1.rst
