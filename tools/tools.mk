@@ -103,6 +103,7 @@ equiv-slice-placed: $(PLACED_SLICE_NETLIST) $(SYNTH_DIR)/rto_slice/synth.v
 .PHONY: macro-libs synth-slice synth-engine equiv-slice equiv-slice-placed
 
 # One bench run in the four-state simulator
+# The simulator exits with 0 after a run whose checks failed, so the run's last line decides.
 # RANDOM_START=1 starts the design from a random two-state value instead of unknowns. BENCH_DESIGN=rto_engine_eco
 # runs the patched bench and RTL of release 1.1 (mk/eco.mk, make eco-src), and BENCH_DIR takes the logs elsewhere.
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
@@ -122,6 +123,7 @@ sim-bench:
 	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) > $(BENCH_DIR)/$(TEST).log 2>&1 \
 	    || (tail -20 $(BENCH_DIR)/$(TEST).log; exit 1)
 	tail -1 $(BENCH_DIR)/$(TEST).log
+	@test "$$(tail -1 $(BENCH_DIR)/$(TEST).log)" = "BENCH PASS" || { echo "sim-bench: run $(TEST) did not pass"; exit 1; }
 
 .PHONY: sim-bench
 
