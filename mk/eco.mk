@@ -113,7 +113,7 @@ eco-layout: eco-slice eco-engine
 ECO_CHECK_SETTINGS = CHECK_STAGE=9_final SLICE_DIR=$(ECO_SLICE_DIR) ENGINE_DIR=$(ECO_ENGINE_DIR) \
     CHECKS_DIR=build/checks_eco ENGINE_FILES="$(addprefix $(ECO_SRC)/,$(ENGINE_FILES))" \
     IR_SPLIT_REPORTS="build/signoff/rto_slice-eco/report.json build/signoff/rto_engine-eco/report.json" \
-    OWN_CHECKS="$(OWN_CHECKS) check-spares"
+    OWN_CHECKS="$(OWN_CHECKS) check-spares check-spares-bad"
 
 signoff-slice-eco: eco-src
 	signoff run signoff/rto_slice_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -130,6 +130,25 @@ def check_level(path, masters):
         elif len(members) == sum(count for master, count in MIX.values()):
             complete[group] = [cells[name] for kind, name in members]
 
+    # A leaf of the register tree holds other registers' clock pins and no block or port
+    def register_leaf(net, flop):
+        if net is None or net not in nets:
+            return False
+        registers = [(instance, other) for instance, other in nets[net]["pins"]
+                     if instance in cells and instance != flop
+                     and masters[cells[instance]["master"]]["pins"].get(other, ("", ""))[1] == "CLOCK"]
+        blocks = [instance for instance, other in nets[net]["pins"]
+                  if instance == "PIN" or (instance in cells and masters[cells[instance]["master"]]["class"] == "BLOCK")]
+        return bool(registers) and not blocks
+
+    # The input net of the buffer that drives a net, if a buffer drives it
+    def buffered_from(net):
+        for instance, other in nets[net]["pins"]:
+            if instance in cells and cells[instance]["master"].startswith("BUF") \
+                    and masters[cells[instance]["master"]]["pins"].get(other, ("", ""))[0] == "OUTPUT":
+                return pin_net.get((instance, "A"))
+        return None
+
     # Ties, open outputs and the flop's clock
     for group, members in sorted(groups.items()):
         tie_net = pin_net.get((f"spare_{group}_TIELO_0", "L"))
@@ -148,15 +167,9 @@ def check_level(path, masters):
                 elif use == "CLOCK":
                     if net is None or nets[net]["use"] != "CLOCK":
                         faults.append(f"{name}/{pin} is not on a clock net")
-                    else:
-                        registers = [(instance, other) for instance, other in nets[net]["pins"]
-                                     if instance in cells and instance != name
-                                     and masters[cells[instance]["master"]]["pins"].get(other, ("", ""))[1] == "CLOCK"]
-                        blocks = [instance for instance, other in nets[net]["pins"]
-                                  if instance == "PIN" or (instance in cells
-                                                           and masters[cells[instance]["master"]]["class"] == "BLOCK")]
-                        if not registers or blocks:
-                            faults.append(f"{name}/{pin} is on {net}, which is no leaf of the register tree")
+                    elif not register_leaf(net, name) and not register_leaf(buffered_from(net), name):
+                        faults.append(f"{name}/{pin} is on {net}, which is no leaf of the register tree and no "
+                                      "buffer on one")
                 elif tie_net is None or net != tie_net:
                     where = f"on net {net}" if net else "unconnected"
                     faults.append(f"{name}/{pin} is not tied to spare_{group}_TIELO_0 ({where})")
