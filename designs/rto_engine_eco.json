@@ -68,7 +68,9 @@
       "+test=resets",
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=hazards",
-      "+test=learning"
+      "+test=learning",
+      "+test=rtx_telemetry",
+      "+test=ack_burst"
     ]
   },
   "spec": "doc/specification.rst",

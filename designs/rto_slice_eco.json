@@ -57,7 +57,9 @@
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=hazards",
       "+test=learning",
-      "+test=bist_faults"
+      "+test=bist_faults",
+      "+test=rtx_telemetry",
+      "+test=ack_burst"
     ]
   },
   "spec": "doc/specification.rst",
