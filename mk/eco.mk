@@ -136,3 +136,14 @@ ci-signoff-engine-eco: eco-src
 	signoff run signoff/rto_engine_eco.toml --only lock,design,bench -j 12
 
 .PHONY: signoff-slice-eco signoff-engine-eco flat-timing-eco signoff-own-eco ci-signoff-slice-eco ci-signoff-engine-eco
+
+# Picture of the top's ECO, with the telemetry's cells in green and the spare groups in yellow
+doc/images/rto_engine_eco_cells.png: $(ECO_ENGINE_DIR)/9_final.odb $(ECO_SLICE_DIR)/rto_slice.lef flow/image_eco.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO_ENGINE_DIR)/9_final.def IMAGE_LEFS=$(ECO_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_PNG=$@ IMAGE_RESOLUTION=0.5 openroad -no_splash -exit flow/image_eco.tcl > $(ECO_ENGINE_DIR)/image_eco.log 2>&1 \
+	    || { tail $(ECO_ENGINE_DIR)/image_eco.log; exit 1; }
+
+images-eco: doc/images/rto_engine_eco_cells.png
+
+.PHONY: images-eco
