@@ -17,6 +17,29 @@ rto_engine,setup_slack_ns,0.017189
 rto_engine,synth_cells,10021
 rto_engine,timed_endpoints,23592
 rto_engine,wire_length_um,417428
+rto_engine-eco,bench_ack_burst_latency_max,11
+rto_engine-eco,bench_ack_clear_cycles,6
+rto_engine-eco,bench_ack_rate_permille,1000
+rto_engine-eco,bench_bist_cycles,2966
+rto_engine-eco,bench_expiry_cycles,5
+rto_engine-eco,bench_held_runs_1,43
+rto_engine-eco,bench_held_runs_2,35
+rto_engine-eco,bench_held_runs_30_400,6
+rto_engine-eco,bench_held_runs_3_29,27
+rto_engine-eco,bench_send_rate_permille,1000
+rto_engine-eco,cell_area_um2,2632.43
+rto_engine-eco,core_area_um2,110498
+rto_engine-eco,die_area_um2,111068
+rto_engine-eco,excepted_endpoints,1276
+rto_engine-eco,exceptions,13
+rto_engine-eco,hold_slack_ns,0.009589
+rto_engine-eco,max_delays_ns,1
+rto_engine-eco,period_ns,1
+rto_engine-eco,power_mw,166.858
+rto_engine-eco,setup_slack_ns,0.014715
+rto_engine-eco,synth_cells,10440
+rto_engine-eco,timed_endpoints,24345
+rto_engine-eco,wire_length_um,435488
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
@@ -34,3 +57,25 @@ rto_slice,setup_slack_ns,0.04803
 rto_slice,synth_cells,20468
 rto_slice,timed_endpoints,34906
 rto_slice,wire_length_um,168318
+rto_slice-eco,bench_ack_burst_latency_max,11
+rto_slice-eco,bench_ack_clear_cycles,6
+rto_slice-eco,bench_ack_rate_permille,1000
+rto_slice-eco,bench_bist_cycles,2966
+rto_slice-eco,bench_expiry_cycles,5
+rto_slice-eco,bench_held_runs_1,43
+rto_slice-eco,bench_held_runs_2,35
+rto_slice-eco,bench_held_runs_30_400,6
+rto_slice-eco,bench_held_runs_3_29,27
+rto_slice-eco,bench_send_rate_permille,1000
+rto_slice-eco,cell_area_um2,3573.14
+rto_slice-eco,core_area_um2,10351.5
+rto_slice-eco,die_area_um2,10729.1
+rto_slice-eco,excepted_endpoints,0
+rto_slice-eco,exceptions,7
+rto_slice-eco,hold_slack_ns,0.014422
+rto_slice-eco,period_ns,1
+rto_slice-eco,power_mw,20.3494
+rto_slice-eco,setup_slack_ns,0.049143
+rto_slice-eco,synth_cells,20468
+rto_slice-eco,timed_endpoints,34906
+rto_slice-eco,wire_length_um,168367
