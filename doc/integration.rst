@@ -14,9 +14,10 @@ layout stand once, in `Layout figures`_, each with the run that made it.
 Views
 =====
 
-``make handoff`` writes the hand-off under ``build/handoff`` from the final layout databases of both levels. It
-depends on the layout targets, which are digest-based, so an unchanged layout is not rebuilt. Nothing under
-``build/handoff`` is committed, and every file is regenerated from the committed sources.
+``make handoff`` writes the hand-off of release 1.1 under ``build/handoff`` from the final ECO databases of both
+levels (`Release 1.1`_), and ``make handoff HANDOFF_RELEASE=1.0`` writes that of release 1.0 under
+``build/handoff_1.0``. It depends on the layout targets, which are digest-based, so an unchanged layout is not
+rebuilt. Nothing under ``build/handoff`` is committed, and every file is regenerated from the committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -297,6 +298,32 @@ polarity. It is traced in the stitched netlists of both levels, fails on a cut, 
 clocks and on a scan flop left off every chain, and ``make handoff`` holds its count and lengths to those of the scan
 shift simulation (``make check-scan``).
 
+Spare cells
+===========
+
+Every standard cell of both levels has a complete spare group within 50 um (``make check-spares``), so many fixes can
+be made in the metal and via layers alone. A group holds two NAND2, two NOR2, two inverters, a buffer, an AOI21, an
+OAI21, an AO22, an XOR2, a flip-flop and a high and a low tie cell, all in the RVT flavor at drive 1 or 2. Inputs are
+tied to the group's low tie cell and outputs are open. The cells are named ``spare_G_KIND_N``. A slice has 6 groups
+and the top 37.
+
+A group can add or invert a few terms of a decode, make a 2-input multiplexer (the AO22 with an inverter on the
+select), add a parity or compare bit, a repeater or a hold delay, a constant, or one more register bit: the spare
+flip-flop already has a clock from an ungated leaf (at the top through a clock buffer of its own) and has only an
+inverting output. Metal alone cannot give a fix wider than one group near one place, a cell that the mix lacks (more
+drive, a clock gate, a faster flavor), a synchronizer of two flops, a register on a scan chain or with a reset, a new
+slice port, or a change inside a macro. The spares are slow, weak cells, so they seldom help a tight setup path.
+
+Release 1.1
+===========
+
+Release 1.1 brings two read-only registers into the register map, RTX_HELD at 0x04C and RTX_AGE_MAX at 0x058
+(Imperatriz-RTO interface, Registers), and spare cells at both levels. It changes no port, no pin and no outline,
+and the LEF abstracts of both levels are the same as those of release 1.0. Record traffic, its throughput and both
+latency bounds are unchanged. The change was made as an ECO on the routed databases of release 1.0 with every placed
+cell left where it stands (run record of the release 1.1 ECO). The new flip-flops lengthen the top's ``clk`` chains
+48 to 50, and the chain map lists the spare flip-flops apart from the chains.
+
 Power
 =====
 
@@ -310,8 +337,7 @@ macro at 1.0 GHz, 12.8 mW per slice.
 Known limits
 ============
 
-- The design is not yet declared signed off. Each level has passed the sign-off on its current layout, but an end-to-end
-  ``make signoff`` from a clean checkout has not been run (README, Sign-off status).
+- The spare flip-flops are not on a scan chain, so a fix that uses one adds a register that scan does not reach.
 - The macros have typical-only timing views, taken with a 10% derate at every corner, so every figure that passes
   through a macro is an estimate.
 - The SDC of each mode names registers of the current layout as the reference of its port budgets, and the register
