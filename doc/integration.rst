@@ -357,8 +357,9 @@ What the views leave out
 Layout figures
 ==============
 
-These figures belong to the final layouts of both levels, as the clean-checkout run of ``make signoff`` built them.
-Each names the run or the make target that produced it.
+These figures belong to the final layouts of release 1.1, the ECO layouts of both levels. Each names the run or the
+make target that produced it; ``make handoff HANDOFF_RELEASE=1.0`` gives release 1.0's views, whose figures stand in
+the README's section on release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -371,34 +372,35 @@ Each names the run or the make target that produced it.
      - 528.066 x 210.330 um, 116.532 x 92.070 um
      - LEF abstracts (``make handoff``)
    * - ``clk`` insertion delay of the engine, min to max, at 20 ps input slew
-     - SS 256.4 to 314.0 ps, TT 200.7 to 244.9 ps, FF 169.4 to 207.9 ps
+     - SS 257.3 to 339.9 ps, TT 200.9 to 260.0 ps, FF 169.6 to 223.6 ps (the maximum is a telemetry flop behind its
+       clock buffer; release 1.0 had 314.0, 244.9 and 207.9 ps)
      - ``clock_insertion.txt`` (``make handoff``)
    * - ``pclk`` insertion delay of the engine, same conditions
-     - SS 53.8 to 63.7 ps, TT 41.0 to 52.9 ps, FF 33.7 to 47.3 ps
+     - SS 56.0 to 63.8 ps, TT 42.6 to 53.0 ps, FF 34.9 to 47.3 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - ``clk`` insertion delay of a slice, same conditions
      - SS 106.5 to 134.2 ps, TT 81.2 to 104.4 ps, FF 66.5 to 88.7 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - Worst slack over both levels, every mode
-     - +21.0 ps setup at SS, +12.4 ps hold at FF (estimate, typical-only macro views)
-     - ``make flat-timing`` in the clean-checkout sign-off run
+     - +18.0 ps setup at SS, +10.4 ps hold at FF (estimate, typical-only macro views)
+     - ``make flat-timing-eco``
    * - Worst setup slack of the spine hops at SS
      - top to slice +216.0 ps, slice to top +196.5 ps
-     - ``make flat-timing`` in the clean-checkout sign-off run
+     - ``make flat-timing`` on the 1.0 layouts
    * - Skew between the top's port registers and the slice registers they talk to
-     - 43.8 ps at SS, 24.7 ps at FF
-     - ``make check-port-skew CHECK_STAGE=9_final``
+     - 43.3 ps at SS, 25.2 ps at FF
+     - ``make check-port-skew`` in ``make signoff-own-eco``
    * - Scan chains
-     - 52 chains, 38,121 flops; 369 or 370 a segment, two segments a chain through the slices, 851, 852 and 852 in the
-       top's ``clk`` chains, 86 in the ``pclk`` chain; chain 48 (851 flops) inverting, every other chain
-       non-inverting
+     - 52 chains, 38,228 flops; 369 or 370 a segment, two segments a chain through the slices, 854, 930 and 878 in the
+       top's ``clk`` chains, 86 in the ``pclk`` chain; every chain non-inverting (chain 48 inverted in release 1.0);
+       85 spare flops apart from the chains, 6 in each slice and 37 at the top
      - ``chain_map.txt`` (``make handoff``), matched by ``make check-scan``
    * - One BIST run over all 64 macros
      - 2,966 cycles, clean on every macro
      - bench run ``bist`` (figure bench_bist_cycles of both sign-off runs in ``runs/signoff.csv``; ``bist_log.txt``)
    * - Power on the sustained workload (run ``workload``, func, TT)
-     - 166.5 mW, of which 8 x 20.3 mW in the slices (estimate, macro power as specified)
+     - 166.9 mW, of which 8 x 20.3 mW in the slices (estimate, macro power as specified)
      - figure power_mw of the engine and slice sign-off runs in ``runs/signoff.csv``
    * - Static IR drop, VDD and VSS
-     - slice 0.40% and 0.50%, top 0.67% and 0.47%, together 1.07% and 0.97%
+     - slice 0.40% and 0.50%, top 0.71% and 0.49%, together 1.10% and 0.99%
      - slice and engine sign-off runs, added up by ``make check-ir-split``
