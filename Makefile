@@ -286,6 +286,7 @@ include mk/handoff.mk
 # Release 1.1 engineering changes
 include mk/eco.mk
 include mk/spares.mk
+include mk/bench_eco.mk
 
 FORCE:
 
