@@ -204,7 +204,7 @@ crossing's timing).
      - medium
      - New flops go only into the ``clk`` chains 48 to 50, each before the flop where it lengthens the chain least,
        and no chain passes 1,000.
-     - ``make check-scan`` on the ECO netlists; the chain map
+     - ``make check-scan`` on the ECO netlists (chains 48 to 50 of 854, 930 and 878 flops); the chain map
    * - E5
      - One product term for the error decode of 0x04C and 0x058 also covers 0x048 and 0x05C, and without
        ``apb_addr[1:0]`` the misaligned 0x04D to 0x04F and 0x059 to 0x05B.
@@ -222,7 +222,9 @@ crossing's timing).
      - low
      - The scan check and the chain map accept a spare flop only while its data input is tied and its output open.
        The specification says that a fix using it adds an unscanned register.
-     - ``make check-scan`` with a spare flop that drives logic
+     - ``make check-scan`` and the chain map on the ECO netlists; their bad netlists (a spare flop that drives
+       logic, one whose data input is not tied, a plain flop that is no spare) in ``make check-selftest`` and
+       ``make handoff-selftest``
    * - E8
      - RTX_AGE_MAX takes the decision-cycle age. It leaves out the time queued after the decision, and a request held
        pending for more than 2^24 cycles shows a wrapped age.
