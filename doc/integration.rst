@@ -54,6 +54,10 @@ rebuilt. Nothing under ``build/handoff`` is committed, and every file is regener
    * - Macro map
      - ``macro_map.txt`` (engine only)
      - block placements of both final databases and the flag wiring of the RTL (`Memory test`_)
+   * - Register map
+     - ``register_map.txt`` (engine only)
+     - the Registers table of the interface, each offset held to the release's RTL, without the rows marked
+       (release 1.1) for release 1.0
    * - Chain map
      - ``chain_map.txt`` (engine only)
      - the stitched netlists of both levels (`Scan`_)
@@ -71,8 +75,10 @@ names that register and needs no helper.
 
 ``make handoff-selftest`` runs every generator on a bad input (a database without one macro, a stitched netlist with
 one chain cut, constraints without a port group or without any, RTL with two fail flags swapped, a Liberty view
-without its insertion delay, BIST logs without a clean run or with a macro named for the wrong flag, and a GDS whose
-slices were not merged), and each must fail and say why. The bad inputs stand in ``tests/cases/handoff``.
+without its insertion delay, BIST logs without a clean run or with a macro named for the wrong flag, a GDS whose
+slices were not merged or whose slice is not the release's own, slice netlists with a spare flop in use or a plain flop
+that is no spare, RTL with one register moved, an interface without one register row, and the release 1.1 table
+against the release 1.0 RTL), and each must fail and say why. The bad inputs stand in ``tests/cases/handoff``.
 
 Edges and budgets
 =================

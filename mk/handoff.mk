@@ -149,9 +149,18 @@ handoff-bist-log:
 	$(MAKE) --no-print-directory bist-log
 	@python3 $(HANDOFF_SCRIPTS)/bist_log_check.py $(HANDOFF_BIST_LOG) --macro-map $(HANDOFF_DIR)/macro_map.txt
 
+# Register map, from the interface's Registers table and held to the offsets that the release's RTL decodes
+# Release 1.0 is built from the same table, so its rows marked for a later release are left out.
+REGISTER_MAP = python3 $(HANDOFF_SCRIPTS)/register_map.py --release $(HANDOFF_RELEASE)
+
+handoff-register-map: $(HANDOFF_SOURCES)
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_log,$(REGISTER_MAP) --interface doc/interface.rst --rtl $(HANDOFF_RTL) \
+	    --out $(HANDOFF_DIR)/register_map.txt,$(HANDOFF_WORK)/register_map.log)
+
 # Every step runs even when an earlier one failed, so that one run shows each miss; the target fails if any did.
 HANDOFF_STEPS := handoff-layout handoff-views handoff-sdc handoff-macro-map handoff-chain-map handoff-scan-match handoff-budgets handoff-insertion \
-    handoff-bist-log
+    handoff-bist-log handoff-register-map
 
 handoff:
 	@passed=0; failed=""; \
@@ -168,7 +177,8 @@ handoff:
 # A database without one macro, a stitched netlist with one chain cut, slice netlists with a spare flop in use or a
 # plain flop that is not a spare (mk/checks.mk), constraints without one port group or any, RTL with two fail flags
 # swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro named for the
-# wrong flag, a merged GDS without its slices, and one whose slice is not the release's slice layout. Each must fail
+# wrong flag, a merged GDS without its slices, one whose slice is not the release's slice layout, RTL with one register
+# moved, an interface without one register row, and the release 1.1 table against the release 1.0 RTL. Each must fail
 # and say why.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
@@ -223,6 +233,18 @@ handoff-selftest: handoff-blocks $(HANDOFF_SOURCES)
 	    -rd out=$(HANDOFF_BAD)/rto_engine_edited.gds
 	@$(call handoff_expect,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_BAD)/rto_engine_edited.gds \
 	    -rd top=rto_engine -rd block=rto_slice -rd copies=8 -rd block_gds=$(HANDOFF_SLICE)/rto_slice.gds,is not the layout in)
+	cp -r $(HANDOFF_RTL) $(HANDOFF_BAD)/rtl_moved
+	sed -i -f $(HANDOFF_CASES)/register_moved.sed $(HANDOFF_BAD)/rtl_moved/rto_reg_file.sv
+	! cmp -s $(HANDOFF_RTL)/rto_reg_file.sv $(HANDOFF_BAD)/rtl_moved/rto_reg_file.sv
+	@$(call handoff_expect,$(REGISTER_MAP) --interface doc/interface.rst --rtl $(HANDOFF_BAD)/rtl_moved \
+	    --out $(HANDOFF_BAD)/register_map.txt \
+	    ,PATH_TIMEOUT is 0x054 in the interface and 0x05C in the RTL)
+	sed -f $(HANDOFF_CASES)/register_row_missing.sed doc/interface.rst > $(HANDOFF_BAD)/interface.rst
+	! cmp -s doc/interface.rst $(HANDOFF_BAD)/interface.rst
+	@$(call handoff_expect,$(REGISTER_MAP) --interface $(HANDOFF_BAD)/interface.rst --rtl $(HANDOFF_RTL) \
+	    --out $(HANDOFF_BAD)/register_map.txt,the RTL decodes STALE_ACK at 0x038 (ADDRESS_STALE_ACK))
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/register_map.py --release 1.1 --rtl rtl \
+	    --out $(HANDOFF_BAD)/register_map.txt,RTX_HELD (0x04C) has no address in the RTL)
 	@echo "handoff-selftest: every bad input failed as expected"
 
 .PHONY: handoff handoff-selftest handoff-blocks $(HANDOFF_STEPS)
