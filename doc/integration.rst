@@ -344,6 +344,7 @@ Known limits
 ============
 
 - The spare flip-flops are not on a scan chain, so a fix that uses one adds a register that scan does not reach.
+- The register map holds names and offsets to the RTL, but not access, reset values or field widths.
 - The macros have typical-only timing views, taken with a 10% derate at every corner, so every figure that passes
   through a macro is an estimate.
 - The SDC of each mode names registers of the current layout as the reference of its port budgets, and the register
