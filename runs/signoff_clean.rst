@@ -92,3 +92,46 @@ that run 3 wrote. It passed in 44 minutes, and ``make handoff`` then built every
    handoff: 9 passed, 0 failed
 
 The testbench BIST log that it wrote has the same lines as the excerpt in ``runs/bist_log.rst``.
+
+Run 5, at d3a35c1, release 1.1 with ``--release``, then ``make handoff``
+-----------------------------------------------------------------------
+
+From a clean checkout of d3a35c1, ``make signoff SIGNOFF_ARGS=--release`` built both levels of release 1.0 and then
+the ECO stages of release 1.1 on them, and ran the sign-off command under the release bars on all four
+configurations, flat timing on both releases and the own checks of both. Every step passed, in 85 minutes on 8
+cores. The ECO layouts came out byte for byte the same as those of the runs recorded in ``runs/signoff.csv``
+(the top's final DEF has the same checksum), and every figure of all four configurations lay within 2% of the
+record:
+
+.. code-block:: text
+
+   SIGNOFF PASS rto_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   func  SS          21.0       0.0       0/0      32.4       0.0       0/0        8    1.5  meets
+   func  FF         230.4       0.0       0/0      12.4       0.0       0/0        8    1.5  meets
+   check-own: 8 passed, 0 failed
+   PASS  frozen       5 of 5 items passed, 64 s
+   PASS  record       24 of 24 items passed, 0 s
+   SIGNOFF PASS rto_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       5 of 5 items passed, 62 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        9 of 9 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rto_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   func  SS          18.0       0.0       0/0      32.4       0.0       0/0        8    1.5  meets
+   func  FF         230.3       0.0       0/0      10.4       0.0       0/0        8    1.5  meets
+   check-scan: PASS, rto_engine: 52 chains, 38228 flops, 86 to 930 a chain, 85 spare flops
+   check-spares: PASS, build/pnr/rto_engine_eco/9_final.def: 37 groups (37 complete), 518 spare cells, 18242 cells served, worst distance 44.1 um at rebuffer7318
+   check-own: 10 passed, 0 failed
+   signoff: 10 passed, 0 failed
+
+The same checkout, brought to 3465e0a (later commits change the documents, the bench notes patch, the hand-off's
+register map and a make target of bad expectations, and no layout input), then ran ``make handoff``, which rebuilt no
+layout and passed 10 of 10 steps in 34 seconds, the register map among them:
+
+.. code-block:: text
+
+   chain-map: PASS, rto_engine: 52 chains, 38228 flops, 86 to 930 a chain, 85 spare flops
+   bist-log: PASS, 14 runs: 8 clean (longest 2972 cycles), 6 with a planted fault, each flagging its own macro, macro names as in the macro map
+   register-map: PASS, 24 registers of release 1.1, each at its offset in the RTL (23 in the register file, ID on the APB side) and no other offset decoded
+   handoff: 10 passed, 0 failed
