@@ -417,7 +417,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - PATH_TIMEOUT
      - RO
      - --
-     - [22:0] current timeout of the selected path; [31] 1 when it comes from the histogram
+     - [22:0] current timeout of the selected path; [31] 1 when it comes from the histogram. A read is refused
+       while STATUS.READY is 0 (release 1.2, see `Modes and memory test`_)
    * - 0x058
      - RTX_AGE_MAX
      - RO
@@ -528,8 +529,36 @@ failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
 after a reset, and the record ports open again about 80 cycles later. Counters and registers keep their values.
 
-While ``bist_mode`` is high, PATH_TIMEOUT is not defined: the quantile walk keeps running over the March data in the
-histogram macros. Read it after ``bist_mode`` has fallen.
+While ``bist_mode`` is high the quantile walk keeps running over the March data in the histogram macros, and the
+timeouts that it learns last until the slices clear after ``bist_mode`` falls. From release 1.2 a read of
+PATH_TIMEOUT that the core serves while STATUS.READY is 0 ends with ``apb_slverr`` and has no effect, so no read
+returns such a value. Its ``apb_rdata`` is the value that release 1.1 would have returned and carries no meaning. A
+read served while READY is 1 is answered as before, and every other access, a write to PATH_TIMEOUT included, is
+unchanged. READY is 0 from three core cycles after ``bist_mode`` rises at the pin until the slices have cleared after
+it falls (about 80 cycles later, or after the BIST run in progress has finished), and also while the slices clear
+after a core reset.
+
+Near a rising edge of ``bist_mode`` the outcome depends on the ``pclk`` edge that ends the read's setup phase (the
+first edge with ``apb_sel`` high). Both the request and ``bist_mode`` cross through two-flop synchronizers with up to
+1 ns of wire each, and the core serves the access in the cycle after its synchronized request rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setup phase ends
+     - PATH_TIMEOUT read
+   * - 4 or more core cycles before ``bist_mode`` rises
+     - served
+   * - within 4 core cycles of the rise, either side
+     - served or refused
+   * - 4 or more core cycles after the rise, while ``bist_mode`` stays high
+     - refused
+
+After the fall the refusal ends when READY rises, so a PATH_TIMEOUT read that starts after a STATUS read has returned
+READY = 1 is served, unless ``bist_mode`` has risen again or the core has been reset in between. The windows above hold
+for ``bist_mode`` pulses of 16 core cycles or more. A shorter pulse may end before the slices have closed, and READY
+can then read 1 again for a few cycles before it falls for the clear. A read served in those cycles is served, with a
+value learned from records, since no March run can have started.
 
 Scan
 ====

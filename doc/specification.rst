@@ -437,6 +437,22 @@ of what must stay unchanged since the 1.0 database.
 Release 1.1 is such an ECO: the retransmit port telemetry (Retransmit port telemetry) at the top, and spare cells at
 both levels.
 
+Release 1.2 is a metal-only ECO of the top on the final database of release 1.1, made from its spare cells. While
+``bist_mode`` is high the quantile walk learns timeouts from the March data in the histogram macros, and they last
+until the slices clear after ``bist_mode`` falls. A driver that polls PATH_TIMEOUT could not tell them from real ones,
+so a read of PATH_TIMEOUT that the core serves while READY (``ports_open``) is low now ends with an error. The term
+belongs to the register file's error decode: the response flop's error input gains
+``!request_write & (request_address == 0x054) & !ports_open``. ``ports_open`` is the register that STATUS.READY
+reads, so a refused read and a STATUS read in the same serving cycle see the same value, and the response is held
+while the acknowledge is high as before. The decode may use part of the address, since every unmapped address ends
+with an error already: among mapped addresses, bits 6, 4 and 2 all high select 0x054 alone.
+
+Release 1.1's flow rerouted untouched neighbours, so this change holds them. A cut takes a pin off its net together
+with only the wiring that served it. The ECO then routes the cut and new nets in a scratch database in which every
+other net is special, with its wires as special wires that the router must leave, and the routed nets are spliced
+into the release 1.1 DEF. No cell is added, moved, removed or resized, fill included, and the layers that the change
+does not need keep every shape. The configuration ``rto_engine-eco2`` checks this against the release 1.1 database.
+
 Spare cells
 -----------
 
