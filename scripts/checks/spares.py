@@ -61,7 +61,28 @@ def statements(text, section):
     return items
 
 
-def read_def(path, masters):
+def read_list(path):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    names = []
+    for number, line in enumerate(lines, 1):
+        words = line.split("#", 1)[0].split()
+        if not words:
+            continue
+        if len(words) > 1:
+            raise CheckError(f"{path} line {number}: one instance name expected, found '{line.strip()}'")
+        if words[0] in names:
+            raise CheckError(f"{path} line {number}: {words[0]} is listed twice")
+        names.append(words[0])
+    if not names:
+        raise CheckError(f"{path} lists no spare cell")
+    return names
+
+
+def read_def(path, masters, ports=None):
     try:
         with open(path) as handle:
             text = handle.read()
@@ -97,12 +118,23 @@ def read_def(path, masters):
         nets[words[1]] = {"pins": pins, "use": use.group(1) if use else "SIGNAL"}
         for instance, pin in pins:
             pin_net[(instance, pin)] = words[1]
+
+    # Port directions, read only when spares in use are checked
+    if ports is not None:
+        for item in statements(text, "PINS"):
+            port = re.match(r"-\s+(\S+)\s.*?\+\s*DIRECTION\s+(\w+)", item, re.S)
+            if not port:
+                raise CheckError(f"{path}: port {item.split()[1]} has no DIRECTION")
+            ports[port.group(1)] = port.group(2)
     return cells, nets, pin_net
 
 
-def check_level(path, masters):
-    cells, nets, pin_net = read_def(path, masters)
+def check_level(path, masters, used=None):
+    ports = {} if used is not None else None
+    cells, nets, pin_net = read_def(path, masters, ports)
+    listed = set(used or ())
     faults = []
+    notes = []
 
     # Groups and their mix
     groups = {}
@@ -114,6 +146,7 @@ def check_level(path, masters):
                 continue
             groups.setdefault(int(match.group(1)), []).append((match.group(2), name))
     complete = {}
+    in_use = {}
     for group, members in sorted(groups.items()):
         counts = {}
         for kind, name in members:
@@ -128,7 +161,16 @@ def check_level(path, masters):
         if short:
             faults.append(f"group {group} incomplete: {', '.join(short)}")
         elif len(members) == sum(count for master, count in MIX.values()):
-            complete[group] = [cells[name] for kind, name in members]
+            taken = sorted(name for kind, name in members if name in listed)
+            if taken:
+                in_use[group] = taken
+            else:
+                complete[group] = [cells[name] for kind, name in members]
+
+    # Listed names that are no spare here
+    spares = {name for members in groups.values() for kind, name in members}
+    for name in sorted(listed - spares):
+        faults.append(f"{name} is listed as used and is no spare cell of the layout")
 
     # A leaf of the register tree holds other registers' clock pins and no block or port
     def register_leaf(net, flop):
@@ -149,11 +191,62 @@ def check_level(path, masters):
                 return pin_net.get((instance, "A"))
         return None
 
+    # Drivers and loads on a net, seen from one of its pins
+    def pin_role(instance, pin, net):
+        if instance == "PIN":
+            if pin not in ports:
+                raise CheckError(f"{path}: net {net} names port {pin}, which is not in PINS")
+            return {"INPUT": "OUTPUT", "OUTPUT": "INPUT"}.get(ports[pin], ports[pin])
+        if instance not in cells:
+            raise CheckError(f"{path}: net {net} names instance {instance}, which is not in COMPONENTS")
+        return masters[cells[instance]["master"]]["pins"].get(pin, ("UNKNOWN", ""))[0]
+
+    def others(net, name, wanted):
+        return [(instance, pin) for instance, pin in nets[net]["pins"]
+                if instance != name and pin_role(instance, pin, net) in (wanted, "INOUT")]
+
+    # A spare that is wired into the logic, whether listed or not
+    def wired(name, kind, pins, tie_net):
+        for pin, (pin_direction, use) in pins.items():
+            net = pin_net.get((name, pin))
+            if net is None or use in ("POWER", "GROUND", "CLOCK"):
+                continue
+            if pin_direction == "OUTPUT" and kind != "TIELO" and len(nets[net]["pins"]) > 1:
+                return True
+            if pin_direction != "OUTPUT" and net != tie_net:
+                return True
+        return False
+
     # Ties, open outputs and the flop's clock
     for group, members in sorted(groups.items()):
         tie_net = pin_net.get((f"spare_{group}_TIELO_0", "L"))
         for kind, name in members:
             pins = masters[cells[name]["master"]]["pins"]
+
+            # Listed spares: cut from the tie, driven and loaded
+            if name in listed:
+                tied = []
+                wiring = []
+                for pin, (pin_direction, use) in sorted(pins.items()):
+                    net = pin_net.get((name, pin))
+                    if use in ("POWER", "GROUND"):
+                        continue
+                    if net is not None and net == tie_net:
+                        tied.append(pin)
+                    elif pin_direction == "OUTPUT":
+                        if net is None or not others(net, name, "INPUT"):
+                            wiring.append(f"{name}/{pin} is listed as used and drives no load")
+                    elif net is None:
+                        wiring.append(f"{name}/{pin} is listed as used and unconnected")
+                    elif not others(net, name, "OUTPUT"):
+                        wiring.append(f"{name}/{pin} is listed as used and its net {net} has no driver")
+                if tied:
+                    faults.append(f"{name} is listed as used and still tied ({', '.join(tied)} on {tie_net})")
+                faults += wiring
+                continue
+            if used is not None and wired(name, kind, pins, tie_net):
+                faults.append(f"{name} is in use and not listed")
+
             for pin, (direction, use) in sorted(pins.items()):
                 net = pin_net.get((name, pin))
                 if use in ("POWER", "GROUND"):
@@ -185,7 +278,8 @@ def check_level(path, masters):
     out_of_reach = []
     for name, cell in cells.items():
         lef = masters[cell["master"]]
-        if lef["class"] != "CORE" or lef["subclass"] in NOT_SERVED or name.startswith("spare_"):
+        spare = name.startswith("spare_") and name not in listed
+        if lef["class"] != "CORE" or lef["subclass"] in NOT_SERVED or spare:
             continue
         served += 1
         x, y = cell["x"], cell["y"]
@@ -199,6 +293,12 @@ def check_level(path, masters):
         faults.append("no standard cells found")
     if not groups:
         faults.append("no spare cells found")
+    if used is not None:
+        notes += [f"used {name}" for name in sorted(listed & spares)]
+        for group, taken in sorted(in_use.items()):
+            notes.append(f"group {group} no longer complete, {len(taken)} of its cells used")
+        for distance, name in sorted(out_of_reach, key=lambda item: item[1]):
+            notes.append(f"out of reach: {name} {distance:.1f} um")
     if out_of_reach:
         out_of_reach.sort(reverse=True)
         faults.append(f"{len(out_of_reach)} of {served} cells have no complete group within {REACH_UM:.0f} um, "
@@ -207,38 +307,53 @@ def check_level(path, masters):
     spare_cells = sum(len(members) for members in groups.values())
     summary = (f"{len(groups)} groups ({len(complete)} complete), {spare_cells} spare cells, {served} cells served, "
                f"worst distance {worst:.1f} um at {worst_cell}")
-    return summary, faults
+    if used is not None:
+        summary = (f"{len(groups)} groups ({len(complete)} complete, {len(in_use)} in use), {spare_cells} spare cells "
+                   f"({len(listed & spares)} used), {served} cells served, worst distance {worst:.1f} um at {worst_cell}")
+    return summary, notes, faults
 
 
 parser = argparse.ArgumentParser()
 parser.add_argument("defs", nargs="+", help="final DEF of each level")
 parser.add_argument("--lef", action="append", default=[], help="technology, cell and block LEF files")
+parser.add_argument("--used", metavar="LIST", help="spare cells taken into use, one instance name a line")
 arguments = parser.parse_args()
 
 masters = {}
 status = 0
+used = None
 try:
     if not arguments.lef:
         raise CheckError("no LEF given")
     for lef in arguments.lef:
         read_lef(lef, masters)
+    if arguments.used is not None:
+        if len(arguments.defs) != 1:
+            raise CheckError("--used takes the final DEF of one level")
+        used = read_list(arguments.used)
 except CheckError as error:
     print(f"check-spares: FAIL, {error}")
     sys.exit(1)
 
 for path in arguments.defs:
     try:
-        summary, faults = check_level(path, masters)
+        summary, notes, faults = check_level(path, masters, used)
     except CheckError as error:
         print(f"check-spares: FAIL, {error}")
         status = 1
         continue
-    for fault in faults[:SHOWN]:
+    for note in notes:
+        print(note)
+
+    # With spares in use every fault is printed
+    shown = len(faults) if used is not None else SHOWN
+    for fault in faults[:shown]:
         print(f"FAIL {path}: {fault}")
-    if len(faults) > SHOWN:
-        print(f"FAIL {path}: {len(faults) - SHOWN} more faults")
+    if len(faults) > shown:
+        print(f"FAIL {path}: {len(faults) - shown} more faults")
     verdict = "FAIL" if faults else "PASS"
-    print(f"check-spares: {verdict}, {path}: {summary}")
+    label = path if used is None else f"{path} with {arguments.used}"
+    print(f"check-spares: {verdict}, {label}: {summary}")
     if faults:
         status = 1
 sys.exit(status)

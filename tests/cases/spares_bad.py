@@ -67,15 +67,168 @@ def unclocked_flop(text):
     return add_pin(text, "spare_4_tielo", "spare_4_DFF_0", "CLK")
 
 
+# Nets section only, so that a net is never taken for a component of the same name
+def nets_bounds(text):
+    start = re.search(r"^NETS (\d+) ;$", text, re.M)
+    end = re.search(r"^END NETS$", text, re.M)
+    if not start or not end:
+        sys.exit("spares_bad: no NETS section")
+    return start, end
+
+
+def net_of(text, instance, pin):
+    start, end = nets_bounds(text)
+    position = text.find(f" ( {instance} {pin} )", start.end(), end.start())
+    if position < 0:
+        sys.exit(f"spares_bad: no connection {instance}/{pin}")
+    head = text.rfind("\n    - ", start.end(), position)
+    statement = text[head:text.index(";", position)]
+    return statement.split()[1], statement
+
+
+def move_pin(text, instance, pin, net):
+    text = drop_pin(text, instance, pin)
+    start, end = nets_bounds(text)
+    match = re.compile(rf"^(    - {re.escape(net)}) ", re.M).search(text, start.end(), end.start())
+    if not match:
+        sys.exit(f"spares_bad: no net {net}")
+    return text[:match.end(1)] + f" ( {instance} {pin} )" + text[match.end(1):]
+
+
+def add_net(text, net, connections):
+    start, end = nets_bounds(text)
+    pins = " ".join(f"( {instance} {pin} )" for instance, pin in connections)
+    text = text[:end.start()] + f"    - {net} {pins} + USE SIGNAL ;\n" + text[end.start():]
+    return text[:start.start(1)] + str(int(start.group(1)) + 1) + text[start.end(1):]
+
+
+def place_of(text, name):
+    match = re.search(rf"^\s*- {re.escape(name)} \S+ \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M)
+    if not match:
+        sys.exit(f"spares_bad: {name} is not placed")
+    return int(match.group(1)), int(match.group(2))
+
+
+# The input pin A of the inverter or buffer nearest a point, on a plain signal net
+def nearest_load(text, x, y, taken):
+    candidates = []
+    for name, cell_x, cell_y in re.findall(r"^\s*- ([\w.]+) (?:INV|BUF)x\w+ \+ PLACED \( (-?\d+) (-?\d+) \)",
+                                           text, re.M):
+        if not name.startswith("spare_") and name not in taken:
+            candidates.append((abs(int(cell_x) - x) + abs(int(cell_y) - y), name))
+    for distance, name in sorted(candidates):
+        net, statement = net_of(text, name, "A")
+        if "+ USE SIGNAL" in statement and "spare_" not in statement and "( PIN " not in statement:
+            return name, net
+    sys.exit("spares_bad: no inverter or buffer to load")
+
+
+OUTPUT_PIN = {"DFF": "QN", "TIELO": "L", "TIEHI": "H"}
+
+
+def output_pin(name):
+    return OUTPUT_PIN.get(name.split("_")[2], "Y")
+
+
+def read_list(path):
+    with open(path) as handle:
+        return [line.split("#", 1)[0].strip() for line in handle if line.split("#", 1)[0].strip()]
+
+
+def write_list(path, names):
+    with open(path, "w") as handle:
+        handle.write("# spare cells taken into use\n" + "".join(f"{name}\n" for name in names))
+
+
+# A still-tied INV or BUF of the group of a listed spare
+def tied_neighbour(text, names):
+    for name in names:
+        group = name.split("_")[1]
+        for kind in ("INV", "BUF"):
+            for index in range(2):
+                other = f"spare_{group}_{kind}_{index}"
+                if other not in names and f" ( {other} A )" in text:
+                    if net_of(text, other, "A")[0] == f"spare_{group}_tielo":
+                        return other
+    sys.exit("spares_bad: no tied INV or BUF next to a listed spare")
+
+
+# Top groups taken into use the way a metal-only ECO would: a NOR2 wired as an
+# inverter plus an INV in front of one load, and a BUF in front of another
+def synthetic_used(text, groups):
+    used = []
+    taken = set()
+    for number, group in enumerate(groups):
+        x, y = place_of(text, f"spare_{group}_TIELO_0")
+        load, net = nearest_load(text, x, y, taken)
+        taken.add(load)
+        text = drop_pin(text, load, "A")
+        if number % 2 == 0:
+            gate, inverter = f"spare_{group}_NOR2_0", f"spare_{group}_INV_0"
+            text = move_pin(text, gate, "A", net)
+            text = move_pin(text, gate, "B", net)
+            text = drop_pin(text, inverter, "A")
+            text = add_net(text, f"eco_spare_{group}_0", [(gate, "Y"), (inverter, "A")])
+            text = add_net(text, f"eco_spare_{group}_1", [(inverter, "Y"), (load, "A")])
+            used += [gate, inverter]
+        else:
+            buffer = f"spare_{group}_BUF_0"
+            text = move_pin(text, buffer, "A", net)
+            text = add_net(text, f"eco_spare_{group}_0", [(buffer, "Y"), (load, "A")])
+            used.append(buffer)
+    return text, used
+
+
+# A spare left off the list while it loads a listed spare's output
+def unlisted_used(text, names):
+    spare = tied_neighbour(text, names)
+    net = net_of(text, names[0], output_pin(names[0]))[0]
+    return move_pin(text, spare, "A", net), names
+
+
+# A listed spare that is still tied
+def listed_tied(text, names):
+    return text, names + [tied_neighbour(text, names)]
+
+
 CASES = {"missing_xor2": missing_xor2, "moved_group": moved_group, "driven_output": driven_output,
          "floating_input": floating_input, "unclocked_flop": unclocked_flop}
+USED_CASES = {"unlisted_used": unlisted_used, "listed_tied": listed_tied}
+SYNTHETIC_GROUPS = ["17", "5"]
 
-if len(sys.argv) != 4 or sys.argv[2] not in CASES:
-    sys.exit(f"usage: spares_bad.py GOOD.def {'|'.join(CASES)} BAD.def")
+usage = (f"usage: spares_bad.py GOOD.def {'|'.join(CASES)} BAD.def\n"
+         "       spares_bad.py GOOD.def synthetic_used USED.def USED.txt [GROUP...]\n"
+         f"       spares_bad.py USED.def {'|'.join(USED_CASES)} BAD.def USED.txt BAD.txt")
+if len(sys.argv) < 4:
+    sys.exit(usage)
 with open(sys.argv[1]) as handle:
     good = handle.read()
-bad = CASES[sys.argv[2]](good)
-if bad == good:
-    sys.exit("spares_bad: the case changed nothing")
-with open(sys.argv[3], "w") as handle:
-    handle.write(bad)
+
+# Spare check of release 1.1
+if sys.argv[2] in CASES and len(sys.argv) == 4:
+    bad = CASES[sys.argv[2]](good)
+    if bad == good:
+        sys.exit("spares_bad: the case changed nothing")
+    with open(sys.argv[3], "w") as handle:
+        handle.write(bad)
+
+# Layout with spares in use, for development
+elif sys.argv[2] == "synthetic_used" and len(sys.argv) >= 5:
+    layout, names = synthetic_used(good, sys.argv[5:] or SYNTHETIC_GROUPS)
+    with open(sys.argv[3], "w") as handle:
+        handle.write(layout)
+    write_list(sys.argv[4], names)
+
+# Spares in use with their list
+elif sys.argv[2] in USED_CASES and len(sys.argv) == 6:
+    names = read_list(sys.argv[4])
+    if not names:
+        sys.exit(f"spares_bad: {sys.argv[4]} lists no spare cell")
+    bad, bad_names = USED_CASES[sys.argv[2]](good, names)
+    if bad == good and bad_names == names:
+        sys.exit("spares_bad: the case changed nothing")
+    with open(sys.argv[3], "w") as handle:
+        handle.write(bad)
+    write_list(sys.argv[5], bad_names)
+else:
+    sys.exit(usage)
