@@ -160,3 +160,17 @@ $(SYNTH_DIR)/rto_engine_eco/synth.v: tools/synth.tcl constraints/rto_engine.sdc 
 synth-engine-eco: $(SYNTH_DIR)/rto_engine_eco/synth.v
 
 .PHONY: synth-engine-eco
+
+# Synthesis of the patched sources of release 1.2 (mk/eco2.mk), the reference of its equivalence check
+ECO2_ENGINE_FILES = $(addprefix $(ECO2_SRC)/,$(ENGINE_FILES))
+
+$(SYNTH_DIR)/rto_engine_eco2/synth.v: tools/synth.tcl constraints/rto_engine.sdc constraints/rto_engine.func.sdc \
+                                      $(MACRO_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ECO2_ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+
+synth-engine-eco2: $(SYNTH_DIR)/rto_engine_eco2/synth.v
+
+.PHONY: synth-engine-eco2
