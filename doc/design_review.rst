@@ -237,3 +237,77 @@ crossing's timing).
      - low
      - Reworded; the macro numbering stands apart, naming BIST_FAIL_LO and BIST_FAIL_HI.
      - None (document)
+
+Release 1.2 change
+==================
+
+The refusal of PATH_TIMEOUT while READY is low, and the metal-only method, were reviewed before the patch landed,
+from the requirements, the change request and the plan alone (the specification, the interface, the release 1.1 RTL
+and the first layout of the change). The review ran its own simulations of the register file with the APB side and of
+the whole engine. It showed seven faults, three of them in cases known before the review (F5 to F7). Cases that showed
+none include every mapped address read and written with the partial decode of bits 6, 4 and 2, the netlist function
+of the new enable traced back to its flops, a held response while the acknowledge is high, a long ``bist_mode`` pulse
+with and without a run in progress, a run granted in the cycle in which ``bist_mode`` falls, short pulses of 1 to 15
+cycles (READY rises again only after a synchronized pulse of three cycles or fewer, and no March run can start that
+soon), each reset alone and both together, the timing of the new paths (207 to 281 ps of slack at SS) and the slew of
+the long new wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - A BIST run that starts while the slices still clear after a core reset, or after an earlier fall of
+       ``bist_mode``, outlasts the clear if ``bist_mode`` falls during it: the slice goes from INIT to READY with its
+       sequencer busy, READY reads 1 during the run, and the March data stays in the histograms after it. A read at
+       cycle 5,368 returned 0x807FFFFF without an error.
+     - high
+     - A slice fix is out of scope, since the slice of release 1.1 stays. The interface requires a BIST start at
+       least 100 core cycles after ``rst_n`` rises, after ``bist_mode`` rises and after ``bist_done`` rises, and says
+       what an earlier start leaves behind.
+     - Bench run ``path_timeout`` keeps the rule; the sequence that breaks it is listed in the bench notes and is in
+       no run
+   * - F2
+     - The window counted from the end of the setup phase. A read that follows another transfer with no idle cycle
+       is taken up one ``pclk`` edge later, so a read whose setup ended 8 core cycles before the rise was refused.
+     - medium
+     - The interface counts from the edge at which the APB side takes the read up, and says when that is.
+     - Bench run ``path_timeout`` (reads after an idle cycle and back to back)
+   * - F3
+     - "READY is 0 from three core cycles after ``bist_mode`` rises" does not hold with 1 ns of wire and a late
+       synchronizer.
+     - low
+     - READY falls two to five core cycles after the rise.
+     - Bench run ``path_timeout``
+   * - F4
+     - After a pulse of about four cycles or less, a STATUS read can return READY = 1 while the next PATH_TIMEOUT read
+       is refused. The 16-cycle bound read as covering only the table.
+     - low
+     - The bound is part of the sentence, and the short-pulse case is described on its own.
+     - Bench run ``path_timeout`` (pulses of 1 to 15 cycles)
+   * - F5
+     - The spare check's bad layouts did not include a used group that alone reaches some cells, so a check that
+       still counted used groups as complete passed all of them.
+     - low
+     - A third bad layout takes group 7 of the top into use and lists it.
+     - ``make check-spares-used-bad`` (869 cells out of reach)
+   * - F6
+     - The flow routes the tapped nets again whole, not only their new branches; ``net15172`` went from 0.04 fF to
+       13.4 fF, and the worst scan-shift and BIST slack at SS fell from 130.3 to 53.7 ps. Nothing bounded how many
+       nets could change.
+     - low
+     - The specification says that tapped nets are routed whole and that a tap is taken only where its old wiring
+       lies in layers that the change needs. ``rto_engine-eco2`` bounds ``nets_rerouted`` and holds the unneeded
+       layers.
+     - Sign-off ``frozen`` and ``goals`` of ``rto_engine-eco2``; the run record of the change
+   * - F7
+     - A read served in the cycles just after ``bist_mode`` falls could return a March-learned value; the RTL
+       holds READY low there, but no run showed it.
+     - low
+     - None needed in the RTL.
+     - Bench run ``path_timeout`` (a read in each cycle after the fall, with and without a run in progress)

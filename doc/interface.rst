@@ -417,8 +417,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - PATH_TIMEOUT
      - RO
      - --
-     - [22:0] current timeout of the selected path; [31] 1 when it comes from the histogram. A read is refused
-       while STATUS.READY is 0 (release 1.2, see `Modes and memory test`_)
+     - [22:0] current timeout of the selected path; [31] 1 when it comes from the histogram. From release 1.2 a
+       read is refused while STATUS.READY is 0 (`Modes and memory test`_)
    * - 0x058
      - RTX_AGE_MAX
      - RO
@@ -534,18 +534,20 @@ timeouts that it learns last until the slices clear after ``bist_mode`` falls. F
 PATH_TIMEOUT that the core serves while STATUS.READY is 0 ends with ``apb_slverr`` and has no effect, so no read
 returns such a value. Its ``apb_rdata`` is the value that release 1.1 would have returned and carries no meaning. A
 read served while READY is 1 is answered as before, and every other access, a write to PATH_TIMEOUT included, is
-unchanged. READY is 0 from three core cycles after ``bist_mode`` rises at the pin until the slices have cleared after
-it falls (about 80 cycles later, or after the BIST run in progress has finished), and also while the slices clear
-after a core reset.
+unchanged. READY falls two to five core cycles after ``bist_mode`` rises at the pin and stays 0 until the slices have
+cleared after it falls (about 80 cycles later, or after the BIST run in progress has finished). It is also 0 while
+the slices clear after a core reset.
 
-Near a rising edge of ``bist_mode`` the outcome depends on the ``pclk`` edge that ends the read's setup phase (the
-first edge with ``apb_sel`` high). Both the request and ``bist_mode`` cross through two-flop synchronizers with up to
-1 ns of wire each, and the core serves the access in the cycle after its synchronized request rises.
+Near a rising edge of ``bist_mode`` the outcome depends on the ``pclk`` edge at which the APB side takes the read up.
+That is the edge that ends its setup phase (the first edge with ``apb_sel`` high), or the second edge after the one
+that completed the previous transfer, whichever is later, so a read that follows another with no idle cycle is taken
+up one edge after its setup phase. The request and ``bist_mode`` cross through two-flop synchronizers with up to 1 ns
+of wire each, and the core serves the access in the cycle after its synchronized request rises.
 
 .. list-table::
    :header-rows: 1
 
-   * - Setup phase ends
+   * - Read taken up
      - PATH_TIMEOUT read
    * - 4 or more core cycles before ``bist_mode`` rises
      - served
@@ -554,11 +556,18 @@ first edge with ``apb_sel`` high). Both the request and ``bist_mode`` cross thro
    * - 4 or more core cycles after the rise, while ``bist_mode`` stays high
      - refused
 
-After the fall the refusal ends when READY rises, so a PATH_TIMEOUT read that starts after a STATUS read has returned
-READY = 1 is served, unless ``bist_mode`` has risen again or the core has been reset in between. The windows above hold
-for ``bist_mode`` pulses of 16 core cycles or more. A shorter pulse may end before the slices have closed, and READY
-can then read 1 again for a few cycles before it falls for the clear. A read served in those cycles is served, with a
-value learned from records, since no March run can have started.
+After the fall the refusal ends when READY rises. For a ``bist_mode`` pulse of 16 core cycles or more, a PATH_TIMEOUT
+read that starts after a STATUS read has returned READY = 1 is served, unless ``bist_mode`` has risen again or the
+core has been reset in between, and the table above holds. A shorter pulse may end before the slices have closed.
+READY can then read 1 again for up to three cycles before it falls for the clear, and a read served in those cycles
+is served, with a value learned from records, since no March run can have started.
+
+A BIST start (``bist_start`` or BIST_CTRL.START) must come at least 100 core cycles after ``rst_n`` rises, after
+``bist_mode`` rises and after ``bist_done`` rises, so that the slices have finished any clear and hand their macros
+over. A run started while
+they still clear may outlast the clear: the slices then open while the run writes its March data, READY reads 1 during
+the run, and the March data stays in the histograms after it, so PATH_TIMEOUT can return a value learned from it
+without an error.
 
 Scan
 ====

@@ -447,11 +447,14 @@ reads, so a refused read and a STATUS read in the same serving cycle see the sam
 while the acknowledge is high as before. The decode may use part of the address, since every unmapped address ends
 with an error already: among mapped addresses, bits 6, 4 and 2 all high select 0x054 alone.
 
-Release 1.1's flow rerouted untouched neighbours, so this change holds them. A cut takes a pin off its net together
-with only the wiring that served it. The ECO then routes the cut and new nets in a scratch database in which every
-other net is special, with its wires as special wires that the router must leave, and the routed nets are spliced
-into the release 1.1 DEF. No cell is added, moved, removed or resized, fill included, and the layers that the change
-does not need keep every shape. The configuration ``rto_engine-eco2`` checks this against the release 1.1 database.
+Release 1.1's flow rerouted untouched neighbours, so this change holds them. A net that only loses a pin is cut:
+the pin goes, with only the stub of wiring that served it. The ECO then routes the new nets, and routes again, whole,
+each existing net that gains a pin and each tie net that loses one, in a scratch database in which every other net is
+special, with its wires as special wires that the router must leave. The routed nets are spliced into the release 1.1
+DEF. An existing net is taken as a tap only where all its wiring lies in layers that the change needs anyway, since
+its old wiring goes. No cell is added, moved, removed or resized, fill included, and the layers that the change does
+not need keep every shape. The configuration ``rto_engine-eco2`` checks this against the release 1.1 database and
+bounds the number of nets whose wiring changed.
 
 Spare cells
 -----------
