@@ -213,9 +213,10 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
-# Layout comes first, since the engine's configuration reads the slice's views.
+# Layout comes first, since the engine's configuration reads the slice's views. Of the engineering changes, only the
+# newest release's lock, design and bench checks run here, to keep within the time; make signoff runs them all.
 CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check bench-slice \
-    ci-signoff-slice-eco ci-signoff-engine-eco
+    ci-signoff-engine-eco2
 
 ci-signoff-slice:
 	signoff run signoff/rto_slice.toml --only lock,design,bench
@@ -252,10 +253,12 @@ ci:
 # Sign-off
 # Rebuilds both levels of release 1.0 to GDS, runs the sign-off command on the slice and then on the engine (whose
 # levels check reads the slice's report), flat timing across both levels, and the project's own checks on the final
-# layouts, and then the same for release 1.1 on the ECO layouts (mk/eco.mk). It runs outside CI, and each step runs
+# layouts, and then the same for release 1.1 on the ECO layouts (mk/eco.mk) and release 1.2 on its top (mk/eco2.mk),
+# whose slice is release 1.1's. It runs outside CI, and each step runs
 # even when an earlier one failed.
 SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own \
-    eco-layout signoff-slice-eco signoff-engine-eco flat-timing-eco signoff-own-eco
+    eco-layout signoff-slice-eco signoff-engine-eco flat-timing-eco signoff-own-eco \
+    eco2-layout signoff-engine-eco2 flat-timing-eco2 signoff-own-eco2
 # Cores for the sign-off command, pinned so that runs repeat; SIGNOFF_ARGS=--record writes a run's figures to
 # runs/signoff.csv, and without it the record check holds the figures to those already there
 SIGNOFF_JOBS ?= 8
@@ -287,6 +290,10 @@ include mk/handoff.mk
 include mk/eco.mk
 include mk/spares.mk
 include mk/bench_eco.mk
+
+# Release 1.2 engineering change
+include mk/eco2.mk
+include mk/spares_used.mk
 
 FORCE:
 
