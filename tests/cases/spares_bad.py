@@ -191,9 +191,17 @@ def listed_tied(text, names):
     return text, names + [tied_neighbour(text, names)]
 
 
+# A group that alone reaches some cells, taken into use and listed
+def lost_cover(text, names):
+    layout, used = synthetic_used(text, [COVER_GROUP])
+    return layout, names + used
+
+
 CASES = {"missing_xor2": missing_xor2, "moved_group": moved_group, "driven_output": driven_output,
          "floating_input": floating_input, "unclocked_flop": unclocked_flop}
-USED_CASES = {"unlisted_used": unlisted_used, "listed_tied": listed_tied}
+USED_CASES = {"unlisted_used": unlisted_used, "listed_tied": listed_tied, "lost_cover": lost_cover}
+# Group 7 of the top stands beside the register file's response flops, and 867 cells have no other group in reach
+COVER_GROUP = "7"
 SYNTHETIC_GROUPS = ["17", "5"]
 
 usage = (f"usage: spares_bad.py GOOD.def {'|'.join(CASES)} BAD.def\n"
