@@ -1,11 +1,24 @@
-# Hand-off of both levels: views, macro and chain maps, port budgets, insertion delays and the BIST log
+# Hand-off of both levels: views, macro, chain and register maps, port budgets, insertion delays, spare cells and
+# the BIST log
 
-# Release 1.1 comes from the ECO layouts and the patched sources (mk/eco.mk), 1.0 from the frozen layouts and sources.
-# eco.mk is read after this file, so its folders are taken in recipes only.
-HANDOFF_RELEASE ?= 1.1
+# Release 1.2 comes from the metal-only top layout and its patched sources (mk/eco2.mk) over release 1.1's slice,
+# 1.1 from the ECO layouts and patched sources (mk/eco.mk), 1.0 from the frozen layouts and sources. eco.mk and
+# eco2.mk are read after this file, so their folders are taken in recipes and deferred assignments only.
+HANDOFF_RELEASE ?= 1.2
 
-ifeq ($(HANDOFF_RELEASE),1.1)
+ifeq ($(HANDOFF_RELEASE),1.2)
 HANDOFF_DIR := build/handoff
+HANDOFF_SLICE = $(ECO_SLICE_DIR)
+HANDOFF_ENGINE = $(ECO2_ENGINE_DIR)
+HANDOFF_LAYOUT ?= eco2-layout eco2-engine-views
+HANDOFF_SOURCES := eco2-src
+HANDOFF_RTL = $(ECO2_SRC)/rtl
+HANDOFF_BENCH := rto_engine_eco2
+HANDOFF_BENCH_SOURCES = bench and RTL of $(ECO2_SRC) with $(notdir $(ECO_PATCHES) $(ECO2_PATCHES))
+HANDOFF_SPARES_USED = $(ECO2_ENGINE_DIR)/spares_used.txt
+HANDOFF_NO_SPARES :=
+else ifeq ($(HANDOFF_RELEASE),1.1)
+HANDOFF_DIR := build/handoff_1.1
 HANDOFF_SLICE = $(ECO_SLICE_DIR)
 HANDOFF_ENGINE = $(ECO_ENGINE_DIR)
 HANDOFF_LAYOUT ?= eco-layout eco-engine-views
@@ -13,6 +26,8 @@ HANDOFF_SOURCES := eco-src
 HANDOFF_RTL = $(ECO_SRC)/rtl
 HANDOFF_BENCH := rto_engine_eco
 HANDOFF_BENCH_SOURCES = bench and RTL of $(ECO_SRC) with $(notdir $(ECO_PATCHES))
+HANDOFF_SPARES_USED :=
+HANDOFF_NO_SPARES :=
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR := build/handoff_1.0
 HANDOFF_SLICE = $(SLICE_DIR)
@@ -22,8 +37,10 @@ HANDOFF_SOURCES :=
 HANDOFF_RTL := rtl
 HANDOFF_BENCH := rto_engine
 HANDOFF_BENCH_SOURCES := bench and RTL of tb/, model/ and rtl/
+HANDOFF_SPARES_USED :=
+HANDOFF_NO_SPARES := --no-spares
 else
-$(error HANDOFF_RELEASE is 1.0 or 1.1, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
 endif
 
 HANDOFF_BUILD_rto_slice = $(HANDOFF_SLICE)
@@ -158,9 +175,21 @@ handoff-register-map: $(HANDOFF_SOURCES)
 	@$(call handoff_log,$(REGISTER_MAP) --interface doc/interface.rst --rtl $(HANDOFF_RTL) \
 	    --out $(HANDOFF_DIR)/register_map.txt,$(HANDOFF_WORK)/register_map.log)
 
+# Spare cells of both levels, free or in use, held to the release's list of spares that its ECO took into use
+# Release 1.1 added the groups and uses none of them. Release 1.0 has none, and the step passes once it has found no
+# spare cell in either layout.
+SPARE_LIST = python3 $(HANDOFF_SCRIPTS)/spare_list.py --release $(HANDOFF_RELEASE)
+SPARE_LIST_DEFS = --engine $(HANDOFF_ENGINE)/9_final.def --slice $(HANDOFF_SLICE)/9_final.def
+SPARE_LIST_USED = $(HANDOFF_NO_SPARES) $(if $(HANDOFF_SPARES_USED),--used rto_engine=$(HANDOFF_SPARES_USED))
+
+handoff-spare-list:
+	@mkdir -p $(HANDOFF_WORK)
+	@$(call handoff_log,$(SPARE_LIST) $(SPARE_LIST_DEFS) $(SPARE_LIST_USED) --out $(HANDOFF_DIR)/spare_list.txt \
+	    ,$(HANDOFF_WORK)/spare_list.log)
+
 # Every step runs even when an earlier one failed, so that one run shows each miss; the target fails if any did.
 HANDOFF_STEPS := handoff-layout handoff-views handoff-sdc handoff-macro-map handoff-chain-map handoff-scan-match handoff-budgets handoff-insertion \
-    handoff-bist-log handoff-register-map
+    handoff-bist-log handoff-register-map handoff-spare-list
 
 handoff:
 	@passed=0; failed=""; \
@@ -178,8 +207,10 @@ handoff:
 # plain flop that is not a spare (mk/checks.mk), constraints without one port group or any, RTL with two fail flags
 # swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro named for the
 # wrong flag, a merged GDS without its slices, one whose slice is not the release's slice layout, RTL with one register
-# moved, an interface without one register row, and the release 1.1 table against the release 1.0 RTL. Each must fail
-# and say why.
+# moved, an interface without one register row, the release 1.1 table against the release 1.0 RTL, a used list
+# naming a free spare, a top DEF with a spare in use that no list names, a used list that is missing, and the release
+# 1.1 top layout given as release 1.0. Each must fail and say why. Release 1.0 has no free spare to build the two
+# spare cases from, so they are left out there.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 chain_map_spare_case = python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(HANDOFF_ENGINE)/9_final.v \
@@ -245,6 +276,23 @@ handoff-selftest: handoff-blocks $(HANDOFF_SOURCES)
 	    --out $(HANDOFF_BAD)/register_map.txt,the RTL decodes STALE_ACK at 0x038 (ADDRESS_STALE_ACK))
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/register_map.py --release 1.1 --rtl rtl \
 	    --out $(HANDOFF_BAD)/register_map.txt,RTX_HELD (0x04C) has no address in the RTL)
+	$(SPARE_LIST) $(SPARE_LIST_DEFS) $(SPARE_LIST_USED) --out $(HANDOFF_BAD)/spare_list.txt
+ifneq ($(HANDOFF_RELEASE),1.0)
+	awk '$$1 == "rto_engine" && $$7 == "free" {print $$NF; exit}' $(HANDOFF_BAD)/spare_list.txt > $(HANDOFF_BAD)/spare_free.txt
+	test -s $(HANDOFF_BAD)/spare_free.txt
+	cat $(HANDOFF_SPARES_USED) $(HANDOFF_BAD)/spare_free.txt > $(HANDOFF_BAD)/spares_used_free.txt
+	@$(call handoff_expect,$(SPARE_LIST) $(SPARE_LIST_DEFS) --used rto_engine=$(HANDOFF_BAD)/spares_used_free.txt \
+	    --out $(HANDOFF_BAD)/spare_list_bad.txt,is listed as used in $(HANDOFF_BAD)/spares_used_free.txt and is free)
+	python3 $(HANDOFF_CASES)/spare_in_use.py $(HANDOFF_ENGINE)/9_final.def $$(cat $(HANDOFF_BAD)/spare_free.txt) \
+	    $(HANDOFF_BAD)/rto_engine_spare_in_use.def
+	@$(call handoff_expect,$(SPARE_LIST) --engine $(HANDOFF_BAD)/rto_engine_spare_in_use.def \
+	    --slice $(HANDOFF_SLICE)/9_final.def $(SPARE_LIST_USED) --out $(HANDOFF_BAD)/spare_list_bad.txt,not on the tie)
+endif
+	@$(call handoff_expect,$(SPARE_LIST) $(SPARE_LIST_DEFS) --used rto_engine=$(HANDOFF_BAD)/no_such_list.txt \
+	    --out $(HANDOFF_BAD)/spare_list_bad.txt,no used list $(HANDOFF_BAD)/no_such_list.txt)
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/spare_list.py --release 1.0 --no-spares \
+	    --engine $(ECO_ENGINE_DIR)/9_final.def --slice $(SLICE_DIR)/9_final.def --out $(HANDOFF_BAD)/spare_list_bad.txt \
+	    ,release 1.0 has no spare cells)
 	@echo "handoff-selftest: every bad input failed as expected"
 
 .PHONY: handoff handoff-selftest handoff-blocks $(HANDOFF_STEPS)
