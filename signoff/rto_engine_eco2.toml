@@ -134,6 +134,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The five new nets, the eight touched nets routed again and the cut net4167; any other net whose wiring moved
+# would raise the count
+[[goal]]
+figure = "nets_rerouted"
+max = 14
+
 [[goal]]
 figure = "cells_removed"
 max = 0
