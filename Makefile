@@ -294,6 +294,7 @@ include mk/bench_eco.mk
 # Release 1.2 engineering change
 include mk/eco2.mk
 include mk/spares_used.mk
+include mk/bench_eco2.mk
 
 FORCE:
 
