@@ -337,7 +337,7 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - STATUS
      - RO
      - --
-     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: the slices are clearing after a core reset or after BIST
+     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: the slices are clearing after a core reset or after BIST, while BIST_MODE is 0
    * - 0x010
      - QUANTILE
      - RW
@@ -560,7 +560,8 @@ After the fall the refusal ends when READY rises. For a ``bist_mode`` pulse of 1
 read that starts after a STATUS read has returned READY = 1 is served, unless ``bist_mode`` has risen again or the
 core has been reset in between, and the table above holds. A shorter pulse may end before the slices have closed.
 READY can then read 1 again for up to three cycles before it falls for the clear, and a read served in those cycles
-is served, with a value learned from records, since no March run can have started.
+is answered with the value learned from records, since no March run can have started. READY rises one cycle before
+``send_ready`` and ``ack_ready`` when no record is waiting.
 
 A BIST start (``bist_start`` or BIST_CTRL.START) must come at least 100 core cycles after ``rst_n`` rises, after
 ``bist_mode`` rises and after ``bist_done`` rises, so that the slices have finished any clear and hand their macros
