@@ -40,6 +40,29 @@ rto_engine-eco,setup_slack_ns,0.014715
 rto_engine-eco,synth_cells,10440
 rto_engine-eco,timed_endpoints,24345
 rto_engine-eco,wire_length_um,435488
+rto_engine-eco2,bench_ack_burst_latency_max,11
+rto_engine-eco2,bench_ack_clear_cycles,6
+rto_engine-eco2,bench_ack_rate_permille,1000
+rto_engine-eco2,bench_bist_cycles,2966
+rto_engine-eco2,bench_expiry_cycles,5
+rto_engine-eco2,bench_held_runs_1,43
+rto_engine-eco2,bench_held_runs_2,35
+rto_engine-eco2,bench_held_runs_30_400,6
+rto_engine-eco2,bench_held_runs_3_29,27
+rto_engine-eco2,bench_send_rate_permille,1000
+rto_engine-eco2,cell_area_um2,2632.43
+rto_engine-eco2,core_area_um2,110498
+rto_engine-eco2,die_area_um2,111068
+rto_engine-eco2,excepted_endpoints,1276
+rto_engine-eco2,exceptions,13
+rto_engine-eco2,hold_slack_ns,0.009599
+rto_engine-eco2,max_delays_ns,1
+rto_engine-eco2,period_ns,1
+rto_engine-eco2,power_mw,166.859
+rto_engine-eco2,setup_slack_ns,0.013113
+rto_engine-eco2,synth_cells,10438
+rto_engine-eco2,timed_endpoints,24345
+rto_engine-eco2,wire_length_um,436150
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
