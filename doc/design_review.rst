@@ -297,9 +297,9 @@ the long new wires.
      - A third bad layout takes group 7 of the top into use and lists it.
      - ``make check-spares-used-bad`` (869 cells out of reach)
    * - F6
-     - The flow routes the tapped nets again whole, not only their new branches; ``net15172`` went from 0.04 fF to
-       13.4 fF, and the worst scan-shift and BIST slack at SS fell from 130.3 to 53.7 ps. Nothing bounded how many
-       nets could change.
+     - The flow routes the tapped nets again whole, not only their new branches. ``net15172`` went from 0.04 fF to
+       13.4 fF, and the worst scan-shift setup slack at SS fell from 130.3 to 53.7 ps (flow's figures). Nothing
+       bounded how many nets could change.
      - low
      - The specification says that tapped nets are routed whole and that a tap is taken only where its old wiring
        lies in layers that the change needs. ``rto_engine-eco2`` bounds ``nets_rerouted`` and holds the unneeded

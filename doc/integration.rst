@@ -14,9 +14,9 @@ layout stand once, in `Layout figures`_, each with the run that made it.
 Views
 =====
 
-``make handoff`` writes the hand-off of release 1.1 under ``build/handoff`` from the final ECO databases of both
-levels (`Release 1.1`_), and ``make handoff HANDOFF_RELEASE=1.0`` writes that of release 1.0 under
-``build/handoff_1.0``. It depends on the layout targets, which are digest-based, so an unchanged layout is not
+``make handoff`` writes the hand-off of release 1.2 under ``build/handoff`` from its top and the slice of release
+1.1 (`Release 1.2`_). ``make handoff HANDOFF_RELEASE=1.1`` writes that of release 1.1 under ``build/handoff_1.1``,
+and ``HANDOFF_RELEASE=1.0`` that of release 1.0 under ``build/handoff_1.0``. It depends on the layout targets, which are digest-based, so an unchanged layout is not
 rebuilt. Nothing under ``build/handoff`` is committed, and every file is regenerated from the committed sources.
 
 .. list-table::
@@ -67,6 +67,10 @@ rebuilt. Nothing under ``build/handoff`` is committed, and every file is regener
    * - Testbench BIST log
      - ``bist_log.txt``
      - ``make bist-log``, held to the macro map
+   * - Spare list
+     - ``spare_list.txt`` (both levels)
+     - each spare cell of both final layouts, free or in use with its output net, and each group's state, held to
+       the list of spares that the release's ECO took into use
 
 The flow extracts parasitics once, with the kit's single set of RC rules, so each level has one SPEF, which serves at
 SS, TT and FF alike. The committed constraints source the sign-off's own helper to set each port budget against the
@@ -329,6 +333,24 @@ and the LEF abstracts of both levels are the same as those of release 1.0. Recor
 latency bounds are unchanged. The change was made as an ECO on the routed databases of release 1.0 with every placed
 cell left where it stands (run record of the release 1.1 ECO). The new flip-flops lengthen the top's ``clk`` chains
 48 to 50, and the chain map lists the spare flip-flops apart from the chains.
+
+Release 1.2
+===========
+
+Release 1.2 refuses a read of PATH_TIMEOUT that the core serves while STATUS.READY is 0 (Imperatriz-RTO interface,
+Modes and memory test). A driver that polls PATH_TIMEOUT during or right after BIST gets ``apb_slverr`` and should
+read STATUS and try again once READY is 1. A BIST start must come at least 100 core cycles after ``rst_n``,
+``bist_mode`` and ``bist_done`` rise. Ports, pins, outline, record traffic and both latency bounds are those of
+release 1.1, and the LEF abstracts are unchanged.
+
+The change is in the metal of the top alone (run record of the release 1.2 ECO). Five spare cells are in use:
+``spare_20_NAND2_0`` and ``spare_20_BUF_0`` beside the register file's west end, and ``spare_25_NAND2_0``,
+``spare_25_NOR2_0`` and ``spare_25_AOI21_0`` in the channel east of ``u_slice_1``. Every base layer, fill included,
+and V6 to M9 are as in release 1.1. M1 to M6 and V1 to V5 changed: M1 to M4 with V1 to V3 for the new nets and the
+nets tapped, and V4, M5, V5 and M6 for the one run of 124 um east through the spine, which needs M6 to meet the slew
+limit. Groups 20 and 25 no longer hold the full mix. The other 35 groups at the top and the 6 in each slice are
+complete, and every standard cell still has one within 44.1 um, so a later fix has the same reach as before except
+at those two groups. ``spare_list.txt`` in the hand-off lists each spare as free or used.
 
 Power
 =====

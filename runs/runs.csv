@@ -54,3 +54,11 @@ eco_top_2,rto_engine,ECO route,-399.2,-8162.2,10.6,,,,eco_1_1.rst
 eco_top_4,rto_engine,ECO route,0.0,0.0,-12.7,,,,eco_1_1.rst
 eco_top_5,rto_engine,final,-3.6,-3.6,6.0,,,,eco_1_1.rst
 eco_top_9,rto_engine,final,12.8,0.0,10.4,,0,,eco_1_1.rst
+eco2_top_1,rto_engine,final,-140.9,-219.3,10.4,,0,,eco_1_2.rst
+eco2_top_2,rto_engine,final,-9.7,-14.6,10.5,,0,,eco_1_2.rst
+eco2_top_3,rto_engine,final,12.1,0.0,10.5,,0,,eco_1_2.rst
+eco2_top_4,rto_engine,final,12.3,0.0,10.4,,0,,eco_1_2.rst
+eco2_top_5,rto_engine,final,12.3,0.0,10.4,,0,,eco_1_2.rst
+eco2_top_6,rto_engine,ECO route,,,,,0,,eco_1_2.rst
+eco2_top_7,rto_engine,final,10.8,0.0,10.4,,0,,eco_1_2.rst
+eco2_top_8,rto_engine,final,12.3,0.0,10.4,,0,,eco_1_2.rst
