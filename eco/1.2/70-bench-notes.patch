@@ -151,7 +151,20 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  Memory faults and the BIST log
  ==============================
-@@ -490,8 +608,8 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
+@@ -477,6 +595,12 @@ the telemetry (the held tap stuck at 1), and ``bist`` caught it. The survivors a
+ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1, and the shift of the ACK queue of
+ ``u_slice_7`` held at 1, all three of kinds that the table below already lists.
+ 
++The draw on the changed top of release 1.2, in the whole sign-off run of ``rto_engine-eco2`` with ``path_timeout``
++and the deeper ``ack_burst`` among the runs, again caught 28 of 30 drawn mutants and 19 of 20 in control logic, and
++kept the same three survivors: the drained flag of slice 4 held at 1, the read enable of the first histogram macro of
++``u_slice_1`` held at 1, and the ACK queue shift of ``u_slice_7`` (mutant 98, ``rto_slice_inq.sv`` line 59). No mutant
++of that draw lies in the new error term.
++
+ .. list-table::
+    :header-rows: 1
+    :widths: 35 65
+@@ -490,8 +614,8 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
         quantile walk goes on and its reads reach the histogram macros only when the March sequencer reads, so the
         walk learns timeouts from the March patterns, and an extra read changes which. A one-off slice run (not part
         of the bench) read path 8 at the same cycle of a run as 8,388,607 learned in the design and 65,536 not
@@ -162,7 +175,7 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - Extra BIST writes
       - In every cycle in which the March sequencer does not write, its bus to a 64-word collar holds a zero mask,
         an address above 63, which the collar ignores, or the word and mask that the address already holds or is
-@@ -567,14 +685,19 @@ followed at one address that the solver picks, and returns a free word elsewhere
+@@ -567,14 +691,19 @@ followed at one address that the solver picks, and returns a free word elsewhere
       - The engine bench's ``bist_faults`` run plants a fault in every macro, so a collar that never compares fails
         it. With the range held at 0 in every 64-word collar: ``bist_pass 1 with expected flags 8000000000000000``.
     * - ACK queue ``shift`` held at 1 for the storage move (engine run)
@@ -190,7 +203,7 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - ``slice_drained_landed`` held at 1 in the BIST drained check (engine run)
       - open
       - The BIST start as a slice drains (table above): a run may start a cycle or two sooner, inside the time that
-@@ -605,10 +728,14 @@ unchecked.
+@@ -605,10 +734,14 @@ unchecked.
  Scan and ``test_mode`` are held low, so it is unchecked that the telemetry counts nothing in scan mode.
  RTX_HELD counts through the start of BIST mode in ``bist``, where ``rtx`` is held as ``bist_mode`` rises.
  
