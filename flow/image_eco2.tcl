@@ -32,7 +32,7 @@ foreach list [split [string trim $::env(IMAGE_NETS)]] {
   close $handle
 }
 
-# Other spares in yellow, used ones in red, the change's nets in blue
+# Used spares in bright green, the other spares in yellow, the change's nets in dark green
 set view {
   gui::set_display_controls "*" visible false
   gui::set_display_controls "Instances/*" visible true

@@ -88,7 +88,7 @@ ci-signoff-engine-eco2: eco2-src
 
 .PHONY: signoff-engine-eco2 flat-timing-eco2 signoff-own-eco2 ci-signoff-engine-eco2
 
-# Picture of the change: used spares in red, the other spares in yellow, the change's routed nets in blue
+# Picture of the change: used spares in bright green, the other spares in yellow, the change's routed nets in dark green
 doc/images/rto_engine_eco2_change.png: $(ECO2_ENGINE_DIR)/9_final.odb $(ECO_SLICE_DIR)/rto_slice.lef flow/image_eco2.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_ENGINE_DIR)/9_final.def IMAGE_LEFS=$(ECO_SLICE_DIR)/rto_slice.lef \
@@ -116,3 +116,15 @@ $(ECO2_ENGINE_VIEWS) &: $(ECO2_ENGINE_DIR)/views.digest
 eco2-engine-views: $(ECO2_ENGINE_VIEWS)
 
 .PHONY: eco2-engine-views
+
+# The same, close round group 25 and the east end of the run from group 20
+doc/images/rto_engine_eco2_group25.png: $(ECO2_ENGINE_DIR)/9_final.odb $(ECO_SLICE_DIR)/rto_slice.lef flow/image_eco2.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_ENGINE_DIR)/9_final.def IMAGE_LEFS=$(ECO_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_USED=$(ECO2_ENGINE_DIR)/spares_used.txt \
+	    IMAGE_NETS="$(ECO2_ENGINE_DIR)/eco2_nets1.txt $(ECO2_ENGINE_DIR)/eco2_nets2.txt" \
+	    IMAGE_WINDOW="254 90 272 108" IMAGE_PNG=$@ IMAGE_RESOLUTION=0.012 \
+	    openroad -no_splash -exit flow/image_eco2.tcl > $(ECO2_ENGINE_DIR)/image_eco2_group25.log 2>&1 \
+	    || { tail $(ECO2_ENGINE_DIR)/image_eco2_group25.log; exit 1; }
+
+images-eco2: doc/images/rto_engine_eco2_group25.png
