@@ -344,7 +344,7 @@ read STATUS and try again once READY is 1. A BIST start must come at least 100 c
 release 1.1, and the LEF abstracts are unchanged.
 
 The change is in the metal of the top alone (run record of the release 1.2 ECO). Five spare cells are in use:
-``spare_20_NAND2_0`` and ``spare_20_BUF_0`` beside the register file's west end, and ``spare_25_NAND2_0``,
+``spare_20_NAND2_0`` and ``spare_20_BUF_0`` in the channel west of ``u_slice_1``, and ``spare_25_NAND2_0``,
 ``spare_25_NOR2_0`` and ``spare_25_AOI21_0`` in the channel east of ``u_slice_1``. Every base layer, fill included,
 and V6 to M9 are as in release 1.1. M1 to M6 and V1 to V5 changed: M1 to M4 with V1 to V3 for the new nets and the
 nets tapped, and V4, M5, V5 and M6 for the one run of 124 um east through the spine, which needs M6 to meet the slew
