@@ -61,7 +61,7 @@ $(ECO2_ENGINE_DIR)/9_final.odb: $(ECO2_ENGINE_DIR)/9_final.digest
 $(ECO2_ENGINE_DIR)/rto_engine.gds: $(ECO2_ENGINE_DIR)/9_final.odb $(ECO_SLICE_DIR)/rto_slice.gds flow/gds.py
 	$(call stream_gds,$(ECO2_ENGINE_DIR)/9_final.def,$@,$(ECO_SLICE_DIR)/rto_slice.lef,$(ECO_SLICE_DIR)/rto_slice.gds)
 
-eco2-layout: eco-slice $(ECO2_ENGINE_DIR)/rto_engine.gds
+eco2-layout: eco-slice $(ECO2_ENGINE_DIR)/rto_engine.gds $(SYNTH_DIR)/rto_engine_eco2/synth.v
 
 .PHONY: eco2-layout
 
@@ -73,7 +73,7 @@ ECO2_CHECK_SETTINGS = CHECK_STAGE=9_final SLICE_DIR=$(ECO_SLICE_DIR) ENGINE_DIR=
     IR_SPLIT_REPORTS="build/signoff/rto_slice-eco/report.json build/signoff/rto_engine-eco2/report.json" \
     OWN_CHECKS="$(OWN_CHECKS) check-spares-used check-spares-used-bad"
 
-signoff-engine-eco2: eco2-src
+signoff-engine-eco2: eco2-src $(SYNTH_DIR)/rto_engine_eco2/synth.v
 	signoff run signoff/rto_engine_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 flat-timing-eco2:
