@@ -145,7 +145,42 @@ test-collar-read-range:
 	    grep -q '^BENCH FAIL' $(COLLAR_RANGE_MUTANT)/run.log
 	grep -m 1 'bist_pass 1 with expected flags' $(COLLAR_RANGE_MUTANT)/run.log
 
+# ACK queue bound for the entry 5 survivor, which differs from the design only with seven records queued
+# PDR on the whole engine shows that no ACK queue of any slice ever holds a seventh record, with every input free
+# after a first reset (formal/ack_queue_bound.sv). The macros and the kit's gating cell are left out, and only the
+# logic that reaches the queues' valid bits is kept, which contains none of their outputs. Two inputs are held by
+# the proof rather than by the RTL. ports_open (rto_engine) is cut to a free input, so the ports may open and
+# close in any cycle, which covers every ready and BIST behaviour and the slices' clears. test_mode stays 0, as
+# in the interface's func and bist modes, because in rto_engine it switches core_rst_n between rst_n and
+# core_reset_flop_n. The resets task lets rst_n fall again at any time, for at least the interface's 16 cycles.
+# A core reset of one or two cycles breaks the bound: the slices see it two cycles after the distributor
+# (slice_rst_n, then the slice's reset_n), and the credits of their pops in between are added to the refilled
+# counters. Six records are reachable (six_entries, with the port idle until the bank order is regular), and a
+# ninth credit per slice gives a seventh (nine_credits). Both must fail.
+ACK_BOUND_DIR := $(PROOF_DIR)/ack_queue_bound
+ACK_BOUND_NINE_SED := s/ack_credits\[i\] <= CREDIT_BITS'(INPUT_QUEUE_DEPTH);/ack_credits[i] <= CREDIT_BITS'(INPUT_QUEUE_DEPTH + 1);/
+
+# $(call ack_bound_proof,TASK,RESULT): the task must end with DONE (RESULT
+ack_bound_proof = cd $(ACK_BOUND_DIR) && timeout 1800 sby -j 1 -f ack_queue_bound.sby $(1) > $(1).log 2>&1; \
+    grep -h 'Elapsed clock\|failed assertion\|DONE' $(1).log; grep -q 'DONE ($(2)' $(1).log
+
+prove-ack-queue-bound:
+	rm -rf $(ACK_BOUND_DIR)
+	mkdir -p $(ACK_BOUND_DIR)
+	sed -e "$(ACK_BOUND_NINE_SED)" rtl/rto_distributor.sv > $(ACK_BOUND_DIR)/nine_credits.sv
+	test $$(diff rtl/rto_distributor.sv $(ACK_BOUND_DIR)/nine_credits.sv | grep -c '^>') -eq 1
+	printf '%s\n' $(addprefix $(CURDIR)/,$(ENGINE_FILES)) > $(ACK_BOUND_DIR)/engine.f
+	sed -e 's#^$(CURDIR)/rtl/rto_distributor.sv$$#$(CURDIR)/$(ACK_BOUND_DIR)/nine_credits.sv#' \
+	    $(ACK_BOUND_DIR)/engine.f > $(ACK_BOUND_DIR)/nine_credits.f
+	test $$(diff $(ACK_BOUND_DIR)/engine.f $(ACK_BOUND_DIR)/nine_credits.f | grep -c '^>') -eq 1
+	sed -e 's#^FORMAL/#$(CURDIR)/formal/#' -e 's#^PROOF/##' formal/ack_queue_bound.sby \
+	    > $(ACK_BOUND_DIR)/ack_queue_bound.sby
+	$(call ack_bound_proof,prove,PASS)
+	$(call ack_bound_proof,resets,PASS)
+	$(call ack_bound_proof,six_entries,FAIL)
+	$(call ack_bound_proof,nine_credits,FAIL)
+
 prove-survivors: prove-hist-reads prove-ring-reads prove-bist-writes test-ack-queue-shift test-collar-read-range
 
 .PHONY: prove-hist-reads prove-ring-reads prove-bist-writes prove-collar-writes test-ack-queue-shift test-collar-read-range \
-        prove-survivors
+        prove-ack-queue-bound prove-survivors
