@@ -145,18 +145,12 @@ test-collar-read-range:
 	    grep -q '^BENCH FAIL' $(COLLAR_RANGE_MUTANT)/run.log
 	grep -m 1 'bist_pass 1 with expected flags' $(COLLAR_RANGE_MUTANT)/run.log
 
-# ACK queue bound for the entry 5 survivor, which differs from the design only with seven records queued
-# PDR on the whole engine shows that no ACK queue of any slice ever holds a seventh record, with every input free
-# after a first reset (formal/ack_queue_bound.sv). The macros and the kit's gating cell are left out, and only the
-# logic that reaches the queues' valid bits is kept, which contains none of their outputs. Two inputs are held by
-# the proof rather than by the RTL. ports_open (rto_engine) is cut to a free input, so the ports may open and
-# close in any cycle, which covers every ready and BIST behaviour and the slices' clears. test_mode stays 0, as
-# in the interface's func and bist modes, because in rto_engine it switches core_rst_n between rst_n and
-# core_reset_flop_n. The resets task lets rst_n fall again at any time, for at least the interface's 16 cycles.
-# A core reset of one or two cycles breaks the bound: the slices see it two cycles after the distributor
-# (slice_rst_n, then the slice's reset_n), and the credits of their pops in between are added to the refilled
-# counters. Six records are reachable (six_entries, with the port idle until the bank order is regular), and a
-# ninth credit per slice gives a seventh (nine_credits). Both must fail.
+# ACK queue bound: no slice's ACK queue ever holds a seventh record, which the entry 5 survivor needs
+# ports_open is cut to a free input, which covers every ready, BIST and clear behaviour. test_mode is held at 0, as
+# in func and bist modes, since it switches core_rst_n between rst_n and core_reset_flop_n. Later core resets must
+# last the interface's 16 cycles: one of one or two cycles reaches the distributor two cycles before the slices, and
+# the credits of pops in between then add to the refilled counters. Six records are reachable, and a ninth credit
+# per slice gives a seventh, so both bad cases must fail.
 ACK_BOUND_DIR := $(PROOF_DIR)/ack_queue_bound
 ACK_BOUND_NINE_SED := s/ack_credits\[i\] <= CREDIT_BITS'(INPUT_QUEUE_DEPTH);/ack_credits[i] <= CREDIT_BITS'(INPUT_QUEUE_DEPTH + 1);/
 

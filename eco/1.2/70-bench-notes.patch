@@ -175,7 +175,30 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - Extra BIST writes
       - In every cycle in which the March sequencer does not write, its bus to a 64-word collar holds a zero mask,
         an address above 63, which the collar ignores, or the word and mask that the address already holds or is
-@@ -567,14 +691,19 @@ followed at one address that the solver picks, and returns a free word elsewhere
+@@ -508,8 +632,9 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
+      - A send leaves its queue only while no ACK for its slot is in the slice's input register, ACK queue or read
+        stage, so its write, two cycles later, never meets such an ACK in its compare stage.
+    * - The upper entries of an ACK queue
+-     - An ACK waits at most one cycle in four for its bank, and a credit takes five cycles from the pop to the next
+-       record, so an ACK queue never holds more than five records.
++     - Proven since release 1.2, so no longer argued: an ACK queue never holds a seventh record in function and
++       BIST modes, once ``rst_n`` has been low for its 16 cycles (``make prove-ack-queue-bound``). Six records are
++       reached, so the older argument here, which gave five, was wrong.
+    * - The BIST start as a slice drains
+      - A slice's own drained flag lags its returned credits by a cycle or two, well within the eight cycles for
+        which the start waits on every slice. Without the flag, a run after the last records of that slice starts
+@@ -521,7 +646,9 @@ Surviving mutants
+ 
+ The survivors of the last sign-off mutant runs of the engine and of the slice are handled as below.
+ ``make prove-survivors`` (``mk/slice_bench.mk``, 8.5 minutes on 4 cores) runs every proof and test marked proven or caught
+-in the table, and each proof once more on a mutant of the same place that the ports do see, which must fail.
++in the table but the ACK queue bound, and each proof once more on a mutant of the same place that the ports do see,
++which must fail. ``make prove-ack-queue-bound`` runs the ACK queue bound and its two bad cases, in about 8 minutes on
++one core.
+ 
+ The equivalence checker matches registers and compares the macros at their pins, so it reports an extra read as
+ a difference at the macro's read enable (``tools/README.rst`` keeps its lines). The open tools stand in for it here.
+@@ -567,14 +694,28 @@ followed at one address that the solver picks, and returns a free word elsewhere
       - The engine bench's ``bist_faults`` run plants a fault in every macro, so a collar that never compares fails
         it. With the range held at 0 in every 64-word collar: ``bist_pass 1 with expected flags 8000000000000000``.
     * - ACK queue ``shift`` held at 1 for the storage move (engine run)
@@ -187,23 +210,32 @@ diff --git a/tb/README.rst b/tb/README.rst
 -       ``learning`` and ``bist``, so that change is not exactly the mutant of the sign-off's draw. The draw of release
 -       1.1 kept the mutant (in ``u_slice_7``), so the engine bench still misses it and only the slice bench, which
 -       runs in CI, catches it.
-+     - open
-+     - The mutant of the release 1.1 draw, in ``u_slice_7``, holds ``shift`` at 1 in one term only: entry 5 takes
-+       entry 6 whenever entry 6 is valid. It differs from the design only when seven records wait in the ACK queue
-+       with the head held for its bank. The distributor holds 8 credits per slice, a credit comes back three cycles
-+       after its pop, and the head never waits two cycles in a row, so the queue holds at most six records, and at
-+       most five while the head waits (an exhaustive search of that loop, and a probe on the queues in every run).
-+       So no run at the engine's ports can reach the mutant's state. Since release 1.2 ``ack_burst`` fills every
-+       ACK queue to six records. On a copy of the RTL with the mutant, and on one with the same change an entry
-+       lower (entry 4 from entry 5), every run of the sign-off list passes (the second ``resets`` run was not
-+       tried). Two entries lower (entry 3 from entry 4) ``ack_burst`` and ``hazards`` fail (`Bad expectations`_),
-+       while the release 1.1 ``ack_burst`` passed. The slice bench's ``ack_burst`` run, which drives one slice
-+       without the credit loop, fails on the wider change of ``ACK_QUEUE_SED`` (``26 of 32 ACKs cleared their
-+       entries``).
++     - proven
++     - The mutant of the release 1.1 draw, in ``u_slice_7``, holds ``shift`` at 1 in one term of the storage only:
++       entry 5 takes entry 6 whenever entry 6 is valid. The valid bits are those of the design, so the mutant differs
++       from it only once an ACK queue holds a seventh record. SymbiYosys's PDR on the whole engine
++       (``formal/ack_queue_bound.sv``) proves that no ACK queue of any slice ever does, with every port free after a
++       first reset, ``ports_open`` cut to a free input (so every ready, BIST and clear behaviour is covered) and
++       ``test_mode`` at 0 as in function and BIST modes. A second task lets ``rst_n`` fall again at any time for at
++       least its 16 cycles. The macros and the kit's gating cell are left out, and no signal of the proven logic
++       comes from them. The check must also fail twice: six records are reached, and with a ninth credit per slice
++       in the distributor a seventh is. So no run at the engine's ports can catch the mutant, and the slice bench's
++       ``ack_burst`` run, which drives one slice without the credit loop, fails on the wider change of
++       ``ACK_QUEUE_SED`` (``26 of 32 ACKs cleared their entries``). Since release 1.2 the engine bench's
++       ``ack_burst`` fills every ACK queue to six records. On a copy of the RTL with the mutant, and on one with the
++       same change an entry lower (entry 4 from entry 5), every run of the sign-off list passes (the second
++       ``resets`` run was not tried). Two entries lower (entry 3 from entry 4), ``ack_burst`` and ``hazards`` fail
++       (`Bad expectations`_).
++
++       The proof also showed two limits of the credit loop outside the interface's rules. A core reset of one or two
++       cycles reaches the distributor two cycles before the slices, so the credits of pops in between are added to
++       the refilled counters, and a queue can then overflow. And ``test_mode`` toggled while the core runs switches
++       the core reset between ``rst_n`` and its synchronized copy, and can also give a seventh record. Neither is in
++       any run.
     * - ``slice_drained_landed`` held at 1 in the BIST drained check (engine run)
       - open
       - The BIST start as a slice drains (table above): a run may start a cycle or two sooner, inside the time that
-@@ -605,10 +734,14 @@ unchecked.
+@@ -605,10 +746,14 @@ unchecked.
  Scan and ``test_mode`` are held low, so it is unchecked that the telemetry counts nothing in scan mode.
  RTX_HELD counts through the start of BIST mode in ``bist``, where ``rtx`` is held as ``bist_mode`` rises.
  
