@@ -352,6 +352,30 @@ limit. Groups 20 and 25 no longer hold the full mix. The other 35 groups at the 
 complete, and every standard cell still has one within 44.1 um, so a later fix has the same reach as before except
 at those two groups. ``spare_list.txt`` in the hand-off lists each spare as free or used.
 
+Release 1.2 is commit 1ac9b8d, signed off from a clean checkout together with releases 1.0 and 1.1 (README,
+Sign-off status). The sign-off of the 1.2 top reports no cell added, moved, removed or resized, fill and tie cells
+included, and 14 nets whose wiring changed: the five new nets, eight nets tapped or cut and routed again, and the
+cut reset net. Every other net keeps its 1.1 wiring. Timing moves by less than 2 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Setup at SS / hold at FF
+     - Release 1.1
+     - Release 1.2
+   * - Top (sign-off of ``rto_engine-eco`` and ``rto_engine-eco2``)
+     - +14.7 / +9.6 ps
+     - +13.1 / +9.6 ps
+   * - Flat over both levels, every mode (``make flat-timing-eco``, ``make flat-timing-eco2``)
+     - +18.0 / +10.4 ps
+     - +17.3 / +10.4 ps
+
+Power (166.9 mW) and the static drop (0.71% VDD, 0.49% VSS at the top) are those of release 1.1. What stays open:
+the interface forbids a BIST start sooner than 100 core cycles after ``rst_n``, ``bist_mode`` or ``bist_done``
+rises, since such a start with a fall of ``bist_mode`` during the run leaves March data in the histograms and the
+fix would be in the slice. The rest of the list below is unchanged.
+
 Power
 =====
 
@@ -366,6 +390,10 @@ Known limits
 ============
 
 - The spare flip-flops are not on a scan chain, so a fix that uses one adds a register that scan does not reach.
+- ``rst_n`` must stay low for its 16 cycles and be free of glitches, and ``test_mode`` must not change while the core
+  runs. A core reset of one or two cycles reaches the record distributor two cycles before the slices, so credits
+  returned in between are counted twice and a slice's ACK queue can overflow (``make prove-ack-queue-bound`` holds the
+  bound only under these rules).
 - The register map holds names and offsets to the RTL, but not access, reset values or field widths.
 - The macros have typical-only timing views, taken with a 10% derate at every corner, so every figure that passes
   through a macro is an estimate.

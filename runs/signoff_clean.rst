@@ -135,3 +135,91 @@ layout and passed 10 of 10 steps in 34 seconds, the register map among them:
    bist-log: PASS, 14 runs: 8 clean (longest 2972 cycles), 6 with a planted fault, each flagging its own macro, macro names as in the macro map
    register-map: PASS, 24 registers of release 1.1, each at its offset in the RTL (23 in the register file, ID on the APB side) and no other offset decoded
    handoff: 10 passed, 0 failed
+
+Run 6, at 85c624c, releases 1.0 to 1.2 with ``--release``
+---------------------------------------------------------
+
+From a clean checkout of 85c624c, ``make signoff SIGNOFF_ARGS=--release`` built release 1.0, the ECO stages of release
+1.1 and the metal-only stage of release 1.2, and ran every step in 103 minutes on 8 cores. Releases 1.0 and 1.1 passed
+as in run 5. The 1.2 stage gave a top DEF byte for byte the same as the one recorded in ``runs/signoff.csv``, flat
+timing met in every mode, and the own checks passed 10 of 10, but ``rto_engine-eco2`` failed: no target had built the
+synthesis of the release 1.2 sources, so ``size``, ``equiv``, ``gatesim`` (its synthesized-netlist build) and
+``record`` (synth_cells) had no reference netlist. Every other check of the configuration passed.
+
+.. code-block:: text
+
+   SIGNOFF PASS rto_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check-own: 8 passed, 0 failed
+   SIGNOFF PASS rto_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   check-own: 10 passed, 0 failed
+   error run: files.synth: there is no file build/synth/rto_engine_eco2/synth.v
+   SIGNOFF FAIL rto_engine-eco2 (not signed off): 27 passed; failed: gatesim, size, equiv, record
+   func  SS          17.3       0.0       0/0      32.4       0.0       0/0        8    1.5  meets
+   func  FF         230.3       0.0       0/0      10.4       0.0       0/0        8    1.5  meets
+   check-spares: PASS, build/pnr/rto_engine_eco2/9_final.def with build/pnr/rto_engine_eco2/spares_used.txt: 37 groups (35 complete, 2 in use), 518 spare cells (5 used), 18247 cells served, worst distance 44.1 um at rebuffer7318
+   check-own: 10 passed, 0 failed
+   signoff: 13 passed, 1 failed
+
+Commit 1ac9b8d makes ``eco2-layout`` and ``signoff-engine-eco2`` build that synthesis. The same build, brought to
+1ac9b8d, then ran ``make signoff-engine-eco2 SIGNOFF_ARGS=--release``, but the machine stopped before that run ended,
+and its build was lost with it, so run 6 gave no result for ``rto_engine-eco2``. Run 7 repeats the whole sign-off at
+1ac9b8d.
+
+Run 7, at 1ac9b8d, releases 1.0 to 1.2 with ``--release``
+---------------------------------------------------------
+
+On a new machine, from a clean checkout of 1ac9b8d with an empty build folder, ``make signoff
+SIGNOFF_ARGS=--release`` built release 1.0, the ECO stages of release 1.1 and the metal-only stage of release 1.2, and
+passed every one of its 14 steps in 87 minutes on 8 cores. Each of the five configurations gave SIGNOFF PASS, with
+its ``record`` check holding every figure within 2% of ``runs/signoff.csv``. ``rto_engine-eco2`` gave exactly the
+recorded slacks, power, wire length and synthesized cell count, and its frozen figures were cells added, moved,
+removed and resized 0 and nets_rerouted 14. The metal-only stage took the spares and routed the nets that its record
+gives (``runs/eco_1_2.rst``). Flat timing met in every mode on all three releases, and
+the own checks passed 8 of 8 on 1.0 and 10 of 10 on 1.1 and on 1.2, the spare check in its mode for used spares and
+its bad layouts among them. For later runs to compare against, the final DEFs' SHA-256 begin with 14b5cbb0e030aee8
+(``rto_engine_eco2``), fd03b268b24c6f7c (``rto_engine_eco``) and c92cabe296e44594 (``rto_slice_eco``).
+
+.. code-block:: text
+
+   SIGNOFF PASS rto_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   check-own: 8 passed, 0 failed
+   SIGNOFF PASS rto_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   check-own: 10 passed, 0 failed
+   eco2: spares used: spare_20_NAND2_0, spare_20_BUF_0, spare_25_NAND2_0, spare_25_NOR2_0, spare_25_AOI21_0
+   eco2: 19356 nets held as 442880 special shapes
+   eco2: round 1 on M2 to M4 ends with 0 violations
+   eco2: round 2 on M2 to M6 ends with 0 violations
+   eco2_splice: 13 nets spliced (5 new) into 19439 nets, components unchanged
+   PASS  frozen       10 of 10 items passed, 59 s
+   PASS  equiv        6 of 6 items passed, 135 s
+   PASS  gatesim      24 of 24 items passed, 380 s
+   PASS  mutants      2 of 2 items passed, 1104 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        13 of 13 items passed, 0 s
+   PASS  record       25 of 25 items passed, 0 s
+   SIGNOFF PASS rto_engine-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   func  SS          17.3       0.0       0/0      32.4       0.0       0/0        6    1.5  meets
+   func  FF         230.3       0.0       0/0      10.4       0.0       0/0        6    1.5  meets
+   shift SS          53.7       0.0       0/0      32.4       0.0       0/0        5    1.7  meets
+   shift FF         473.4       0.0       0/0      10.4       0.0       0/0        5    1.7  meets
+   bist  SS          17.3       0.0       0/0      32.4       0.0       0/0        5    1.5  meets
+   bist  FF         230.3       0.0       0/0      10.4       0.0       0/0        5    1.5  meets
+   check-spares: PASS, build/pnr/rto_engine_eco2/9_final.def with build/pnr/rto_engine_eco2/spares_used.txt: 37 groups (35 complete, 2 in use), 518 spare cells (5 used), 18247 cells served, worst distance 44.1 um at rebuffer7318
+   check-own: 10 passed, 0 failed
+   signoff: 14 passed, 0 failed
+
+The drawn mutants kept the same three survivors as the recorded run. The same checkout then ran ``make handoff``,
+which rebuilt no layout and passed 11 of 11 steps in 24 seconds, with the register map and spare list of release 1.2:
+
+.. code-block:: text
+
+   gds-check: PASS, build/handoff/rto_engine/rto_engine.gds: rto_engine 528.066 x 210.353 um, rto_slice placed 8 times, the same as build/handoff/rto_slice/rto_slice.gds
+   chain-map: PASS, rto_engine: 52 chains, 38228 flops, 86 to 930 a chain, 85 spare flops
+   bist-log: PASS, 14 runs: 8 clean (longest 2972 cycles), 6 with a planted fault, each flagging its own macro, macro names as in the macro map
+   register-map: PASS, 24 registers of release 1.2, each at its offset in the RTL (23 in the register file, ID on the APB side) and no other offset decoded
+   spare-list: PASS, release 1.2: rto_engine 37 groups (35 complete), 5 cells used as listed in build/pnr/rto_engine_eco2/spares_used.txt; rto_slice 6 groups (6 complete), 0 cells used
+   handoff: 11 passed, 0 failed
