@@ -34,6 +34,14 @@ read_lef [list $kit/lef/fakeregfile_128x64.lef $kit/lef/fakeregfile_64x64.lef]
 # clock gates and the fractional drives stay out of mapping; the instantiated clock gates are kept as written.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# Clock gates from conditional loads (release 1.3 on). The gates come out with their test enable tied low, and the
+# scan swap joins it to scan_en.
+set clock_gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING)}]
+if {$clock_gating} {
+    unset_dont_use ICGx1_ASAP7_75t_R
+    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 # Layout margin
 # We aim 5% past the constraints' own derate, which leaves the layout room for its wires and repair.
 set_layout_estimate -figures {derate 0.05}

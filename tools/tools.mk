@@ -6,7 +6,18 @@ SIM ?= poppy
 EQUIV ?= eqcheck
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Release 1.3 is a new implementation of both levels from its patched sources, in folders of its own (mk/r13.mk
+# calls make with RELEASE=1.3). Its synthesis turns conditional loads into clock gates.
+ifeq ($(RELEASE),1.3)
+SYNTH_DIR := build/synth13
+SOURCE_ROOT := build/r13/src/
+SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4
+else
 SYNTH_DIR := build/synth
+SOURCE_ROOT :=
+SYNTH_GATING :=
+endif
 
 # Run-time macro views
 MACRO_LIBS := $(SYNTH_DIR)/macros/fakeregfile_128x64.lib $(SYNTH_DIR)/macros/fakeregfile_64x64.lib
@@ -18,7 +29,7 @@ $(SYNTH_DIR)/macros/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_liberty.tcl
 macro-libs: $(MACRO_LIBS)
 
 # Sources, as the design files list them
-design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
+design_files = $(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
 SLICE_FILES := $(call design_files,rto_slice)
 ENGINE_FILES := $(call design_files,rto_engine)
 
@@ -30,14 +41,14 @@ $(SYNTH_DIR)/rto_slice/synth.v: tools/synth.tcl designs/rto_slice.json $(SLICE_F
                                 constraints/rto_slice.func.sdc $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(SYNTH) tools/synth.tcl rto_slice $(@D) none "$(MACRO_LIBS)" $(SLICE_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_GATING) $(SYNTH) tools/synth.tcl rto_slice $(@D) none "$(MACRO_LIBS)" $(SLICE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 $(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_FILES) constraints/rto_engine.sdc \
                                  constraints/rto_engine.func.sdc $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_GATING) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 synth-slice: $(SYNTH_DIR)/rto_slice/synth.v
