@@ -9,7 +9,11 @@ include mk/flat.mk
 
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
+ifeq ($(RELEASE),1.3)
+PNR_DIR := build/pnr13
+else
 PNR_DIR := build/pnr
+endif
 SLICE_DIR := $(PNR_DIR)/rto_slice
 ENGINE_DIR := $(PNR_DIR)/rto_engine
 
@@ -20,6 +24,9 @@ SLICE_VIEWS := $(SLICE_LEF) $(foreach corner,SS TT FF,$(SLICE_DIR)/rto_slice_$(c
 $(SYNTH_DIR)/rto_engine/synth.v: $(SLICE_LIB)
 
 FLOW_COMMON := flow/kit.tcl flow/chip.cfg.tcl
+ifeq ($(RELEASE),1.3)
+FLOW_COMMON += flow/r13.cfg.tcl
+endif
 
 # Stage inputs
 # A stage reruns when the digest of its inputs changes, and the digest file is only rewritten when it does, so
@@ -58,7 +65,7 @@ $(ENGINE_DIR)/views.digest: flow/abstract.tcl flow/rto_engine.cfg.tcl $(FLOW_COM
 # One stage of one level, with its log and run time
 run_stage = \
 	start=$$(date +%s); \
-	$(4) DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
+	$(4) FLOW_RELEASE=$(or $(RELEASE),1.0) DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
 	SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_DIR) \
 	$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }; \
 	echo "$(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/$(1)/times.txt
@@ -295,6 +302,9 @@ include mk/bench_eco.mk
 include mk/eco2.mk
 include mk/spares_used.mk
 include mk/bench_eco2.mk
+
+# Release 1.3: power recovery on a new layout of both levels
+include mk/r13.mk
 
 FORCE:
 

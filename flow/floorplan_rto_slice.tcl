@@ -33,6 +33,10 @@ set qc [expr {-$b0 * $margin_y - $core_area}]
 set die_height [expr {(-$qb + sqrt($qb * $qb - 4 * $k * $qc)) / (2 * $k)}]
 set core_height [snap [expr {$die_height - $margin_y}] $row_height]
 set core_width [snap [expr {$core_area / $core_height}] $site_width]
+# A later release keeps the outline of the first, whatever its netlist's area
+if {[info exists cfg(core_size)]} {
+  lassign $cfg(core_size) core_width core_height
+}
 set die_width [expr {$core_width + 2 * $cfg(margin_x)}]
 set die_height [expr {$core_height + $margin_y}]
 

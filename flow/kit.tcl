@@ -6,6 +6,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set views_dir $::env(VIEWS_DIR)
 
 source [file dirname [info script]]/$design.cfg.tcl
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.3"} {
+  source [file dirname [info script]]/r13.cfg.tcl
+}
 
 proc read_kit {} {
   read_kit_lefs

@@ -48,6 +48,40 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 
+# Clock gates that synthesis made from conditional loads come with the test enable tied low. In shift it must pass
+# the clock to every flop, so it joins scan_en as the instantiated gates do.
+set tie_cells {}
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set net [$test_enable getNet]
+  if {$net eq $scan_enable} {
+    continue
+  }
+  if {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set tie_cells [$iterm getInst] $net
+      }
+    }
+    $test_enable disconnect
+  }
+  $test_enable connect $scan_enable
+  incr joined
+}
+
+# Tie cells left without a load go
+dict for {tie net} $tie_cells {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+  }
+}
+puts "scan_swap: $joined clock gates take scan_en as test enable"
+
 if {[llength $plain] > 0} {
   error "scan_swap: [llength $plain] flops have no scan twin, for example [lindex $plain 0]"
 }

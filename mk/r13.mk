@@ -1,0 +1,64 @@
+# Release 1.3: power recovery on a new layout of both levels
+#
+# The sources of releases 1.0 to 1.2 stay as they are. The patches in eco/1.3/ are applied in name order to a copy
+# of the release 1.2 sources, and both levels are synthesized with clock gates and laid out anew by the stages of the
+# Makefile, called with RELEASE=1.3, into build/synth13 and build/pnr13. Outline and pins are those of release 1.2.
+
+R13_SRC := build/r13/src
+R13_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
+R13_SLICE_DIR := build/pnr13/rto_slice
+R13_ENGINE_DIR := build/pnr13/rto_engine
+
+# Patched sources
+$(R13_SRC)/sources.digest: $(R13_PATCHES) $(ECO2_SRC)/applied
+
+$(R13_SRC)/applied: $(R13_SRC)/sources.digest
+	rm -rf $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(R13_SRC)/
+	for patch in $(R13_PATCHES); do \
+	    patch -d $(R13_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r13-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+r13-src: $(R13_SRC)/applied
+
+# Any target of the Makefile on release 1.3, for example make r13-slice-place or make r13-layout
+r13-%: r13-src
+	$(MAKE) --no-print-directory RELEASE=1.3 $*
+
+# Sign-off of release 1.3
+# The sign-off command on the slice and then on the top (whose levels check reads the slice's report), flat timing
+# across both levels, and the project's own checks on the final layouts.
+R13_CHECK_SETTINGS = RELEASE=1.3 CHECK_STAGE=9_final CHECKS_DIR=build/checks13 \
+    IR_SPLIT_REPORTS="build/signoff/rto_slice-r13/report.json build/signoff/rto_engine-r13/report.json"
+
+r13-all-layout: r13-src
+	$(MAKE) --no-print-directory RELEASE=1.3 layout engine-gds
+
+signoff-slice-r13: r13-src
+	signoff run signoff/rto_slice_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-engine-r13: r13-src
+	signoff run signoff/rto_engine_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+flat-timing-r13:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat13 FLAT_ENGINE_BUILD=$(R13_ENGINE_DIR) \
+	    FLAT_SLICE_BUILD=$(R13_SLICE_DIR) RELEASE=1.3
+
+signoff-own-r13: r13-src
+	$(MAKE) --no-print-directory check-own $(R13_CHECK_SETTINGS)
+
+# Release 1.3 alone, from its layouts to its own checks
+R13_SIGNOFF_STEPS := r13-all-layout signoff-slice-r13 signoff-engine-r13 flat-timing-r13 signoff-own-r13
+
+signoff-r13:
+	@passed=0; failed=""; \
+	for step in $(R13_SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-r13: failed steps:$$failed"; fi; \
+	echo "signoff-r13: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+.PHONY: r13-src r13-all-layout signoff-slice-r13 signoff-engine-r13 flat-timing-r13 signoff-own-r13 signoff-r13
