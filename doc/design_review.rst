@@ -311,3 +311,148 @@ the long new wires.
      - low
      - None needed in the RTL.
      - Bench run ``path_timeout`` (a read in each cycle after the fall, with and without a run in progress)
+
+Release 1.3 change
+==================
+
+Release 1.3 takes a fifth off the standard-cell power of the sustained workload as a drop-in for release 1.2.
+Synthesis turns conditional loads into clock gates, an RTL patch adds load enables where the data logic already holds,
+and the tree, hold repair and a recovery step after routing are built for power. The change was reviewed before the
+first RTL patch landed, from the requirements, the change request, the plan and the patch as far as it was drafted
+(ring rows, histogram data registers, and at the top the counters and BIST controller, which P10 then took out). The review synthesized the patched sources, timed
+the layouts of both levels built from them, and ran the bench's eleven tests in the simulator on the patched sources
+and on variants with one enable held closed. P5 to P9 were known from the review of the change request, and the review
+gave them their cases.
+
+Cases that showed none include every register with a synchronous reset or clear behind a gate (ring heads and rows,
+the sequencer's address, element and bus registers, the histogram's clear count, the quantile's running total and
+table, and the patch's counters and BIST controller), whose enables all hold the reset or clear term. The gated expiry
+output registers are clocked among the slice's other port registers (211.7 to 214.6 ps against 204.9 to 219.7 ps at
+SS, 108.3 to 109.6 ps against 110.7 to 118.6 ps at FF), and ``make check-port-skew`` gives 30.4 ps at SS and 19.4 ps
+at FF on the layouts of the patched sources. Every gating check of the slice's 561 gates is met on the routed slice
+with its parasitics (worst 73.0 ps of setup at SS, 85.9 ps of hold at FF). BIST is untouched by the gates: the
+collars' registers are single bits with no gate, the sequencer's gates hold its reset, both clocks of every macro come
+from the tree through buffers alone, and the tests ``bist`` and ``bist_faults`` pass. The spare flops hang on ungated
+branches, and each slice's part of a chain holds 370 or 371 flops. Held closed, the ring row's clear and mark terms,
+the histogram's E and F history registers and the BIST controller's settle term each fail at least one test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Synthesis of the patched top puts in no clock gate. Its 9 gates are the instantiated ones, so the new enables
+       of the counters and the BIST controller become multiplexers and save nothing. The cause is the top's
+       constraints: the crossing bounds name every ``clk`` register as the start of an exception (``-from
+       $core_registers -to $apb_registers``), and synthesis keeps the multiplexer of any enable on a path with an
+       exception. With the same bounds written from the clock (``-from [get_clocks clk] -to $apb_registers`` and
+       back), a trial synthesis of the patched top gave 276 gates on 1,605 of its 2,748 flops.
+     - high
+     - Release 1.3 writes the crossing bounds by clock, in a constraint file of its own, so that releases 1.0 to 1.2
+       rebuild as before. The top's port registers that then sit behind gates (the distributor's broadcast registers)
+       are held to the same skew targets as the slice's.
+     - Sign-off power and slack of ``rto_engine-r13``; ``make check-port-skew``
+   * - P2
+     - The plan gates the slices' landing registers next, but the only write pulse that reaches a slice is
+       ``hist_clear``, and a core reset does not raise it. With HIST_SHIFT written to 6 and the core then reset, the
+       top's register returns to 8 while ``hist_clear`` stays low, so an enable built on ``hist_clear`` keeps 6 in
+       ``hist_shift_in``. Samples are then binned and timeouts scaled with a shift of 6 while HIST_SHIFT reads 8.
+       QUANTILE, MARGIN, TIMEOUT_DEFAULT, MIN_SAMPLES, PATH_SELECT and CTRL have no pulse at a slice at all. No bench
+       run writes HIST_SHIFT before a core reset.
+     - medium
+     - The landing registers stay as in release 1.2, with no enable. A later enable there must hold the slice's
+       registered reset, during which the buses already carry the top's reset values.
+     - ``make prove-r13-units`` proves the changed units (ring and histogram) equal to release 1.2, so an unchanged
+       landing register is outside the patch
+   * - P3
+     - The plan states the gating check as the enable arriving before the clock falls at the gate. The kit's ``ICGx1``
+       closes its latch on the rising edge, and its enable has setup and hold arcs to that edge (82 ps of setup at
+       SS). Against the fall, the row enable of path 17 in the routed slice (from ``time_current`` through the age
+       compare) arrives at 928 ps, 296 ps after the gate's clock falls at 632 ps, and would be judged failing. Against
+       the rise it is met by 96.7 ps.
+     - low
+     - The specification states the check as setup and hold of the enable to the rising edge at the gate's clock pin,
+       which comes about 85 ps ahead of the registers behind it.
+     - Sign-off slack of ``rto_slice-r13`` and ``rto_engine-r13`` (gating checks at SS and FF)
+   * - P4
+     - The plan says a ring row holds unless a send write, an ACK clear or a scan expiry names the path, or reset or
+       ``state_clear``. The scanner's mark (``scan_mark``, while the expiry queue is full) also sets the row's pending
+       bit. An enable built from that sentence loses the mark, and bench run ``limits`` then fails. The patch holds
+       ``scan_mark``.
+     - low
+     - The specification words the rule with the mark: a row loads on a send write, an ACK compare, an expiry or a
+       mark of its path, and on reset or ``state_clear``.
+     - Bench run ``limits``; ``make prove-r13-units``
+   * - P5
+     - The goals leave the top 153.9 mW less 8 x 18.7 mW, which is 4.3 mW and more than the 4.06 mW that its cells
+       draw in release 1.2 (166.86 mW less 162.79 mW of slices, sign-off of ``rto_engine-eco2``). Each slice must shed
+       1.65 of its 7.52 mW of cells (22%) and the top nothing. The first layout with gates took a slice from 20.35 mW
+       to about 19.2 mW (sequential power down 1.74 mW, tree up 0.5 mW, sign-off power of the first gated slice layout,
+       runs/power_1_3.rst), 0.5 mW over its goal.
+       The slice's goal cites a Power section that the specification does not have, and a slice's macros count 12.83
+       mW in its power, not 12.8 mW.
+     - medium
+     - The specification gets a Power section that derives the split once, each level shedding the same share of its
+       own cells (51.3 of 64.25 mW in all). With P1 fixed that is about 18.8 mW a slice and 3.2 mW for the top's
+       cells. Both configurations cite it.
+     - Sign-off power (goal ``power_mw``) of ``rto_slice-r13`` and ``rto_engine-r13``
+   * - P6
+     - Two enables of the patch, each held closed, pass all eleven tests of the bench in the simulator: the
+       histogram's background history (``bg_e_word`` and ``bg_e_data``, enable ``|bg_d_hot``) and the start term of
+       the BIST controller's ``status_load``. The first serves a sample read two edges after a halving write of the
+       same word, which no test reaches (``sp_b_select[5]`` was never set). The second makes the first BIST run after
+       a core reset take 2,967 cycles instead of 2,966. Both change outputs, so no proof replaces them, and each costs
+       a mutant when drawn (14 of 20 needed in control, 19 caught in release 1.2). A held-open enable is replaced only
+       if the sign-off's proof ends within about a minute on the whole engine, which release 1.2's histogram macro
+       read enable held at 1 did not.
+     - medium
+     - The BIST controller stays as in release 1.2 (P10 takes the top's part of the patch out). ``bg_e`` keeps its
+       gate: the bench is locked for release 1.3, so a mutant drawn on that enable would be a survivor, listed with
+       the reason above. Every other new enable fails at least one of the eleven tests when held closed.
+     - Sign-off mutants of ``rto_engine-r13``; ``make prove-r13-units`` for a held-open enable
+   * - P7
+     - At commit 7d03312, ``make ci`` places and proves release 1.0 and draws mutants of its engine, and neither the
+       patch nor the gated synthesis of release 1.3 is in any step. A patch whose row enable had lost its
+       ``scan_mark`` term (P4) would land with CI passing.
+     - medium
+     - CI runs the 1.3 flow through global placement, proves the placed 1.3 slice equal to its RTL, runs the lock,
+       design, bench, coverage and mutant checks of the 1.3 configurations and the early sign-off on their placements,
+       and keeps release 1.2's lock, design and bench checks.
+     - ``make ci``
+   * - P8
+     - Judged at synthesis, the gates took 1.74 mW off a slice's sequential power. After the tree only about 1.24 mW
+       was left, since every gate got a root buffer of its own (tree up 0.5 mW) and hold buffers went from 693 to
+       1,386 (the same layout). In the layouts of the patched sources they are 1,272 in the slice and 1,478 at
+       the top (593 in release 1.2), where the slices' deeper tree (about 215 ps at SS against 136 ps) moves the top's
+       port registers to 390 to 426 ps.
+     - medium
+     - RTL enables and gating are judged after the tree, the tree and hold after hold repair, and recovery on the
+       routed layout. Each is confirmed by the sign-off's power on the routed layout, and the run records give the
+       figures of each stage.
+     - Sign-off power of ``rto_slice-r13`` and ``rto_engine-r13`` (``power_mw``, ``clock_power_mw``,
+       ``sequential_power_mw``); ``make check-port-skew``
+   * - P9
+     - The power targets are sign-off goals, so a slice at 19.2 mW and an engine near 158 mW (the first layout, with
+       the top at 4.06 mW) fail ``rto_slice-r13`` and ``rto_engine-r13`` outright, and the plan does not say what the
+       release does then.
+     - medium
+     - A power goal that three well-founded attempts miss stands in ``signoff/pending`` with its best figure and
+       cause, and no bar is relaxed. The release goes on from the best routed database once every drop-in check passes
+       (pins, outline, register map, latencies of 6 and 5 cycles, timing), and the README says that release 1.3 is not
+       signed off.
+     - Sign-off goals of ``rto_slice-r13`` and ``rto_engine-r13``; ``signoff/pending``
+   * - P10
+     - The top's part of the patch (enables on the event counters, telemetry maxima and BIST controller) gets no gate
+       from synthesis. Each enable holds the core reset, which reaches those registers through the test-mode bypass
+       (``core_rst_n = test_mode ? rst_n : core_reset_flop_n``), and synthesis keeps a multiplexer for every such
+       enable. With that bypass cut in a trial copy, 184 flops of the register file and 76 of the BIST controller got
+       gates. The patch then changes the top's RTL for no power and adds places for mutants.
+     - medium
+     - Release 1.3 leaves the top's RTL as in release 1.2. The top gains gates from its constraints alone (P1): the
+       distributor's holding registers, 172 flops.
+     - Synthesis summary of release 1.3 (``build/synth13/rto_engine``); sign-off power of ``rto_engine-r13``
