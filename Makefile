@@ -305,6 +305,7 @@ include mk/bench_eco2.mk
 
 # Release 1.3: power recovery on a new layout of both levels
 include mk/r13.mk
+include mk/r13_proofs.mk
 
 FORCE:
 
