@@ -60,7 +60,12 @@ if {$level eq "rto_engine"} {
     set_reset_inputs rst_n
     read_rtl -top rto_slice $sources
 }
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+# Release 1.3's top reads constraints of its own (SYNTH_SDC)
+set constraints constraints/$level.func.sdc
+if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
+    set constraints $::env(SYNTH_SDC)
+}
+read_sdc -read_dir /opt/signoff $constraints
 
 synthesize -effort medium -stages $out/stages
 

@@ -45,10 +45,10 @@ $(SYNTH_DIR)/rto_slice/synth.v: tools/synth.tcl designs/rto_slice.json $(SLICE_F
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 $(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_FILES) constraints/rto_engine.sdc \
-                                 constraints/rto_engine.func.sdc $(MACRO_LIBS)
+                                 $(call level_sdc,rto_engine) $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(SYNTH_GATING) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_GATING) SYNTH_SDC=$(call level_sdc,rto_engine) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 synth-slice: $(SYNTH_DIR)/rto_slice/synth.v
