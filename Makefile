@@ -28,6 +28,16 @@ ifeq ($(RELEASE),1.3)
 FLOW_COMMON += flow/r13.cfg.tcl
 endif
 
+# Function-mode constraints of each level; the flow reads the other modes beside them
+SDC_NAME_rto_slice := rto_slice
+ifeq ($(RELEASE),1.3)
+SDC_NAME_rto_engine := rto_engine_r13
+else
+SDC_NAME_rto_engine := rto_engine
+endif
+level_sdc = constraints/$(SDC_NAME_$(1)).func.sdc
+$(SYNTH_DIR)/rto_engine/synth.v: $(call level_sdc,rto_engine)
+
 # Stage inputs
 # A stage reruns when the digest of its inputs changes, and the digest file is only rewritten when it does, so
 # touching a file without changing it, or rerunning an earlier stage to the same result, reruns nothing.
@@ -42,31 +52,31 @@ $(PNR_DIR)/$(1)/1_floorplan.digest: flow/floorplan.tcl flow/floorplan_$(1).tcl f
 $(PNR_DIR)/$(1)/2_scan_swap.digest: flow/scan_swap.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(PNR_DIR)/$(1)/1_floorplan.odb
 $(PNR_DIR)/$(1)/3_pdn.digest: flow/pdn.tcl flow/pdn_$(1).tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
     $(PNR_DIR)/$(1)/2_scan_swap.odb
-$(PNR_DIR)/$(1)/4_place.digest: flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
-    constraints/$(1).sdc constraints/$(1).func.sdc $(PNR_DIR)/$(1)/3_pdn.odb $(2)
+$(PNR_DIR)/$(1)/4_place.digest: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
+    constraints/$(1).sdc $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/3_pdn.odb $(2)
 $(PNR_DIR)/$(1)/5_cts.digest: flow/cts.tcl flow/clock_trunk.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
-    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/4_place.odb $(2)
+    $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/4_place.odb $(2)
 $(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
-    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/5_cts.odb $(2)
+    $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/5_cts.odb $(2)
 $(PNR_DIR)/$(1)/7_route.digest: flow/route.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
-    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/6_groute.odb $(2)
+    $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/6_groute.odb $(2)
 $(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
-    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/7_route.odb $(2)
+    $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/7_route.odb $(2)
 $(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
-    constraints/$(1).func.sdc $(PNR_DIR)/$(1)/8_eco.odb $(2)
+    $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/8_eco.odb $(2)
 endef
 $(eval $(call level_inputs,rto_slice,))
 $(eval $(call level_inputs,rto_engine,$(SLICE_VIEWS)))
 $(SLICE_DIR)/views.digest: flow/abstract.tcl flow/rto_slice.cfg.tcl $(FLOW_COMMON) constraints/rto_slice.sdc \
     constraints/rto_slice.views.sdc $(SLICE_DIR)/9_final.odb
 $(ENGINE_DIR)/views.digest: flow/abstract.tcl flow/rto_engine.cfg.tcl $(FLOW_COMMON) constraints/rto_engine.sdc \
-    constraints/rto_engine.views.sdc $(ENGINE_DIR)/9_final.odb $(SLICE_VIEWS)
+    constraints/$(SDC_NAME_rto_engine).views.sdc $(ENGINE_DIR)/9_final.odb $(SLICE_VIEWS)
 
 # One stage of one level, with its log and run time
 run_stage = \
 	start=$$(date +%s); \
 	$(4) FLOW_RELEASE=$(or $(RELEASE),1.0) DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
-	SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_DIR) \
+	SDC=$(call level_sdc,$(1)) SLICE_VIEWS=$(SLICE_DIR) \
 	$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }; \
 	echo "$(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/$(1)/times.txt
 
@@ -167,7 +177,7 @@ layout: slice-gds slice-views engine-gds
 # The bad case edits the placed slice before the check and must make it fail on each item that it breaks.
 CHECK_RUN = $(PNR_RUN) scripts/check_floorplan.tcl
 check_env = DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
-	SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(SLICE_DIR)
+	SDC=$(call level_sdc,$(1)) SLICE_VIEWS=$(SLICE_DIR)
 
 check-floorplan: $(SLICE_DIR)/4_place.odb $(ENGINE_DIR)/4_place.odb
 	$(call check_env,rto_slice) $(CHECK_RUN) > $(SLICE_DIR)/check_floorplan.log 2>&1 \
@@ -211,27 +221,37 @@ doc/images/rto_engine_routed.png: $(ENGINE_DIR)/9_final.odb $(SLICE_LEF) flow/im
 
 images: $(IMAGES)
 
+# Sign-off configurations of the release that the layout stages build
+ifeq ($(RELEASE),1.3)
+SLICE_CONFIG := signoff/rto_slice_r13.toml
+ENGINE_CONFIG := signoff/rto_engine_r13.toml
+else
+SLICE_CONFIG := signoff/rto_slice.toml
+ENGINE_CONFIG := signoff/rto_engine.toml
+endif
+
 # Early sign-off on the placed layouts
 early-slice: $(SLICE_DIR)/4_place.odb
-	signoff run signoff/rto_slice.toml --early $(SLICE_DIR)/4_place.def
+	signoff run $(SLICE_CONFIG) --early $(SLICE_DIR)/4_place.def
 
 early-engine: $(ENGINE_DIR)/4_place.odb
-	signoff run signoff/rto_engine.toml --early $(ENGINE_DIR)/4_place.def
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE_DIR)/4_place.def
 
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
-# Layout comes first, since the engine's configuration reads the slice's views. Of the engineering changes, only the
-# newest release's lock, design and bench checks run here, to keep within the time; make signoff runs them all.
-CI_STEPS := ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine ci-check bench-slice \
-    ci-signoff-engine-eco2
+# Layout comes first, since the engine's configuration reads the slice's views. CI checks the design under work,
+# release 1.3 (mk/r13.mk), and of the released designs only release 1.2's lock, design and bench checks, to keep
+# within the time; make signoff rebuilds and signs off them all.
+CI_STEPS := r13-ci-place r13-ci-equiv r13-ci-signoff-slice r13-ci-signoff-engine r13-ci-early-slice \
+    r13-ci-early-engine r13-ci-check r13-bench-slice ci-signoff-engine-eco2
 
 ci-signoff-slice:
-	signoff run signoff/rto_slice.toml --only lock,design,bench
+	signoff run $(SLICE_CONFIG) --only lock,design,bench
 
 # The engine's bench covers the slices where they stand, so its coverage and mutants take in the modules of both
 # levels. Coverage joined at the RTL freeze.
 ci-signoff-engine:
-	signoff run signoff/rto_engine.toml --only lock,design,bench,coverage,mutants -j 12
+	signoff run $(ENGINE_CONFIG) --only lock,design,bench,coverage,mutants -j 12
 
 ci-place: slice-place engine-place
 
@@ -260,9 +280,9 @@ ci:
 # Sign-off
 # Rebuilds both levels of release 1.0 to GDS, runs the sign-off command on the slice and then on the engine (whose
 # levels check reads the slice's report), flat timing across both levels, and the project's own checks on the final
-# layouts, and then the same for release 1.1 on the ECO layouts (mk/eco.mk) and release 1.2 on its top (mk/eco2.mk),
-# whose slice is release 1.1's. It runs outside CI, and each step runs
-# even when an earlier one failed.
+# layouts, and then the same for release 1.1 on the ECO layouts (mk/eco.mk), release 1.2 on its top (mk/eco2.mk),
+# whose slice is release 1.1's, and release 1.3 on its new layouts of both levels (mk/r13.mk). It runs outside CI, and
+# each step runs even when an earlier one failed.
 SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own \
     eco-layout signoff-slice-eco signoff-engine-eco flat-timing-eco signoff-own-eco \
     eco2-layout signoff-engine-eco2 flat-timing-eco2 signoff-own-eco2

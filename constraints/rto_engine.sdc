@@ -130,9 +130,20 @@ set_false_path -hold -from [get_ports $asynchronous]
 # held data within one core period of its qualifier.
 set core_registers [all_registers -clock clk]
 set apb_registers [all_registers -clock pclk]
-set_max_delay 1000 -ignore_clock_latency -from $core_registers -to $apb_registers
-set_max_delay 1000 -ignore_clock_latency -from $apb_registers -to $core_registers
+# From release 1.3 the core side is named by its clock in function and memory test modes. Named register by
+# register, every core register starts an exception, and synthesis then gates no core register's clock; by clock,
+# the same paths are bound. In shift scan_en is launched by clk too and reaches the pclk chain, which must keep its
+# 10 ns, so shift keeps the registers.
+if {[info exists rto_crossings_by_clock] && $rto_crossings_by_clock && $rto_mode in {func bist}} {
+    set core_start [get_clocks clk]
+    set core_end [get_clocks clk]
+} else {
+    set core_start $core_registers
+    set core_end $core_registers
+}
+set_max_delay 1000 -ignore_clock_latency -from $core_start -to $apb_registers
+set_max_delay 1000 -ignore_clock_latency -from $apb_registers -to $core_end
 # Unrelated clocks: hold between their registers has no meaning, the bound above stays
-set_false_path -hold -from $core_registers -to $apb_registers
+set_false_path -hold -from $core_start -to $apb_registers
 # Unrelated clocks: hold between their registers has no meaning, the bound above stays
-set_false_path -hold -from $apb_registers -to $core_registers
+set_false_path -hold -from $apb_registers -to $core_end

@@ -504,6 +504,53 @@ added where they are missing until every standard cell of the level has a comple
 Manhattan distance from the cell's centre to any cell of the group). ``make check-spares`` measures this on the final
 layout of each level.
 
+Power
+=====
+
+Power is judged as sign-off computes it: the bench run ``workload`` gives the activity of every pin of the final
+netlist, and the timer's power at TT adds the macros' fixed estimate of 2.0 mW per 128x64 and 1.2 mW per 64x64, 102.4
+mW for the 64 macros. Release 1.2 takes 166.9 mW, of which 64.5 mW is standard cells: 7.52 mW in each slice and 4.06
+mW at the top (runs/power_1_2.rst). In a slice, 6.6 of the 7.5 mW are clock: the flip-flops' clock pins (4.5 mW) and
+the tree (2.1 mW), although most flip-flops hold their value. A ring row, for example, changes about once in 3,000
+cycles, yet its 38 flops take the clock in every cycle.
+
+Release 1.3 takes a fifth off the standard cells, so the engine may draw at most 153.9 mW (51.5 mW of cells). The
+slice carries most of the cut, since the top's record path works in every cycle of the workload and half of the
+top's flops are gated already:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells, release 1.2
+     - Cells, release 1.3
+     - Sign-off goal ``power_mw``
+   * - ``rto_slice``
+     - 7.52 mW
+     - at most 5.87 mW (22% less)
+     - 18.7 mW (12.83 mW of macros)
+   * - ``rto_engine``, own cells
+     - 4.06 mW
+     - at most 3.6 mW (11% less)
+     - 153.2 mW (8 x 18.7 + 3.6)
+
+Clock gates. Synthesis turns every conditional load into an integrated clock gate (``ICGx1``) when four bits or more
+share its enable. The gate's test enable is ``scan_en``, as for the instantiated gates, so shift clocks every flop.
+An enable holds the reset or clear of its registers, so the gate is open while either is asserted. The gate's latch
+closes on the rising edge, so its enable has setup and hold to the rising edge at the gate's clock pin, about 85 ps
+ahead of the registers behind it. At the top, the crossing bounds between ``clk`` and ``pclk`` name the core side by its
+clock in function and memory test modes, since an exception that starts at a register keeps synthesis from gating it.
+
+Load enables. A ring row (valid bits, head and pending mark of one local path) loads on a send write, an ACK compare,
+an expiry or a mark of its path, and on reset or ``state_clear``. In every other cycle its next value equals its
+present one, so the enable removes only loads that change nothing. The histogram's sample registers load when the
+stage before them holds a sample, and its background registers while a background read or its data is in flight.
+The head scanner and the top's registers load as in release 1.2: the scanner carries a new path in every cycle, and
+the top's enables that hold the core reset would keep their multiplexers behind the test-mode reset bypass.
+
+Tree. Each gate's branch gets a root buffer of its own, and most gates drive a handful of flops, so the branch roots
+are ``BUFx4`` rather than the ``BUFx12f`` of release 1.2.
+
 Floorplan
 =========
 

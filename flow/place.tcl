@@ -10,6 +10,12 @@ set_dont_use $cfg(dont_use)
 global_placement -timing_driven -routability_driven -density $cfg(density) \
   -routability_target_rc_metric $cfg(routability_target) -random_seed 1
 
+# Spare groups ahead of the stitch, so that their flops join the chains
+if {[info exists cfg(spares_at_place)] && $cfg(spares_at_place)} {
+  source [file dirname [info script]]/spares.tcl
+  spares_place [ord::get_db_block] $design
+}
+
 source [file dirname [info script]]/scan_stitch.tcl
 
 # A buffer at every port. buffer_ports passes over inputs that case analysis holds, so those get theirs here.

@@ -4,3 +4,16 @@
 if {$design eq "rto_slice"} {
   set cfg(core_size) {116.532 88.830}
 }
+
+# Clock tree
+# Every clock gate's net gets a root buffer of its own, and most gates drive a handful of flops, so a small root
+# buffer serves them. The level's own root at its clock pin starts with it too.
+set cfg(clock_root_buffer) BUFx4_ASAP7_75t_SL
+
+# Spare groups at placement, both levels
+set cfg(spares_at_place) 1
+
+# The top's constraints name the clock crossings by clock (constraints of release 1.3)
+if {$design eq "rto_engine"} {
+  set cfg(views_sdc) constraints/rto_engine_r13.views.sdc
+}

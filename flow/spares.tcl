@@ -1,4 +1,4 @@
-# Spare cell groups, added to a placed and routed level
+# Spare cell groups, added to a routed level or at placement
 
 # One group: kind in the cell names, master, count
 set spare_mix {
@@ -114,6 +114,10 @@ proc spare_module_targets {block points modules keepouts} {
 }
 
 # Free row area in each bin, um2, once fill is out
+# The routed levels count blocks and macros against the rows beside them. At placement they are left out, because
+# the rows stop at their halos, and a channel bin that takes a slice's area never has room for a group.
+set spare_count_blocks 1
+
 proc spare_free_area {block} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set bin [expr {round($::spare_bin * $dbu)}]
@@ -122,7 +126,9 @@ proc spare_free_area {block} {
     spare_add_area free [$row getBBox] $bin [expr {1.0 / $dbu / $dbu}]
   }
   foreach inst [$block getInsts] {
-    spare_add_area free [$inst getBBox] $bin [expr {-1.0 / $dbu / $dbu}]
+    if {$::spare_count_blocks || ![[$inst getMaster] isBlock]} {
+      spare_add_area free [$inst getBBox] $bin [expr {-1.0 / $dbu / $dbu}]
+    }
   }
   return $free
 }
@@ -624,4 +630,146 @@ proc spares_add {block modules} {
   puts [format "spares: %d groups, %d cells, worst distance %.1f um" $groups [llength $added] $worst]
   puts "spares: worst served cell [$worst_inst getName]"
   return $touched
+}
+
+# Points along the rows, a bin apart
+# Repair, the tree and the hold buffers add cells after the groups are placed, wherever a row has room (at the top
+# along the spine), so the cover is planned for every row as well as for the cells placed so far.
+proc spare_row_points {block} {
+  set step [expr {round($::spare_bin * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set points {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set first [expr {[$box xMin] + min($step, [$box xMax] - [$box xMin]) / 2}]
+    for {set x $first} {$x < [$box xMax]} {incr x $step} {
+      lappend points [list $x $y ""]
+    }
+  }
+  return $points
+}
+
+# Groups at placement
+# From release 1.3 the groups go in after global placement and ahead of the scan stitch, so the group's flop is a
+# scan flop that the stitch puts on a chain like any other, and the tree builder takes it from the clock port's net.
+# The modules with a group beside them are those of the release 1.1 ECO.
+set spare_modules {
+  rto_slice {u_ring u_head_scanner u_quantile}
+  rto_engine {u_regs/u_reg_file u_merge u_distributor}
+}
+
+proc spares_place {block design} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+  # The scan flop takes the plain flop's place in the mix
+  set mix {}
+  foreach {kind master count} $::spare_mix {
+    if {$kind eq "DFF"} {
+      lassign {SDFF SDFHx1_ASAP7_75t_R} kind master
+    }
+    lappend mix $kind $master $count
+  }
+  set ::spare_mix $mix
+  set ::spare_count_blocks 0
+
+  # Global placement leaves a few cells over the blocks and macros, where no row is, and the legalizer moves them
+  # to the rows around, which the row points stand for
+  set blocks {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set cells {}
+  foreach point [spare_served_points $block] {
+    if {![spare_inside {*}[lrange $point 0 1] $blocks]} {
+      lappend cells $point
+    }
+  }
+
+  # Groups, legalized among the cells as global placement left them, in rounds until every cell and row point has
+  # one within reach
+  set bin [expr {round($::spare_bin * $dbu)}]
+  set points [concat $cells [spare_row_points $block]]
+  set keepouts [spare_keepouts $block]
+  set targets [spare_module_targets $block $cells [dict get $::spare_modules $design] $keepouts]
+  set targets [concat $targets [spare_cover_targets $block $points $points $keepouts $targets]]
+  set tried {}
+  set group 0
+  set added {}
+  for {set round 1} {[llength $targets] > 0} {incr round} {
+    if {$round > $::spare_rounds} {
+      error "spares: cells or row points still out of reach after $::spare_rounds rounds"
+    }
+    set insts {}
+    set members [dict create]
+    foreach target $targets {
+      lassign $target x y
+      lappend tried "[expr {$x / $bin}],[expr {$y / $bin}]"
+      dict set members $group [spare_create $block $group $x $y]
+      set insts [concat $insts [dict get $members $group]]
+      puts [format "spare group %d: target (%.1f, %.1f) um%s" $group [expr {$x / double($dbu)}] \
+        [expr {$y / double($dbu)}] [expr {[spare_inside $x $y $keepouts] ? ", in a soft blockage" : ""}]]
+      incr group
+    }
+    spare_legalize $block $insts $targets
+    set added [concat $added $insts]
+    foreach target $targets {number group_insts} $members {
+      lassign $target x y
+      set spread 0
+      foreach inst $group_insts {
+        lassign [spare_centre $inst] cx cy
+        set spread [expr {max($spread, abs($cx - $x) + abs($cy - $y))}]
+      }
+      puts [format "spare group %d: cells within %.1f um of the target" $number [expr {$spread / double($dbu)}]]
+    }
+
+    set uncovered [lindex [spare_coverage $block $points] 3]
+    set targets {}
+    if {[llength $uncovered] > 0} {
+      puts "spares: round $round leaves [llength $uncovered] cells or row points out of reach"
+      set targets [spare_cover_targets $block $points $uncovered $keepouts {} $tried]
+    }
+  }
+
+  # Every spare keeps the site it has now. Left free, the later steps of the stage drew flops up to 36 um from their
+  # groups towards chain neighbours far away, and sized up flops whose chain wire was long. Repair leaves the size
+  # of a fixed cell as it is.
+  foreach inst $added {
+    $inst setPlacementStatus FIRM
+  }
+
+  # Scan flop pins: D stays on the low tie, SI is left for the stitch
+  set clock_port [lindex $::cfg(scan_clock_chains) 0]
+  set clock [[$block findBTerm $clock_port] getNet]
+  set scan_enable [$block findNet scan_en]
+  if {$clock eq "NULL" || $scan_enable eq "NULL"} {
+    error "spares: no net on the $clock_port port or no scan_en net"
+  }
+  set flops 0
+  foreach inst $added {
+    if {![string match *_SDFF_* [$inst getName]]} {
+      continue
+    }
+    [$inst findITerm SI] disconnect
+    [$inst findITerm SE] disconnect
+    [$inst findITerm SE] connect $scan_enable
+    [$inst findITerm CLK] connect $clock
+    incr flops
+  }
+  global_connect
+
+  # Repair would size or remove the unloaded cells. The flops go without dont_touch, since the stitch and the tree
+  # builder connect their pins, which a dont_touch instance refuses.
+  foreach inst $added {
+    if {![string match *_SDFF_* [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+
+  lassign [spare_coverage $block $cells] groups worst worst_inst
+  puts [format "spares: %d groups, %d cells, %d scan flops on %s, worst distance %.1f um" $groups \
+    [llength $added] $flops $clock_port $worst]
+  puts "spares: worst served cell [$worst_inst getName]"
 }

@@ -30,7 +30,8 @@ r13-%: r13-src
 # The sign-off command on the slice and then on the top (whose levels check reads the slice's report), flat timing
 # across both levels, and the project's own checks on the final layouts.
 R13_CHECK_SETTINGS = RELEASE=1.3 CHECK_STAGE=9_final CHECKS_DIR=build/checks13 \
-    IR_SPLIT_REPORTS="build/signoff/rto_slice-r13/report.json build/signoff/rto_engine-r13/report.json"
+    IR_SPLIT_REPORTS="build/signoff/rto_slice-r13/report.json build/signoff/rto_engine-r13/report.json" \
+    OWN_CHECKS="$(OWN_CHECKS) check-spares-r13 check-spares-r13-bad"
 
 r13-all-layout: r13-src
 	$(MAKE) --no-print-directory RELEASE=1.3 layout engine-gds
@@ -50,6 +51,7 @@ signoff-own-r13: r13-src
 
 # Release 1.3 alone, from its layouts to its own checks
 R13_SIGNOFF_STEPS := r13-all-layout signoff-slice-r13 signoff-engine-r13 flat-timing-r13 signoff-own-r13
+SIGNOFF_STEPS += $(R13_SIGNOFF_STEPS)
 
 signoff-r13:
 	@passed=0; failed=""; \

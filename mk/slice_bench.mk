@@ -1,6 +1,6 @@
 # Slice bench: the long-time cases at the slice's ports, its runs on bad expectations, and the survivors' checks
 
-SLICE_BENCH_DIR := build/slice_bench
+SLICE_BENCH_DIR := build/slice_bench$(if $(filter 1.3,$(RELEASE)),13)
 SLICE_BENCH_BIN := $(SLICE_BENCH_DIR)/obj/Vrto_slice_tb
 SLICE_BENCH_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SLICE_BENCH_MODELS := rtl/models/fakeregfile_128x64.v rtl/models/fakeregfile_64x64.v

@@ -26,4 +26,27 @@ check-spares-bad:
 	@$(call expect_failure,$(SPARE_CHECK) $(SPARES_BAD_DIR)/no_such_layout.def,No such file)
 	@echo "check-spares-bad: every bad case failed as expected"
 
-.PHONY: check-spares check-spares-bad
+# Release 1.3: groups placed with the layout, each with a scan flop on a chain
+SPARE_R13_LEFS = $(KIT_LEFS) $(R13_SLICE_DIR)/rto_slice.lef
+SPARE_R13_CHECK = python3 scripts/checks/spares.py $(addprefix --lef ,$(SPARE_R13_LEFS))
+
+check-spares-r13:
+	$(MAKE) --no-print-directory check-spares SPARE_SLICE_DEF=$(R13_SLICE_DIR)/9_final.def \
+	    SPARE_ENGINE_DEF=$(R13_ENGINE_DIR)/9_final.def SPARE_LEFS="$(SPARE_R13_LEFS)"
+
+# Bad copies of the 1.3 slice's final DEF for the rules of the scan flop
+SPARES_R13_BAD_DIR ?= $(R13_SLICE_DIR)/spares_bad
+SPARES_R13_BAD_CASES := scan_enable_tied off_chain gated_clock
+
+check-spares-r13-bad:
+	test -f $(R13_SLICE_DIR)/9_final.def || { echo "check-spares-r13-bad: FAIL, no slice DEF $(R13_SLICE_DIR)/9_final.def"; exit 1; }
+	mkdir -p $(SPARES_R13_BAD_DIR)
+	for case in $(SPARES_R13_BAD_CASES); do \
+	    python3 tests/cases/spares_bad.py $(R13_SLICE_DIR)/9_final.def $$case $(SPARES_R13_BAD_DIR)/$$case.def || exit 1; \
+	done
+	@$(call expect_failure,$(SPARE_R13_CHECK) $(SPARES_R13_BAD_DIR)/scan_enable_tied.def,spare_1_SDFF_0/SE is on spare_1_tielo$(comma) which scan_en does not drive)
+	@$(call expect_failure,$(SPARE_R13_CHECK) $(SPARES_R13_BAD_DIR)/off_chain.def,spare_2_SDFF_0/SI is not reached from a scan_in port)
+	@$(call expect_failure,$(SPARE_R13_CHECK) $(SPARES_R13_BAD_DIR)/gated_clock.def,spare_3_SDFF_0/CLK is behind clock gate)
+	@echo "check-spares-r13-bad: every bad case failed as expected"
+
+.PHONY: check-spares check-spares-bad check-spares-r13 check-spares-r13-bad

@@ -11,15 +11,15 @@ gds = "build/pnr13/rto_engine/rto_engine.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/rto_engine.func.sdc"]
+sdc = ["constraints/rto_engine_r13.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rto_engine.shift.sdc"]
+sdc = ["constraints/rto_engine_r13.shift.sdc"]
 
 [[mode]]
 name = "bist"
-sdc = ["constraints/rto_engine.bist.sdc"]
+sdc = ["constraints/rto_engine_r13.bist.sdc"]
 
 # Slices, from their own final layout: one timing view per corner, each written in a session of its own
 [[macro]]
@@ -114,7 +114,8 @@ start = "build/pnr/rto_engine_eco2/9_final.def"
 keep = ["pins", "outline"]
 reason = "a new implementation of every layer of both levels with the function of release 1.2"
 
-# Both latency bounds as in release 1.2, and the power target of release 1.3 (specification, Power)
+# Both latency bounds as in release 1.2, and the power of eight slices at their goal with the top's share of the
+# target (specification, Power)
 [[goal]]
 figure = "bench_ack_clear_cycles"
 max = 6
@@ -125,4 +126,4 @@ max = 5
 
 [[goal]]
 figure = "power_mw"
-max = 153.9
+max = 153.2

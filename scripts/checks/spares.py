@@ -19,6 +19,10 @@ MIX = {
     "TIELO": ("TIELOx1_ASAP7_75t_R", 1),
     "TIEHI": ("TIEHIx1_ASAP7_75t_R", 1),
 }
+# From release 1.3 a group holds a scan flop on a chain in place of the plain flop
+SCAN_MIX = {("SDFF" if kind == "DFF" else kind): (("SDFHx1_ASAP7_75t_R", 1) if kind == "DFF" else entry)
+            for kind, entry in MIX.items()}
+SCAN_PINS = ("SE", "SI", "QN")
 NOT_SERVED = {"SPACER", "WELLTAP", "TIELOW", "TIEHIGH"}
 SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Z0-9]+)_(\d+)$")
 SHOWN = 10
@@ -148,19 +152,20 @@ def check_level(path, masters, used=None):
     complete = {}
     in_use = {}
     for group, members in sorted(groups.items()):
+        mix = SCAN_MIX if any(kind == "SDFF" for kind, name in members) else MIX
         counts = {}
         for kind, name in members:
-            if kind not in MIX:
+            if kind not in mix:
                 faults.append(f"group {group}: {name} is no kind of the mix")
-            elif cells[name]["master"] != MIX[kind][0]:
-                faults.append(f"group {group}: {name} is a {cells[name]['master']}, not a {MIX[kind][0]}")
+            elif cells[name]["master"] != mix[kind][0]:
+                faults.append(f"group {group}: {name} is a {cells[name]['master']}, not a {mix[kind][0]}")
             else:
                 counts[kind] = counts.get(kind, 0) + 1
-        short = [f"{kind} {counts.get(kind, 0)} of {count}" for kind, (master, count) in MIX.items()
+        short = [f"{kind} {counts.get(kind, 0)} of {count}" for kind, (master, count) in mix.items()
                  if counts.get(kind, 0) != count]
         if short:
             faults.append(f"group {group} incomplete: {', '.join(short)}")
-        elif len(members) == sum(count for master, count in MIX.values()):
+        elif len(members) == sum(count for master, count in mix.values()):
             taken = sorted(name for kind, name in members if name in listed)
             if taken:
                 in_use[group] = taken
@@ -205,17 +210,113 @@ def check_level(path, masters, used=None):
         return [(instance, pin) for instance, pin in nets[net]["pins"]
                 if instance != name and pin_role(instance, pin, net) in (wanted, "INOUT")]
 
-    # A spare that is wired into the logic, whether listed or not
+    # A spare that is wired into the logic, whether listed or not. The chain and scan_en reach a scan flop anyway.
     def wired(name, kind, pins, tie_net):
         for pin, (pin_direction, use) in pins.items():
             net = pin_net.get((name, pin))
-            if net is None or use in ("POWER", "GROUND", "CLOCK"):
+            if net is None or use in ("POWER", "GROUND", "CLOCK") or (kind == "SDFF" and pin in SCAN_PINS):
                 continue
             if pin_direction == "OUTPUT" and kind != "TIELO" and len(nets[net]["pins"]) > 1:
                 return True
             if pin_direction != "OUTPUT" and net != tie_net:
                 return True
         return False
+
+    def master_of(instance):
+        return cells[instance]["master"] if instance in cells else ""
+
+    def is_buffer(instance):
+        return re.match(r"(BUF|HB|INV|CKINV)", master_of(instance)) is not None
+
+    def is_block(instance):
+        return instance in cells and masters[master_of(instance)]["class"] == "BLOCK"
+
+    # The cell output that drives a net, or the port on it where no cell drives it
+    def driver(net):
+        port_pins = []
+        for instance, pin in nets[net]["pins"]:
+            if instance == "PIN":
+                port_pins.append((instance, pin))
+            elif instance in cells and masters[master_of(instance)]["pins"].get(pin, ("", ""))[0] == "OUTPUT":
+                return instance, pin
+        return port_pins[0] if port_pins else (None, None)
+
+    # Back from a pin through buffers and inverters: the port reached and the inversions on the way, or the cell
+    # pin that stopped the walk
+    def source(instance, pin, through_gates=False):
+        inversions = 0
+        for step in range(64):
+            net = pin_net.get((instance, pin))
+            if net is None:
+                return None, f"{instance}/{pin} unconnected", inversions
+            instance, pin = driver(net)
+            if instance is None:
+                return None, f"net {net} undriven", inversions
+            if instance == "PIN":
+                return pin, None, inversions
+            if is_buffer(instance):
+                inversions += "INV" in master_of(instance)
+                pin = "A"
+            elif through_gates and master_of(instance).startswith("ICG"):
+                return None, f"clock gate {instance}", inversions
+            else:
+                return None, f"{instance}/{pin} ({master_of(instance)})", inversions
+        return None, "a path of 64 cells", inversions
+
+    # Chain walks: back from SI to a scan_in port and on from QN to a scan_out port, through buffers, inverters,
+    # scan flops and the chain pins of a hardened block
+    def chain_start(flop):
+        instance, pin = flop, "SI"
+        for step in range(200000):
+            net = pin_net.get((instance, pin))
+            if net is None:
+                return None
+            instance, pin = driver(net)
+            if instance == "PIN":
+                return pin if pin.startswith("scan_in") else None
+            if is_buffer(instance):
+                pin = "A"
+            elif master_of(instance).startswith("SDF") and pin == "QN":
+                pin = "SI"
+            elif is_block(instance) and pin.startswith("scan_out"):
+                pin = "scan_in" + pin[len("scan_out"):]
+            else:
+                return None
+        return None
+
+    def chain_end(flop):
+        pending = [pin_net.get((flop, "QN"))]
+        seen = set()
+        while pending and len(seen) < 200000:
+            net = pending.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for instance, pin in nets[net]["pins"]:
+                if instance == "PIN" and pin.startswith("scan_out"):
+                    return pin
+                if is_buffer(instance) and pin == "A":
+                    pending += [pin_net.get((instance, "Y"))]
+                elif master_of(instance).startswith("SDF") and pin == "SI" and instance != flop:
+                    pending += [pin_net.get((instance, "QN"))]
+                elif is_block(instance) and pin.startswith("scan_in"):
+                    pending += [pin_net.get((instance, "scan_out" + pin[len("scan_in"):]))]
+        return None
+
+    # A scan spare: SE from scan_en, on a chain, and clocked from a port without a clock gate
+    def scan_faults(name):
+        found = []
+        port, stop, inversions = source(name, "SE")
+        if port != "scan_en" or inversions % 2:
+            found.append(f"{name}/SE is on {pin_net.get((name, 'SE'))}, which scan_en does not drive")
+        if chain_start(name) is None:
+            found.append(f"{name}/SI is not reached from a scan_in port")
+        if chain_end(name) is None:
+            found.append(f"{name}/QN reaches no scan_out port")
+        port, stop, inversions = source(name, "CLK", through_gates=True)
+        if port is None:
+            found.append(f"{name}/CLK is behind {stop}, not on a clock port's ungated tree")
+        return found
 
     # Ties, open outputs and the flop's clock
     for group, members in sorted(groups.items()):
@@ -247,9 +348,11 @@ def check_level(path, masters, used=None):
             if used is not None and wired(name, kind, pins, tie_net):
                 faults.append(f"{name} is in use and not listed")
 
+            if kind == "SDFF":
+                faults += scan_faults(name)
             for pin, (direction, use) in sorted(pins.items()):
                 net = pin_net.get((name, pin))
-                if use in ("POWER", "GROUND"):
+                if use in ("POWER", "GROUND") or (kind == "SDFF" and pin in SCAN_PINS):
                     continue
                 if direction == "OUTPUT":
                     if kind == "TIELO":
@@ -258,8 +361,12 @@ def check_level(path, masters, used=None):
                     elif net is not None and len(nets[net]["pins"]) > 1:
                         faults.append(f"{name}/{pin} is connected (net {net})")
                 elif use == "CLOCK":
+                    # The tree builder balances a scan spare like any sink and may give a lone one a leaf of its
+                    # own, so only its path to the clock port is held
                     if net is None or nets[net]["use"] != "CLOCK":
                         faults.append(f"{name}/{pin} is not on a clock net")
+                    elif kind == "SDFF":
+                        continue
                     elif not register_leaf(net, name) and not register_leaf(buffered_from(net), name):
                         faults.append(f"{name}/{pin} is on {net}, which is no leaf of the register tree and no "
                                       "buffer on one")
@@ -305,8 +412,10 @@ def check_level(path, masters, used=None):
                       f"first {', '.join(f'{name} {distance:.1f} um' for distance, name in out_of_reach[:3])}")
 
     spare_cells = sum(len(members) for members in groups.values())
-    summary = (f"{len(groups)} groups ({len(complete)} complete), {spare_cells} spare cells, {served} cells served, "
-               f"worst distance {worst:.1f} um at {worst_cell}")
+    scan_flops = sum(kind == "SDFF" for members in groups.values() for kind, name in members)
+    scan_note = f" ({scan_flops} scan flops)" if scan_flops else ""
+    summary = (f"{len(groups)} groups ({len(complete)} complete), {spare_cells} spare cells{scan_note}, "
+               f"{served} cells served, worst distance {worst:.1f} um at {worst_cell}")
     if used is not None:
         summary = (f"{len(groups)} groups ({len(complete)} complete, {len(in_use)} in use), {spare_cells} spare cells "
                    f"({len(listed & spares)} used), {served} cells served, worst distance {worst:.1f} um at {worst_cell}")

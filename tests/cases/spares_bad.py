@@ -197,8 +197,46 @@ def lost_cover(text, names):
     return layout, names + used
 
 
+# Scan spares of release 1.3
+# The flop's SE moved from the scan_en tree to the group's tie
+def scan_enable_tied(text):
+    return move_pin(text, "spare_1_SDFF_0", "SE", "spare_1_tielo")
+
+
+# The flop left out of the stitch: SI on the tie and QN open
+def off_chain(text):
+    text = move_pin(text, "spare_2_SDFF_0", "SI", "spare_2_tielo")
+    return drop_pin(text, "spare_2_SDFF_0", "QN")
+
+
+# The flop's clock moved to a leaf below a clock gate: the first net under a gate, or under the buffers that it
+# drives, that reaches a flop's clock pin
+def gated_clock(text):
+    gates = re.findall(r"^\s*- (\S+) ICG\w+ ", text, re.M)
+    start, end = nets_bounds(text)
+    drivers = {}
+    for statement in text[start.end():end.start()].split(";"):
+        words = statement.split()
+        if len(words) > 1:
+            drivers[words[1]] = statement
+    for gate in gates:
+        pending = [net_of(text, gate, "GCLK")[0]]
+        for step in range(8):
+            if not pending:
+                break
+            net = pending.pop(0)
+            statement = drivers[net]
+            if re.search(r"\( \S+ CLK \)", statement) and "spare_" not in statement:
+                text = drop_pin(text, "spare_3_SDFF_0", "CLK")
+                return add_pin(text, net, "spare_3_SDFF_0", "CLK")
+            for buffer in re.findall(r"\( (\S+) A \)", statement):
+                pending.append(net_of(text, buffer, "Y")[0])
+    sys.exit("spares_bad: no flop clocked below a clock gate")
+
+
 CASES = {"missing_xor2": missing_xor2, "moved_group": moved_group, "driven_output": driven_output,
-         "floating_input": floating_input, "unclocked_flop": unclocked_flop}
+         "floating_input": floating_input, "unclocked_flop": unclocked_flop, "scan_enable_tied": scan_enable_tied,
+         "off_chain": off_chain, "gated_clock": gated_clock}
 USED_CASES = {"unlisted_used": unlisted_used, "listed_tied": listed_tied, "lost_cover": lost_cover}
 # Group 7 of the top stands beside the register file's response flops, and 867 cells have no other group in reach
 COVER_GROUP = "7"
