@@ -85,7 +85,7 @@
   "flow": {
     "config": null,
     "sdc": [
-      "constraints/rto_engine.func.sdc"
+      "constraints/rto_engine_r13.func.sdc"
     ]
   },
   "goal": {

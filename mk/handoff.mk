@@ -1,13 +1,36 @@
 # Hand-off of both levels: views, macro, chain and register maps, port budgets, insertion delays, spare cells and
 # the BIST log
 
-# Release 1.2 comes from the metal-only top layout and its patched sources (mk/eco2.mk) over release 1.1's slice,
-# 1.1 from the ECO layouts and patched sources (mk/eco.mk), 1.0 from the frozen layouts and sources. eco.mk and
-# eco2.mk are read after this file, so their folders are taken in recipes and deferred assignments only.
-HANDOFF_RELEASE ?= 1.2
+# Release 1.3 comes from its new layouts of both levels and patched sources (mk/r13.mk), 1.2 from the metal-only top
+# layout and its patched sources (mk/eco2.mk) over release 1.1's slice, 1.1 from the ECO layouts and patched sources
+# (mk/eco.mk), 1.0 from the frozen layouts and sources. eco.mk, eco2.mk and r13.mk are read after this file, so their
+# folders are taken in recipes and deferred assignments only.
+HANDOFF_RELEASE ?= 1.3
 
-ifeq ($(HANDOFF_RELEASE),1.2)
+# Synthesis and constraints of the layout sessions; release 1.3's top has constraints of its own
+HANDOFF_SYNTH := build/synth
+HANDOFF_SDC_rto_slice := rto_slice
+HANDOFF_SDC_rto_engine := rto_engine
+HANDOFF_FLOW_RELEASE := 1.0
+
+ifeq ($(HANDOFF_RELEASE),1.3)
 HANDOFF_DIR := build/handoff
+HANDOFF_SLICE = $(R13_SLICE_DIR)
+HANDOFF_ENGINE = $(R13_ENGINE_DIR)
+HANDOFF_LAYOUT ?= r13-all-layout r13-engine-views
+HANDOFF_SOURCES := r13-src
+HANDOFF_RTL = $(R13_SRC)/rtl
+HANDOFF_BENCH := rto_engine_r13
+HANDOFF_BENCH_SOURCES = bench and RTL of $(R13_SRC) with $(notdir $(ECO_PATCHES) $(ECO2_PATCHES) $(R13_PATCHES))
+HANDOFF_SPARES_USED :=
+HANDOFF_NO_SPARES :=
+HANDOFF_SYNTH := build/synth13
+HANDOFF_SDC_rto_engine := rto_engine_r13
+HANDOFF_FLOW_RELEASE := 1.3
+HANDOFF_SIGNOFF_rto_slice := rto_slice-r13
+HANDOFF_SIGNOFF_rto_engine := rto_engine-r13
+else ifeq ($(HANDOFF_RELEASE),1.2)
+HANDOFF_DIR := build/handoff_1.2
 HANDOFF_SLICE = $(ECO_SLICE_DIR)
 HANDOFF_ENGINE = $(ECO2_ENGINE_DIR)
 HANDOFF_LAYOUT ?= eco2-layout eco2-engine-views
@@ -17,6 +40,8 @@ HANDOFF_BENCH := rto_engine_eco2
 HANDOFF_BENCH_SOURCES = bench and RTL of $(ECO2_SRC) with $(notdir $(ECO_PATCHES) $(ECO2_PATCHES))
 HANDOFF_SPARES_USED = $(ECO2_ENGINE_DIR)/spares_used.txt
 HANDOFF_NO_SPARES :=
+HANDOFF_SIGNOFF_rto_slice := rto_slice-eco
+HANDOFF_SIGNOFF_rto_engine := rto_engine-eco2
 else ifeq ($(HANDOFF_RELEASE),1.1)
 HANDOFF_DIR := build/handoff_1.1
 HANDOFF_SLICE = $(ECO_SLICE_DIR)
@@ -28,6 +53,8 @@ HANDOFF_BENCH := rto_engine_eco
 HANDOFF_BENCH_SOURCES = bench and RTL of $(ECO_SRC) with $(notdir $(ECO_PATCHES))
 HANDOFF_SPARES_USED :=
 HANDOFF_NO_SPARES :=
+HANDOFF_SIGNOFF_rto_slice := rto_slice-eco
+HANDOFF_SIGNOFF_rto_engine := rto_engine-eco
 else ifeq ($(HANDOFF_RELEASE),1.0)
 HANDOFF_DIR := build/handoff_1.0
 HANDOFF_SLICE = $(SLICE_DIR)
@@ -39,8 +66,10 @@ HANDOFF_BENCH := rto_engine
 HANDOFF_BENCH_SOURCES := bench and RTL of tb/, model/ and rtl/
 HANDOFF_SPARES_USED :=
 HANDOFF_NO_SPARES := --no-spares
+HANDOFF_SIGNOFF_rto_slice := rto_slice
+HANDOFF_SIGNOFF_rto_engine := rto_engine
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1 or 1.2, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
 endif
 
 HANDOFF_BUILD_rto_slice = $(HANDOFF_SLICE)
@@ -57,9 +86,10 @@ HANDOFF_CORNERS := SS TT FF
 handoff_views = $(HANDOFF_BUILD_$(1))/$(1).lef \
 	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BUILD_$(1))/$(1)_$(corner).lib)
 
-# $(call handoff_env,LEVEL): the layout scripts' settings for one level of the release
-handoff_env = DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) VIEWS_DIR=$(SYNTH_DIR)/macros \
-	NETLIST=$(SYNTH_DIR)/$(1)/synth.v SDC=constraints/$(1).func.sdc SLICE_VIEWS=$(HANDOFF_SLICE)
+# $(call handoff_env,LEVEL[,SLICE_VIEWS]): the layout scripts' settings for one level of the release
+handoff_env = FLOW_RELEASE=$(HANDOFF_FLOW_RELEASE) DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) \
+	VIEWS_DIR=$(HANDOFF_SYNTH)/macros NETLIST=$(HANDOFF_SYNTH)/$(1)/synth.v \
+	SDC=constraints/$(HANDOFF_SDC_$(1)).func.sdc SLICE_VIEWS=$(or $(2),$(HANDOFF_SLICE))
 
 # $(call handoff_log,COMMAND,LOG): runs a generator into its log, shows its verdict, and fails with it
 handoff_log = $(1) > $(2) 2>&1; status=$$?; grep -E '^[a-z-]+: (PASS|FAIL)' $(2) || tail -5 $(2); exit $$status
@@ -70,6 +100,9 @@ handoff_log = $(1) > $(2) 2>&1; status=$$?; grep -E '^[a-z-]+: (PASS|FAIL)' $(2)
 handoff-layout: $(HANDOFF_LAYOUT) $(HANDOFF_SOURCES)
 
 # Views
+# $(call handoff_constraints,LEVEL): the level's shared constraints and those of each mode in the release
+handoff_constraints = constraints/$(1).sdc $(wildcard constraints/$(HANDOFF_SDC_$(1)).*.sdc)
+
 # The flow extracts once, with the kit's one set of RC rules, so each level has one SPEF for every corner. The GDS
 # check holds the slice merged into the engine to the release's own slice layout.
 handoff-views:
@@ -82,11 +115,36 @@ handoff-views:
 	cp $(HANDOFF_ENGINE)/9_final.v $(HANDOFF_DIR)/rto_engine/rto_engine.v
 	cp $(HANDOFF_ENGINE)/9_final.spef $(HANDOFF_DIR)/rto_engine/rto_engine.spef
 	mkdir -p $(HANDOFF_DIR)/rto_slice/constraints $(HANDOFF_DIR)/rto_engine/constraints
-	cp constraints/rto_slice*.sdc $(HANDOFF_DIR)/rto_slice/constraints/
-	cp constraints/rto_engine*.sdc $(HANDOFF_DIR)/rto_engine/constraints/
+	cp $(call handoff_constraints,rto_slice) $(HANDOFF_DIR)/rto_slice/constraints/
+	cp $(call handoff_constraints,rto_engine) $(HANDOFF_DIR)/rto_engine/constraints/
 	@$(call handoff_log,klayout -zz -r $(HANDOFF_SCRIPTS)/gds_check.py -rd gds=$(HANDOFF_DIR)/rto_engine/rto_engine.gds \
 	    -rd top=rto_engine -rd block=rto_slice -rd copies=8 -rd block_gds=$(HANDOFF_DIR)/rto_slice/rto_slice.gds \
 	    ,$(HANDOFF_WORK)/gds_check.log)
+
+# Power in the timing views
+# The router writes the views without power. Each corner's view gets the leakage of the final layout from the timer
+# and the level's power on the workload from the run record. The engine's session reads the slice views written
+# just before, so its leakage takes in the eight slices, and the generator holds that share to the slice views.
+HANDOFF_RECORD := runs/signoff.csv
+
+# $(call liberty_power,LEVEL,CORNER,WORK,OUT,SLICE_VIEWS,BLOCK_VIEWS): the view into OUT, read with the slice views
+# of SLICE_VIEWS and held to those of BLOCK_VIEWS
+liberty_power = $(call handoff_env,$(1),$(5)) CORNER=$(2) HANDOFF_OUT=$(3)/power_$(1)_$(2).json \
+	$(HANDOFF_PNR) $(HANDOFF_SCRIPTS)/leakage.tcl > $(3)/power_$(1)_$(2).log 2>&1 \
+	    || { tail -5 $(3)/power_$(1)_$(2).log; exit 1; }; \
+	python3 $(HANDOFF_SCRIPTS)/liberty_power.py --level $(1) --corner $(2) --view $(HANDOFF_BUILD_$(1))/$(1)_$(2).lib \
+	    --report $(3)/power_$(1)_$(2).json --record $(HANDOFF_RECORD) --config $(HANDOFF_SIGNOFF_$(1)) \
+	    $(if $(6),--block $(6)/rto_slice_$(2).lib --copies 8) --out $(4)/$(1)_$(2).lib
+
+define liberty_power_run
+@$(call liberty_power,rto_slice,$(1),$(HANDOFF_WORK),$(HANDOFF_DIR)/rto_slice,$(HANDOFF_SLICE),)
+@$(call liberty_power,rto_engine,$(1),$(HANDOFF_WORK),$(HANDOFF_DIR)/rto_engine,$(HANDOFF_DIR)/rto_slice,$(HANDOFF_DIR)/rto_slice)
+
+endef
+
+handoff-liberty-power:
+	mkdir -p $(HANDOFF_WORK)
+	$(foreach corner,$(HANDOFF_CORNERS),$(call liberty_power_run,$(corner)))
 
 # SDC of each mode
 # The committed constraints source the sign-off's helper, which sets each port budget against the register nearest
@@ -145,8 +203,8 @@ handoff-budgets:
 	@mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine $(HANDOFF_WORK)
 	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(HANDOFF_SLICE)/rto_slice.lef \
 	    --complete --table $(HANDOFF_DIR)/rto_slice/port_budgets.txt --sdc $(HANDOFF_DIR)/rto_slice/rto_slice_budgets.MODE.sdc \
-	    && python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_engine --lef $(HANDOFF_ENGINE)/rto_engine.lef \
-	    --table $(HANDOFF_DIR)/rto_engine/port_budgets.txt,$(HANDOFF_WORK)/port_budgets.log)
+	    && python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_engine --name $(HANDOFF_SDC_rto_engine) \
+	    --lef $(HANDOFF_ENGINE)/rto_engine.lef --table $(HANDOFF_DIR)/rto_engine/port_budgets.txt,$(HANDOFF_WORK)/port_budgets.log)
 
 # Insertion delay and port arcs in the timing views
 handoff-insertion:
@@ -188,8 +246,8 @@ handoff-spare-list:
 	    ,$(HANDOFF_WORK)/spare_list.log)
 
 # Every step runs even when an earlier one failed, so that one run shows each miss; the target fails if any did.
-HANDOFF_STEPS := handoff-layout handoff-views handoff-sdc handoff-macro-map handoff-chain-map handoff-scan-match handoff-budgets handoff-insertion \
-    handoff-bist-log handoff-register-map handoff-spare-list
+HANDOFF_STEPS := handoff-layout handoff-views handoff-liberty-power handoff-sdc handoff-macro-map handoff-chain-map \
+    handoff-scan-match handoff-budgets handoff-insertion handoff-bist-log handoff-register-map handoff-spare-list
 
 handoff:
 	@passed=0; failed=""; \
@@ -208,9 +266,11 @@ handoff:
 # swapped, a timing view without its insertion delay, BIST logs without a clean run or with a macro named for the
 # wrong flag, a merged GDS without its slices, one whose slice is not the release's slice layout, RTL with one register
 # moved, an interface without one register row, the release 1.1 table against the release 1.0 RTL, a used list
-# naming a free spare, a top DEF with a spare in use that no list names, a used list that is missing, and the release
-# 1.1 top layout given as release 1.0. Each must fail and say why. Release 1.0 has no free spare to build the two
-# spare cases from, so they are left out there.
+# naming a free spare, a top DEF with a spare in use that no list names, a used list that is missing, the release
+# 1.1 top layout given as release 1.0, a top DEF of release 1.3 in which a working gate takes a spare scan flop's
+# output, the engine's power read against slice views without leakage, and a view that already carries its leakage.
+# Each must fail and say why. Release 1.0 has no free spare to build the two spare cases from, so they are left out
+# there, and only release 1.3 has spare scan flops.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 chain_map_spare_case = python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(HANDOFF_ENGINE)/9_final.v \
@@ -293,6 +353,21 @@ endif
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/spare_list.py --release 1.0 --no-spares \
 	    --engine $(ECO_ENGINE_DIR)/9_final.def --slice $(SLICE_DIR)/9_final.def --out $(HANDOFF_BAD)/spare_list_bad.txt \
 	    ,release 1.0 has no spare cells)
+ifeq ($(HANDOFF_RELEASE),1.3)
+	awk '$$1 == "rto_engine" && $$3 == "SDFF" && $$7 == "free" {print $$NF; exit}' $(HANDOFF_BAD)/spare_list.txt \
+	    > $(HANDOFF_BAD)/spare_scan_free.txt
+	test -s $(HANDOFF_BAD)/spare_scan_free.txt
+	python3 $(HANDOFF_CASES)/spare_scan_tapped.py $(HANDOFF_ENGINE)/9_final.def $$(cat $(HANDOFF_BAD)/spare_scan_free.txt) \
+	    $(HANDOFF_BAD)/rto_engine_spare_scan_tapped.def
+	@$(call handoff_expect,$(SPARE_LIST) --engine $(HANDOFF_BAD)/rto_engine_spare_scan_tapped.def \
+	    --slice $(HANDOFF_SLICE)/9_final.def $(SPARE_LIST_USED) --out $(HANDOFF_BAD)/spare_list_bad.txt,besides the chain)
+endif
+	$(call liberty_power,rto_slice,TT,$(HANDOFF_BAD),$(HANDOFF_BAD),,)
+	@$(call handoff_expect,$(call liberty_power,rto_engine,TT,$(HANDOFF_BAD),$(HANDOFF_BAD),$(HANDOFF_SLICE),$(HANDOFF_BAD)) \
+	    ,the timer gives the blocks 0 W of leakage)
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/liberty_power.py --level rto_slice --corner TT \
+	    --view $(HANDOFF_BAD)/rto_slice_TT.lib --report $(HANDOFF_BAD)/power_rto_slice_TT.json --record $(HANDOFF_RECORD) \
+	    --config $(HANDOFF_SIGNOFF_rto_slice) --out $(HANDOFF_BAD)/rto_slice_TT_again.lib,already carries a cell_leakage_power)
 	@echo "handoff-selftest: every bad input failed as expected"
 
 .PHONY: handoff handoff-selftest handoff-blocks $(HANDOFF_STEPS)

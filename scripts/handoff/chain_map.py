@@ -12,6 +12,8 @@ SCAN_FLOP = re.compile(r"SDFH")
 # passes, while a tie cell drives its D and its QN is open.
 UNSCANNED = re.compile(r"^(DFF|DHL|DLL|SDFL)")
 SPARE_FLOP = re.compile(r"^spare_\d+_DFF_\d+$")
+# From release 1.3 the spare groups hold a scan flop, which sits on a chain like any other
+SPARE_SCAN_FLOP = re.compile(r"(^|/)spare_\d+_SDFF_\d+$")
 SPARE_MASTER = re.compile(r"^DFFHQNx")
 TIE_CELL = re.compile(r"^TIE(LO|HI)x")
 # Cells that pass a chain or a clock on without storing it; an inverter flips the chain's polarity
@@ -432,16 +434,30 @@ def main():
         f"# Traced from scan_in through {arguments.engine} and {arguments.slice}",
         "# inversions: scan flops (ASAP7's SDFH has QN only) plus inverters between scan_in and scan_out",
         "",
-        f"{'chain':>5}  {'scan_in':<12} {'scan_out':<13} {'clock':<5} {'flops':>5} {'inv':>4}  {'polarity':<13} "
-        f"{'segments (slice:segment, flops)':<58} first flop | last flop",
+        f"{'chain':>5}  {'scan_in':<12} {'scan_out':<13} {'clock':<5} {'flops':>5} {'spare':>5} {'inv':>4}  "
+        f"{'polarity':<13} {'segments (slice:segment, flops)':<58} first flop | last flop",
     ]
+    scan_spares = []
     for chain in chains:
         parts = ", ".join(f"top ({count})" if instance == "top" else
                           f"{instance}:{pin[len('scan_in['):-1]} ({count})" for instance, pin, count in chain["parts"])
         polarity = "inverting" if chain["inversions"] % 2 else "non-inverting"
+        spares_on_chain = [(flop, position) for position, flop in enumerate(chain["flops"], 1)
+                           if SPARE_SCAN_FLOP.search(flop)]
+        scan_spares += [(flop, chain["index"], position) for flop, position in spares_on_chain]
         lines.append(f"{chain['index']:>5}  {chain['scan_in']:<12} {chain['scan_out']:<13} {chain['clock']:<5} "
-                     f"{len(chain['flops']):>5} {chain['inversions']:>4}  {polarity:<13} {parts:<58} "
-                     f"{chain['flops'][0]} | {chain['flops'][-1]}")
+                     f"{len(chain['flops']):>5} {len(spares_on_chain):>5} {chain['inversions']:>4}  {polarity:<13} "
+                     f"{parts:<58} {chain['flops'][0]} | {chain['flops'][-1]}")
+
+    # Spare scan flops, counted in the flops of their chains
+    lines += ["", "# Spare scan flops, each counted in the flops of its chain, with its place from scan_in", ""]
+    if scan_spares:
+        width = max(len(name) for name, _, _ in scan_spares)
+        lines.append(f"{'instance':<{width}}  {'level':<10}  {'chain':>5}  {'flop':>5}")
+        lines += [f"{name:<{width}}  {'rto_slice' if '/' in name else 'rto_engine':<10}  {chain:>5}  {position:>5}"
+                  for name, chain, position in scan_spares]
+    else:
+        lines.append("none")
 
     # Spare flops
     lines += ["", "# Spare flops: on no chain, D on a tie cell, QN open", ""]
@@ -456,9 +472,10 @@ def main():
     lengths = [len(chain["flops"]) for chain in chains]
     summary = (f"{len(chains)} chains, {sum(lengths)} flops, {min(lengths)} to {max(lengths)} a chain, "
                f"{len(spares)} spare flops")
-    lines += ["", f"# {summary}"]
+    # The last line matches the scan shift simulation's, whose spare flops are those off the chains
+    lines += ["", f"# {len(scan_spares)} spare scan flops on the chains", f"# {summary}"]
     Path(arguments.out).write_text("\n".join(lines) + "\n")
-    print(f"chain-map: PASS, rto_engine: {summary}")
+    print(f"chain-map: PASS, rto_engine: {summary}, and {len(scan_spares)} spare scan flops on the chains")
     return 0
 
 

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/../../flow/kit.tcl
 set mode $::env(HANDOFF_MODE)
-set source $::env(HANDOFF_CONSTRAINTS)/$design.$mode.sdc
+set source $::env(HANDOFF_CONSTRAINTS)/[string map [list .func. .$mode.] [file tail $cfg(sdc)]]
 read_checkpoint 9_final SS
 
 # Behind the built tree the port budgets take the register nearest the mean clock arrival as their reference pin

@@ -77,11 +77,11 @@ def matches(pattern, pin):
     return fnmatch.fnmatchcase(pin, pattern.replace("[", "[[]"))
 
 
-def budgets(design, sdc_dir, modes, pins, reader, complete):
+def budgets(design, sdc_dir, name, modes, pins, reader, complete):
     rows = {}
     periods = {}
     for mode in modes:
-        clocks, delays = read_mode(reader, Path(sdc_dir) / f"{design}.{mode}.sdc")
+        clocks, delays = read_mode(reader, Path(sdc_dir) / f"{name}.{mode}.sdc")
         periods[mode] = {name: period for name, (period, _) in clocks.items()}
         clock_ports = {port for _, port in clocks.values()}
         covered = {}
@@ -178,6 +178,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", required=True)
     parser.add_argument("--constraints", default="constraints")
+    parser.add_argument("--name", help="name of the constraints of each mode, NAME.MODE.sdc; the design's by default")
     parser.add_argument("--modes", nargs="+", default=["func", "shift", "bist"])
     parser.add_argument("--lef", required=True, help="the level's abstract, for its pins")
     parser.add_argument("--table", required=True)
@@ -186,10 +187,11 @@ def main():
     arguments = parser.parse_args()
 
     reader = str(Path(__file__).with_name("sdc_delays.tcl"))
-    sources = [f"{arguments.constraints}/{arguments.design}.{mode}.sdc" for mode in arguments.modes]
+    name = arguments.name or arguments.design
+    sources = [f"{arguments.constraints}/{name}.{mode}.sdc" for mode in arguments.modes]
     try:
         pins = lef_pins(arguments.lef, arguments.design)
-        rows, periods = budgets(arguments.design, arguments.constraints, arguments.modes, pins, reader,
+        rows, periods = budgets(arguments.design, arguments.constraints, name, arguments.modes, pins, reader,
                                 arguments.complete)
     except BudgetError as error:
         print(f"port-budgets: FAIL, {arguments.design}: {error}")

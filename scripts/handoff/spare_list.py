@@ -20,10 +20,19 @@ MIX = {
     "TIELO": ("TIELOx1_ASAP7_75t_R", 1, (), "L"),
     "TIEHI": ("TIEHIx1_ASAP7_75t_R", 1, (), "H"),
 }
-KINDS = list(MIX)
-GROUP_SIZE = sum(count for _, count, _, _ in MIX.values())
+# From release 1.3 a group holds a scan flop on a chain in place of the plain flop. SI, SE and CLK are wired by
+# the layout, so only D is held to the tie, and QN may drive the chain but nothing else.
+SCAN_RELEASE = (1, 3)
+SCAN_MIX = {("SDFF" if kind == "DFF" else kind): (("SDFHx1_ASAP7_75t_R", 1, ("D",), "QN") if kind == "DFF" else entry)
+            for kind, entry in MIX.items()}
 SPARE_NAME = re.compile(r"^spare_(\d+)_([A-Z0-9]+)_(\d+)$")
 LEVELS = ("rto_engine", "rto_slice")
+
+# Cells that pass a chain on, and the chain's ports
+PASS_CELL = re.compile(r"^(BUF|HB|CKBUF|INV|CKINV)")
+SCAN_CELL = re.compile(r"^SDF")
+SCAN_IN = re.compile(r"^scan_in\[(\d+)\]$")
+SCAN_OUT = re.compile(r"^scan_out\[(\d+)\]$")
 
 
 class ListError(Exception):
@@ -38,7 +47,7 @@ def section(text, name, path):
     return text[start.end():end.start()]
 
 
-def read_def(path, design):
+def read_def(path, design, mix):
     if not Path(path).is_file():
         raise ListError(f"no DEF {path}")
     text = Path(path).read_text()
@@ -50,54 +59,135 @@ def read_def(path, design):
         raise ListError(f"{path}: no UNITS")
     dbu = int(units.group(1))
 
-    # Spare cells
+    # Spare cells, and the master of every cell for the chain walks
     cells = {}
+    masters = {}
     for line in section(text, "COMPONENTS", path).splitlines():
         words = line.split()
-        if len(words) < 3 or words[0] != "-" or not words[1].startswith("spare_"):
+        if len(words) < 3 or words[0] != "-":
             continue
         name, master = words[1], words[2]
+        masters[name] = master
+        if not name.startswith("spare_"):
+            continue
         name_match = SPARE_NAME.match(name)
         if not name_match:
             raise ListError(f"{path}: spare cell {name} is not named spare_G_KIND_N")
         group, kind, index = int(name_match.group(1)), name_match.group(2), int(name_match.group(3))
-        if kind not in MIX:
+        if kind not in mix:
             raise ListError(f"{path}: {name} is of no kind in the spare mix")
-        if master != MIX[kind][0]:
-            raise ListError(f"{path}: {name} is a {master}, not a {MIX[kind][0]}")
+        if master != mix[kind][0]:
+            raise ListError(f"{path}: {name} is a {master}, not a {mix[kind][0]}")
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", line)
         if not place:
             raise ListError(f"{path}: {name} is not placed")
         cells[name] = dict(group=group, kind=kind, index=index, master=master,
                            x=int(place.group(1)) / dbu, y=int(place.group(2)) / dbu)
 
-    # Nets on spare pins, read from the connections ahead of the first option
+    # Every net, read from the connections ahead of the first option
     pin_net = {}
-    loads = {}
+    nets = {}
     for statement in section(text, "NETS", path).split(";"):
-        if "spare_" not in statement:
-            continue
         head = statement.split("+", 1)[0].split()
+        if not head:
+            continue
         if len(head) < 2 or head[0] != "-":
             raise ListError(f"{path}: can't read the net statement '{' '.join(head[:4])}'")
         net = head[1]
-        pins = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(head[2:]))
-        loads[net] = len(pins)
-        for instance, pin in pins:
-            if instance in cells:
-                pin_net[(instance, pin)] = net
-    return cells, pin_net, loads
+        nets[net] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", " ".join(head[2:]))
+        for instance, pin in nets[net]:
+            pin_net[(instance, pin)] = net
+    return dict(cells=cells, masters=masters, pin_net=pin_net, nets=nets, path=path)
 
 
-def status_of(name, cell, pin_net, loads):
+# Chains
+def driver(layout, net, blocks):
+    """The cell output, block output or port that drives a net on a chain"""
+    found = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
+             if (instance in blocks and SCAN_OUT.match(pin))
+             or (instance not in blocks and instance != "PIN" and pin in ("Y", "QN"))]
+    if not found:
+        found = [(instance, pin) for instance, pin in layout["nets"].get(net, []) if instance == "PIN"]
+    return found[0] if len(found) == 1 else None
+
+
+def chain_back(layout, net, blocks):
+    """(chain, scan flops) from the level's scan_in port to a net, or None where the walk stops"""
+    flops = 0
+    for _ in range(100000):
+        found = driver(layout, net, blocks)
+        if found is None:
+            return None
+        instance, pin = found
+        if instance == "PIN":
+            port = SCAN_IN.match(pin)
+            return (int(port.group(1)), flops) if port else None
+        master = layout["masters"].get(instance, "")
+        if instance in blocks:
+            segment = int(SCAN_OUT.match(pin).group(1))
+            if segment not in blocks[instance]:
+                return None
+            flops += blocks[instance][segment]
+            net = layout["pin_net"].get((instance, f"scan_in[{segment}]"))
+        elif PASS_CELL.match(master) and pin == "Y":
+            net = layout["pin_net"].get((instance, "A"))
+        elif SCAN_CELL.match(master) and pin == "QN":
+            flops += 1
+            net = layout["pin_net"].get((instance, "SI"))
+        else:
+            return None
+    return None
+
+
+def segments(layout):
+    """Scan flops of each chain of a block, from its scan_in to its scan_out port"""
+    lengths = {}
+    for (instance, pin), net in layout["pin_net"].items():
+        port = SCAN_OUT.match(pin) if instance == "PIN" else None
+        if port:
+            walked = chain_back(layout, net, {})
+            if walked and walked[0] == int(port.group(1)):
+                lengths[walked[0]] = walked[1]
+    return lengths
+
+
+def chain_loads(layout, net, blocks, own):
+    """Loads of a scan flop's output that are not the chain: instance/pin names"""
+    others = []
+    pending = [net]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net is None or net in seen:
+            continue
+        seen.add(net)
+        for instance, pin in layout["nets"].get(net, []):
+            master = layout["masters"].get(instance, "")
+            if instance == own or (instance == "PIN" and SCAN_OUT.match(pin)) or (instance in blocks and SCAN_IN.match(pin)):
+                continue
+            if SCAN_CELL.match(master) and pin == "SI":
+                continue
+            if PASS_CELL.match(master) and pin == "A":
+                pending.append(layout["pin_net"].get((instance, "Y")))
+            elif not (PASS_CELL.match(master) and pin == "Y"):
+                others.append(f"{instance}/{pin}")
+    return others
+
+
+def status_of(name, cell, layout, mix, blocks):
     """(used, loaded output net, why) of one spare, which is in use when its output is loaded or an input is off the tie"""
-    _, _, inputs, output = MIX[cell["kind"]]
+    _, _, inputs, output = mix[cell["kind"]]
+    pin_net = layout["pin_net"]
     tie = pin_net.get((f"spare_{cell['group']}_TIELO_0", "L"))
     out_net = pin_net.get((name, output))
     if cell["kind"] == "TIELO":
         return False, None, ""
     off_tie = [pin for pin in inputs if tie is None or pin_net.get((name, pin)) != tie]
-    if out_net is not None and loads[out_net] > 1:
+    if cell["kind"] == "SDFF":
+        others = chain_loads(layout, out_net, blocks, name)
+        if others:
+            return True, out_net, f"{output} drives {others[0]} besides the chain"
+    elif out_net is not None and len(layout["nets"][out_net]) > 1:
         return True, out_net, f"it drives {out_net}"
     if off_tie:
         return True, None, f"{off_tie[0]} is on {pin_net.get((name, off_tie[0]), 'no net')}, not on the tie {tie}"
@@ -138,9 +228,23 @@ def main():
             used_lists[level] = path
         if arguments.no_spares and used_lists:
             raise ListError("a release without spare cells has no used list")
+        if not re.fullmatch(r"\d+(\.\d+)*", arguments.release):
+            raise ListError(f"release {arguments.release} is not a release number such as 1.1")
+        scan_spares = tuple(int(part) for part in arguments.release.split(".")) >= SCAN_RELEASE
+        mix = SCAN_MIX if scan_spares else MIX
+        kind_order = list(mix)
         layouts = {"rto_engine": arguments.engine, "rto_slice": arguments.slice}
-        levels = {level: read_def(path, level) for level, path in layouts.items()}
+        levels = {level: read_def(path, level, mix) for level, path in layouts.items()}
         listed = {level: read_used(path) for level, path in used_lists.items()}
+
+        # The top's chains pass through the slice copies
+        blocks = {"rto_slice": {}}
+        if scan_spares:
+            lengths = segments(levels["rto_slice"])
+            blocks["rto_engine"] = {instance: lengths for instance, master in levels["rto_engine"]["masters"].items()
+                                    if master == "rto_slice"}
+        else:
+            blocks["rto_engine"] = {}
     except ListError as error:
         print(f"spare-list: FAIL, {error}")
         return 1
@@ -150,7 +254,8 @@ def main():
     groups = []
     counts = {}
     for level in LEVELS:
-        cells, pin_net, loads = levels[level]
+        layout = levels[level]
+        cells = layout["cells"]
         names = listed.get(level, [])
 
         # Release without spares
@@ -162,15 +267,21 @@ def main():
 
         # Each cell against the list
         used = set()
-        for name in sorted(cells, key=lambda name: (cells[name]["group"], KINDS.index(cells[name]["kind"]),
+        for name in sorted(cells, key=lambda name: (cells[name]["group"], kind_order.index(cells[name]["kind"]),
                                                     cells[name]["index"])):
             cell = cells[name]
-            in_use, out_net, why = status_of(name, cell, pin_net, loads)
+            in_use, out_net, why = status_of(name, cell, layout, mix, blocks[level])
             if in_use:
                 used.add(name)
                 status = f"used: {out_net or 'output open'}"
             else:
                 status = "free"
+            if cell["kind"] == "SDFF":
+                place = chain_back(layout, layout["pin_net"].get((name, "SI")), blocks[level])
+                if place is None:
+                    faults.append(f"{level}: {name}/SI is not reached from a scan_in port of {layouts[level]}")
+                else:
+                    status += f" (chain {place[0]}, flop {place[1] + 1})"
             rows.append((level, cell["group"], cell["kind"], cell["master"], cell["x"], cell["y"], status, name))
             if in_use and name not in names:
                 where = f"not listed in {used_lists[level]}" if level in used_lists else \
@@ -189,7 +300,7 @@ def main():
         for name, cell in cells.items():
             members.setdefault(cell["group"], []).append(cell["kind"])
         for group, kinds in sorted(members.items()):
-            short = [f"{kind} {kinds.count(kind)} of {count}" for kind, (_, count, _, _) in MIX.items()
+            short = [f"{kind} {kinds.count(kind)} of {count}" for kind, (_, count, _, _) in mix.items()
                      if kinds.count(kind) != count]
             taken = sorted(name for name in used if cells[name]["group"] == group)
             if short:
@@ -221,9 +332,11 @@ def main():
                          + (f"{used_lists[level]}, {len(listed[level])} cells" if level in used_lists
                             else "none, every spare is free"))
         lines += ["# x, y: lower-left corner of the cell in its level's own coordinates (um)",
-                  "# Status: free (inputs on the group's tie, output open), or used with the net that its output drives",
-                  "",
-                  "# Groups: level, group, cells, used, state"]
+                  "# Status: free (inputs on the group's tie, output open), or used with the net that its output drives"]
+        if scan_spares:
+            lines += ["# A scan flop (SDFF) is free with D on the tie and QN on the chain alone. Its chain is the level's",
+                      "# own scan_in[N], and its flop is counted from that port (chain_map.txt gives the engine's chains)."]
+        lines += ["", "# Groups: level, group, cells, used, state"]
         lines += [f"{level:<10} {group:>3} {cells:>3} {used:>3}  {verdict}" for level, group, cells, used, verdict
                   in groups]
         lines += ["", "# Cells: level, group, kind, master, x, y, status, instance"]
