@@ -17,3 +17,8 @@ set cfg(spares_at_place) 1
 if {$design eq "rto_engine"} {
   set cfg(views_sdc) constraints/rto_engine_r13.views.sdc
 }
+
+# A trial's settings over these, for runs outside the release's own folders
+if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
+  source $::env(FLOW_TRIAL)
+}
