@@ -138,6 +138,11 @@ sim-bench:
 
 .PHONY: sim-bench
 
+# Idle power run (mk/power.mk): $(call power_sim,TOP,SAIF,SCOPE,FROM) writes the activity of every net below SCOPE
+# from time FROM (ps) on
+power_sim = $(SIM) sim -nospecify --seed 1 --threads 4 -initreg random:1 --top $(1) --activity $(2) \
+    --activity-scope $(3) --activity-from $(4)
+
 # Simulator options for the project's own checks (mk/checks.mk)
 CHECK_SIM = $(SIM) sim --seed 1 --threads 4
 CHECK_NETLIST_OPTIONS := -nospecify
