@@ -6,6 +6,7 @@ include mk/slice_bench.mk
 include mk/model.mk
 include mk/checks.mk
 include mk/flat.mk
+include mk/power.mk
 
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit

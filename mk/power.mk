@@ -1,0 +1,153 @@
+# Power breakdown of a release's sign-off results, and its idle power on the final netlists
+# (make power-breakdown-1.2, make power-idle-1.2; the same with 1.3 once its layouts and sign-off exist)
+
+POWER_DIR = build/power/$*
+POWER_STA = sta -no_init -no_splash -exit
+
+# Sign-off folders, final layouts and constraints of each release. The slice of release 1.2 is release 1.1's.
+POWER_SLICE_SIGNOFF_1.2 ?= build/signoff/rto_slice-eco
+POWER_ENGINE_SIGNOFF_1.2 ?= build/signoff/rto_engine-eco2
+POWER_SLICE_PNR_1.2 ?= build/pnr/rto_slice_eco
+POWER_ENGINE_PNR_1.2 ?= build/pnr/rto_engine_eco2
+POWER_SLICE_SDC_1.2 ?= constraints/rto_slice.func.sdc
+POWER_ENGINE_SDC_1.2 ?= constraints/rto_engine.func.sdc
+
+POWER_SLICE_SIGNOFF_1.3 ?= build/signoff/rto_slice-r13
+POWER_ENGINE_SIGNOFF_1.3 ?= build/signoff/rto_engine-r13
+POWER_SLICE_PNR_1.3 ?= build/pnr13/rto_slice
+POWER_ENGINE_PNR_1.3 ?= build/pnr13/rto_engine
+POWER_SLICE_SDC_1.3 ?= constraints/rto_slice.func.sdc
+POWER_ENGINE_SDC_1.3 ?= constraints/rto_engine_r13.func.sdc
+
+# Proposed clock gate banks, NAME<TAB>REGEX a line (the regex is searched in flop instance names)
+POWER_BANKS ?=
+
+power_expect_failure = output=$$($(1) 2>&1); status=$$?; echo "$$output" | tail -3; \
+	test $$status -ne 0 || { echo "$(1): passed where it must fail"; exit 1; }; \
+	echo "$$output" | grep -q -F -- '$(2)' || { echo "$(1): failed without '$(2)'"; exit 1; }
+
+# Breakdown
+POWER_BREAKDOWN = python3 scripts/power/breakdown.py --liberty $(call corner_libs,TT)
+
+power-breakdown-%:
+	mkdir -p $(POWER_DIR)
+	$(POWER_BREAKDOWN) --slice $(POWER_SLICE_SIGNOFF_$*) --top $(POWER_ENGINE_SIGNOFF_$*) \
+	    $(if $(POWER_BANKS),--banks $(POWER_BANKS)) --title "Power breakdown of release $*" \
+	    --command "make power-breakdown-$*" --out $(POWER_DIR)/breakdown.rst
+
+# Bad inputs: copies of the slice's folder with instances.tsv cut after a line and within one, the same without its
+# activity, and a bank that matches no flop
+POWER_BAD_DIR = build/power/bad
+POWER_BAD_SOURCE ?= $(POWER_SLICE_SIGNOFF_1.2)
+
+power-breakdown-bad:
+	test -f $(POWER_BAD_SOURCE)/power/instances.tsv || { echo "power-breakdown-bad: FAIL, no $(POWER_BAD_SOURCE)"; exit 1; }
+	rm -rf $(POWER_BAD_DIR)
+	for case in truncated cut_line no_activity; do \
+	    mkdir -p $(POWER_BAD_DIR)/$$case/power $(POWER_BAD_DIR)/$$case/layout $(POWER_BAD_DIR)/$$case/activity; \
+	    ln -s $(abspath $(POWER_BAD_SOURCE))/report.json $(POWER_BAD_DIR)/$$case/report.json; \
+	    ln -s $(abspath $(POWER_BAD_SOURCE))/layout/final.v $(POWER_BAD_DIR)/$$case/layout/final.v; \
+	    for lib in $(abspath $(POWER_BAD_SOURCE))/power/macro*.lib; do ln -s $$lib $(POWER_BAD_DIR)/$$case/power/; done; \
+	done
+	head -n 40000 $(POWER_BAD_SOURCE)/power/instances.tsv > $(POWER_BAD_DIR)/truncated/power/instances.tsv
+	head -c 3000000 $(POWER_BAD_SOURCE)/power/instances.tsv > $(POWER_BAD_DIR)/cut_line/power/instances.tsv
+	for case in truncated cut_line; do \
+	    ln -s $(abspath $(POWER_BAD_SOURCE))/activity/activity.tcl $(POWER_BAD_DIR)/$$case/activity/activity.tcl; \
+	done
+	ln -s $(abspath $(POWER_BAD_SOURCE))/power/instances.tsv $(POWER_BAD_DIR)/no_activity/power/instances.tsv
+	@$(call power_expect_failure,$(POWER_BREAKDOWN) --slice $(POWER_BAD_DIR)/truncated \
+	    --out $(POWER_BAD_DIR)/truncated.rst,netlist instances have no power)
+	@$(call power_expect_failure,$(POWER_BREAKDOWN) --slice $(POWER_BAD_DIR)/cut_line \
+	    --out $(POWER_BAD_DIR)/cut_line.rst,is incomplete)
+	@$(call power_expect_failure,$(POWER_BREAKDOWN) --slice $(POWER_BAD_DIR)/no_activity \
+	    --out $(POWER_BAD_DIR)/no_activity.rst,missing input $(POWER_BAD_DIR)/no_activity/activity/activity.tcl)
+	@$(call power_expect_failure,$(POWER_BREAKDOWN) --slice $(POWER_BAD_SOURCE) \
+	    --banks tests/cases/power/banks_unmatched.tsv --out $(POWER_BAD_DIR)/banks.rst,banks that match no flip-flop)
+	@echo "power-breakdown-bad: every bad input failed as expected"
+
+# Idle run
+# Both levels' final netlists run together from a random start of their flops, with clocks running and the record
+# ports idle. The stimulus opens the window once STATUS.READY has been read, and the simulator writes the activity of
+# every net from the window's first clock edge, in ps.
+POWER_IDLE_FROM ?= 2000
+POWER_IDLE_CYCLES ?= 5000
+POWER_SLICES := 0 1 2 3 4 5 6 7
+POWER_MACRO_MODELS ?= $(MACRO_MODELS)
+POWER_TT_LIBS = $(call corner_libs,TT)
+
+power_idle_inputs = $(POWER_ENGINE_PNR_$(1))/9_final.v $(POWER_SLICE_PNR_$(1))/9_final.v \
+    $(POWER_SLICE_PNR_$(1))/rto_slice_TT.lib $(POWER_ENGINE_SIGNOFF_$(1))/parasitics/TT.spef \
+    $(POWER_SLICE_SIGNOFF_$(1))/parasitics/TT.spef $(POWER_ENGINE_SIGNOFF_$(1))/report.json \
+    $(POWER_SLICE_SIGNOFF_$(1))/report.json
+
+# The simulator's command stands with the tools: $(call power_sim,TOP,SAIF,SCOPE,FROM) writes the activity of every net
+# below SCOPE from FROM ps on, with every flop starting from a random value.
+power-idle-%: $(CELL_MODELS)
+	@test -n '$(value power_sim)' || { echo "power-idle-$*: FAIL, no simulator command power_sim"; exit 1; }
+	@for file in $(call power_idle_inputs,$*); do \
+	    test -f $$file || { echo "power-idle-$*: FAIL, no $$file"; exit 1; }; \
+	done
+	rm -rf $(POWER_DIR)/idle
+	mkdir -p $(POWER_DIR)/idle
+	$(call power_sim,idle_tb,$(POWER_DIR)/idle/nets.saif,idle_tb.dut,$$(( $(POWER_IDLE_FROM) * 1000 - 500 ))) \
+	    $(POWER_ENGINE_PNR_$*)/9_final.v $(POWER_SLICE_PNR_$*)/9_final.v $(POWER_MACRO_MODELS) $(CELL_MODELS) \
+	    tests/cases/power/idle_tb.sv +window_from=$(POWER_IDLE_FROM) +window_cycles=$(POWER_IDLE_CYCLES) > $(POWER_DIR)/idle/sim.log 2>&1 \
+	    || { tail -20 $(POWER_DIR)/idle/sim.log; exit 1; }
+	@grep '^idle:' $(POWER_DIR)/idle/sim.log
+	@grep -q '^idle: PASS' $(POWER_DIR)/idle/sim.log || { echo "power-idle-$*: FAIL, the idle run did not pass"; exit 1; }
+
+	python3 scripts/power/saif_pins.py --saif $(POWER_DIR)/idle/nets.saif --scope idle_tb/dut --top rto_engine \
+	    --netlist $(POWER_ENGINE_PNR_$*)/9_final.v $(POWER_SLICE_PNR_$*)/9_final.v --out $(POWER_DIR)/idle/rto_engine.saif
+	for index in $(POWER_SLICES); do \
+	    python3 scripts/power/saif_pins.py --saif $(POWER_DIR)/idle/nets.saif --scope idle_tb/dut/u_slice_$$index \
+	        --top rto_slice --netlist $(POWER_SLICE_PNR_$*)/9_final.v --out $(POWER_DIR)/idle/u_slice_$$index.saif \
+	        || exit 1; \
+	done
+
+	LIBS="$(POWER_TT_LIBS) $(POWER_SLICE_PNR_$*)/rto_slice_TT.lib" NETLISTS=$(POWER_ENGINE_PNR_$*)/9_final.v \
+	    TOP=rto_engine SPEF=$(POWER_ENGINE_SIGNOFF_$*)/parasitics/TT.spef SDC=$(POWER_ENGINE_SDC_$*) \
+	    SAIFS="rto_engine=$(POWER_DIR)/idle/rto_engine.saif" OUT=$(POWER_DIR)/idle/top.tsv \
+	    $(POWER_STA) scripts/power/idle_power.tcl > $(POWER_DIR)/idle/top.log 2>&1 & top=$$!; \
+	LIBS="$(POWER_TT_LIBS)" NETLISTS=$(POWER_SLICE_PNR_$*)/9_final.v TOP=rto_slice \
+	    SPEF=$(POWER_SLICE_SIGNOFF_$*)/parasitics/TT.spef SDC=$(POWER_SLICE_SDC_$*) \
+	    SAIFS="$(foreach index,$(POWER_SLICES),u_slice_$(index)=$(POWER_DIR)/idle/u_slice_$(index).saif)" \
+	    OUT=$(POWER_DIR)/idle/slices.tsv $(POWER_STA) scripts/power/idle_power.tcl > $(POWER_DIR)/idle/slices.log 2>&1; \
+	slices=$$?; wait $$top; top=$$?; \
+	grep -h '^idle_power:' $(POWER_DIR)/idle/top.log $(POWER_DIR)/idle/slices.log; \
+	test $$top -eq 0 && test $$slices -eq 0 || { echo "power-idle-$*: FAIL, STA ended with $$top and $$slices"; exit 1; }
+
+	python3 scripts/power/idle_summary.py --top-table $(POWER_DIR)/idle/top.tsv --slice-table $(POWER_DIR)/idle/slices.tsv \
+	    --slice-netlist $(POWER_SLICE_PNR_$*)/9_final.v --top-report $(POWER_ENGINE_SIGNOFF_$*)/report.json \
+	    --slice-report $(POWER_SLICE_SIGNOFF_$*)/report.json --cycles $(POWER_IDLE_CYCLES) \
+	    --command "make power-idle-$*" --out $(POWER_DIR)/idle.rst
+
+# Bad inputs of the idle run, on release 1.2's: a window that opens before the record ports, a net left out of the
+# simulator's activity, and an instance left out of the pin activity
+POWER_IDLE_BAD = build/power/bad_idle
+POWER_IDLE_GOOD = build/power/1.2/idle
+
+power-idle-bad: $(CELL_MODELS)
+	test -f $(POWER_IDLE_GOOD)/u_slice_0.saif || { echo "power-idle-bad: FAIL, run make power-idle-1.2 first"; exit 1; }
+	rm -rf $(POWER_IDLE_BAD)
+	mkdir -p $(POWER_IDLE_BAD)
+	$(call power_sim,idle_tb,$(POWER_IDLE_BAD)/early.saif,idle_tb.dut,99500) \
+	    $(POWER_ENGINE_PNR_1.2)/9_final.v $(POWER_SLICE_PNR_1.2)/9_final.v $(POWER_MACRO_MODELS) $(CELL_MODELS) \
+	    tests/cases/power/idle_tb.sv +window_from=100 +window_cycles=100 > $(POWER_IDLE_BAD)/early.log 2>&1 || true
+	grep '^idle:' $(POWER_IDLE_BAD)/early.log
+	! grep -q '^idle: PASS' $(POWER_IDLE_BAD)/early.log
+	grep -q '^idle: FAIL, setup ran past the window start' $(POWER_IDLE_BAD)/early.log
+	grep -v '^(clknet_leaf_0_clk ' $(POWER_IDLE_GOOD)/nets.saif > $(POWER_IDLE_BAD)/nets.saif
+	@$(call power_expect_failure,python3 scripts/power/saif_pins.py --saif $(POWER_IDLE_BAD)/nets.saif \
+	    --scope idle_tb/dut/u_slice_0 --top rto_slice --netlist $(POWER_SLICE_PNR_1.2)/9_final.v \
+	    --out $(POWER_IDLE_BAD)/u_slice_0.saif,no activity for net clknet_leaf_0_clk)
+	awk '/^\(INSTANCE u_ring\.compare_valid\$$/ { skip = 1 } \
+	    skip { if ($$0 == ")") { count++; if (count == 2) skip = 0 }; next } { print }' \
+	    $(POWER_IDLE_GOOD)/u_slice_0.saif > $(POWER_IDLE_BAD)/u_slice_0.saif
+	! cmp -s $(POWER_IDLE_GOOD)/u_slice_0.saif $(POWER_IDLE_BAD)/u_slice_0.saif
+	@$(call power_expect_failure,env LIBS="$(POWER_TT_LIBS)" NETLISTS=$(POWER_SLICE_PNR_1.2)/9_final.v TOP=rto_slice \
+	    SPEF=$(POWER_SLICE_SIGNOFF_1.2)/parasitics/TT.spef SDC=$(POWER_SLICE_SDC_1.2) \
+	    SAIFS=u_slice_0=$(POWER_IDLE_BAD)/u_slice_0.saif OUT=$(POWER_IDLE_BAD)/slices.tsv \
+	    $(POWER_STA) scripts/power/idle_power.tcl,pins on a net without activity)
+	@echo "power-idle-bad: every bad input failed as expected"
+
+.PHONY: power-breakdown-bad power-idle-bad
