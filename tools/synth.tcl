@@ -39,7 +39,14 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx* DFFLQ* DFFASRHQN* DHL* 
 set clock_gating [expr {[info exists ::env(CLOCK_GATING)] && $::env(CLOCK_GATING)}]
 if {$clock_gating} {
     unset_dont_use ICGx1_ASAP7_75t_R
-    set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits $::env(CLOCK_GATE_MIN_BITS)
+    set gating [list -cells ICGx1_ASAP7_75t_R -min_bits $::env(CLOCK_GATE_MIN_BITS)]
+    if {[info exists ::env(CLOCK_GATE_MAX_BITS)]} {
+        lappend gating -max_bits $::env(CLOCK_GATE_MAX_BITS)
+    }
+    if {[info exists ::env(CLOCK_GATE_NOT_NESTED)] && $::env(CLOCK_GATE_NOT_NESTED)} {
+        lappend gating -not_behind_gates
+    }
+    set_clock_gating {*}$gating
 }
 
 # Layout margin
