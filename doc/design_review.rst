@@ -397,9 +397,10 @@ the histogram's E and F history registers and the BIST controller's settle term 
        The slice's goal cites a Power section that the specification does not have, and a slice's macros count 12.83
        mW in its power, not 12.8 mW.
      - medium
-     - The specification gets a Power section that derives the split once, each level shedding the same share of its
-       own cells (51.3 of 64.25 mW in all). With P1 fixed that is about 18.8 mW a slice and 3.2 mW for the top's
-       cells. Both configurations cite it.
+     - The specification gets a Power section that derives the split once, and both configurations cite it. An equal
+       share would give about 18.8 mW a slice and 3.2 mW for the top's cells, but the first layouts showed that the
+       top's cells cannot shed theirs, since its tree follows the slices' longer insertion delay. The slice carries
+       the cut: 17.0 mW a slice, 4.3 mW for the top's cells, 140.3 mW for the engine.
      - Sign-off power (goal ``power_mw``) of ``rto_slice-r13`` and ``rto_engine-r13``
    * - P6
      - Two enables of the patch, each held closed, pass all eleven tests of the bench in the simulator: the

@@ -511,12 +511,15 @@ Power is judged as sign-off computes it: the bench run ``workload`` gives the ac
 netlist, and the timer's power at TT adds the macros' fixed estimate of 2.0 mW per 128x64 and 1.2 mW per 64x64, 102.4
 mW for the 64 macros. Release 1.2 takes 166.9 mW, of which 64.5 mW is standard cells: 7.52 mW in each slice and 4.06
 mW at the top (runs/power_1_2.rst). In a slice, 6.6 of the 7.5 mW are clock: the flip-flops' clock pins (4.5 mW) and
-the tree (2.1 mW), although most flip-flops hold their value. A ring row, for example, changes about once in 3,000
-cycles, yet its 38 flops take the clock in every cycle.
+the tree (2.1 mW), although most flip-flops hold their value. A ring row, for example, takes a new value about once in
+130 cycles of the workload, and each of its bits about once in 3,000, yet its 38 flops take the clock in every cycle.
 
-Release 1.3 takes a fifth off the standard cells, so the engine may draw at most 153.9 mW (51.5 mW of cells). The
-slice carries most of the cut, since the top's record path works in every cycle of the workload and half of the
-top's flops are gated already:
+Release 1.3 takes at least a fifth off the standard cells, so the engine may draw at most 153.9 mW (51.5 mW of
+cells). The slice carries the cut. The top's record path works in every cycle of the workload, half of its flops
+are gated already, and its tree follows the slices' clock insertion delay, which a slice's gates lengthen: to keep the
+top's port registers in step with the slices, the top's own registers are clocked later through more tree buffers.
+The top's cells therefore keep their release 1.2 power, within 6%, and the slice's gates take more than the fifth,
+as far as the first layouts of release 1.3 showed they can (runs/power_1_3.rst):
 
 .. list-table::
    :header-rows: 1
@@ -527,15 +530,17 @@ top's flops are gated already:
      - Sign-off goal ``power_mw``
    * - ``rto_slice``
      - 7.52 mW
-     - at most 5.87 mW (22% less)
-     - 18.7 mW (12.83 mW of macros)
+     - at most 4.17 mW (45% less)
+     - 17.0 mW (12.83 mW of macros)
    * - ``rto_engine``, own cells
      - 4.06 mW
-     - at most 3.6 mW (11% less)
-     - 153.2 mW (8 x 18.7 + 3.6)
+     - at most 4.3 mW
+     - 140.3 mW (8 x 17.0 + 4.3)
 
 Clock gates. Synthesis turns every conditional load into an integrated clock gate (``ICGx1``) when four bits or more
-share its enable. The gate's test enable is ``scan_en``, as for the instantiated gates, so shift clocks every flop.
+share its enable, with at most 64 bits behind one gate and none behind a gate that the RTL instantiates (the merge
+queues and the quantile table have their own). Many small gates cost more than they save: each is a sink of the
+always-running tree, and each gets a branch root of its own. The gate's test enable is ``scan_en``, as for the instantiated gates, so shift clocks every flop.
 An enable holds the reset or clear of its registers, so the gate is open while either is asserted. The gate's latch
 closes on the rising edge, so its enable has setup and hold to the rising edge at the gate's clock pin, about 85 ps
 ahead of the registers behind it. At the top, the crossing bounds between ``clk`` and ``pclk`` name the core side by its
@@ -548,8 +553,8 @@ stage before them holds a sample, and its background registers while a backgroun
 The head scanner and the top's registers load as in release 1.2: the scanner carries a new path in every cycle, and
 the top's enables that hold the core reset would keep their multiplexers behind the test-mode reset bypass.
 
-Tree. Each gate's branch gets a root buffer of its own, and most gates drive a handful of flops, so the branch roots
-are ``BUFx4`` rather than the ``BUFx12f`` of release 1.2.
+Tree. Each gate's branch gets a root buffer of its own, so the branch roots are ``BUFx4`` rather than the ``BUFx12f``
+of release 1.2.
 
 Floorplan
 =========

@@ -10,6 +10,13 @@ if {$design eq "rto_slice"} {
 # buffer serves them. The level's own root at its clock pin starts with it too.
 set cfg(clock_root_buffer) BUFx4_ASAP7_75t_SL
 
+# Repair after the tree
+# With the slices' deeper tree the top's registers are clocked later, and routing then took 16 ps from the
+# distributor's credit paths from the west pins, which ended 6 ps short. The top's repair aims further past them.
+if {$design eq "rto_engine"} {
+  set cfg(setup_margin) 25
+}
+
 # Spare groups at placement, both levels
 set cfg(spares_at_place) 1
 

@@ -126,4 +126,4 @@ max = 5
 
 [[goal]]
 figure = "power_mw"
-max = 153.2
+max = 140.3

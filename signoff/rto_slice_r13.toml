@@ -75,4 +75,4 @@ reason = "a new implementation of every layer with the function of release 1.1's
 # The slice's share of the power target (specification, Power)
 [[goal]]
 figure = "power_mw"
-max = 18.7
+max = 17.0
