@@ -26,6 +26,13 @@ r13-src: $(R13_SRC)/applied
 r13-%: r13-src
 	$(MAKE) --no-print-directory RELEASE=1.3 $*
 
+# CI's steps on release 1.3 are named here, since make applies no pattern rule to a phony target
+R13_CI_STEPS := $(addprefix r13-,ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine \
+    ci-check bench-slice)
+
+$(R13_CI_STEPS): r13-src
+	$(MAKE) --no-print-directory RELEASE=1.3 $(patsubst r13-%,%,$@)
+
 # Sign-off of release 1.3
 # The sign-off command on the slice and then on the top (whose levels check reads the slice's report), flat timing
 # across both levels, and the project's own checks on the final layouts.
