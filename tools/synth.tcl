@@ -46,6 +46,9 @@ if {$clock_gating} {
     if {[info exists ::env(CLOCK_GATE_NOT_NESTED)] && $::env(CLOCK_GATE_NOT_NESTED)} {
         lappend gating -not_behind_gates
     }
+    if {[info exists ::env(CLOCK_GATE_EXCEPT)] && $::env(CLOCK_GATE_EXCEPT) ne ""} {
+        lappend gating -except $::env(CLOCK_GATE_EXCEPT)
+    }
     set_clock_gating {*}$gating
 }
 

@@ -13,10 +13,13 @@ ifeq ($(RELEASE),1.3)
 SYNTH_DIR := build/synth13
 SOURCE_ROOT := build/r13/src/
 SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOCK_GATE_NOT_NESTED=1
+# The merge's registers in the east strip keep an ungated clock, as the merge's floorplan assumes
+SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_*"
 else
 SYNTH_DIR := build/synth
 SOURCE_ROOT :=
 SYNTH_GATING :=
+SYNTH_GATING_ENGINE :=
 endif
 
 # Run-time macro views
@@ -48,7 +51,7 @@ $(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGIN
                                  $(call level_sdc,rto_engine) $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(SYNTH_GATING) SYNTH_SDC=$(call level_sdc,rto_engine) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_GATING) $(SYNTH_GATING_ENGINE) SYNTH_SDC=$(call level_sdc,rto_engine) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 synth-slice: $(SYNTH_DIR)/rto_slice/synth.v
