@@ -260,7 +260,7 @@ ci-place: slice-place engine-place
 PLACED_SLICE_NETLIST := $(SLICE_DIR)/4_place.v
 
 ci-equiv: slice-place
-	$(MAKE) --no-print-directory equiv-slice-placed
+	$(MAKE) --no-print-directory equiv-slice-placed PLACED_SLICE_NETLIST=$(PLACED_SLICE_NETLIST)
 
 ci-early-slice: early-slice
 

@@ -162,6 +162,27 @@ dict for {inst iterms} $detached {
     [$best getName] [expr {$best_distance / double($dbu)}] [expr {abs($x + $buffer_width / 2 - $pin_x) / double($dbu)}]]
   incr index
 }
+# Later clock for named registers
+# cfg(clock_delay_sinks) gives a pattern of register names, a buffer and a number of stages. Each leaf net's pins of
+# those registers get that many buffers in series ahead of them, so their clock comes later than the tree's.
+if {[info exists cfg(clock_delay_sinks)]} {
+  lassign $cfg(clock_delay_sinks) pattern delay_cell stages
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      dict lappend groups [[[$inst findITerm CLK] getNet] getName] [get_pins [$inst getName]/CLK]
+    }
+  }
+  set index 0
+  dict for {net pins} $groups {
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name clock_delay_$index -net_name clock_delay_$index
+      incr index
+    }
+  }
+  puts "cts: [dict size $groups] leaf nets of $pattern behind $stages $delay_cell each"
+}
+
 global_connect
 detailed_placement
 
