@@ -71,3 +71,22 @@ signoff-r13:
 	test -z "$$failed"
 
 .PHONY: r13-src r13-all-layout signoff-slice-r13 signoff-engine-r13 flat-timing-r13 signoff-own-r13 signoff-r13
+
+# Pictures of the release 1.3 layouts, drawn as those of release 1.0
+R13_IMAGES := doc/images/rto_slice_r13_routed.png doc/images/rto_engine_r13_routed.png
+
+doc/images/rto_slice_r13_routed.png: $(R13_SLICE_DIR)/9_final.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R13_SLICE_DIR)/9_final.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.35 \
+	    openroad -no_splash -exit flow/image.tcl > $(R13_SLICE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(R13_SLICE_DIR)/image_routed.log; exit 1; }
+
+doc/images/rto_engine_r13_routed.png: $(R13_ENGINE_DIR)/9_final.odb $(R13_SLICE_DIR)/rto_slice.lef flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R13_ENGINE_DIR)/9_final.def IMAGE_LEFS=$(R13_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 openroad -no_splash -exit flow/image.tcl > $(R13_ENGINE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(R13_ENGINE_DIR)/image_routed.log; exit 1; }
+
+images-r13: $(R13_IMAGES)
+
+.PHONY: images-r13
