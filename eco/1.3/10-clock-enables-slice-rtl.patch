@@ -139,10 +139,10 @@
      bp_c_select <= bp_b_select;
    end
  
-+  // Background read data is zero between background reads, so the register loads only while a read is in stage B
-+  // or its data is still held, and keeps its zero in every other cycle.
++  // Background read data is zero between background reads, so the register loads while a read is in stage B, its
++  // data is still held or reset is asserted, which clears data that the register powered up with.
 +  always_ff @(posedge clk) begin
-+    if (|bp_b_hot || |bp_c_data) begin
++    if (!rst_n || |bp_b_hot || |bp_c_data) begin
 +      bp_c_data <= bp_b_data;
 +    end
 +  end
@@ -195,10 +195,10 @@
 +
 +  // Background write register
 +  // walk_data and the banks' write data show the data in every cycle. It is zero whenever stage C holds no read
-+  // data and no forwarded count, so the enable covers each cycle in which the next value can differ from the last.
++  // data and no forwarded count, so the enable covers each cycle in which the next value can differ, and reset.
 +  logic background_load;
 +
-+  assign background_load = clearing || |bp_c_data || |bp_c_select || |bg_d_data;
++  assign background_load = !rst_n || clearing || |bp_c_data || |bp_c_select || |bg_d_data;
  
 +  always_ff @(posedge clk) begin
      if (clearing) begin
