@@ -13,10 +13,11 @@ set cfg(clock_root_buffer) BUFx4_ASAP7_75t_SL
 # Repair after the tree
 # With the slices' deeper tree the top's registers are clocked later, and the west pins' budget follows their mean
 # arrival. The distributor's credit counters, ungated, are clocked up to 80 ps before that mean, so their paths from
-# the west pins through the credit sums ended short. Two buffers ahead of their clock pins give them most of it back,
-# and the top's repair aims further past its paths, after the tree and on the routed layout.
+# the west pins through the credit sums ended short. A buffer ahead of their clock pins gives them part of it back,
+# and the top's repair aims further past its paths, after the tree and on the routed layout. Two or three buffers
+# made the hold paths into the counters too short, and their hold buffers then stood on the setup paths.
 if {$design eq "rto_engine"} {
-  set cfg(clock_delay_sinks) {u_distributor.*_credits* BUFx4_ASAP7_75t_SL 2}
+  set cfg(clock_delay_sinks) {u_distributor.*_credits* BUFx4_ASAP7_75t_SL 1}
   set cfg(setup_margin) 25
   set cfg(eco_setup_margin) 10
 }
