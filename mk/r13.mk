@@ -43,11 +43,15 @@ R13_CHECK_SETTINGS = RELEASE=1.3 CHECK_STAGE=9_final CHECKS_DIR=build/checks13 \
 r13-all-layout: r13-src
 	$(MAKE) --no-print-directory RELEASE=1.3 layout engine-gds
 
+# R13_SIGNOFF_ARGS=--record takes the first record of release 1.3 in the same run that checks the records of the
+# earlier releases
+R13_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
 signoff-slice-r13: r13-src
-	signoff run signoff/rto_slice_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/rto_slice_r13.toml -j $(SIGNOFF_JOBS) $(R13_SIGNOFF_ARGS)
 
 signoff-engine-r13: r13-src
-	signoff run signoff/rto_engine_r13.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	signoff run signoff/rto_engine_r13.toml -j $(SIGNOFF_JOBS) $(R13_SIGNOFF_ARGS)
 
 flat-timing-r13:
 	$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat13 FLAT_ENGINE_BUILD=$(R13_ENGINE_DIR) \
