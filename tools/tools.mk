@@ -146,6 +146,10 @@ sim-bench:
 power_sim = $(SIM) sim -nospecify --seed 1 --threads 4 -initreg random:1 --top $(1) --activity $(2) \
     --activity-scope $(3) --activity-from $(4)
 
+# Stage power runs (mk/power.mk): the workload in two states from a random start, as sign-off's bench runs
+power_stage_sim = $(SIM) sim -nospecify --seed 1 --threads 1 --two-state=random:1 --two-state-module rto_engine \
+    --top $(1) --activity $(2) --activity-scope $(3) --activity-from $(4)
+
 # Simulator options for the project's own checks (mk/checks.mk)
 CHECK_SIM = $(SIM) sim --seed 1 --threads 4
 CHECK_NETLIST_OPTIONS := -nospecify
