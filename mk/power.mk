@@ -151,3 +151,145 @@ power-idle-bad: $(CELL_MODELS)
 	@echo "power-idle-bad: every bad input failed as expected"
 
 .PHONY: power-breakdown-bad power-idle-bad
+
+# Power at a layout stage
+# make power-stage-1.0 STAGE=6_groute writes both levels' netlists from the stage's databases, runs the workload on
+# them, and estimates each level's power in the router at TT with the parasitics that the stage knows. Release 1.0 is
+# the reference of release 1.3 at every stage. The activity covers the whole run, from time 0 to the bench's finish,
+# as sign-off's power does.
+STAGE ?= 9_final
+POWER_STAGES := 5_cts 6_groute 9_final
+POWER_STAGE_RELEASES := 1.0 1.3
+POWER_STAGE_ROOT = build/power/stage
+POWER_STAGE_DIR = $(POWER_STAGE_ROOT)/$*/$(STAGE)
+POWER_STAGE_THREADS ?= 4
+
+POWER_STAGE_PNR_1.0 ?= build/pnr
+POWER_STAGE_PNR_1.3 ?= build/pnr13
+POWER_STAGE_VIEWS_1.0 ?= build/synth/macros
+POWER_STAGE_VIEWS_1.3 ?= build/synth13/macros
+POWER_STAGE_SOURCES_1.0 ?=
+POWER_STAGE_SOURCES_1.3 ?= build/r13/src/
+POWER_STAGE_SLICE_SDC ?= constraints/rto_slice.func.sdc
+POWER_STAGE_ENGINE_SDC_1.0 ?= constraints/rto_engine.func.sdc
+POWER_STAGE_ENGINE_SDC_1.3 ?= constraints/rto_engine_r13.func.sdc
+POWER_STAGE_SIGNOFF_1.0 ?= build/signoff/rto_slice build/signoff/rto_engine
+POWER_STAGE_SIGNOFF_1.3 ?= build/signoff/rto_slice-r13 build/signoff/rto_engine-r13
+
+# Inputs of a stage run
+# The layout files are copied into the run's folder first, since the layout folders may be written again while the
+# run goes on. The DEF is not read, but its digest names the layout, as sign-off's report names it.
+power_stage_layout = $(foreach level,rto_slice rto_engine,$(addprefix $(POWER_STAGE_PNR_$(1))/$(level)/$(STAGE).,\
+    odb def $(if $(filter 9_final,$(STAGE)),spef))) \
+    $(foreach corner,SS TT,$(POWER_STAGE_PNR_$(1))/rto_slice/rto_slice_$(corner).lib)
+power_stage_bench = $(addprefix $(POWER_STAGE_SOURCES_$(1)),rtl/rto_pkg.sv model/rto_model_pkg.sv tb/rto_engine_tb.sv)
+power_stage_views = $(addprefix $(POWER_STAGE_VIEWS_$(1))/,fakeregfile_128x64.lib fakeregfile_64x64.lib)
+power_stage_rest = $(call power_stage_bench,$(1)) $(call power_stage_views,$(1)) $(POWER_STAGE_SLICE_SDC) \
+    $(POWER_STAGE_ENGINE_SDC_$(1))
+POWER_STAGE_COPY = $(POWER_STAGE_DIR)/layout/$(POWER_STAGE_PNR_$*)
+
+# The simulator's command stands with the tools (power_stage_sim). The netlists run in two states from a random
+# start, as sign-off's bench runs: in four states, a register without reset whose gate's enable read its own value kept
+# an unknown for good in one build of release 1.3 (u_histogram.bp_c_data).
+
+# $(call power_stage_env,LAYOUT,RELEASE,LEVEL,SDC): the settings of one level that the flow's scripts read, with the
+# level's layout files in LAYOUT/LEVEL
+power_stage_env = FLOW_RELEASE=$(2) DESIGN=$(3) BUILD_DIR=$(1)/$(3) VIEWS_DIR=$(POWER_STAGE_VIEWS_$(2)) NETLIST=none \
+    SDC=$(4) SLICE_VIEWS=$(1)/rto_slice
+
+power-stage-%: $(CELL_MODELS)
+	@case " $(POWER_STAGES) " in *" $(STAGE) "*) ;; \
+	    *) echo "power-stage-$*: FAIL, STAGE $(STAGE) is none of $(POWER_STAGES)"; exit 1;; esac
+	@test -n "$(POWER_STAGE_PNR_$*)" || { echo "power-stage-$*: FAIL, no release $*"; exit 1; }
+	@for file in $(call power_stage_layout,$*) $(call power_stage_rest,$*); do \
+	    test -f $$file || { echo "power-stage-$*: FAIL, no $$file"; exit 1; }; \
+	done
+	rm -rf $(POWER_STAGE_DIR)
+	mkdir -p $(POWER_STAGE_DIR)/layout
+	cp --parents $(call power_stage_layout,$*) $(POWER_STAGE_DIR)/layout/
+	cd $(POWER_STAGE_DIR)/layout && sha256sum $(call power_stage_layout,$*) > ../inputs.sha256
+	sha256sum $(call power_stage_rest,$*) >> $(POWER_STAGE_DIR)/inputs.sha256
+
+	MACRO_LIBS="$(call power_stage_views,$*)" SLICE_LIB= STAGE_DB=$(POWER_STAGE_COPY)/rto_slice/$(STAGE).odb \
+	    STAGE_NETLIST=$(POWER_STAGE_DIR)/rto_slice.v $(PNR) -threads $(POWER_STAGE_THREADS) -exit \
+	    scripts/flat/netlist.tcl > $(POWER_STAGE_DIR)/rto_slice_netlist.log 2>&1 \
+	    || { tail -5 $(POWER_STAGE_DIR)/rto_slice_netlist.log; exit 1; }
+	MACRO_LIBS="$(call power_stage_views,$*)" SLICE_LIB=$(POWER_STAGE_COPY)/rto_slice/rto_slice_SS.lib \
+	    STAGE_DB=$(POWER_STAGE_COPY)/rto_engine/$(STAGE).odb STAGE_NETLIST=$(POWER_STAGE_DIR)/rto_engine.v \
+	    $(PNR) -threads $(POWER_STAGE_THREADS) -exit scripts/flat/netlist.tcl \
+	    > $(POWER_STAGE_DIR)/rto_engine_netlist.log 2>&1 || { tail -5 $(POWER_STAGE_DIR)/rto_engine_netlist.log; exit 1; }
+
+	$(call power_stage_sim,rto_engine_tb,$(POWER_STAGE_DIR)/nets.saif,rto_engine_tb.dut,0) $(call power_stage_bench,$*) \
+	    $(POWER_STAGE_DIR)/rto_engine.v $(POWER_STAGE_DIR)/rto_slice.v $(POWER_MACRO_MODELS) $(CELL_MODELS) \
+	    +test=workload > $(POWER_STAGE_DIR)/sim.log 2>&1 || { tail -20 $(POWER_STAGE_DIR)/sim.log; exit 1; }
+	@grep -E 'steady window|^BENCH' $(POWER_STAGE_DIR)/sim.log
+	@grep -q -x 'BENCH PASS' $(POWER_STAGE_DIR)/sim.log \
+	    || { echo "power-stage-$*: FAIL, the workload did not pass"; exit 1; }
+
+	python3 scripts/power/saif_pins.py --saif $(POWER_STAGE_DIR)/nets.saif --scope rto_engine_tb/dut/u_slice_0 \
+	    --top rto_slice --netlist $(POWER_STAGE_DIR)/rto_slice.v --out $(POWER_STAGE_DIR)/rto_slice.saif
+	python3 scripts/power/saif_pins.py --saif $(POWER_STAGE_DIR)/nets.saif --scope rto_engine_tb/dut --top rto_engine \
+	    --netlist $(POWER_STAGE_DIR)/rto_engine.v $(POWER_STAGE_DIR)/rto_slice.v --out $(POWER_STAGE_DIR)/rto_engine.saif
+
+	$(call power_stage_env,$(POWER_STAGE_COPY),$*,rto_slice,$(POWER_STAGE_SLICE_SDC)) STAGE=$(STAGE) \
+	    SAIF=$(POWER_STAGE_DIR)/rto_slice.saif OUT=$(POWER_STAGE_DIR)/slice.tsv \
+	    $(PNR) -threads $(POWER_STAGE_THREADS) -exit scripts/power/stage_power.tcl > $(POWER_STAGE_DIR)/slice.log 2>&1 \
+	    || { grep '^stage_power:' $(POWER_STAGE_DIR)/slice.log; tail -3 $(POWER_STAGE_DIR)/slice.log; exit 1; }
+	$(call power_stage_env,$(POWER_STAGE_COPY),$*,rto_engine,$(POWER_STAGE_ENGINE_SDC_$*)) STAGE=$(STAGE) \
+	    SAIF=$(POWER_STAGE_DIR)/rto_engine.saif OUT=$(POWER_STAGE_DIR)/top.tsv \
+	    $(PNR) -threads $(POWER_STAGE_THREADS) -exit scripts/power/stage_power.tcl > $(POWER_STAGE_DIR)/top.log 2>&1 \
+	    || { grep '^stage_power:' $(POWER_STAGE_DIR)/top.log; tail -3 $(POWER_STAGE_DIR)/top.log; exit 1; }
+	@grep -h '^stage_power:' $(POWER_STAGE_DIR)/slice.log $(POWER_STAGE_DIR)/top.log
+
+	python3 scripts/power/stage_table.py --run $* $(STAGE) $(POWER_STAGE_DIR) --signoff $* $(POWER_STAGE_SIGNOFF_$*) \
+	    --command "make power-stage-$* STAGE=$(STAGE)" --out $(POWER_STAGE_DIR)/summary.rst
+
+# Every stage of both releases, then the table of them all
+power-stages:
+	for release in $(POWER_STAGE_RELEASES); do \
+	    for stage in $(POWER_STAGES); do \
+	        $(MAKE) --no-print-directory power-stage-$$release STAGE=$$stage || exit 1; \
+	    done; \
+	done
+	$(MAKE) --no-print-directory power-stage-table
+
+# Sign-off folders given on the command line, which the table's header names
+power_stage_overrides = $(strip $(foreach release,$(POWER_STAGE_RELEASES),\
+    $(if $(filter command line,$(origin POWER_STAGE_SIGNOFF_$(release))),\
+        POWER_STAGE_SIGNOFF_$(release)='$(POWER_STAGE_SIGNOFF_$(release))')))
+
+power-stage-table:
+	python3 scripts/power/stage_table.py \
+	    $(foreach release,$(POWER_STAGE_RELEASES),$(foreach stage,$(POWER_STAGES),\
+	        --run $(release) $(stage) $(POWER_STAGE_ROOT)/$(release)/$(stage)) \
+	        --signoff $(release) $(POWER_STAGE_SIGNOFF_$(release))) \
+	    --command "make power-stage-table$(if $(power_stage_overrides), $(power_stage_overrides))" \
+	    --out $(POWER_STAGE_ROOT)/stages.rst
+
+# Bad inputs of the stage estimate, on release 1.0 at 5_cts: a layout folder without the stage's database, a stage
+# that the estimate does not know, a flop taken out of the slice's activity, and the activity of the stage before
+# (5_cts) on the database after global route, whose new hold and repair buffers have none
+POWER_STAGE_BAD = $(POWER_STAGE_ROOT)/bad
+POWER_STAGE_GOOD = $(POWER_STAGE_ROOT)/1.0/5_cts
+
+power-stage-bad:
+	test -f $(POWER_STAGE_GOOD)/rto_slice.saif \
+	    || { echo "power-stage-bad: FAIL, run make power-stage-1.0 STAGE=5_cts first"; exit 1; }
+	rm -rf $(POWER_STAGE_BAD)
+	mkdir -p $(POWER_STAGE_BAD)/pnr/rto_slice $(POWER_STAGE_BAD)/pnr/rto_engine
+	@$(call power_expect_failure,$(MAKE) --no-print-directory power-stage-1.0 STAGE=5_cts \
+	    POWER_STAGE_PNR_1.0=$(POWER_STAGE_BAD)/pnr,FAIL$(comma) no $(POWER_STAGE_BAD)/pnr/rto_slice/5_cts.odb)
+	@$(call power_expect_failure,$(MAKE) --no-print-directory power-stage-1.0 STAGE=7_route,STAGE 7_route is none of)
+	awk '/^\(INSTANCE u_ring\.compare_valid\$$_SDFF_PP0_$$/ { skip = 1 } \
+	    skip { if ($$0 == ")") { count++; if (count == 2) skip = 0 }; next } { print }' \
+	    $(POWER_STAGE_GOOD)/rto_slice.saif > $(POWER_STAGE_BAD)/rto_slice.saif
+	! cmp -s $(POWER_STAGE_GOOD)/rto_slice.saif $(POWER_STAGE_BAD)/rto_slice.saif
+	@$(call power_expect_failure,env $(call power_stage_env,$(POWER_STAGE_PNR_1.0),1.0,rto_slice,$(POWER_STAGE_SLICE_SDC))\
+	    STAGE=5_cts SAIF=$(POWER_STAGE_BAD)/rto_slice.saif OUT=$(POWER_STAGE_BAD)/flop.tsv \
+	    $(PNR) -threads $(POWER_STAGE_THREADS) -exit scripts/power/stage_power.tcl,pins on a net without activity)
+	@$(call power_expect_failure,env $(call power_stage_env,$(POWER_STAGE_PNR_1.0),1.0,rto_slice,$(POWER_STAGE_SLICE_SDC))\
+	    STAGE=6_groute SAIF=$(POWER_STAGE_GOOD)/rto_slice.saif OUT=$(POWER_STAGE_BAD)/stage.tsv \
+	    $(PNR) -threads $(POWER_STAGE_THREADS) -exit scripts/power/stage_power.tcl,pins on a net without activity)
+	@echo "power-stage-bad: every bad input failed as expected"
+
+.PHONY: power-stages power-stage-table power-stage-bad
