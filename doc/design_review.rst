@@ -454,6 +454,6 @@ the histogram's E and F history registers and the BIST controller's settle term 
        enable. With that bypass cut in a trial copy, 184 flops of the register file and 76 of the BIST controller got
        gates. The patch then changes the top's RTL for no power and adds places for mutants.
      - medium
-     - Release 1.3 leaves the top's RTL as in release 1.2. The top gains gates from its constraints alone (P1): the
-       distributor's holding registers, 172 flops.
+     - Release 1.3 leaves the top's RTL as in release 1.2. The top gains gates from its constraints alone (P1): 7
+       gates on 293 flops, the distributor's holding registers among them, and none behind the merge queues' own.
      - Synthesis summary of release 1.3 (``build/synth13/rto_engine``); sign-off power of ``rto_engine-r13``

@@ -62,3 +62,20 @@ eco2_top_5,rto_engine,final,12.3,0.0,10.4,,0,,eco_1_2.rst
 eco2_top_6,rto_engine,ECO route,,,,,0,,eco_1_2.rst
 eco2_top_7,rto_engine,final,10.8,0.0,10.4,,0,,eco_1_2.rst
 eco2_top_8,rto_engine,final,12.3,0.0,10.4,,0,,eco_1_2.rst
+r13_1_gates,rto_slice,final,43.8,0.0,14.4,,0,5698,power_1_3.rst
+r13_1_gates,rto_engine,final,17.0,0.0,8.7,,0,,power_1_3.rst
+r13_3_rtl_patch,rto_slice,sign-off,40.0,0.0,6.8,,0,,power_1_3.rst
+r13_3_rtl_patch,rto_engine,sign-off,40.9,0.0,8.4,,0,,power_1_3.rst
+r13_4_gates_64,rto_slice,final,45.3,0.0,12.1,,0,5644,power_1_3.rst
+r13_4_gates_64,rto_engine,final,-5.9,-10.2,13.3,,0,,power_1_3.rst
+r13_5_margin_25,rto_engine,final,35.9,0.0,12.6,,0,,power_1_3.rst
+r13_7_ports_ungated,rto_engine,final,-8.4,-20.5,12.4,,0,,power_1_3.rst
+r13_8_distributor_ungated,rto_engine,final,-70.0,-618.2,12.8,,0,,power_1_3.rst
+r13_9_east_strip_ungated,rto_engine,final,17.1,0.0,11.3,,0,,power_1_3.rst
+r13_9_east_strip_ungated,rto_engine,sign-off slack,-6.7,,,,,,power_1_3.rst
+r13_10_credit_delay_2,rto_engine,sign-off slack,5.4,0.0,11.2,,,,power_1_3.rst
+r13_11_reset_gates,rto_slice,final,22.9,0.0,13.7,,0,5620,power_1_3.rst
+r13_11_credit_delay_2,rto_engine,final,-14.9,-38.1,10.9,,0,,power_1_3.rst
+r13_11_credit_delay_3,rto_engine,final,-20.7,-51.6,15.3,,0,,power_1_3.rst
+r13_11_credit_delay_1,rto_engine,final,11.2,0.0,15.2,,0,,power_1_3.rst
+r13_11_credit_delay_1,rto_engine,sign-off slack,13.7,0.0,12.6,,,,power_1_3.rst
