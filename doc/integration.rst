@@ -14,10 +14,11 @@ layout stand once, in `Layout figures`_, each with the run that made it.
 Views
 =====
 
-``make handoff`` writes the hand-off of release 1.2 under ``build/handoff`` from its top and the slice of release
-1.1 (`Release 1.2`_). ``make handoff HANDOFF_RELEASE=1.1`` writes that of release 1.1 under ``build/handoff_1.1``,
-and ``HANDOFF_RELEASE=1.0`` that of release 1.0 under ``build/handoff_1.0``. It depends on the layout targets, which are digest-based, so an unchanged layout is not
-rebuilt. Nothing under ``build/handoff`` is committed, and every file is regenerated from the committed sources.
+``make handoff`` writes the hand-off of release 1.3 under ``build/handoff`` from its new layouts of both levels
+(`Release 1.3`_). ``make handoff HANDOFF_RELEASE=1.2`` writes that of release 1.2 under ``build/handoff_1.2``, from
+its top and the slice of release 1.1, ``HANDOFF_RELEASE=1.1`` that of release 1.1 under ``build/handoff_1.1``, and
+``HANDOFF_RELEASE=1.0`` that of release 1.0 under ``build/handoff_1.0``. It depends on the layout targets, which are
+digest-based, so an unchanged layout is not rebuilt. Nothing under ``build/handoff`` is committed, and every file is regenerated from the committed sources.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +36,9 @@ rebuilt. Nothing under ``build/handoff`` is committed, and every file is regener
      - final database, written at SS
    * - Liberty
      - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
-     - final database with its SPEF, one corner a session, from the views constraints (every mode pin free)
+     - final database with its SPEF, one corner a session, from the views constraints (every mode pin free), and
+       each corner's leakage of the final layout with the workload power on record added as a comment
+       (``make handoff-liberty-power``)
    * - Netlist
      - ``LEVEL.v``
      - final netlist with the stitched scan chains, without tap and fill cells
@@ -376,6 +379,36 @@ the interface forbids a BIST start sooner than 100 core cycles after ``rst_n``, 
 rises, since such a start with a fall of ``bist_mode`` during the run leaves March data in the histograms and the
 fix would be in the slice. The rest of the list below is unchanged.
 
+Release 1.3
+===========
+
+Release 1.3 draws less power for the same function, and both levels are new layouts. Ports, pins, outlines, port
+budgets, the register map and the interface are those of release 1.2, so the engine takes release 1.2's place
+unchanged, and the LEF abstracts keep their pins and outline (sign-off check ``frozen`` of ``rto_slice-r13`` and
+``rto_engine-r13``: 0 changes). Everything behind the pins is new: cells, clock tree, wiring, timing views, netlists,
+SPEF, spare groups and scan chain lengths. Take every view of release 1.3 from ``build/handoff`` in place of release
+1.2's. Release 1.3 is not signed off yet (README, Release 1.3): the skew between some of the top's port registers and
+the slice registers they talk to is 68.0 ps at SS, over the 50 ps of `Clocking`_.
+
+What changes for the chip:
+
+- Power on the workload falls from 166.9 mW to 134.9 mW, 8 x 16.3 mW in the slices and 4.4 mW in the top's own
+  cells; the standard cells of the engine draw half of release 1.2's. Most registers sit behind clock gates, so power
+  follows record traffic more closely than before.
+- The static drop of a slice is 0.37% VDD and 0.67% VSS (release 1.2: 0.40% and 0.50%), and the top's stands in
+  `Layout figures`_ once the release is signed off.
+- The engine's ``clk`` insertion delay, min to max at 20 ps input slew, is 319.4 to 403.8 ps at SS, 247.4 to 307.2
+  ps at TT and 207.6 to 254.9 ps at FF (release 1.2: 257.3 to 339.9 ps at SS), because a slice's registers now sit
+  behind gates (160.5 to 205.5 ps at SS inside a slice, against 106.5 to 134.2 ps) and the top's tree follows them
+  (``clock_insertion.txt``, ``make handoff``).
+- The clock gates take ``scan_en`` as their test enable, so shift clocks every flop. ``scan_en`` must stay low in
+  function and memory test modes, as before.
+- The scan chains keep their pins, count and clocks, and their lengths change. Each spare group's flip-flop is a scan
+  flip-flop on a chain, so a fix that uses one gets a register that scan reaches. A slice has 8 spare groups and the
+  top 47, all complete (worst distance 45.3 um), and no spare is in use (``spare_list.txt``). The chains hold 38,339
+  flops, 86 to 903 a chain, 111 of them spare flops (``chain_map.txt``).
+- The Liberty views carry each corner's leakage, and the workload power as a comment.
+
 Power
 =====
 
@@ -389,7 +422,8 @@ macro at 1.0 GHz, 12.8 mW per slice.
 Known limits
 ============
 
-- The spare flip-flops are not on a scan chain, so a fix that uses one adds a register that scan does not reach.
+- Up to release 1.2 the spare flip-flops are not on a scan chain, so a fix that uses one adds a register that scan
+  does not reach. In release 1.3 they are.
 - ``rst_n`` must stay low for its 16 cycles and be free of glitches, and ``test_mode`` must not change while the core
   runs. A core reset of one or two cycles reaches the record distributor two cycles before the slices, so credits
   returned in between are counted twice and a slice's ACK queue can overflow (``make prove-ack-queue-bound`` holds the
@@ -407,7 +441,9 @@ What the views leave out
 
 - The macros' layouts in the kit are empty stubs, so the GDS holds no geometry inside the 64 macro outlines.
 - The Liberty views are one timing model for all three modes, written with every mode pin free, so case analysis at
-  the top prunes no arc inside them. They carry leakage but no internal power, and no noise or crosstalk data.
+  the top prunes no arc inside them. They carry the level's leakage of each corner, taken by the timer on the final
+  layout without a workload, so it rests on the timer's default state of each cell, and no internal power, noise or
+  crosstalk data. The workload power stands only as a comment.
 - The engine's LEF obstructs M1 to M9 over the whole outline, so nothing can be routed over the block.
 - One SPEF serves every corner, since the kit has one set of RC rules.
 
