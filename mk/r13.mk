@@ -43,8 +43,8 @@ R13_CHECK_SETTINGS = RELEASE=1.3 CHECK_STAGE=9_final CHECKS_DIR=build/checks13 \
 r13-all-layout: r13-src
 	$(MAKE) --no-print-directory RELEASE=1.3 layout engine-gds
 
-# R13_SIGNOFF_ARGS=--record takes the first record of release 1.3 in the same run that checks the records of the
-# earlier releases
+# Arguments of release 1.3's two configurations alone. The sign-off refuses --record beside --release, so the first
+# record of a release is taken in a run of its own.
 R13_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
 signoff-slice-r13: r13-src

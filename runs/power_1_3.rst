@@ -226,6 +226,13 @@ setup; it was not kept, and its disagreement with the check was not traced. The 
 ``signoff/pending``; the next step is a balance of the port registers against the slices' insertion delay in the tree
 stage, rather than buffers on named groups.
 
+The final sign-off runs of release 1.3 (run 8 of ``runs/signoff_clean.rst``) passed every check but two. The slice
+failed ``electrical``: the spare groups placed with the layout hang their scan flops' scan enable on the net of the
+``scan_en`` port's own input buffer, a ``BUFx2``, beside the root of the scan enable tree, and on the final layout 11
+of them see 0.404 ns of slew at SS (at most 0.32). The top failed only ``levels``, which follows the slice. The
+engine's mutant draw put one mutant on a new enable, the histogram's stage C enable inverted in ``u_slice_4``, and
+the locked bench did not catch it.
+
 What was not done
 -----------------
 

@@ -223,3 +223,42 @@ which rebuilt no layout and passed 11 of 11 steps in 24 seconds, with the regist
    register-map: PASS, 24 registers of release 1.2, each at its offset in the RTL (23 in the register file, ID on the APB side) and no other offset decoded
    spare-list: PASS, release 1.2: rto_engine 37 groups (35 complete), 5 cells used as listed in build/pnr/rto_engine_eco2/spares_used.txt; rto_slice 6 groups (6 complete), 0 cells used
    handoff: 11 passed, 0 failed
+
+Run 8, at 9d31483, releases 1.0 to 1.3
+--------------------------------------
+
+From a clean checkout of 9d31483 with an empty build folder, ``make signoff SIGNOFF_ARGS=--release
+R13_SIGNOFF_ARGS="--release --record"`` ran its 19 steps in 133 minutes on 8 cores, beside other work for its first
+hour. Releases 1.0 to 1.2 passed all 14 of their steps as in run 7: SIGNOFF PASS at all five configurations with
+every figure within 2% of their record, flat timing met on each (+21.0, +18.0 and +17.3 ps of setup at SS), and their
+own checks passed 8 of 8, 10 of 10 and 10 of 10. The shared flow files that release 1.3 changed (the kit, scan swap
+and placement scripts, the slice floorplan and the top's constraints) left them as they were.
+
+Release 1.3's layouts were built and matched those of the working build byte for byte (final DEFs of both levels),
+and flat timing met in every mode (+10.2 ps setup at SS, +13.7 ps hold at FF). Its two sign-off runs did not start:
+the command refuses ``--record`` beside ``--release``::
+
+   signoff run signoff/rto_slice_r13.toml -j 8 --release --record
+   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+
+so its own checks found no sign-off reports for the IR split, and the port skew check failed as in the working
+build::
+
+   port-skew: FAIL, skew 68.0 ps, above 50.0 ps
+   port-skew: PASS, skew 28.6 ps, at most 30.0 ps
+   check-own: failed: check-ir-split check-port-skew
+   signoff: 16 passed, 3 failed
+
+The same checkout then took release 1.3's first record in runs of its own (``make signoff-slice-r13`` and
+``make signoff-engine-r13`` with ``SIGNOFF_ARGS=--record``, 14 and 29 minutes), whose figures stand in
+``runs/signoff.csv``. ``rto_slice-r13`` passed 28 of its checks and failed ``electrical``: the scan enable of 11
+spare scan flops has 0.404 ns of slew at SS against 0.32 ns. Its power is 16.311 mW (goal 17.0), setup +27.7 ps and
+hold +13.5 ps, drop 0.54% and 0.62%, pins and outline unchanged. ``rto_engine-r13`` passed 29 checks and failed only
+``levels``, which reads the slice's FAIL: power 134.878 mW (goal 140.3), setup +13.7 ps, hold +12.6 ps, drop 0.57%
+and 0.51%, 28 of 30 mutants and 17 of 20 in control, 99.8% of lines and 99.2% of branches covered. Both items and the
+port skew stand in ``signoff/pending``, so release 1.3 is not signed off::
+
+   SIGNOFF FAIL rto_slice-r13 (not signed off): 28 passed; failed: electrical
+           fail slew/func/SS: 11 pins over; worst spare_3_SDFF_0/SE 0.404 ns (at most 0.32)
+   SIGNOFF FAIL rto_engine-r13 (not signed off): 29 passed; failed: levels
+           fail rto_slice: build/signoff/rto_slice-r13/report.json says FAIL
