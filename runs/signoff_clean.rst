@@ -256,7 +256,9 @@ spare scan flops has 0.404 ns of slew at SS against 0.32 ns. Its power is 16.311
 hold +13.5 ps, drop 0.54% and 0.62%, pins and outline unchanged. ``rto_engine-r13`` passed 29 checks and failed only
 ``levels``, which reads the slice's FAIL: power 134.878 mW (goal 140.3), setup +13.7 ps, hold +12.6 ps, drop 0.57%
 and 0.51%, 28 of 30 mutants and 17 of 20 in control, 99.8% of lines and 99.2% of branches covered. Both items and the
-port skew stand in ``signoff/pending``, so release 1.3 is not signed off::
+port skew stand in ``signoff/pending``, so release 1.3 is not signed off. With the two reports in place,
+``make signoff-own-r13`` then passed 9 of its 10 checks, the IR split among them (VDD 0.54% + 0.57% = 1.11%, VSS 0.62% + 0.51% = 1.13%), and
+failed the port skew as before (68.0 ps at SS, 28.6 ps at FF)::
 
    SIGNOFF FAIL rto_slice-r13 (not signed off): 28 passed; failed: electrical
            fail slew/func/SS: 11 pins over; worst spare_3_SDFF_0/SE 0.404 ns (at most 0.32)
