@@ -58,6 +58,9 @@ dict for {name value} $static_values {
 }
 detailed_placement
 improve_placement
+if {[info exists cfg(spares_at_place)] && $cfg(spares_at_place)} {
+  spares_join_scan_enable [ord::get_db_block]
+}
 
 # Setup repair on the legal placement. Pins keep their order, so that the placed netlist stays close to the
 # synthesized one for the equivalence check.

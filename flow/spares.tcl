@@ -773,3 +773,46 @@ proc spares_place {block design} {
     [llength $added] $flops $clock_port $worst]
   puts "spares: worst served cell [$worst_inst getName]"
 }
+
+# A spare scan flop's scan enable moves to the leaf of the scan enable tree nearest to it. Placed with the groups, it
+# hangs on scan_en itself, which after the port buffer and repair is the root of that tree: on the 1.3 slice that
+# left eight spares across the die on the port's own BUFx2, at 0.404 ns of slew at SS. Any net that drives a
+# functional scan flop's SE carries scan_en in its own sense, so the spare takes the net of the nearest such flop.
+proc spares_join_scan_enable {block} {
+  set spares {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    set iterm [$inst findITerm SE]
+    if {$iterm eq "NULL" || ![string match SDF* [[$inst getMaster] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    if {[string match spare_*_SDFF_* [$inst getName]]} {
+      lappend spares $inst
+    } else {
+      lappend flops [list {*}[$inst getLocation] [$iterm getNet]]
+    }
+  }
+  set worst 0
+  foreach spare $spares {
+    lassign [$spare getLocation] x y
+    set root [[$spare findITerm SE] getNet]
+    set best ""
+    set best_distance 1e30
+    foreach flop $flops {
+      lassign $flop fx fy net
+      set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+      if {$net ne $root && $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "spares: no scan enable leaf for [$spare getName]"
+    }
+    [$spare findITerm SE] disconnect
+    [$spare findITerm SE] connect $best
+    set worst [expr {max($worst, $best_distance)}]
+  }
+  puts [format "spares: %d scan flops take the nearest scan enable leaf, at most %.1f um away" [llength $spares] \
+    [expr {$worst / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
+}
