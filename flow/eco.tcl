@@ -15,7 +15,8 @@ report_stage 8_eco_before
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
-if {$setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_margin)} {
+set balance [info exists cfg(port_balance)]
+if {!$balance && $setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_margin)} {
   puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, nothing to change" $setup $hold]
 } else {
   # Hold buffers on failing setup paths
@@ -67,6 +68,14 @@ if {$setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_margin)} {
   }
 
   global_route -start_incremental
+
+  # The port registers' clocks against the slices' registers (port_balance.tcl), ahead of the repair, which then
+  # sees the data paths with the clocks moved
+  if {$balance} {
+    source [file dirname [info script]]/port_balance.tcl
+    port_balance
+    set setup [sta::worst_slack -max]
+  }
   if {$setup < $cfg(eco_setup_margin)} {
     repair_timing -setup -skip_pin_swap -setup_margin $cfg(eco_setup_margin)
   }

@@ -22,6 +22,12 @@ if {$design eq "rto_engine"} {
   set cfg(eco_setup_margin) 10
 }
 
+# The top's port registers against the slices' registers, on the routed layout (port_balance.tcl): bounds of 50 ps
+# at SS and 30 ps at FF (specification, Clocks), aimed at 80% of each, one BUFx2 a stage, at most two stages
+if {$design eq "rto_engine"} {
+  set cfg(port_balance) {50 30 0.8 BUFx2_ASAP7_75t_SL 2}
+}
+
 # Spare groups at placement, both levels
 set cfg(spares_at_place) 1
 
