@@ -73,19 +73,19 @@ rto_engine-r13,bench_held_runs_2,35
 rto_engine-r13,bench_held_runs_30_400,6
 rto_engine-r13,bench_held_runs_3_29,27
 rto_engine-r13,bench_send_rate_permille,1000
-rto_engine-r13,cell_area_um2,2965.63
+rto_engine-r13,cell_area_um2,2753.71
 rto_engine-r13,core_area_um2,110498
 rto_engine-r13,die_area_um2,111068
-rto_engine-r13,excepted_endpoints,1272
+rto_engine-r13,excepted_endpoints,1268
 rto_engine-r13,exceptions,13
-rto_engine-r13,hold_slack_ns,0.012595
+rto_engine-r13,hold_slack_ns,0.005846
 rto_engine-r13,max_delays_ns,1
 rto_engine-r13,period_ns,1
-rto_engine-r13,power_mw,134.878
-rto_engine-r13,setup_slack_ns,0.013687
-rto_engine-r13,synth_cells,10152
-rto_engine-r13,timed_endpoints,24549
-rto_engine-r13,wire_length_um,452250
+rto_engine-r13,power_mw,134.693
+rto_engine-r13,setup_slack_ns,0.032236
+rto_engine-r13,synth_cells,10335
+rto_engine-r13,timed_endpoints,24547
+rto_engine-r13,wire_length_um,422904
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
@@ -135,15 +135,15 @@ rto_slice-r13,bench_held_runs_2,35
 rto_slice-r13,bench_held_runs_30_400,6
 rto_slice-r13,bench_held_runs_3_29,27
 rto_slice-r13,bench_send_rate_permille,1000
-rto_slice-r13,cell_area_um2,3507.03
+rto_slice-r13,cell_area_um2,3506.04
 rto_slice-r13,core_area_um2,10351.5
 rto_slice-r13,die_area_um2,10729.1
 rto_slice-r13,excepted_endpoints,0
 rto_slice-r13,exceptions,7
-rto_slice-r13,hold_slack_ns,0.013475
+rto_slice-r13,hold_slack_ns,0.013087
 rto_slice-r13,period_ns,1
-rto_slice-r13,power_mw,16.311
-rto_slice-r13,setup_slack_ns,0.027725
+rto_slice-r13,power_mw,16.3072
+rto_slice-r13,setup_slack_ns,0.029561
 rto_slice-r13,synth_cells,19076
 rto_slice-r13,timed_endpoints,35543
-rto_slice-r13,wire_length_um,165100
+rto_slice-r13,wire_length_um,166020
