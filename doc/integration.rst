@@ -392,15 +392,18 @@ the slice registers they talk to is 68.0 ps at SS, over the 50 ps of `Clocking`_
 
 What changes for the chip:
 
-- Power on the workload falls from 166.9 mW to 134.9 mW, 8 x 16.3 mW in the slices and 4.4 mW in the top's own
-  cells; the standard cells of the engine draw half of release 1.2's. Most registers sit behind clock gates, so power
+- Power on the workload falls from 166.9 mW to 134.7 mW, 8 x 16.3 mW in the slices and 4.2 mW in the top's own
+  cells; the standard cells of the engine draw half of release 1.2's (figure power_mw of ``rto_engine-r13`` and
+  ``rto_slice-r13`` in ``runs/signoff.csv``). Most registers sit behind clock gates, so power
   follows record traffic more closely than before.
-- The static drop of a slice is 0.37% VDD and 0.67% VSS (release 1.2: 0.40% and 0.50%), and the top's stands in
-  `Layout figures`_ once the release is signed off.
-- The engine's ``clk`` insertion delay, min to max at 20 ps input slew, is 319.4 to 403.8 ps at SS, 247.4 to 307.2
-  ps at TT and 207.6 to 254.9 ps at FF (release 1.2: 257.3 to 339.9 ps at SS), because a slice's registers now sit
-  behind gates (160.5 to 205.5 ps at SS inside a slice, against 106.5 to 134.2 ps) and the top's tree follows them
-  (``clock_insertion.txt``, ``make handoff``).
+- The static drop of a slice is 0.47% VDD and 0.67% VSS (release 1.2: 0.40% and 0.50%), and the top's 0.63% and
+  0.47% (0.71% and 0.49%), 1.10% and 1.14% together (sign-off of both configurations, added up by ``make
+  check-ir-split``).
+- The engine's ``clk`` insertion delay, min to max at 20 ps input slew, is 330.7 to 401.1 ps at SS, 252.6 to 307.8
+  ps at TT and 209.1 to 255.7 ps at FF (release 1.2: 257.3 to 339.9 ps at SS), because a slice's registers now sit
+  behind gates (160.3 to 205.8 ps at SS inside a slice, against 106.5 to 134.2 ps) and the top's tree follows them
+  (``clock_insertion.txt``, ``make handoff``). The top's port registers and the slice registers they talk to lie
+  within 38.4 ps of each other at SS and 25.5 ps at FF (``make check-port-skew``, bounds of 50 and 30 ps).
 - The clock gates take ``scan_en`` as their test enable, so shift clocks every flop. ``scan_en`` must stay low in
   function and memory test modes, as before.
 - The scan chains keep their pins, count and clocks, and their lengths change. Each spare group's flip-flop is a scan

@@ -102,6 +102,14 @@ the sign-off is named.
      - 4.39
      - slice +22.9 / +13.7, top +11.2 / +15.2; sign-off of the top's slack and clocks: +13.7 / +12.6 ps, port skew
        31.3 ps; the project's port skew check fails at SS (68.0 ps, below)
+   * - 12
+     - the spares' scan enable on the leaves of the enable tree (7748b67), and the port registers balanced against
+       the slices' registers on the routed top (9422380)
+     - 16.31
+     - 3.48
+     - 4.24
+     - SIGNOFF PASS at both levels (4e8f613), engine 134.69 mW; slice +29.6 / +13.1, top +32.2 / +5.8 (sign-off);
+       the project's port skew check 38.4 ps at SS and 25.5 ps at FF
 
 Where the power went
 --------------------
@@ -154,6 +162,12 @@ cell, gates are ``ICG`` cells, hold buffers are ``hold`` cells, and the rest is 
      - 4.781
      - 3.673
      - 3.485
+
+The top's cells in run 12 (``make power-breakdown-1.3``, whose tree is the traced clock network, the credit
+counters' and balance delay cells included): tree 1.585 mW (299 cells), flops 1.695 with the spare flops, gates
+0.012 (14), logic, repair and port buffers with the spine repeaters 0.889, hold buffers 0.054 (1,657), 4.235 mW in
+all. A slice: tree 1.352 (490), flops 1.156, gates 0.074 (184), logic and repair 0.816, hold buffers 0.083 (1,520),
+3.481 mW.
 
 The top's cells in run 11 (power alone on the final layout, ``build/signoff_probe``): tree 1.434 mW (272 buffers,
 with the credit counters' delay buffer), flops 1.695, gates 0.013 (14), logic and repair 1.105, hold buffers 0.144
@@ -224,7 +238,7 @@ read the slices' insertion delay from the first entry of their views' table and 
 placement was legal, found no register more than 4.5 ps early, so it delayed none, and that layout lost 104 ps of
 setup; it was not kept, and its disagreement with the check was not traced. The item stays open in
 ``signoff/pending``; the next step is a balance of the port registers against the slices' insertion delay in the tree
-stage, rather than buffers on named groups.
+stage, rather than buffers on named groups. Run 12 made that balance on the routed top instead.
 
 The final sign-off runs of release 1.3 (run 8 of ``runs/signoff_clean.rst``) passed every check but two. The slice
 failed ``electrical``: the spare groups placed with the layout hang their scan flops' scan enable on the net of the
@@ -233,6 +247,66 @@ of them see 0.404 ns of slew at SS (at most 0.32). The top failed only ``levels`
 engine's mutant draw put one mutant on a new enable, the histogram's stage C enable inverted in ``u_slice_4``, and
 the locked bench did not catch it.
 
+Run 12: the spares' scan enable and the port balance
+----------------------------------------------------
+
+The slice's spare scan flops took ``scan_en`` when their groups were placed, ahead of the port buffer and the repair
+that turned that net into the root of the scan enable tree. After the placement repair each spare scan flop now takes
+the net that drives the scan enable of the functional scan flop nearest to it (``flow/spares.tcl``,
+``spares_join_scan_enable``; any such net carries ``scan_en`` in its own sense). The slice's placement log::
+
+    spares: 8 scan flops take the nearest scan enable leaf, at most 11.7 um away
+
+On the routed slice the router's timer reads 27 ps of slew at ``spare_3_SDFF_0/SE`` at SS, where run 11 read 198 ps
+(sign-off read 0.404 ns there). Sign-off's ``electrical`` check of ``rto_slice-r13`` passes, its worst slew at SS
+0.19 ns at a logic cell. The spare check still passes on both levels (8 and 47 complete groups, the scan flops on
+chains and their enable traced to ``scan_en`` through the tree), and its three bad layouts fail.
+
+The ECO stage of the top now balances its port registers against the slices' registers before its repair
+(``flow/port_balance.tcl``, set by ``cfg(port_balance)`` for the top of release 1.3). On the extracted layout it reads
+each slice's register clock as the arrival at its clock pin plus its view's clock tree path at the pin's slew (late
+at SS, early at FF), and the clock of each top register whose paths reach a slice pin in function mode, as the
+project's port skew check does. Leaf groups whose registers lie more than 80% of the bound early (40 ps at SS, 24 ps
+at FF) get a ``BUFx2`` ahead of their clock pins, in up to two stages, as long as their late side stays within the
+same share. Registers that are late are left as they are and only reported. On run 11's layout, loaded in the timer
+with the step applied in memory, it read the same figures as the check (-68.0 to +30.7 ps at SS) and brought the low
+side to -39.7 ps with 18 cells.
+
+The slice's new views made the top's synthesis and layout run again (synthesis reads the slice's timing view), and
+the new top came out differently: its slices' registers are clocked at 415.1 to 426.0 ps at SS, where run 11's were
+at 396.2 to 426.8 ps. The step's log on that layout (``8_eco.log``)::
+
+    port balance before: 1787 registers, skew at SS -40.2 to 22.4 ps, at FF -4.0 to 25.6 ps
+    port balance: a BUFx2_ASAP7_75t_SL stage adds 21.4 ps at SS and 10.8 ps at FF
+    port balance: stage 1, 1 leaf groups delayed (0 held by their late side)
+    port balance: stage 2, 1 leaf groups delayed (0 held by their late side)
+    port balance after: 1787 registers, skew at SS -38.3 to 22.4 ps, at FF -2.8 to 25.6 ps
+
+So most of the gain came with the new layout of the top, and the step moved three registers of the distributor
+(slice 2's ACK credit return, ACK valid and send valid). The project's check on the final layout::
+
+    corner SS
+    skew, top register minus slice register: -38.4 to 22.7 ps, mean -0.6 ps
+      low    -38.4 ps  u_time_base.time_ahead[5]$_DFF_P_ (from u_slice_2)
+    port-skew: PASS, skew 38.4 ps, at most 50.0 ps
+    corner FF
+    skew, top register minus slice register: -3.0 to 25.5 ps, mean 10.1 ps
+      high    25.5 ps  u_distributor.slice_ack_stamp[11]$_DFFE_PP_ (from u_slice_4)
+    port-skew: PASS, skew 25.5 ps, at most 30.0 ps
+
+The late side at FF, 25.5 ps against 30, is a register behind a gate, which the step does not move. Sign-off of both
+configurations then passed (run 9 of ``runs/signoff_clean.rst`` repeats them from a clean checkout)::
+
+    SIGNOFF PASS rto_slice-r13: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS rto_engine-r13: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+    hold/func/FF pass 0.005846 ns (at least 0), send_data[12] to u_distributor.slice_send_tsn[4]$_DFFE_PP_/D
+    port_skew/func/SS/clk pass 0.032205 ns (at most 0.05), u_distributor.ack_credits[6][2]$_DFF_P_/CLK at 0.4391, mean 0.4069
+
+The top's hold margin is thin: 5.8 ps at sign-off on the west inputs into the distributor's gated send registers,
+which the ECO repairs to its 5 ps margin, and 2.1 ps on the same path in flat timing, where the input's clock
+reference is the mean over both levels.
+
 What was not done
 -----------------
 
@@ -240,6 +314,7 @@ What was not done
   since their enables hold the core reset behind the test-mode bypass.
 - Sizing and threshold-voltage recovery after routing were not tried. Leakage is under 0.05 mW of a slice's cells
   at TT in every run above, so threshold voltage could recover at most that, and sizing was left as repair made it.
-- Hold buffers doubled in number (1,615 in a slice against 693), because the gates add skew between branches, but
-  they draw 0.08 mW. Fewer of them would save area rather than power.
+- Hold buffers doubled in number (1,520 in a slice of run 12 against 693, 1,657 at the top against 593), because
+  the gates add skew between branches, but they draw 0.08 mW in a slice. Fewer of them would save area rather than
+  power.
 - The top's tree was not rebuilt for power: its share rests on the slices' insertion delay.

@@ -79,3 +79,7 @@ r13_11_credit_delay_2,rto_engine,final,-14.9,-38.1,10.9,,0,,power_1_3.rst
 r13_11_credit_delay_3,rto_engine,final,-20.7,-51.6,15.3,,0,,power_1_3.rst
 r13_11_credit_delay_1,rto_engine,final,11.2,0.0,15.2,,0,,power_1_3.rst
 r13_11_credit_delay_1,rto_engine,sign-off slack,13.7,0.0,12.6,,,,power_1_3.rst
+r13_12_spares_balance,rto_slice,final,24.4,0.0,13.3,,0,5619,power_1_3.rst
+r13_12_spares_balance,rto_slice,sign-off slack,29.6,0.0,13.1,,,,power_1_3.rst
+r13_12_spares_balance,rto_engine,final,16.2,0.0,9.9,,0,,power_1_3.rst
+r13_12_spares_balance,rto_engine,sign-off slack,32.2,0.0,5.8,,,,power_1_3.rst
