@@ -415,7 +415,8 @@ the histogram's E and F history registers and the BIST controller's settle term 
      - The BIST controller stays as in release 1.2 (P10 takes the top's part of the patch out). ``bg_e`` keeps its
        gate: the bench is locked for release 1.3, so a mutant drawn on that enable would be a survivor, listed with
        the reason above. Every other new enable fails at least one of the eleven tests when held closed.
-     - Sign-off mutants of ``rto_engine-r13``; ``make prove-r13-units`` for a held-open enable
+     - Sign-off mutants of ``rto_engine-r13``; ``make prove-r13-units`` for a held-open enable; ``make
+       prove-r13-mutants`` for ``bg_e`` held closed, whose change reaches the histogram's outputs
    * - P7
      - At commit 7d03312, ``make ci`` places and proves release 1.0 and draws mutants of its engine, and neither the
        patch nor the gated synthesis of release 1.3 is in any step. A patch whose row enable had lost its

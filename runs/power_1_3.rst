@@ -307,6 +307,34 @@ The top's hold margin is thin: 5.8 ps at sign-off on the west inputs into the di
 which the ECO repairs to its 5 ps margin, and 2.1 ps on the same path in flat timing, where the input's clock
 reference is the mean over both levels.
 
+Mutants that the locked bench lets through
+-------------------------------------------
+
+The bench is locked for release 1.3, so a surviving mutant cannot get a better bench test. Four of the survivors lie
+in the two units that ``make prove-r13-units`` proves equal to release 1.2, and so does the enable that the design
+review's P6 found untested when held closed. ``make prove-r13-mutants`` applies each to a copy of the release 1.3
+source, one line changed, and runs the proof against release 1.2 on a copy of the miter that asserts only the unit's
+outputs. A proof that fails shows the change at the unit's ports; the ring row's enable held open, which sign-off
+proved equivalent in the slice's draw, must pass, and a held-closed register is modelled as keeping an arbitrary
+power-up value, with the unchanged source run through the same steps as a control. Run 12's results (PDR, about 15
+minutes in all)::
+
+    prove-r13-mutants: ring_pending_bit reaches the outputs: caught
+    prove-r13-mutants: histogram_sp_b_hot reaches the outputs: caught
+    prove-r13-mutants: histogram_bg_e_closed reaches the outputs: caught
+    prove-r13-mutants: histogram_walk_accept reaches the outputs: caught
+    prove-r13-mutants: ring_row_open leaves the outputs as they are: equivalent
+    prove-r13-mutants: histogram_setundef the unchanged source passes with the same steps
+
+The four failing proofs end at steps 9, 8, 12 and 2 (in 283, 27, 66 and 3 seconds). The four are the engine draw's stage C enable of the histogram inverted (``|sp_b_hot``, mutant 111 of
+``rto_engine-r13``), the P6 enable ``|bg_d_hot`` held closed, and the slice draw's ring compare bit of
+``pending_cleared`` (mutant 31) and the histogram's ``~sweep_active`` term of ``walk_accept`` held at 1 (mutant 95).
+Each changes an output within 2 to 12 cycles of some input sequence, so they are real faults that the locked bench
+does not reach, and the unit proof is the project's check that does. ``make prove-r13-mutants-bad`` counts the
+equivalent ring row mutant among those to be caught, and the target fails. The other survivors lie outside these
+units (macro read enables, the BIST sequencer's March step, a collar's test write enable, the top's drained flag and
+the ACK queue shift that release 1.2 proves unreachable) and were not run through a proof here.
+
 What was not done
 -----------------
 
