@@ -387,8 +387,7 @@ budgets, the register map and the interface are those of release 1.2, so the eng
 unchanged, and the LEF abstracts keep their pins and outline (sign-off check ``frozen`` of ``rto_slice-r13`` and
 ``rto_engine-r13``: 0 changes). Everything behind the pins is new: cells, clock tree, wiring, timing views, netlists,
 SPEF, spare groups and scan chain lengths. Take every view of release 1.3 from ``build/handoff`` in place of release
-1.2's. Release 1.3 is not signed off yet (README, Release 1.3): the skew between some of the top's port registers and
-the slice registers they talk to is 68.0 ps at SS, over the 50 ps of `Clocking`_.
+1.2's. Release 1.3 is signed off at 4e8f613 (README, Release 1.3).
 
 What changes for the chip:
 

@@ -264,3 +264,32 @@ failed the port skew as before (68.0 ps at SS, 28.6 ps at FF)::
            fail slew/func/SS: 11 pins over; worst spare_3_SDFF_0/SE 0.404 ns (at most 0.32)
    SIGNOFF FAIL rto_engine-r13 (not signed off): 29 passed; failed: levels
            fail rto_slice: build/signoff/rto_slice-r13/report.json says FAIL
+
+Run 9, at 4e8f613, releases 1.0 to 1.3 with ``--release``, then ``make handoff``
+--------------------------------------------------------------------------------
+
+From a clean checkout of 4e8f613 with an empty build folder, ``make signoff SIGNOFF_ARGS=--release`` ran its 19
+steps in 171 minutes on 8 cores, beside a CI run and the unit proofs of the surviving mutants for most of that time.
+Every step passed::
+
+   SIGNOFF PASS rto_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS rto_slice-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-eco: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rto_engine-eco2: 31 passed; not applicable: antenna, rebuilt, faults
+   SIGNOFF PASS rto_slice-r13: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-r13: 31 passed; not applicable: antenna, rebuilt, faults
+   signoff: 19 passed, 0 failed
+
+Each configuration's ``record`` check held its figures within 2% of ``runs/signoff.csv``, release 1.3's against the
+record that its runs of run 12 in ``runs/power_1_3.rst`` wrote at the same commit. Flat timing met every mode at SS
+and FF on all four releases (setup at SS +21.0, +18.0, +17.3 and +24.4 ps; hold at FF +12.4, +10.4, +10.4 and +2.1
+ps), and the own checks passed 8 of 8 on release 1.0 and 10 of 10 on each of the others. On release 1.3::
+
+   check-ir-split: PASS, VDD 0.47 + 0.63 = 1.10%; VSS 0.67 + 0.47 = 1.14% (limits 1% slice, 2% top, 3% sum)
+   port-skew: PASS, skew 38.4 ps, at most 50.0 ps
+   port-skew: PASS, skew 25.5 ps, at most 30.0 ps
+   check-spares: PASS, build/pnr13/rto_engine/9_final.def: 47 groups (47 complete), 658 spare cells (47 scan flops), ...
+
+Release 1.3's final DEFs of both levels matched those of the working build byte for byte. ``make handoff`` then built
+release 1.3's views in the same checkout, 12 of 12 steps (``handoff: 12 passed, 0 failed``).
