@@ -323,6 +323,10 @@ that talk to a slice are to be clocked at the same time. The targets are derived
      - a hop's shortest path (clock-to-output and one repeater, about 40 ps at FF) covers the 8 ps hold uncertainty,
        the hold time and about 20 ps of skew; hold repair covers the rest
 
+The 1.2 GHz grade of release 1.4 runs ``clk`` at 833 ps in function and memory test modes, and everything else at
+the periods above. Its skew bound at SS is 5% of 833 ps, taken as 40 ps. The bound at FF stays 30 ps, since it comes
+from the hop's shortest path and the hold uncertainty, which do not change with the period.
+
 ``make check-port-skew`` measures this skew on the routed engine with its parasitics. A trunk up the middle channel
 and along the spine, which fed the slice pins with one buffer for each column while the top's registers had a tree of
 their own, was built against this tree and left more hold buffers and less setup slack (the run record on the top's
@@ -456,6 +460,14 @@ its old wiring goes. No cell is added, moved, removed or resized, fill included,
 not need keep every shape. The configuration ``rto_engine-eco2`` checks this against the release 1.1 database and
 bounds the number of nets whose wiring changed.
 
+Release 1.4 is the 1.2 GHz grade of release 1.3. Both levels are synthesized at 833 ps and laid out anew, with the
+function, ports, pins, outlines, register map and port budgets in picoseconds of release 1.3, so it is a drop-in at
+the chip. Synthesis and the layout's repairs choose among the RVT, LVT and SLVT flavours by slack. The RTL changes only
+where a path can't close by floorplan, constraints, clock, flavour or sizing. Such a change is a patch in
+``eco/1.4/``, applied after the release 1.3 patch, and each changed unit is proved equal to its release 1.3 version at
+every output in every cycle after reset. The sign-off configurations ``rto_slice-r14`` and ``rto_engine-r14``
+include the grade's limits.
+
 Spare cells
 -----------
 
@@ -536,6 +548,25 @@ as far as the first layouts of release 1.3 showed they can (runs/power_1_3.rst):
      - 4.06 mW
      - at most 4.3 mW
      - 140.3 mW (8 x 17.0 + 4.3)
+
+Release 1.4 runs at 1.2 GHz within the envelope that the chip already carries for release 1.2, 166.9 mW on the
+workload. The macros' estimates scale with the clock to 2.4 and 1.44 mW, 122.9 mW for the 64 macros, so the standard
+cells may draw 44.0 mW. Release 1.3's cells would draw 38.8 mW with the clock alone scaled (3.50 mW in a slice and
+4.24 mW at the top at 1.0 GHz), and the rest is left for the faster flavours and the extra hold buffers that the
+shorter cycle brings. Each level's share is a goal of its own configuration:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Cells at 1.2 GHz
+     - Sign-off goal ``power_mw``
+   * - ``rto_slice``, release 1.4
+     - at most 4.84 mW
+     - 20.2 mW (15.36 mW of macros)
+   * - ``rto_engine``, release 1.4
+     - at most 5.3 mW of its own
+     - 166.9 mW (8 x 20.2 + 5.3)
 
 Clock gates. Synthesis turns every conditional load into an integrated clock gate (``ICGx1``) when four bits or more
 share its enable, with at most 64 bits behind one gate and none behind a gate that the RTL instantiates (the merge
@@ -620,7 +651,8 @@ stacks land, so the slice's own IR run counts the current along its straps. The 
 onto those sites and onto the top's own rows.
 
 The 3% static IR limit is shared between the levels, since their drops add: 1% in the slice and 2% at the top. Each
-macro counts its specified 2.0 mW (128x64) or 1.2 mW (64x64) at 1.0 GHz, which are estimates. The kit's macro views
+macro counts its specified 2.0 mW (128x64) or 1.2 mW (64x64) at 1.0 GHz, which are estimates, and 2.4 or 1.44 mW in
+the 1.2 GHz grade. The split stays the same in that grade. The kit's macro views
 would add about 5.4 mW each from clock-pin energy, so the run-time views used for power carry no internal power of
 their own.
 
@@ -676,3 +708,32 @@ optimally repeated M4 or M6 wire in ASAP7 costs roughly 60 to 80 ps per 100 um, 
 wire and repeaters, plus about 60 ps of clock-to-output and 30 ps of setup, against 1,000 ps less 30 ps of uncertainty
 and 5% derates. The slice's port budgets follow from this split: the source flip-flop is at the top, the capture
 flip-flop is right behind the slice pin, and the slice is given the share that lies inside its outline.
+
+At 833 ps the hop's wire and repeaters take as long as before, since a wire does not get faster with the clock, so
+the share outside a slice keeps its picoseconds and the slice gives up the difference. With 263 ps for the hop at SS
+with derates (three ``BUFx12f`` repeaters on 420 um of M4), the top's 95 ps of clock-to-output, its 24 ps of setup and
+40 ps of skew between the trees:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice port
+     - Outside the slice
+     - Budget at 1.0 GHz
+     - Budget at 833 ps
+     - Left inside, after 30 ps of uncertainty
+   * - Input
+     - 95 + 263 + 40 = 398 ps
+     - 40% (400 ps)
+     - 48% (400 ps)
+     - 403 ps (570 ps at 1.0 GHz)
+   * - Output
+     - 263 + 24 + 40 = 327 ps
+     - 35% (350 ps)
+     - 40% (333 ps)
+     - 470 ps (620 ps at 1.0 GHz)
+
+Every slice input lands on a register and every output leaves one, so the slice needs only a register's setup or
+clock-to-output and its wire to the pin inside its share. The engine's own ports keep their budgets in picoseconds,
+since the chip's wiring to the frozen pins does not change: 450 ps outside a west input leaves 353 ps inside (520 ps at
+1.0 GHz), and 500 ps outside an east output leaves 303 ps (470 ps).

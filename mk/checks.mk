@@ -12,6 +12,11 @@ STAGE_ENGINE_NETLIST = $(ENGINE_DIR)/$(CHECK_STAGE).v
 
 CHECK_STA = sta -no_init -no_splash -exit
 
+# Constraints that the checks read, by name (constraints/NAME.MODE.sdc), and the port skew bound at SS
+CHECK_SLICE_SDC ?= rto_slice
+CHECK_ENGINE_SDC ?= rto_engine
+PORT_SKEW_LIMIT_SS ?= 50
+
 # Kit cell models in every flavour
 # The kit ships RVT models only; the LVT and SLVT copies differ in the cell names alone.
 CELL_MODELS := $(foreach vt,R L SL,$(CHECKS_DIR)/cells/asap7_$(vt).v)
@@ -126,7 +131,7 @@ SRAM_SPEF = $(wildcard $(SLICE_DIR)/$(CHECK_STAGE).spef)
 check-sram-slack: $(MACRO_LIBS)
 	test -f $(STAGE_SLICE_NETLIST) || { echo "check-sram-slack: FAIL, no netlist $(STAGE_SLICE_NETLIST)"; exit 1; }
 	mkdir -p $(SRAM_DIR)
-	LIBS="$(call corner_libs,SS)" NETLISTS=$(STAGE_SLICE_NETLIST) TOP=rto_slice SDC=constraints/rto_slice.func.sdc \
+	LIBS="$(call corner_libs,SS)" NETLISTS=$(STAGE_SLICE_NETLIST) TOP=rto_slice SDC=constraints/$(CHECK_SLICE_SDC).func.sdc \
 	    SPEF="$(SRAM_SPEF)" $(CHECK_STA) $(CHECK_SCRIPTS)/sram_slack.tcl > $(SRAM_DIR)/report.txt 2>&1 \
 	    || { tail -5 $(SRAM_DIR)/report.txt; echo "check-sram-slack: FAIL, the timer stopped"; exit 1; }
 	python3 $(CHECK_SCRIPTS)/sram_slack.py $(SRAM_DIR)/report.txt
@@ -157,20 +162,20 @@ clock_slew_env = LIBS_SS="$(call corner_libs,SS) $(1)" LIBS_TT="$(call corner_li
 check-clock-slew: $(MACRO_LIBS)
 	$(call clock_slew_env,) SPEF_SS="$(wildcard $(SLICE_DIR)/$(CHECK_STAGE).spef)" \
 	    $(CHECK_SCRIPTS)/clock_slew.sh $(CHECKS_DIR)/clock_slew_slice rto_slice \
-	    $(foreach mode,func shift bist,constraints/rto_slice.$(mode).sdc) -- $(STAGE_SLICE_NETLIST)
+	    $(foreach mode,func shift bist,constraints/$(CHECK_SLICE_SDC).$(mode).sdc) -- $(STAGE_SLICE_NETLIST)
 	$(call clock_slew_env,$(SLICE_LIB)) SPEF_SS="$(wildcard $(ENGINE_DIR)/$(CHECK_STAGE).spef)" \
 	    $(CHECK_SCRIPTS)/clock_slew.sh $(CHECKS_DIR)/clock_slew_engine rto_engine \
-	    $(foreach mode,func shift bist,constraints/rto_engine.$(mode).sdc) -- $(STAGE_ENGINE_NETLIST)
+	    $(foreach mode,func shift bist,constraints/$(CHECK_ENGINE_SDC).$(mode).sdc) -- $(STAGE_ENGINE_NETLIST)
 
 check-clock-slew-bad: $(MACRO_LIBS)
 	@$(call expect_failure,$(call clock_slew_env,) $(CHECK_SCRIPTS)/clock_slew.sh $(CHECKS_DIR)/clock_slew_bad \
 	    rto_slice $(CHECK_CASES)/clock_slew_limit.sdc -- $(STAGE_SLICE_NETLIST),runs over 1 ps)
 
 # Skew between the top's port registers and the slice registers they talk to, on the routed engine with its
-# parasitics: at most 50 ps at SS and 30 ps at FF (specification, Clocks)
+# parasitics: at most 50 ps at SS (40 ps in the 1.2 GHz grade) and 30 ps at FF (specification, Clocks)
 PORT_SKEW_DIR := $(CHECKS_DIR)/port_skew
 port_skew_corner = CORNER=$(1) NETLIST=$(STAGE_ENGINE_NETLIST) SPEF=$(ENGINE_DIR)/$(CHECK_STAGE).spef \
-	    SDC=constraints/rto_engine.func.sdc LIBS="$(call corner_libs,$(1)) $(SLICE_DIR)/rto_slice_$(1).lib" \
+	    SDC=constraints/$(CHECK_ENGINE_SDC).func.sdc LIBS="$(call corner_libs,$(1)) $(SLICE_DIR)/rto_slice_$(1).lib" \
 	    $(PNR) -threads 2 -exit $(CHECK_SCRIPTS)/port_skew.tcl > $(PORT_SKEW_DIR)/$(1).txt 2>&1 \
 	    || { tail -5 $(PORT_SKEW_DIR)/$(1).txt; echo "check-port-skew: FAIL, the timer stopped at $(1)"; exit 1; }; \
 	python3 $(CHECK_SCRIPTS)/port_skew.py $(PORT_SKEW_DIR)/$(1).txt $(SLICE_DIR)/rto_slice_$(1).lib --limit $(2) || status=1
@@ -179,7 +184,7 @@ check-port-skew: $(MACRO_LIBS)
 	test -f $(ENGINE_DIR)/$(CHECK_STAGE).spef || { echo "check-port-skew: FAIL, no parasitics for $(CHECK_STAGE)"; exit 1; }
 	mkdir -p $(PORT_SKEW_DIR)
 	status=0; \
-	$(call port_skew_corner,SS,50); \
+	$(call port_skew_corner,SS,$(PORT_SKEW_LIMIT_SS)); \
 	$(call port_skew_corner,FF,30); \
 	exit $$status
 

@@ -17,12 +17,15 @@ FLAT_ENGINE_NETLIST := $(or $(FLAT_ENGINE_OWN_NETLIST),$(FLAT_DIR)/netlists/rto_
 FLAT_ENGINE_SPEF := $(FLAT_ENGINE_BUILD)/$(FLAT_ENGINE_STAGE).spef
 FLAT_SLICE_NETLIST := $(FLAT_SLICE_BUILD)/$(FLAT_SLICE_STAGE).v
 FLAT_SLICE_SPEF := $(FLAT_SLICE_BUILD)/$(FLAT_SLICE_STAGE).spef
+# Constraints by name (constraints/NAME.MODE.sdc), and the file that they read
+FLAT_SDC_NAME ?= rto_engine
+FLAT_SDC_BASE = $(if $(filter rto_engine_r14,$(FLAT_SDC_NAME)),rto_engine_r14,rto_engine)
 
 # Layout results and constraints read
 # They are no prerequisites, so that flat timing never starts a layout stage or synthesis. Their digest, rewritten
 # only when a content or a path changes, reruns the timing instead, and a missing file fails it.
 FLAT_SOURCES = $(FLAT_ENGINE_SOURCE) $(FLAT_ENGINE_SPEF) $(FLAT_SLICE_NETLIST) $(FLAT_SLICE_SPEF) $(MACRO_LIBS) \
-    constraints/rto_engine.sdc $(foreach mode,$(FLAT_MODES),constraints/rto_engine.$(mode).sdc)
+    constraints/$(FLAT_SDC_BASE).sdc $(foreach mode,$(FLAT_MODES),constraints/$(FLAT_SDC_NAME).$(mode).sdc)
 
 $(FLAT_DIR)/inputs.digest: flat-inputs-changed
 	mkdir -p $(@D)
@@ -54,7 +57,7 @@ $(FLAT_DIR)/runs/%.result: $(FLAT_DIR)/inputs.digest $(filter $(FLAT_DIR)/%,$(FL
 	mkdir -p $(@D)
 	rm -f $@ $(@:.result=.rpt)
 	FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) FLAT_REPORT=$(@:.result=.rpt) \
-	MACRO_LIBS="$(MACRO_LIBS)" CONSTRAINTS_DIR=constraints \
+	MACRO_LIBS="$(MACRO_LIBS)" CONSTRAINTS_DIR=constraints FLAT_SDC_NAME=$(FLAT_SDC_NAME) \
 	ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_SLICE_SPEF) \
 	/usr/bin/time -f '%e %M' -o $(@:.result=.time) $(PNR) -threads $(FLAT_THREADS) -exit scripts/flat/timing.tcl \
@@ -98,7 +101,7 @@ flat-timing-bad: $(FLAT_DIR)/runs/func_SS.result
 	mkdir -p $(FLAT_BAD)
 	awk -f tests/cases/flat_drop_net.awk $(FLAT_SLICE_SPEF) > $(FLAT_BAD)/slice.spef
 	FLAT_MODE=func FLAT_CORNER=SS FLAT_REPORT=$(FLAT_BAD)/func_SS.rpt MACRO_LIBS="$(MACRO_LIBS)" \
-	CONSTRAINTS_DIR=constraints ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
+	CONSTRAINTS_DIR=constraints FLAT_SDC_NAME=$(FLAT_SDC_NAME) ENGINE_NETLIST=$(FLAT_ENGINE_NETLIST) ENGINE_SPEF=$(FLAT_ENGINE_SPEF) \
 	SLICE_NETLIST=$(FLAT_SLICE_NETLIST) SLICE_SPEF=$(FLAT_BAD)/slice.spef \
 	$(PNR) -threads $(FLAT_THREADS) -exit scripts/flat/timing.tcl > $(FLAT_BAD)/func_SS.log 2>&1; \
 	status=$$?; test $$status -ne 0 -a $$status -ne 2 || { echo "flat-timing-bad: a missing net passed"; exit 1; }

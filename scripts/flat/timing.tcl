@@ -43,7 +43,11 @@ foreach slice $slices {
 # Mode constraints behind the built tree
 # The port budgets count from the mean clock arrival, which in a flat session takes in the slices' registers too.
 set ::clock_tree_built 1
-read_sdc [file join $::env(CONSTRAINTS_DIR) rto_engine.$mode.sdc]
+set sdc_name rto_engine
+if {[info exists ::env(FLAT_SDC_NAME)] && $::env(FLAT_SDC_NAME) ne ""} {
+  set sdc_name $::env(FLAT_SDC_NAME)
+}
+read_sdc [file join $::env(CONSTRAINTS_DIR) $sdc_name.$mode.sdc]
 set_propagated_clock [all_clocks]
 
 set out [open $report w]

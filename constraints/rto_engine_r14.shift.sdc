@@ -1,0 +1,4 @@
+# rto_engine of release 1.4 in scan shift
+set rto_mode shift
+set rto_crossings_by_clock 1
+source [file join [file dirname [info script]] rto_engine_r14.sdc]
