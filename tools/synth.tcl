@@ -53,8 +53,9 @@ if {$clock_gating} {
 }
 
 # Layout margin
-# We aim 5% past the constraints' own derate, which leaves the layout room for its wires and repair.
-set_layout_estimate -figures {derate 0.05}
+# We aim 5% past the constraints' own derate, which leaves the layout room for its wires and repair. A level can add
+# figures of its own (SYNTH_FIGURES), such as the top's clock tree of release 1.4.
+set_layout_estimate -figures [concat {derate 0.05} [expr {[info exists ::env(SYNTH_FIGURES)] ? $::env(SYNTH_FIGURES) : ""}]]
 
 # Registers
 # Registers keep their names and polarity and none is merged, so the netlist pairs one to one with the RTL.
@@ -70,14 +71,14 @@ if {$level eq "rto_engine"} {
     set_reset_inputs rst_n
     read_rtl -top rto_slice $sources
 }
-# Release 1.3's top reads constraints of its own (SYNTH_SDC)
+# Releases 1.3 and 1.4 read constraints of their own (SYNTH_SDC)
 set constraints constraints/$level.func.sdc
 if {[info exists ::env(SYNTH_SDC)] && $::env(SYNTH_SDC) ne ""} {
     set constraints $::env(SYNTH_SDC)
 }
 read_sdc -read_dir /opt/signoff $constraints
 
-synthesize -effort medium -stages $out/stages
+synthesize -effort [expr {[info exists ::env(SYNTH_EFFORT)] ? $::env(SYNTH_EFFORT) : "medium"}] -stages $out/stages
 
 # Results
 write_netlist $out/synth.v

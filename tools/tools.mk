@@ -7,9 +7,17 @@ EQUIV ?= eqcheck
 
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# Release 1.3 is a new implementation of both levels from its patched sources, in folders of its own (mk/r13.mk
-# calls make with RELEASE=1.3). Its synthesis turns conditional loads into clock gates.
-ifeq ($(RELEASE),1.3)
+# Releases 1.3 and 1.4 are new implementations of both levels from their patched sources, in folders of their own
+# (mk/r13.mk and mk/r14.mk call make with RELEASE=1.3 or 1.4). Their synthesis turns conditional loads into clock gates.
+ifeq ($(RELEASE),1.4)
+SYNTH_DIR := build/synth14
+SOURCE_ROOT := build/r14/src/
+SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOCK_GATE_NOT_NESTED=1
+SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_*"
+# The top's tree of about 440 ps (53 ps for 35 registers, growing by 0.4 for each doubling), whose 5% derates the
+# paths from its ports and between its registers lose
+SYNTH_TIMING_ENGINE := SYNTH_EFFORT=high SYNTH_FIGURES="latency 53 skew 0.1 skew_in 0.15 skew_out 0.15"
+else ifeq ($(RELEASE),1.3)
 SYNTH_DIR := build/synth13
 SOURCE_ROOT := build/r13/src/
 SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOCK_GATE_NOT_NESTED=1
@@ -44,14 +52,14 @@ $(SYNTH_DIR)/rto_slice/synth.v: tools/synth.tcl designs/rto_slice.json $(SLICE_F
                                 constraints/rto_slice.func.sdc $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(SYNTH_GATING) $(SYNTH) tools/synth.tcl rto_slice $(@D) none "$(MACRO_LIBS)" $(SLICE_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_GATING) SYNTH_SDC=$(call level_sdc,rto_slice) $(SYNTH) tools/synth.tcl rto_slice $(@D) none "$(MACRO_LIBS)" $(SLICE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 $(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_FILES) constraints/rto_engine.sdc \
                                  $(call level_sdc,rto_engine) $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
-	$(SYNTH_GATING) $(SYNTH_GATING_ENGINE) SYNTH_SDC=$(call level_sdc,rto_engine) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
+	$(SYNTH_GATING) $(SYNTH_GATING_ENGINE) $(SYNTH_TIMING_ENGINE) SYNTH_SDC=$(or $(SYNTH_SDC_rto_engine),$(call level_sdc,rto_engine)) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
 synth-slice: $(SYNTH_DIR)/rto_slice/synth.v
