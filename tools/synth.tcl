@@ -63,6 +63,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Modules that stay a stage of their own (SYNTH_KEEP_MODULES)
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_KEEP_MODULES)
+}
+
 # Design
 if {$level eq "rto_engine"} {
     set_reset_inputs {rst_n presetn}

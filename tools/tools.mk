@@ -13,10 +13,13 @@ ifeq ($(RELEASE),1.4)
 SYNTH_DIR := build/synth14
 SOURCE_ROOT := build/r14/src/
 SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOCK_GATE_NOT_NESTED=1
-SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_*"
+# The distributor's record registers load in nearly every cycle of the workload, and behind their gates they were
+# clocked late enough that the west inputs needed hold buffers, which stood on the paths into the credit counters.
+SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_* u_distributor.*"
 # The top's tree of about 440 ps (53 ps for 35 registers, growing by 0.4 for each doubling), whose 5% derates the
 # paths from its ports and between its registers lose
-SYNTH_TIMING_ENGINE := SYNTH_EFFORT=high SYNTH_FIGURES="latency 53 skew 0.1 skew_in 0.15 skew_out 0.15"
+SYNTH_TIMING_ENGINE := SYNTH_EFFORT=high SYNTH_FIGURES="latency 53 skew 0.1 skew_in 0.15 skew_out 0.15 aim 0.85" \
+    SYNTH_KEEP_MODULES=rto_late_select
 else ifeq ($(RELEASE),1.3)
 SYNTH_DIR := build/synth13
 SOURCE_ROOT := build/r13/src/
@@ -39,8 +42,12 @@ $(SYNTH_DIR)/macros/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_liberty.tcl
 
 macro-libs: $(MACRO_LIBS)
 
-# Sources, as the design files list them
+# Sources, as the design files list them; release 1.4's own design files name its sources with their folder
+ifeq ($(RELEASE),1.4)
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)_r14.json)
+else
 design_files = $(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+endif
 SLICE_FILES := $(call design_files,rto_slice)
 ENGINE_FILES := $(call design_files,rto_engine)
 
