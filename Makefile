@@ -7,10 +7,13 @@ include mk/model.mk
 include mk/checks.mk
 include mk/flat.mk
 include mk/power.mk
+include mk/timing_report.mk
 
 PNR_THREADS ?= 8
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
+PNR_DIR := build/pnr14
+else ifeq ($(RELEASE),1.3)
 PNR_DIR := build/pnr13
 else
 PNR_DIR := build/pnr
@@ -28,16 +31,32 @@ FLOW_COMMON := flow/kit.tcl flow/chip.cfg.tcl
 ifeq ($(RELEASE),1.3)
 FLOW_COMMON += flow/r13.cfg.tcl
 endif
+ifeq ($(RELEASE),1.4)
+FLOW_COMMON += flow/r13.cfg.tcl flow/r14.cfg.tcl
+endif
 
 # Function-mode constraints of each level; the flow reads the other modes beside them
+# Release 1.4 runs at 833 ps, from constraints of its own (SDC_BASE), and each level's func file reads its SDC_BASE.
+ifeq ($(RELEASE),1.4)
+SDC_NAME_rto_slice := rto_slice_r14
+SDC_NAME_rto_engine := rto_engine_r14
+SDC_BASE_rto_slice := rto_slice_r14
+SDC_BASE_rto_engine := rto_engine_r14
+else ifeq ($(RELEASE),1.3)
 SDC_NAME_rto_slice := rto_slice
-ifeq ($(RELEASE),1.3)
 SDC_NAME_rto_engine := rto_engine_r13
+SDC_BASE_rto_slice := rto_slice
+SDC_BASE_rto_engine := rto_engine
 else
+SDC_NAME_rto_slice := rto_slice
 SDC_NAME_rto_engine := rto_engine
+SDC_BASE_rto_slice := rto_slice
+SDC_BASE_rto_engine := rto_engine
 endif
 level_sdc = constraints/$(SDC_NAME_$(1)).func.sdc
-$(SYNTH_DIR)/rto_engine/synth.v: $(call level_sdc,rto_engine)
+level_sdc_base = constraints/$(SDC_BASE_$(1)).sdc
+$(SYNTH_DIR)/rto_engine/synth.v: $(call level_sdc,rto_engine) $(call level_sdc_base,rto_engine)
+$(SYNTH_DIR)/rto_slice/synth.v: $(call level_sdc,rto_slice) $(call level_sdc_base,rto_slice)
 
 # Stage inputs
 # A stage reruns when the digest of its inputs changes, and the digest file is only rewritten when it does, so
@@ -54,23 +73,23 @@ $(PNR_DIR)/$(1)/2_scan_swap.digest: flow/scan_swap.tcl flow/$(1).cfg.tcl $(FLOW_
 $(PNR_DIR)/$(1)/3_pdn.digest: flow/pdn.tcl flow/pdn_$(1).tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
     $(PNR_DIR)/$(1)/2_scan_swap.odb
 $(PNR_DIR)/$(1)/4_place.digest: flow/place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) \
-    constraints/$(1).sdc $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/3_pdn.odb $(2)
-$(PNR_DIR)/$(1)/5_cts.digest: flow/cts.tcl flow/clock_trunk.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+    $(call level_sdc_base,$(1)) $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/3_pdn.odb $(2)
+$(PNR_DIR)/$(1)/5_cts.digest: flow/cts.tcl flow/clock_trunk.tcl flow/scan_trace.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/4_place.odb $(2)
-$(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+$(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/5_cts.odb $(2)
-$(PNR_DIR)/$(1)/7_route.digest: flow/route.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+$(PNR_DIR)/$(1)/7_route.digest: flow/route.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/6_groute.odb $(2)
-$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/port_balance.tcl flow/endpoint_hold.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/7_route.odb $(2)
-$(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) constraints/$(1).sdc \
+$(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/8_eco.odb $(2)
 endef
 $(eval $(call level_inputs,rto_slice,))
 $(eval $(call level_inputs,rto_engine,$(SLICE_VIEWS)))
-$(SLICE_DIR)/views.digest: flow/abstract.tcl flow/rto_slice.cfg.tcl $(FLOW_COMMON) constraints/rto_slice.sdc \
-    constraints/rto_slice.views.sdc $(SLICE_DIR)/9_final.odb
-$(ENGINE_DIR)/views.digest: flow/abstract.tcl flow/rto_engine.cfg.tcl $(FLOW_COMMON) constraints/rto_engine.sdc \
+$(SLICE_DIR)/views.digest: flow/abstract.tcl flow/rto_slice.cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,rto_slice) \
+    constraints/$(SDC_NAME_rto_slice).views.sdc $(SLICE_DIR)/9_final.odb
+$(ENGINE_DIR)/views.digest: flow/abstract.tcl flow/rto_engine.cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,rto_engine) \
     constraints/$(SDC_NAME_rto_engine).views.sdc $(ENGINE_DIR)/9_final.odb $(SLICE_VIEWS)
 
 # One stage of one level, with its log and run time
@@ -223,7 +242,10 @@ doc/images/rto_engine_routed.png: $(ENGINE_DIR)/9_final.odb $(SLICE_LEF) flow/im
 images: $(IMAGES)
 
 # Sign-off configurations of the release that the layout stages build
-ifeq ($(RELEASE),1.3)
+ifeq ($(RELEASE),1.4)
+SLICE_CONFIG := signoff/rto_slice_r14.toml
+ENGINE_CONFIG := signoff/rto_engine_r14.toml
+else ifeq ($(RELEASE),1.3)
 SLICE_CONFIG := signoff/rto_slice_r13.toml
 ENGINE_CONFIG := signoff/rto_engine_r13.toml
 else
@@ -241,13 +263,20 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
 # Layout comes first, since the engine's configuration reads the slice's views. CI checks the design under work,
-# release 1.3 (mk/r13.mk), and of the released designs only release 1.2's lock, design and bench checks, to keep
+# release 1.4 (mk/r14.mk), and of the released designs only release 1.3's lock, design and bench checks, to keep
 # within the time; make signoff rebuilds and signs off them all.
-CI_STEPS := r13-ci-place r13-ci-equiv r13-ci-signoff-slice r13-ci-signoff-engine r13-ci-early-slice \
-    r13-ci-early-engine r13-ci-check r13-bench-slice ci-signoff-engine-eco2
+CI_STEPS := r14-ci-place r14-ci-equiv r14-ci-signoff-slice r14-ci-signoff-engine r14-ci-early-slice \
+    r14-ci-early-engine r14-ci-check r14-bench-slice ci-signoff-engine-r13
+
+# From release 1.4 the slice's own draw of mutants runs too, since an RTL patch can move either draw.
+ifeq ($(RELEASE),1.4)
+CI_SLICE_CHECKS := lock,design,bench,mutants -j 12
+else
+CI_SLICE_CHECKS := lock,design,bench
+endif
 
 ci-signoff-slice:
-	signoff run $(SLICE_CONFIG) --only lock,design,bench
+	signoff run $(SLICE_CONFIG) --only $(CI_SLICE_CHECKS)
 
 # The engine's bench covers the slices where they stand, so its coverage and mutants take in the modules of both
 # levels. Coverage joined at the RTL freeze.
@@ -327,6 +356,9 @@ include mk/bench_eco2.mk
 # Release 1.3: power recovery on a new layout of both levels
 include mk/r13.mk
 include mk/r13_proofs.mk
+
+# Release 1.4: the 1.2 GHz grade on a new layout of both levels
+include mk/r14.mk
 
 FORCE:
 

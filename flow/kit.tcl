@@ -6,8 +6,11 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set views_dir $::env(VIEWS_DIR)
 
 source [file dirname [info script]]/$design.cfg.tcl
-if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.3"} {
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) in {1.3 1.4}} {
   source [file dirname [info script]]/r13.cfg.tcl
+}
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.4"} {
+  source [file dirname [info script]]/r14.cfg.tcl
 }
 
 proc read_kit {} {
@@ -141,6 +144,11 @@ proc extract_timing {stage} {
   set spef $::build_dir/$stage.spef
   write_spef $spef
   read_spef $spef
+  # The port budgets count from the register nearest the mean clock arrival, which the constraints pick when they are
+  # read. Sign-off reads them after the parasitics, so from release 1.4 they are read again here.
+  if {[info exists ::cfg(constraints_after_extraction)] && $::cfg(constraints_after_extraction)} {
+    setup_scenes
+  }
 }
 
 proc m8_pitch {slice_height} {

@@ -74,7 +74,12 @@ signoff-r13:
 	echo "signoff-r13: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
-.PHONY: r13-src r13-all-layout signoff-slice-r13 signoff-engine-r13 flat-timing-r13 signoff-own-r13 signoff-r13
+# Release 1.3's lock, design and bench checks, which CI runs beside the design under work
+ci-signoff-engine-r13: r13-src
+	signoff run signoff/rto_engine_r13.toml --only lock,design,bench -j 12
+
+.PHONY: r13-src r13-all-layout signoff-slice-r13 signoff-engine-r13 flat-timing-r13 signoff-own-r13 signoff-r13 \
+    ci-signoff-engine-r13
 
 # Pictures of the release 1.3 layouts, drawn as those of release 1.0
 R13_IMAGES := doc/images/rto_slice_r13_routed.png doc/images/rto_engine_r13_routed.png

@@ -1,0 +1,88 @@
+{
+  "top": "rto_slice",
+  "files": [
+    "build/r14/src/rtl/rto_pkg.sv",
+    "build/r14/src/rtl/rto_clock_gate.sv",
+    "build/r14/src/rtl/rto_sram_128x64.sv",
+    "build/r14/src/rtl/rto_sram_64x64.sv",
+    "build/r14/src/rtl/rto_sram_collar.sv",
+    "build/r14/src/rtl/rto_mbist_seq.sv",
+    "build/r14/src/rtl/rto_slice_inq.sv",
+    "build/r14/src/rtl/rto_ring.sv",
+    "build/r14/src/rtl/rto_head_scanner.sv",
+    "build/r14/src/rtl/rto_histogram.sv",
+    "build/r14/src/rtl/rto_quantile.sv",
+    "build/r14/src/rtl/rto_slice_outq.sv",
+    "build/r14/src/rtl/rto_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.832,
+      "target_ns": 0.833
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rto_engine_tb",
+    "files": [
+      "build/r14/src/rtl/rto_sync.sv",
+      "build/r14/src/rtl/rto_reset_sync.sv",
+      "build/r14/src/rtl/rto_time_base.sv",
+      "build/r14/src/rtl/rto_late_select.sv",
+      "build/r14/src/rtl/rto_distributor.sv",
+      "build/r14/src/rtl/rto_merge.sv",
+      "build/r14/src/rtl/rto_apb_slave.sv",
+      "build/r14/src/rtl/rto_reg_file.sv",
+      "build/r14/src/rtl/rto_regs.sv",
+      "build/r14/src/rtl/rto_mbist_ctrl.sv",
+      "build/r14/src/rtl/rto_engine.sv",
+      "build/r14/src/model/rto_model_pkg.sv",
+      "build/r14/src/tb/rto_engine_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_slice_0",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=bist",
+      "+test=bist_faults",
+      "+test=limits",
+      "+test=resets",
+      "+test=resets +seed=7 +verilator+rand+reset+2",
+      "+test=hazards",
+      "+test=learning",
+      "+test=rtx_telemetry",
+      "+test=ack_burst",
+      "+test=path_timeout"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "build/r14/src/model/rto_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": null,
+    "sdc": [
+      "constraints/rto_slice_r14.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,94 @@
+# Release 1.4: the 1.2 GHz grade on a new layout of both levels
+#
+# The sources of release 1.3 stay as they are. The patches in eco/1.4/, if any, are applied in name order to a copy
+# of the release 1.3 sources, and both levels are synthesized at 833 ps and laid out anew by the stages of the
+# Makefile, called with RELEASE=1.4, into build/synth14 and build/pnr14. Outline and pins are those of release 1.3.
+
+R14_SRC := build/r14/src
+R14_PATCHES := $(sort $(wildcard eco/1.4/*.patch))
+R14_SLICE_DIR := build/pnr14/rto_slice
+R14_ENGINE_DIR := build/pnr14/rto_engine
+
+# Patched sources
+$(R14_SRC)/sources.digest: $(R14_PATCHES) $(R13_SRC)/applied
+
+$(R14_SRC)/applied: $(R14_SRC)/sources.digest
+	rm -rf $(R14_SRC)/rtl $(R14_SRC)/tb $(R14_SRC)/model
+	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model $(R14_SRC)/
+	for patch in $(R14_PATCHES); do \
+	    patch -d $(R14_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r14-src: $$patch does not apply"; exit 1; }; \
+	done
+	touch $@
+
+r14-src: $(R14_SRC)/applied
+
+# Any target of the Makefile on release 1.4, for example make r14-slice-place or make r14-layout
+r14-%: r14-src
+	$(MAKE) --no-print-directory RELEASE=1.4 $*
+
+# CI's steps on release 1.4 are named here, since make applies no pattern rule to a phony target
+R14_CI_STEPS := $(addprefix r14-,ci-place ci-equiv ci-signoff-slice ci-signoff-engine ci-early-slice ci-early-engine \
+    ci-check bench-slice)
+
+$(R14_CI_STEPS): r14-src
+	$(MAKE) --no-print-directory RELEASE=1.4 $(patsubst r14-%,%,$@)
+
+# Sign-off of release 1.4
+# The sign-off command on the slice and then on the top (whose levels check reads the slice's report), flat timing
+# across both levels at 833 ps, and the project's own checks on the final layouts.
+R14_CHECK_SETTINGS = RELEASE=1.4 CHECK_STAGE=9_final CHECKS_DIR=build/checks14 \
+    IR_SPLIT_REPORTS="build/signoff/rto_slice-r14/report.json build/signoff/rto_engine-r14/report.json" \
+    PORT_SKEW_LIMIT_SS=40 CHECK_SLICE_SDC=rto_slice_r14 CHECK_ENGINE_SDC=rto_engine_r14 OWN_CHECKS="$(OWN_CHECKS) check-spares-r14 check-spares-r14-bad"
+
+r14-all-layout: r14-src
+	$(MAKE) --no-print-directory RELEASE=1.4 layout engine-gds
+
+R14_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
+
+signoff-slice-r14: r14-src
+	signoff run signoff/rto_slice_r14.toml -j $(SIGNOFF_JOBS) $(R14_SIGNOFF_ARGS)
+
+signoff-engine-r14: r14-src
+	signoff run signoff/rto_engine_r14.toml -j $(SIGNOFF_JOBS) $(R14_SIGNOFF_ARGS)
+
+flat-timing-r14:
+	$(MAKE) --no-print-directory flat-timing FLAT_DIR=build/flat14 FLAT_ENGINE_BUILD=$(R14_ENGINE_DIR) \
+	    FLAT_SLICE_BUILD=$(R14_SLICE_DIR) FLAT_SDC_NAME=rto_engine_r14 RELEASE=1.4
+
+signoff-own-r14: r14-src
+	$(MAKE) --no-print-directory check-own $(R14_CHECK_SETTINGS)
+
+# Release 1.4 alone, from its layouts to its own checks
+R14_SIGNOFF_STEPS := r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14
+SIGNOFF_STEPS += $(R14_SIGNOFF_STEPS)
+
+signoff-r14:
+	@passed=0; failed=""; \
+	for step in $(R14_SIGNOFF_STEPS); do \
+	    echo "== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed="$$failed $$step"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff-r14: failed steps:$$failed"; fi; \
+	echo "signoff-r14: $$passed passed, $$(echo $$failed | wc -w) failed"; \
+	test -z "$$failed"
+
+.PHONY: r14-src r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
+
+# Pictures of the release 1.4 layouts
+R14_IMAGES := doc/images/rto_slice_r14_routed.png doc/images/rto_engine_r14_routed.png
+
+doc/images/rto_slice_r14_routed.png: $(R14_SLICE_DIR)/9_final.odb flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R14_SLICE_DIR)/9_final.def IMAGE_LEFS= IMAGE_PNG=$@ IMAGE_RESOLUTION=0.35 \
+	    openroad -no_splash -exit flow/image.tcl > $(R14_SLICE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(R14_SLICE_DIR)/image_routed.log; exit 1; }
+
+doc/images/rto_engine_r14_routed.png: $(R14_ENGINE_DIR)/9_final.odb $(R14_SLICE_DIR)/rto_slice.lef flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R14_ENGINE_DIR)/9_final.def IMAGE_LEFS=$(R14_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 openroad -no_splash -exit flow/image.tcl > $(R14_ENGINE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(R14_ENGINE_DIR)/image_routed.log; exit 1; }
+
+images-r14: $(R14_IMAGES)
+
+.PHONY: images-r14

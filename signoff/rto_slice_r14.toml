@@ -1,0 +1,78 @@
+# Slice partition of release 1.4: the 1.2 GHz grade on a new layout, function, pins and outline as in release 1.3
+include = "signoff/rto_slice_1g2.limits.toml"
+name = "rto_slice-r14"
+design = "designs/rto_slice_r14.json"
+
+[files]
+synth = "build/synth14/rto_slice/synth.v"
+def = "build/pnr14/rto_slice/9_final.def"
+gds = "build/pnr14/rto_slice/rto_slice.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rto_slice_r14.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rto_slice_r14.shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/rto_slice_r14.bist.sdc"]
+
+# Port budgets from the spine hop: 420 um on M4 with three BUFx12f repeaters, 263 ps at SS with derates. The hop
+# keeps its picoseconds at 833 ps, 398 ps outside an input and 327 ps outside an output.
+[[timing.port]]
+name = "*"
+modes = ["func", "bist"]
+input_pct = [0.0, 48.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Scan shift: 30% of the tester's cycle on each side, as at the top
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Macros: the project's models, and run-time views without the macros' own power
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "build/synth14/macros/fakeregfile_128x64.lib" }
+model = ["build/r14/src/rtl/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib = { typical = "build/synth14/macros/fakeregfile_64x64.lib" }
+model = ["build/r14/src/rtl/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and the chains stitched after placement"
+
+# The slice's clock gates take scan_en as their test enable, and its reset arrives registered from the top, which
+# applies the test-mode bypass there, so test_mode has no load inside the slice. The pin stays so that every slice
+# pin of the test interface lines up with the top's test buses.
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test-mode reset bypass is applied at the top; the slice's clock gates use scan_en"
+
+# Drop-in for release 1.3's slice at the chip: the same pins and outline, and nothing else kept
+[frozen]
+start = "build/pnr13/rto_slice/9_final.def"
+keep = ["pins", "outline"]
+reason = "a new implementation of every layer at 1.2 GHz with the function of release 1.3's slice"
+
+# The slice's share of the power envelope at 1.2 GHz (specification, Power)
+[[goal]]
+figure = "power_mw"
+max = 20.2
