@@ -458,3 +458,132 @@ the histogram's E and F history registers and the BIST controller's settle term 
      - Release 1.3 leaves the top's RTL as in release 1.2. The top gains gates from its constraints alone (P1): 7
        gates on 293 flops, the distributor's holding registers among them, and none behind the merge queues' own.
      - Synthesis summary of release 1.3 (``build/synth13/rto_engine``); sign-off power of ``rto_engine-r13``
+
+Release 1.4 change
+==================
+
+Release 1.4 runs both levels at 1.2 GHz (833 ps) as a drop-in for release 1.3. The plan (specification, Clocks,
+Power, Timing budget of a spine hop and Engineering changes) and the constraints at 833 ps were reviewed before the
+first RTL patch, from the requirements, the change request and the plan. The review timed release 1.3's routed
+layouts of both levels, alone and flat, at 833 ps with their parasitics, one corner a session, in function and memory
+test modes. Q2, Q4, Q10, Q11 and Q12 were known from the review of the change request, and the review gave them their
+cases. The figures below are those of release 1.3's layouts at 833 ps unless a run of release 1.4 is named.
+
+Cases that showed none: the SRAM pin paths keep 64.7 ps of setup (``g_hist_bank[3]``'s collar to its write data), the
+macro reads with the derated 239.8 ps access keep 114.7 ps, and the March sequencer 151.0 ps in memory test mode. The
+APB crossing's bounds of 833 ps keep 41.1 ps (pclk to clk) and 354.9 ps (clk to pclk), and the asynchronous inputs
+542.7 ps. The slices' credit returns keep 118.8 ps of setup at SS, and the hops 73.2 ps of hold at FF. Scaled to the
+1.2 GHz macro estimates, release 1.3's IR drops would be 0.83% in the slice and 0.78% at the top. The bench runs at
+832 ps, which the simulator takes exactly, 0.12% faster than the constraints' 833 ps, so its power is on the safe
+side. The locked limits of the grade were read against the requirements and the change request, and no item misstates
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - The plan's spine hop (263 ps of wire and repeaters on 420 um) is not what the layouts build. From
+       ``u_distributor.slice_ack_path[4]`` to ``u_slice_7`` the wire takes 477 ps through 12 ``BUFx2`` repeaters, and
+       from ``u_slice_0``'s expiry outputs to the merge 523 ps through 8, then the queue's write multiplexer (62 ps).
+       The hops pass at 833 ps (+14.7 and -8.0 ps on release 1.3) only because the slices use 191 and 160 ps inside,
+       far less than the 403 and 470 ps that their budgets of 48% and 40% allow.
+     - high
+     - Open. The slice's budgets stay as derived, and the top's sign-off and flat timing time the real hop with the
+       slice's views, so a slice that took its whole budget would fail there and not pass unseen. Repeaters placed by
+       script at the planned spacing, which would bring the hop to the plan's figure, are not built in release 1.4.
+     - Sign-off timing of ``rto_engine-r14``; ``make flat-timing-r14``
+   * - Q2
+     - The west inputs keep 450 ps outside, which leaves 353 ps inside. ``ack_data[0]`` to
+       ``u_distributor.send_credits[2][2]`` misses by 135.1 ps: 433.7 ps of logic ending in the counter's adder, behind
+       the dispatch that the port's record decides. The budget counts from the reference register's late arrival
+       (414.6 ps) and the capture register takes its clock early (374.0 ps), so about 40 ps of the 353 go to the 5%
+       derates on a 400 ps tree. ``rtx_ready`` into ``u_merge.output_request[30]`` misses by 111.3 ps.
+     - high
+     - RTL patch in ``eco/1.4``: each slice's dispatch term is formed for the skid register and for the port apart,
+       and for both outcomes of the ACK that the port decides last, each credit counter's two next counts come from
+       registers, and a select that synthesis keeps as a stage of its own (``rto_late_select``) takes the ACK's term
+       to each register through one gate. Synthesis of the top is told of its 440 ps tree and aims at 0.85 of the
+       period. Delay cells on the capture registers' clocks were tried and left out (the run record of release 1.4).
+     - ``make prove-r14-units``; sign-off timing of ``rto_engine-r14``
+   * - Q3
+     - The west and east outputs keep 500 ps outside, 303 ps inside. ``send_ready`` misses by 66.6 ps from
+       ``u_core_reset_sync.second_stage`` through 253 ps of repeaters, ``ack_ready`` by 55.7 ps and ``rtx_data`` by
+       24.2 ps. Launch at the late side (424.1 ps) against the reference's early side costs 54 ps.
+     - high
+     - Repair on the new layout, with the synthesis figures of Q2 on the outputs too.
+     - Sign-off timing of ``rto_engine-r14``
+   * - Q4
+     - The port skew bound of 40 ps at SS (5% of 833 ps) leaves release 1.3's layout 1.6 ps (38.4 ps). The project's
+       check compares late with late at SS, while a hop's setup check sees the late launch against the early capture,
+       55 ps on the hop of Q1.
+     - medium
+     - The bound stays 40 ps, as the change request states, and the ECO stage's balance aims at 80% of it. The
+       derates on the hop are timed by sign-off and flat timing.
+     - ``make check-port-skew`` with the 40 ps bound (``make signoff-own-r14``)
+   * - Q5
+     - Slice outputs to the south strip carry the 40% output budget but are not spine hops.
+       ``u_slice_7``'s ``path_timeout[8]`` to ``u_regs.u_reg_file.selected_timeout[8]`` misses by 67.6 ps flat, with
+       516 ps of wire and a 91 ps select; ``latency_maximum`` by 134.8 ps.
+     - medium
+     - Repair on the new layout first. A register at the spine would add a cycle to a register read, which no limit
+       forbids, and is the fallback.
+     - ``make flat-timing-r14``, section slices into the top
+   * - Q6
+     - The limits give every port in function mode the record budgets, the scan ports too, and the scan inputs of the
+       slices' flops are timed although ``scan_en`` is held low. ``scan_in[13]`` to ``u_slice_1``'s scan input misses
+       by 20.5 ps and ``u_slice_5`` to ``scan_out[12]`` by 103.8 ps.
+     - medium
+     - No exception is added: each would need a proof. Repair on the new layout, with the chains' last flops near the
+       south edge where it is short.
+     - Sign-off timing of ``rto_engine-r14`` in function mode
+   * - Q7
+     - Clock gate enables: about 30 of the slice's gates miss by 36 to 48 ps, one by 128.4 ps (the quantile's
+       ``remaining``), with the gate's clock 100 ps before its launch flops and 55 to 76 ps of setup. At the top,
+       ``u_config_gate``'s enable misses by 96.4 ps.
+     - high
+     - Resynthesis at 833 ps: on the first slice of release 1.4 every gate's enable is met (slice at +22.2 ps in
+       function mode after routing).
+     - Sign-off timing of ``rto_slice-r14`` (gating checks)
+   * - Q8
+     - Memory test at 1.2 GHz: four collar fail flags miss by 12.8 to 21.6 ps, from ``u_mbist_seq.expected_pair_d``
+       over a shared bus of fanout 11 to 23, then the compare. The specification says that the collar compares
+       registered read data, but it compares the macro's output.
+     - medium
+     - Resynthesis at 833 ps: met on the first slice of release 1.4 (+22.2 ps in memory test mode). The sentence in
+       Memory test is corrected.
+     - Sign-off timing of ``rto_slice-r14`` in memory test mode; bench runs ``bist`` and ``bist_faults``
+   * - Q9
+     - Hold at FF: ``send_data[12]`` to ``u_distributor.slice_send_tsn[4]`` keeps 2.1 ps flat. The gated register is
+       clocked 30.6 ps after the reference's early side and the data path is 45.9 ps of RVT cells, so a faster flavour
+       there fails.
+     - medium
+     - The cause is the gated register's late clock. Release 1.4 gates none of the distributor's registers, which
+       load in nearly every cycle of the workload, and the ECO stage puts the hold delay of the short paths at their
+       own data pins instead of at the inputs, where the repair had put it on the long paths too.
+     - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF
+   * - Q10
+     - Mutants: the slice's draw of release 1.3 caught exactly 26 of 30, so one new survivor fails the bar, and an RTL
+       change draws anew in the expressions that it touches.
+     - medium
+     - RTL is changed only in the distributor, after the synthesis, flavour and clock measures, and both draws of
+       release 1.4 run on every landing.
+     - Mutants of ``rto_slice-r14`` and ``rto_engine-r14`` in CI
+   * - Q11
+     - CI time: release 1.3's sign-off took 735 s for the slice's mutants and 1,388 s for the engine's, and at 833 ps
+       a pclk cycle spans 12 core cycles, so the APB runs take up to 20% more cycles.
+     - medium
+     - The slice's draw joins CI with 12 jobs beside the engine's, and the first CI time of release 1.4 is recorded.
+     - CI time in the run record of release 1.4
+   * - Q12
+     - Power: the split in the plan adds up (122.88 + 8 x 4.84 + 5.3 = 166.9 mW), but scaled from release 1.3 the top
+       has 0.22 mW (4%) of its 5.3 mW left, out of which the faster flavours and hold buffers must come.
+     - low
+     - The engine's goal of 166.9 mW is the locked figure, and the slice's share is its own goal. A move of share
+       between them is made from measured figures.
+     - Sign-off power of both configurations of release 1.4
