@@ -19,14 +19,6 @@ set balance [info exists cfg(port_balance)]
 if {!$balance && $setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_margin)} {
   puts [format "eco: setup %.1f ps and hold %.1f ps meet their margins, nothing to change" $setup $hold]
 } else {
-  # Hold delay at the short paths' own data pins (endpoint_hold.tcl), so that the hold buffers that the repair put at
-  # the record inputs can come off below
-  set hold_cells {}
-  if {[info exists cfg(endpoint_hold)]} {
-    source [file dirname [info script]]/endpoint_hold.tcl
-    set hold_cells [endpoint_hold]
-  }
-
   # Hold buffers on failing setup paths
   # Hold repair before routing judged the clock on estimated wires, and detailed routing moved some capture clocks
   # by tens of ps, so buffers it put on setup paths can stand where hold at FF has long been met. We take such a
@@ -69,7 +61,7 @@ if {!$balance && $setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_marg
   set block [ord::get_db_block]
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $hold_cells} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

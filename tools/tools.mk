@@ -13,9 +13,7 @@ ifeq ($(RELEASE),1.4)
 SYNTH_DIR := build/synth14
 SOURCE_ROOT := build/r14/src/
 SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOCK_GATE_NOT_NESTED=1
-# The distributor's record registers load in nearly every cycle of the workload, and behind their gates they were
-# clocked late enough that the west inputs needed hold buffers, which stood on the paths into the credit counters.
-SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_* u_distributor.*"
+SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_*"
 # The top's tree of about 440 ps (53 ps for 35 registers, growing by 0.4 for each doubling), whose 5% derates the
 # paths from its ports and between its registers lose
 SYNTH_TIMING_ENGINE := SYNTH_EFFORT=high SYNTH_FIGURES="latency 53 skew 0.1 skew_in 0.15 skew_out 0.15 aim 0.85" \
