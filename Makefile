@@ -80,7 +80,7 @@ $(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/5_cts.odb $(2)
 $(PNR_DIR)/$(1)/7_route.digest: flow/route.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/6_groute.odb $(2)
-$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/port_balance.tcl flow/endpoint_hold.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
+$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/port_balance.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/7_route.odb $(2)
 $(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/8_eco.odb $(2)

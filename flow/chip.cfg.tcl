@@ -21,6 +21,9 @@ set cfg(m8_pitch_target) 10.8
 set cfg(m9_width) 1.6
 set cfg(m9_pitch) 32.0
 
+# Setup repair: sizing and buffering on the cells that synthesis built
+set cfg(repair_setup_options) {-skip_pin_swap}
+
 # Modes timed together after the tree, the first one the main mode
 set cfg(modes) {func shift bist}
 

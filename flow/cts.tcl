@@ -199,7 +199,7 @@ if {$cfg(clock_trunk)} {
 }
 
 tighten_outputs
-repair_timing -setup -skip_pin_swap -setup_margin $cfg(setup_margin)
+repair_timing -setup {*}$cfg(repair_setup_options) -setup_margin $cfg(setup_margin)
 repair_timing -hold -hold_margin $cfg(hold_margin)
 detailed_placement
 check_placement

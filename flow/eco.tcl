@@ -77,7 +77,7 @@ if {!$balance && $setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_marg
     set setup [sta::worst_slack -max]
   }
   if {$setup < $cfg(eco_setup_margin)} {
-    repair_timing -setup -skip_pin_swap -setup_margin $cfg(eco_setup_margin)
+    repair_timing -setup {*}$cfg(repair_setup_options) -setup_margin $cfg(eco_setup_margin)
   }
   repair_timing -hold -hold_margin $cfg(eco_hold_margin)
   detailed_placement

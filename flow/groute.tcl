@@ -18,7 +18,7 @@ report_stage 6_groute_first
 
 global_route -start_incremental
 tighten_outputs
-repair_timing -setup -skip_pin_swap -setup_margin $cfg(setup_margin)
+repair_timing -setup {*}$cfg(repair_setup_options) -setup_margin $cfg(setup_margin)
 repair_timing -hold -hold_margin $cfg(hold_margin)
 detailed_placement
 file delete -force $build_dir/6_groute_congestion.rpt

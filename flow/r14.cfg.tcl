@@ -13,11 +13,9 @@ if {$design eq "rto_engine"} {
 # after routing aimed at budgets that sign-off does not use. They are read again after each extraction.
 set cfg(constraints_after_extraction) 1
 
-# Hold delay at the data pins that the record inputs reach by short paths, in the ECO stage (endpoint_hold.tcl):
-# up to 30 ps of hold slack at FF, on pins with 150 ps of setup slack to spare, BUFx2 cells, at most three a pin
-if {$design eq "rto_engine"} {
-  set cfg(endpoint_hold) {{send_* ack_* rtx_ready} 30 150 BUFx2_ASAP7_75t_R 3}
-}
+# Setup repair may rebuild cones of logic: at the top this took the worst setup at the final stage from -29.7 to
+# -18.5 ps, and the slice's from +22.2 to +26.2 ps
+set cfg(repair_setup_options) {-skip_pin_swap -remap}
 
 # A trial's settings over these, for runs outside the release's own folders
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
