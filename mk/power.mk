@@ -1,5 +1,5 @@
 # Power breakdown of a release's sign-off results, and its idle power on the final netlists
-# (make power-breakdown-1.2, make power-idle-1.2; the same with 1.3 once its layouts and sign-off exist)
+# (make power-breakdown-1.2, make power-idle-1.2; the same with 1.3 and 1.4 once their layouts and sign-off exist)
 
 POWER_DIR = build/power/$*
 POWER_STA = sta -no_init -no_splash -exit
@@ -18,6 +18,13 @@ POWER_SLICE_PNR_1.3 ?= build/pnr13/rto_slice
 POWER_ENGINE_PNR_1.3 ?= build/pnr13/rto_engine
 POWER_SLICE_SDC_1.3 ?= constraints/rto_slice.func.sdc
 POWER_ENGINE_SDC_1.3 ?= constraints/rto_engine_r13.func.sdc
+
+POWER_SLICE_SIGNOFF_1.4 ?= build/signoff/rto_slice-r14
+POWER_ENGINE_SIGNOFF_1.4 ?= build/signoff/rto_engine-r14
+POWER_SLICE_PNR_1.4 ?= build/pnr14/rto_slice
+POWER_ENGINE_PNR_1.4 ?= build/pnr14/rto_engine
+POWER_SLICE_SDC_1.4 ?= constraints/rto_slice_r14.func.sdc
+POWER_ENGINE_SDC_1.4 ?= constraints/rto_engine_r14.func.sdc
 
 # Proposed clock gate banks, NAME<TAB>REGEX a line (the regex is searched in flop instance names)
 POWER_BANKS ?=

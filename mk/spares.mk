@@ -49,4 +49,25 @@ check-spares-r13-bad:
 	@$(call expect_failure,$(SPARE_R13_CHECK) $(SPARES_R13_BAD_DIR)/gated_clock.def,spare_3_SDFF_0/CLK is behind clock gate)
 	@echo "check-spares-r13-bad: every bad case failed as expected"
 
-.PHONY: check-spares check-spares-bad check-spares-r13 check-spares-r13-bad
+# Release 1.4: the same rules on its layouts
+SPARE_R14_LEFS = $(KIT_LEFS) $(R14_SLICE_DIR)/rto_slice.lef
+SPARE_R14_CHECK = python3 scripts/checks/spares.py $(addprefix --lef ,$(SPARE_R14_LEFS))
+
+check-spares-r14:
+	$(MAKE) --no-print-directory check-spares SPARE_SLICE_DEF=$(R14_SLICE_DIR)/9_final.def \
+	    SPARE_ENGINE_DEF=$(R14_ENGINE_DIR)/9_final.def SPARE_LEFS="$(SPARE_R14_LEFS)"
+
+SPARES_R14_BAD_DIR ?= $(R14_SLICE_DIR)/spares_bad
+
+check-spares-r14-bad:
+	test -f $(R14_SLICE_DIR)/9_final.def || { echo "check-spares-r14-bad: FAIL, no slice DEF $(R14_SLICE_DIR)/9_final.def"; exit 1; }
+	mkdir -p $(SPARES_R14_BAD_DIR)
+	for case in $(SPARES_R13_BAD_CASES); do \
+	    python3 tests/cases/spares_bad.py $(R14_SLICE_DIR)/9_final.def $$case $(SPARES_R14_BAD_DIR)/$$case.def || exit 1; \
+	done
+	@$(call expect_failure,$(SPARE_R14_CHECK) $(SPARES_R14_BAD_DIR)/scan_enable_tied.def,spare_1_SDFF_0/SE is on spare_1_tielo$(comma) which scan_en does not drive)
+	@$(call expect_failure,$(SPARE_R14_CHECK) $(SPARES_R14_BAD_DIR)/off_chain.def,spare_2_SDFF_0/SI is not reached from a scan_in port)
+	@$(call expect_failure,$(SPARE_R14_CHECK) $(SPARES_R14_BAD_DIR)/gated_clock.def,spare_3_SDFF_0/CLK is behind clock gate)
+	@echo "check-spares-r14-bad: every bad case failed as expected"
+
+.PHONY: check-spares check-spares-bad check-spares-r13 check-spares-r13-bad check-spares-r14 check-spares-r14-bad
