@@ -36,9 +36,12 @@ power_expect_failure = output=$$($(1) 2>&1); status=$$?; echo "$$output" | tail 
 # Breakdown
 POWER_BREAKDOWN = python3 scripts/power/breakdown.py --liberty $(call corner_libs,TT)
 
+# The macros' fixed power of the 1.2 GHz grade (its limits)
+POWER_MACROS_1.4 := --macro-mw fakeregfile_128x64=2.4 fakeregfile_64x64=1.44
+
 power-breakdown-%:
 	mkdir -p $(POWER_DIR)
-	$(POWER_BREAKDOWN) --slice $(POWER_SLICE_SIGNOFF_$*) --top $(POWER_ENGINE_SIGNOFF_$*) \
+	$(POWER_BREAKDOWN) --slice $(POWER_SLICE_SIGNOFF_$*) --top $(POWER_ENGINE_SIGNOFF_$*) $(POWER_MACROS_$*) \
 	    $(if $(POWER_BANKS),--banks $(POWER_BANKS)) --title "Power breakdown of release $*" \
 	    --command "make power-breakdown-$*" --out $(POWER_DIR)/breakdown.rst
 
