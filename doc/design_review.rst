@@ -563,9 +563,10 @@ them.
        clocked 30.6 ps after the reference's early side and the data path is 45.9 ps of RVT cells, so a faster flavour
        there fails.
      - medium
-     - The cause is the gated register's late clock. Release 1.4 gates none of the distributor's registers, which
-       load in nearly every cycle of the workload, and the ECO stage puts the hold delay of the short paths at their
-       own data pins instead of at the inputs, where the repair had put it on the long paths too.
+     - The cause is the gated register's late clock against the input's reference, on the top's 400 to 440 ps tree
+       with 5% derates. On release 1.4's layout the hold margin is 10.2 ps at FF, both alone and flat. Gating none of
+       the distributor's registers, and putting the short paths' hold delay at their own data pins, were tried and
+       left out: the pins that missed hold were the counters' own (the run record of release 1.4).
      - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF
    * - Q10
      - Mutants: the slice's draw of release 1.3 caught exactly 26 of 30, so one new survivor fails the bar, and an RTL

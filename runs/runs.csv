@@ -83,3 +83,17 @@ r13_12_spares_balance,rto_slice,final,24.4,0.0,13.3,,0,5619,power_1_3.rst
 r13_12_spares_balance,rto_slice,sign-off slack,29.6,0.0,13.1,,,,power_1_3.rst
 r13_12_spares_balance,rto_engine,final,16.2,0.0,9.9,,0,,power_1_3.rst
 r13_12_spares_balance,rto_engine,sign-off slack,32.2,0.0,5.8,,,,power_1_3.rst
+r14_slice,rto_slice,global route,18.3,0.0,14.8,1,,,r14_closure.rst
+r14_slice,rto_slice,final,22.2,0.0,13.8,,0,5711,r14_closure.rst
+r14_1_r13_rtl,rto_engine,global route,-149.3,-6963.2,15.1,,,,r14_closure.rst
+r14_1_r13_rtl,rto_engine,final,-122.0,-4477.5,6.6,,0,88889,r14_closure.rst
+r14_6_dispatch_by_source,rto_engine,global route,-79.3,-4033.8,11.2,,,,r14_closure.rst
+r14_6_dispatch_by_source,rto_engine,final,-67.9,-2390.6,11.1,,0,,r14_closure.rst
+r14_12_late_select,rto_engine,global route,-72.1,-3377.5,15.0,,,,r14_closure.rst
+r14_12_late_select,rto_engine,final,-41.8,-1219.8,9.2,,0,,r14_closure.rst
+r14_14_send_state_select,rto_engine,global route,-72.9,-4093.5,15.1,,,,r14_closure.rst
+r14_14_send_state_select,rto_engine,final,-29.7,-971.1,9.9,,0,,r14_closure.rst
+r14_18_remap,rto_slice,final,26.2,0.0,13.1,1,0,5708,r14_closure.rst
+r14_18_remap,rto_slice,sign-off slack,31.9,0.0,12.6,,,,r14_closure.rst
+r14_18_remap,rto_engine,global route,-60.2,-2835.8,14.9,0,,,r14_closure.rst
+r14_18_remap,rto_engine,final,-18.5,-175.5,10.2,,0,88925,r14_closure.rst

@@ -1,0 +1,230 @@
+Release 1.4: closing both levels at 833 ps
+==========================================
+
+Release 1.4 lays out both levels anew at 833 ps from release 1.3's sources and the patch in ``eco/1.4``. Release 1.3
+timed at 833 ps missed by 142.6 ps in the slice and 140.9 ps at the top (runs/timing_1_3_at_833.rst), and the
+design review of release 1.4 (Q1 to Q12) named the cases. This record gives the runs that decided something, in
+order. Timing is setup at SS in function mode and hold at FF, in ps, from the flow's own report of the stage named
+(``make r14-all-layout``, 8 threads), unless a sign-off run is named. Every engine run below uses the slice of the
+same row or the one before it.
+
+Slice
+-----
+
+Synthesized at 833 ps, the slice needed no measure of its own. Synthesis chose more of the faster flavours (1,392
+SLVT and 2,248 LVT cells of 19,194, against 705 and 1,076 of 19,084 at 1.0 GHz), and the classes that missed by up to
+142.6 ps on release 1.3's layout (ring compare, quantile walk, head scanner, gate enables, collars) all met:
+
+.. code-block:: text
+
+   9_final: func_SS setup 22.2 (TNS 0.0) hold 32.6 (TNS 0.0), func_FF setup 290.2 (TNS 0.0) hold 13.8 (TNS 0.0)
+
+With the repair allowed to rebuild cones of logic (run 18 below) it came out at +26.2 ps and +13.1 ps.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 14 14 22
+
+   * - Run
+     - Change
+     - Global route
+     - Final
+     - Worst class at the end
+   * - 1
+     - release 1.3's RTL and settings at 833 ps
+     - -149.3
+     - -122.0 / 6.6
+     - credit counters from ``ack_data``, 16 cells deep
+   * - 2
+     - delay cells on the capture registers' clocks after the tree; credit counters' next counts from registers
+     - -179.0
+     - not routed
+     - no stage moved: at the tree the registers sat at the mean (438 to 449 ps against 424)
+   * - 3
+     - dispatch formed for the skid register and the port apart (RTL)
+     - -182.2
+     - not routed
+     - synthesis built it 15 cells deep again
+   * - 4
+     - synthesis times the record inputs 100 ps later than their budget
+     - -119.6
+     - not routed
+     - credit counters, merge, register file counters
+   * - 5
+     - in place of that, synthesis at effort high with the top's tree in its figures
+     - -101.4
+     - not routed
+     - the figures gave a tree of 1,548 ps, not 440
+   * - 6
+     - the figures corrected to a 440 ps tree; ``ack_go`` and ``send_go`` from each source's terms (RTL)
+     - -79.3
+     - -67.9 / 11.1
+     - credit counters, 11 cells and 68 ps of clock
+   * - 7
+     - each slice's send term for both outcomes of the ACK (RTL)
+     - -154.4
+     - -181.8 / 10.3
+     - the flow's figure; timed as sign-off reads the constraints, -127.3
+   * - A
+     - constraints read again after each extraction
+     - -154.4
+     - -129.8 / 9.9
+     - the same layout, now timed as sign-off does
+   * - B
+     - counters and ready registers clocked up to 70 ps past the mean in the ECO stage (other synthesis)
+     - -109.2
+     - -58.8 / 5.5
+     - the step gained 46 ps here
+   * - 9
+     - the same step on run A's layout
+     - -154.4
+     - -75.6 / -17.1
+     - hold broke: -35.5 ps at SS on short paths from the same inputs
+   * - 10, 11
+     - the step limited by the hold slack at the moved registers' data pins
+     - -154.4
+     - -129.8, -125.8 / -17.5
+     - nothing moved, or hold broke after routing; the step was taken out
+   * - C, D
+     - synthesis aims at 0.85 and 0.92 of the period
+     - -61.1, -89.0
+     - -66.2, -61.6
+     - 0.85 taken
+   * - 12
+     - ``rto_late_select`` kept by synthesis takes the ACK's term to the credit counters and broadcast valids (RTL)
+     - -72.1
+     - -41.8 / 9.2
+     - counters, broadcast valid, ready
+   * - 13
+     - ``ack_stays`` from the credit that the record's slice bits select; reset ahead of the select (RTL)
+     - -156.8
+     - -104.4 / 12.4
+     - ready and skid registers, 2 to 3 cells after the ACK
+   * - 14, 17
+     - the send's ready, skid valid and order mark through the select too (RTL); run 17 repeats run 14
+     - -72.9
+     - -29.7 / 9.9
+     - a 50 ps hold buffer at ``ack_data[1]`` on the paths into the counters
+   * - 15, 16
+     - no clock gates on the distributor's registers; then hold delay at the short paths' own data pins
+     - -104.3
+     - -94.0 / 6.7
+     - the pins that missed hold were the counters' own, with little setup to spare: both left out
+   * - 18
+     - setup repair may rebuild cones of logic (``-remap``)
+     - -60.2
+     - -18.5 / 10.2
+     - ready and skid registers, merge skid, scan outputs
+
+Runs 2 to 7 changed the RTL of the distributor step by step, each change proved equal to release 1.3 at every output
+in every cycle after reset by ``make prove-r14-units``. Small changes of the text moved the whole top: run 13's
+change took 3 levels off the ACK's path and the top came out 60 ps worse, with a tree whose mean arrival moved from
+391 to 371 ps. We judged each change by the structure of its worst paths and not by one run's figure.
+
+The reference of the port budgets. The constraints set the record ports' delays from the register nearest the mean
+clock arrival (``at_mean_arrival``), and the flow read them in every stage before it extracted the parasitics.
+Sign-off reads them after. On run 7's routed top the two choices were 55 ps apart (-181.8 against -127.3 ps on the
+same layout), so the repair after routing aimed at budgets that sign-off does not use. From run A the flow reads the
+constraints again after each extraction.
+
+Clocks of the capture registers. Every west input loses about 45 ps to the 5% derates on the top's 400 to 440 ps
+tree: its budget counts from the late side of the reference register and its capture register takes the early
+side. Delaying the capture registers' clocks past the mean gained 46 ps in run B, but the same inputs reach the same
+registers by short paths, and with the capture clock 60 to 85 ps later hold failed at SS and FF (run 9). Limited by
+the hold slack at the registers' data pins, the step found no room (runs 10 and 11). It was taken out, and the
+distributor's counters keep release 1.3's single delay buffer after the tree.
+
+What is left. Run 18's final layout misses setup by 18.5 ps (TNS -175.5 ps) on these endpoints, timed as sign-off
+reads the constraints:
+
+.. code-block:: text
+
+   1 -19.20 u_distributor.send_skid_valid
+  15 -18.43 u_merge.skid_request
+   4 -12.56 scan_out
+   1 -12.10 u_distributor.send_ready_flop
+   3  -6.09 u_slice_1/scan_in
+   1  -2.21 u_merge.output_request
+
+The send's skid valid and ready take the port's record 9 cells deep, and the capture register is clocked 60 ps
+earlier than the reference's late side. ``rtx_ready`` into the merge's skid registers still carries a 46 ps hold
+buffer next to its input buffer. The scan ports are timed in function mode with the record budgets (Q6).
+
+Sign-off of run 18
+------------------
+
+Both configurations were run whole on run 18's layouts with ``--record`` (``make signoff-slice-r14`` and ``make
+signoff-engine-r14``, 8 jobs), and the project's checks after them:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rto_slice-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+   power_mw=19.616 setup_slack_ns=0.031907 hold_slack_ns=0.012602
+
+   FAIL  slack        52 of 54 items passed
+         fail setup/func/SS: -0.021123 ns (at least 0), rtx_ready to u_merge.skid_request[12]$_DFFE_PP_/D;
+         32 of 7110 endpoints miss, by 0.2693 ns in all
+   SIGNOFF FAIL rto_engine-r14 (not signed off): 24 passed; failed: slack; open: bench, coverage, mutants,
+   gatesim, levels
+   power_mw=162.45 setup_slack_ns=-0.021123 hold_slack_ns=0.009962
+
+The engine's slack row was added to ``signoff/pending`` while the run went on, and ``signoff run ... --only slack``
+then read it as open. Everything else that sign-off judges passed at both levels: electrical, corners, crossings,
+equivalence, power (slice 19.616 mW against its goal of 20.2 mW, engine 162.45 mW against 166.9 mW), IR, DRC, LVS,
+routing, the frozen pins and outline against release 1.3, and the latency, throughput and BIST goals. Bench,
+coverage, gate-level simulation and mutants are open at both levels on the locked bench's run ``path_timeout``
+(below).
+
+.. code-block:: text
+
+   make flat-timing-r14
+   mode  corner  setup WNS setup TNS  top/slice  hold WNS  hold TNS  top/slice
+   func  SS         -25.9    -372.4      36/8      32.5       0.0       0/0
+   func  FF         111.4       0.0       0/0      10.2       0.0       0/0
+   shift SS          76.9       0.0       0/0      32.5       0.0       0/0
+   bist  SS         -25.9    -372.4      36/8      32.5       0.0       0/0
+
+   make signoff-own-r14
+   check-port-skew: skew 39.7 ps, at most 40.0 ps (SS); 16.6 ps, at most 30.0 ps (FF)
+   check-sram-slack: worst setup slack 108.0 ps (limit 40 ps)
+   check-ir-split: VDD 0.50 + 0.68 = 1.18%; VSS 0.63 + 0.63 = 1.26%
+   check-slvt: 6.1% SLVT (limit 35%)
+   check-own: 10 passed, 0 failed
+
+The shortest period. Input and output delays stay in picoseconds and every setup path gains the period's change one
+for one, so we timed the same layouts flat with the constraints at other periods (``scripts/flat/timing.tcl`` with
+copies of the constraints, function and memory test modes at SS): -2.9 ps at 856 ps and +1.1 ps at 860 ps. Hold does
+not move with the period. Run 18's layouts therefore pass in every mode and corner at 860 ps (1.163 GHz), by the
+project's flat timing; sign-off itself was not run at that period, since its limits hold 833 ps.
+
+The locked bench at 832 ps
+--------------------------
+
+Run ``path_timeout`` of the locked bench fails at the grade's period at both levels and on every netlist. It compares
+a STATUS read with a PATH_TIMEOUT read placed the same way around ``bist_mode`` pulses of 1 to 8 cycles, and requires
+that the two see READY alike. Release 1.3's RTL, unchanged, fails it the same way (the engine's bench of release 1.3
+run at other periods):
+
+.. code-block:: text
+
+   period (ns)   0.4    0.5    0.625  0.8  0.832  0.833  0.834  0.909  0.95  1.0   1.25   2.0
+   errors        pass   pass   10     5    8      5      5      8      13    pass  pass   1
+
+It passes where pclk's 10 ns is a whole number of core periods as the bench rounds them (0.625 ns becomes 0.624 or
+0.626), so that every read meets the same phase between the two clocks. Elsewhere the request's synchronizer takes
+two reads placed alike a cycle apart, and a short pulse is seen by one and not the other. No design of the crossing
+can make an asynchronous request land on the same core cycle at every phase, so the row stands open at both levels
+with coverage, gate-level simulation and the mutant draws, which need every run to pass. The slice's and the
+engine's draws of release 1.4 are therefore not measured; release 1.3's draws (26 of 30 and 28 of 30) stand for the
+unchanged units, and the distributor's change has its proof against release 1.3 instead.
+
+What was not done
+-----------------
+
+- Spine repeaters placed by script (design review, Q1) were not built; the hops pass with the slice's budgets.
+- Sign-off was not run at 860 ps.
+- The second bad copy of the distributor proof (a credit count taken on the wrong selection) was not written.
+- CI's first time on release 1.4 is in the README.
