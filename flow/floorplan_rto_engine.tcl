@@ -83,6 +83,22 @@ for {set column 1} {$column < $columns} {incr column} {
   $mouth setSoft
 }
 
+# Ends of the west and east strips
+# Above and below the record pins' boxes the strips hold no registers of their own, and at 833 ps the placer drew a
+# merge queue into the east one, beside the request registers. A soft blockage keeps the queues in their channel, as
+# the plan has them, and still lets repair put repeaters there.
+if {[info exists cfg(strip_ends_blocked)] && $cfg(strip_ends_blocked)} {
+  set ends_y0 [expr {$cfg(strip_south) + $slice_height + $cfg(spine) / 2.0 - $die_height / 4.0}]
+  set ends_y1 [expr {$cfg(strip_south) + $slice_height + $cfg(spine) / 2.0 + $die_height / 4.0}]
+  foreach {x0 x1} [list 0 $cfg(strip_west) [expr {$die_width - $cfg(strip_east)}] $die_width] {
+    foreach {y0 y1} [list $core_y0 $ends_y0 $ends_y1 $die_height] {
+      set ends [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
+        [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]]
+      $ends setSoft
+    }
+  }
+}
+
 # Strips
 # The distributor and time base stand in the west strip, the merge's request registers in the east strip, and the
 # APB slave, crossing and BIST control in the south strip. Only registers keep their module's name after

@@ -17,6 +17,9 @@ set cfg(constraints_after_extraction) 1
 # -18.5 ps, and the slice's from +22.2 to +26.2 ps
 set cfg(repair_setup_options) {-skip_pin_swap -remap}
 
+# The ends of the west and east strips, outside the record pins' boxes, take no placed cells
+set cfg(strip_ends_blocked) 1
+
 # A trial's settings over these, for runs outside the release's own folders
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
   source $::env(FLOW_TRIAL)

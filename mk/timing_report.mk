@@ -75,6 +75,12 @@ timing-report-1.3-at-833:
 	    TIMING_ENGINE_BUILD=build/pnr13/rto_engine TIMING_SLICE_SDC=rto_slice_r14 TIMING_ENGINE_SDC=rto_engine_r14 \
 	    TIMING_SYNTH_DIR=build/synth13
 
+# Release 1.4's final layouts, timed the same way
+timing-report-1.4:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-report TIMING_DIR=build/timing14 TIMING_SLICE_BUILD=build/pnr14/rto_slice \
+	    TIMING_ENGINE_BUILD=build/pnr14/rto_engine TIMING_SLICE_SDC=rto_slice_r14 TIMING_ENGINE_SDC=rto_engine_r14 \
+	    TIMING_SYNTH_DIR=build/synth14
+
 # Bad inputs
 # A run's file cut before its hold section, and one with a line that the report cannot read, must both be refused.
 TIMING_CASES := tests/cases/timing
@@ -84,4 +90,4 @@ timing-report-bad:
 	@$(call expect_failure,python3 $(TIMING_SCRIPTS)/report.py --out $(TIMING_DIR)/bad $(TIMING_CASES)/bad_line.ends,unparsed line)
 	@echo "timing-report-bad: both bad inputs failed as expected"
 
-.PHONY: timing-report timing-report-1.3-at-833 timing-report-bad timing-inputs-changed
+.PHONY: timing-report timing-report-1.3-at-833 timing-report-1.4 timing-report-bad timing-inputs-changed
