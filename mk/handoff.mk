@@ -1,20 +1,45 @@
 # Hand-off of both levels: views, macro, chain and register maps, port budgets, insertion delays, spare cells and
 # the BIST log
 
-# Release 1.3 comes from its new layouts of both levels and patched sources (mk/r13.mk), 1.2 from the metal-only top
-# layout and its patched sources (mk/eco2.mk) over release 1.1's slice, 1.1 from the ECO layouts and patched sources
-# (mk/eco.mk), 1.0 from the frozen layouts and sources. eco.mk, eco2.mk and r13.mk are read after this file, so their
-# folders are taken in recipes and deferred assignments only.
-HANDOFF_RELEASE ?= 1.3
+# Release 1.4 comes from its layouts of both levels at 833 ps and patched sources (mk/r14.mk), 1.3 from its new
+# layouts of both levels and patched sources (mk/r13.mk), 1.2 from the metal-only top layout and its patched sources
+# (mk/eco2.mk) over release 1.1's slice, 1.1 from the ECO layouts and patched sources (mk/eco.mk), 1.0 from the frozen
+# layouts and sources. eco.mk, eco2.mk, r13.mk and r14.mk are read after this file, so their folders are taken in
+# recipes and deferred assignments only.
+HANDOFF_RELEASE ?= 1.4
 
-# Synthesis and constraints of the layout sessions; release 1.3's top has constraints of its own
+# Synthesis and constraints of the layout sessions
+# Release 1.3's top has constraints of its own, and release 1.4 has its own at both levels. HANDOFF_SDC_BASE names
+# the constraints that every mode's file of the level reads.
 HANDOFF_SYNTH := build/synth
 HANDOFF_SDC_rto_slice := rto_slice
 HANDOFF_SDC_rto_engine := rto_engine
+HANDOFF_SDC_BASE_rto_slice := rto_slice
+HANDOFF_SDC_BASE_rto_engine := rto_engine
 HANDOFF_FLOW_RELEASE := 1.0
 
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifeq ($(HANDOFF_RELEASE),1.4)
 HANDOFF_DIR := build/handoff
+HANDOFF_SLICE = $(R14_SLICE_DIR)
+HANDOFF_ENGINE = $(R14_ENGINE_DIR)
+HANDOFF_LAYOUT ?= r14-all-layout r14-engine-views
+HANDOFF_SOURCES := r14-src
+HANDOFF_RTL = $(R14_SRC)/rtl
+HANDOFF_BENCH := rto_engine_r14
+HANDOFF_BENCH_SOURCES = bench and RTL of $(R14_SRC) with $(notdir $(ECO_PATCHES) $(ECO2_PATCHES) $(R13_PATCHES) \
+    $(R14_PATCHES))
+HANDOFF_SPARES_USED :=
+HANDOFF_NO_SPARES :=
+HANDOFF_SYNTH := build/synth14
+HANDOFF_SDC_rto_slice := rto_slice_r14
+HANDOFF_SDC_rto_engine := rto_engine_r14
+HANDOFF_SDC_BASE_rto_slice := rto_slice_r14
+HANDOFF_SDC_BASE_rto_engine := rto_engine_r14
+HANDOFF_FLOW_RELEASE := 1.4
+HANDOFF_SIGNOFF_rto_slice := rto_slice-r14
+HANDOFF_SIGNOFF_rto_engine := rto_engine-r14
+else ifeq ($(HANDOFF_RELEASE),1.3)
+HANDOFF_DIR := build/handoff_1.3
 HANDOFF_SLICE = $(R13_SLICE_DIR)
 HANDOFF_ENGINE = $(R13_ENGINE_DIR)
 HANDOFF_LAYOUT ?= r13-all-layout r13-engine-views
@@ -69,7 +94,7 @@ HANDOFF_NO_SPARES := --no-spares
 HANDOFF_SIGNOFF_rto_slice := rto_slice
 HANDOFF_SIGNOFF_rto_engine := rto_engine
 else
-$(error HANDOFF_RELEASE is 1.0, 1.1, 1.2 or 1.3, not $(HANDOFF_RELEASE))
+$(error HANDOFF_RELEASE is 1.0, 1.1, 1.2, 1.3 or 1.4, not $(HANDOFF_RELEASE))
 endif
 
 HANDOFF_BUILD_rto_slice = $(HANDOFF_SLICE)
@@ -101,7 +126,7 @@ handoff-layout: $(HANDOFF_LAYOUT) $(HANDOFF_SOURCES)
 
 # Views
 # $(call handoff_constraints,LEVEL): the level's shared constraints and those of each mode in the release
-handoff_constraints = constraints/$(1).sdc $(wildcard constraints/$(HANDOFF_SDC_$(1)).*.sdc)
+handoff_constraints = constraints/$(HANDOFF_SDC_BASE_$(1)).sdc $(wildcard constraints/$(HANDOFF_SDC_$(1)).*.sdc)
 
 # The flow extracts once, with the kit's one set of RC rules, so each level has one SPEF for every corner. The GDS
 # check holds the slice merged into the engine to the release's own slice layout.
@@ -201,8 +226,9 @@ handoff-scan-match:
 # Port budgets, from the committed constraints
 handoff-budgets:
 	@mkdir -p $(HANDOFF_DIR)/rto_slice $(HANDOFF_DIR)/rto_engine $(HANDOFF_WORK)
-	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(HANDOFF_SLICE)/rto_slice.lef \
-	    --complete --table $(HANDOFF_DIR)/rto_slice/port_budgets.txt --sdc $(HANDOFF_DIR)/rto_slice/rto_slice_budgets.MODE.sdc \
+	@$(call handoff_log,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --name $(HANDOFF_SDC_rto_slice) \
+	    --lef $(HANDOFF_SLICE)/rto_slice.lef --complete --table $(HANDOFF_DIR)/rto_slice/port_budgets.txt \
+	    --sdc $(HANDOFF_DIR)/rto_slice/rto_slice_budgets.MODE.sdc \
 	    && python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_engine --name $(HANDOFF_SDC_rto_engine) \
 	    --lef $(HANDOFF_ENGINE)/rto_engine.lef --table $(HANDOFF_DIR)/rto_engine/port_budgets.txt,$(HANDOFF_WORK)/port_budgets.log)
 
@@ -267,10 +293,11 @@ handoff:
 # wrong flag, a merged GDS without its slices, one whose slice is not the release's slice layout, RTL with one register
 # moved, an interface without one register row, the release 1.1 table against the release 1.0 RTL, a used list
 # naming a free spare, a top DEF with a spare in use that no list names, a used list that is missing, the release
-# 1.1 top layout given as release 1.0, a top DEF of release 1.3 in which a working gate takes a spare scan flop's
-# output, the engine's power read against slice views without leakage, and a view that already carries its leakage.
-# Each must fail and say why. Release 1.0 has no free spare to build the two spare cases from, so they are left out
-# there, and only release 1.3 has spare scan flops.
+# 1.1 top layout given as release 1.0, a top DEF of release 1.3 or 1.4 in which a working gate takes a spare scan
+# flop's output, the engine's power read against slice views without leakage, and a view that already carries its
+# leakage. Each must fail and say why. Release 1.0 has no free spare to build the two spare cases from, so they are
+# left out there, and only releases 1.3 and 1.4 have spare scan flops. The constraint cases edit the release's own
+# slice constraints.
 HANDOFF_BAD := $(HANDOFF_WORK)/bad
 
 chain_map_spare_case = python3 $(HANDOFF_SCRIPTS)/chain_map.py --engine $(HANDOFF_ENGINE)/9_final.v \
@@ -302,11 +329,12 @@ handoff-selftest: handoff-blocks $(HANDOFF_SOURCES)
 	@$(call handoff_expect,$(call chain_map_spare_case,spare_d_untied),$(SPARE_FAULT_spare_d_untied))
 	@$(call handoff_expect,$(call chain_map_spare_case,plain_flop_added),$(SPARE_FAULT_plain_flop_added))
 	cp -r constraints $(HANDOFF_BAD)/constraints
-	sed -i -f $(HANDOFF_CASES)/budget_group_missing.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
-	! cmp -s constraints/rto_slice.sdc $(HANDOFF_BAD)/constraints/rto_slice.sdc
-	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --lef $(HANDOFF_SLICE)/rto_slice.lef \
-	    --complete --constraints $(HANDOFF_BAD)/constraints --table $(HANDOFF_BAD)/port_budgets.txt,has no max budget)
-	sed -i -f $(HANDOFF_CASES)/no_port_delays.sed $(HANDOFF_BAD)/constraints/rto_slice.sdc
+	sed -i -f $(HANDOFF_CASES)/budget_group_missing.sed $(HANDOFF_BAD)/constraints/$(HANDOFF_SDC_BASE_rto_slice).sdc
+	! cmp -s constraints/$(HANDOFF_SDC_BASE_rto_slice).sdc $(HANDOFF_BAD)/constraints/$(HANDOFF_SDC_BASE_rto_slice).sdc
+	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/port_budgets.py --design rto_slice --name $(HANDOFF_SDC_rto_slice) \
+	    --lef $(HANDOFF_SLICE)/rto_slice.lef --complete --constraints $(HANDOFF_BAD)/constraints \
+	    --table $(HANDOFF_BAD)/port_budgets.txt,has no max budget)
+	sed -i -f $(HANDOFF_CASES)/no_port_delays.sed $(HANDOFF_BAD)/constraints/$(HANDOFF_SDC_BASE_rto_slice).sdc
 	@$(call handoff_expect,$(call mode_sdc,rto_slice,func,$(HANDOFF_BAD)/constraints,$(HANDOFF_BAD)/rto_slice_func.sdc),no port delays)
 	sed -f $(HANDOFF_CASES)/no_insertion.sed $(HANDOFF_ENGINE)/rto_engine_SS.lib > $(HANDOFF_BAD)/rto_engine_SS.lib
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/clock_insertion.py $(HANDOFF_BAD)/rto_engine_SS.lib \
@@ -353,7 +381,7 @@ endif
 	@$(call handoff_expect,python3 $(HANDOFF_SCRIPTS)/spare_list.py --release 1.0 --no-spares \
 	    --engine $(ECO_ENGINE_DIR)/9_final.def --slice $(SLICE_DIR)/9_final.def --out $(HANDOFF_BAD)/spare_list_bad.txt \
 	    ,release 1.0 has no spare cells)
-ifeq ($(HANDOFF_RELEASE),1.3)
+ifneq ($(filter 1.3 1.4,$(HANDOFF_RELEASE)),)
 	awk '$$1 == "rto_engine" && $$3 == "SDFF" && $$7 == "free" {print $$NF; exit}' $(HANDOFF_BAD)/spare_list.txt \
 	    > $(HANDOFF_BAD)/spare_scan_free.txt
 	test -s $(HANDOFF_BAD)/spare_scan_free.txt
