@@ -564,9 +564,10 @@ them.
        there fails.
      - medium
      - The cause is the gated register's late clock against the input's reference, on the top's 400 to 440 ps tree
-       with 5% derates. On release 1.4's layout the hold margin is 10.2 ps at FF, both alone and flat. Gating none of
-       the distributor's registers, and putting the short paths' hold delay at their own data pins, were tried and
-       left out: the pins that missed hold were the counters' own (the run record of release 1.4).
+       with 5% derates. Not fixed: on release 1.4's layout of record the top keeps 9.9 ps of hold at FF at sign-off
+       and 2.1 ps flat, on ``send_data[1]`` into ``u_distributor.send_skid_path[1]``. Gating none of the
+       distributor's registers, and putting the short paths' hold delay at their own data pins, were tried and left
+       out: the pins that missed hold were the counters' own (the run record of release 1.4).
      - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF
    * - Q10
      - Mutants: the slice's draw of release 1.3 caught exactly 26 of 30, so one new survivor fails the bar, and an RTL

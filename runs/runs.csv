@@ -97,3 +97,7 @@ r14_18_remap,rto_slice,final,26.2,0.0,13.1,1,0,5708,r14_closure.rst
 r14_18_remap,rto_slice,sign-off slack,31.9,0.0,12.6,,,,r14_closure.rst
 r14_18_remap,rto_engine,global route,-60.2,-2835.8,14.9,0,,,r14_closure.rst
 r14_18_remap,rto_engine,final,-18.5,-175.5,10.2,,0,88925,r14_closure.rst
+r14_19_strip_ends,rto_engine,global route,-57.8,-2092.0,4.3,0,,,r14_closure.rst
+r14_19_strip_ends,rto_engine,final,-17.7,-136.0,8.5,,0,89097,r14_closure.rst
+r14_19_strip_ends,rto_engine,sign-off slack,-20.4,-206.9,9.9,,,,r14_closure.rst
+r14_19_strip_ends,rto_engine,flat,-13.7,-83.0,2.1,,,,r14_closure.rst
