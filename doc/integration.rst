@@ -14,8 +14,10 @@ layout stand once, in `Layout figures`_, each with the run that made it.
 Views
 =====
 
-``make handoff`` writes the hand-off of release 1.3 under ``build/handoff`` from its new layouts of both levels
-(`Release 1.3`_). ``make handoff HANDOFF_RELEASE=1.2`` writes that of release 1.2 under ``build/handoff_1.2``, from
+``make handoff`` writes the hand-off of release 1.4 under ``build/handoff`` from its layouts at 1.2 GHz (`Release
+1.4`_), and ``make handoff HANDOFF_RELEASE=1.3`` that of release 1.3 under ``build/handoff_1.3`` from its new
+layouts of both levels (`Release 1.3`_). ``make handoff HANDOFF_RELEASE=1.2`` writes that of release 1.2 under
+``build/handoff_1.2``, from
 its top and the slice of release 1.1, ``HANDOFF_RELEASE=1.1`` that of release 1.1 under ``build/handoff_1.1``, and
 ``HANDOFF_RELEASE=1.0`` that of release 1.0 under ``build/handoff_1.0``. It depends on the layout targets, which are
 digest-based, so an unchanged layout is not rebuilt. Nothing under ``build/handoff`` is committed, and every file is regenerated from the committed sources.
@@ -386,7 +388,7 @@ Release 1.3 draws less power for the same function, and both levels are new layo
 budgets, the register map and the interface are those of release 1.2, so the engine takes release 1.2's place
 unchanged, and the LEF abstracts keep their pins and outline (sign-off check ``frozen`` of ``rto_slice-r13`` and
 ``rto_engine-r13``: 0 changes). Everything behind the pins is new: cells, clock tree, wiring, timing views, netlists,
-SPEF, spare groups and scan chain lengths. Take every view of release 1.3 from ``build/handoff`` in place of release
+SPEF, spare groups and scan chain lengths. Take every view of release 1.3 from ``build/handoff_1.3`` in place of release
 1.2's. Release 1.3 is signed off at 4e8f613 (README, Release 1.3).
 
 What changes for the chip:
@@ -410,6 +412,36 @@ What changes for the chip:
   top 47, all complete (worst distance 45.3 um), and no spare is in use (``spare_list.txt``). The chains hold 38,339
   flops, 86 to 903 a chain, 111 of them spare flops (``chain_map.txt``).
 - The Liberty views carry each corner's leakage, and the workload power as a comment.
+
+Release 1.4
+===========
+
+Release 1.4 is the 1.2 GHz grade of release 1.3: ``clk`` at 833 ps in function and memory test modes, the function of
+release 1.3 cycle for cycle, and new layouts of both levels. Ports, pins, outlines, the register map, the interface
+and the record port budgets in picoseconds are those of release 1.3 (450 ps outside a west input, 500 ps outside an
+east output, 4.5 ns on APB), so the chip's wiring to the frozen pins does not change (sign-off check ``frozen`` of
+``rto_slice-r14`` and ``rto_engine-r14``: 0 changes). Release 1.4 is not signed off: its best layout passes every mode
+and corner at 852 ps, not at 833 ps, and the locked bench's run ``path_timeout`` cannot pass at the grade's period
+(README, Release 1.4). Take its views from ``make handoff`` only for planning at 1.2 GHz.
+
+What changes for the chip:
+
+- The timing views are those of 1.2 GHz: the slice's and the engine's Liberty come from the 833 ps constraints. A
+  slice's input budget is 48% of the cycle and its output budget 40% (400 and 333 ps outside the slice), the same
+  picoseconds as at 1.0 GHz (specification, Timing budget of a spine hop).
+- Power on the workload at 1.2 GHz is 162.56 mW, 8 x 19.62 mW in the slices and 5.63 mW in the top's own cells, within
+  the 166.9 mW that the chip carries for release 1.2 (figure power_mw of ``rto_engine-r14`` and ``rto_slice-r14`` in
+  ``runs/signoff.csv``). The macros count 2.4 mW per 128x64 and 1.44 mW per 64x64 macro, 15.36 mW per slice
+  (estimates scaled with the clock).
+- The static drop is 0.50% VDD and 0.63% VSS in a slice and 0.74% and 0.40% in the top, 1.25% and 1.03% together
+  (``make check-ir-split`` on both sign-off runs).
+- A slice's registers are clocked 415 to 430 ps after the engine's ``clk`` pin at SS and 221 to 231 ps at FF, the
+  slice's own insertion delay being 232 to 265 ps at SS and 119 to 137 ps at FF by its input slew (the slice's
+  timing views). The top's port registers and the slice registers they talk to lie within 39.5 ps of each other at
+  SS and 25.9 ps at FF (``make check-port-skew``, bounds of 40 and 30 ps).
+- The SRAM pin paths keep 108.0 ps of setup at 833 ps (an estimate on the macros' typical-only views).
+- Scan chains, spare groups and the BIST sequence are as in release 1.3: 52 chains of at most 904 flops (38,342 in
+  all), 8 complete spare groups in a slice and 50 at the top, and a BIST run of 2,966 core cycles.
 
 Power
 =====
