@@ -311,8 +311,8 @@ ci:
 # Rebuilds both levels of release 1.0 to GDS, runs the sign-off command on the slice and then on the engine (whose
 # levels check reads the slice's report), flat timing across both levels, and the project's own checks on the final
 # layouts, and then the same for release 1.1 on the ECO layouts (mk/eco.mk), release 1.2 on its top (mk/eco2.mk),
-# whose slice is release 1.1's, and release 1.3 on its new layouts of both levels (mk/r13.mk). It runs outside CI, and
-# each step runs even when an earlier one failed.
+# whose slice is release 1.1's, release 1.3 on its new layouts of both levels (mk/r13.mk), and release 1.4 on its
+# layouts at 833 ps (mk/r14.mk). It runs outside CI, and each step runs even when an earlier one failed.
 SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own \
     eco-layout signoff-slice-eco signoff-engine-eco flat-timing-eco signoff-own-eco \
     eco2-layout signoff-engine-eco2 flat-timing-eco2 signoff-own-eco2
