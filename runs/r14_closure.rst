@@ -239,6 +239,10 @@ What was not done
 
 - Spine repeaters placed by script (design review, Q1) were not built; the hops pass with the slice's budgets.
 - Sign-off was not run at 852 ps.
+- ``make signoff`` was not run from a clean checkout. Releases 1.0 to 1.3 share flow scripts that release 1.4
+  changed behind settings of its own (``repair_setup_options``, ``constraints_after_extraction``,
+  ``strip_ends_blocked``); release 1.3's slice, laid out again with them into a folder of its own, gave its final
+  DEF byte for byte. The other layouts of releases 1.0 to 1.3 were not laid out again.
 - The second bad copy of the distributor proof (a credit count taken on the wrong selection) was not written.
 - CI's mutant steps stop at their first run, since ``path_timeout`` fails with no mutant on, and draw nothing.
 
@@ -250,3 +254,4 @@ sign-off run of the engine. Its steps on release 1.4 are placement of both level
 the slice's and the engine's lock, design, bench and mutant checks (the engine's with coverage), early sign-off on
 both placed layouts, the floorplan and scan check with its bad cases and the slice bench; release 1.3's lock, design
 and bench checks follow. The first clone, at 5f85b5c, failed the floorplan check on run 18's top (above) in 492 s.
+A fresh clone of 1d5b87e, with the hand-off and the records, passed 9 of 9 in 534 s.
