@@ -390,8 +390,8 @@ Memory test
 ===========
 
 Every macro sits behind a collar (``rto_sram_collar``) that muxes its address, data, mask and enables between the
-functional logic and the slice's March sequencer (``rto_mbist_seq``), compares registered read data with the expected
-value, and keeps a sticky fail flag. The functional read data passes through the collar's mux only, and is registered
+functional logic and the slice's March sequencer (``rto_mbist_seq``), compares the macro's read data with the
+expected value in the cycle that the read returns, and keeps the result in a sticky fail flag. The functional read data passes through the collar's mux only, and is registered
 by its consumer after bank steering.
 
 One sequencer per slice drives its eight collars in parallel over 128 addresses; the four 64-word collars act on the
