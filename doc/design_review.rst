@@ -516,7 +516,8 @@ them.
        ``u_core_reset_sync.second_stage`` through 253 ps of repeaters, ``ack_ready`` by 55.7 ps and ``rtx_data`` by
        24.2 ps. Launch at the late side (424.1 ps) against the reference's early side costs 54 ps.
      - high
-     - Repair on the new layout, with the synthesis figures of Q2 on the outputs too.
+     - Repair on the new layout, with the synthesis figures of Q2 on the outputs too: on the layout of record the
+       east outputs and ``rtx_ready`` miss by 17.5 ps, within the open row of the top's setup.
      - Sign-off timing of ``rto_engine-r14``
    * - Q4
      - The port skew bound of 40 ps at SS (5% of 833 ps) leaves release 1.3's layout 1.6 ps (38.4 ps). The project's
@@ -531,16 +532,17 @@ them.
        ``u_slice_7``'s ``path_timeout[8]`` to ``u_regs.u_reg_file.selected_timeout[8]`` misses by 67.6 ps flat, with
        516 ps of wire and a 91 ps select; ``latency_maximum`` by 134.8 ps.
      - medium
-     - Repair on the new layout first. A register at the spine would add a cycle to a register read, which no limit
-       forbids, and is the fallback.
+     - Repair on the new layout: on release 1.4's layout of record the slices' paths into the top keep 144.2 ps, so
+       no register was added.
      - ``make flat-timing-r14``, section slices into the top
    * - Q6
      - The limits give every port in function mode the record budgets, the scan ports too, and the scan inputs of the
        slices' flops are timed although ``scan_en`` is held low. ``scan_in[13]`` to ``u_slice_1``'s scan input misses
        by 20.5 ps and ``u_slice_5`` to ``scan_out[12]`` by 103.8 ps.
      - medium
-     - No exception is added: each would need a proof. Repair on the new layout, with the chains' last flops near the
-       south edge where it is short.
+     - No exception is added: each would need a proof. Repair on the new layout: on release 1.4's layout of record
+       the scan ports still miss by 3.7 ps at the top alone and 4.9 ps flat, inside the open row of the top's setup.
+       The chains' last flops were not moved.
      - Sign-off timing of ``rto_engine-r14`` in function mode
    * - Q7
      - Clock gate enables: about 30 of the slice's gates miss by 36 to 48 ps, one by 128.4 ps (the quantile's
@@ -574,13 +576,16 @@ them.
        change draws anew in the expressions that it touches.
      - medium
      - RTL is changed only in the distributor, after the synthesis, flavour and clock measures, and both draws of
-       release 1.4 run on every landing.
+       release 1.4 run in CI on every landing. They stop at their first run, since the locked bench's run
+       ``path_timeout`` fails at 832 ps with no mutant on (``signoff/pending``), so the draws are not measured and
+       the distributor's change rests on its proof against release 1.3.
      - Mutants of ``rto_slice-r14`` and ``rto_engine-r14`` in CI
    * - Q11
      - CI time: release 1.3's sign-off took 735 s for the slice's mutants and 1,388 s for the engine's, and at 833 ps
        a pclk cycle spans 12 core cycles, so the APB runs take up to 20% more cycles.
      - medium
-     - The slice's draw joins CI with 12 jobs beside the engine's, and the first CI time of release 1.4 is recorded.
+     - The slice's draw joins CI with 12 jobs beside the engine's. The first CI runs of release 1.4 took 492 to 584 s,
+       short because the mutant steps stop at their first run (the run record of release 1.4).
      - CI time in the run record of release 1.4
    * - Q12
      - Power: the split in the plan adds up (122.88 + 8 x 4.84 + 5.3 = 166.9 mW), but scaled from release 1.3 the top
