@@ -5,6 +5,9 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 
+# The routed repair rounds of the layout's ECO stage, for the levels whose settings ask for them
+ECO_ROUTED_HOOK := tools/eco_routed.tcl
+
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Releases 1.3 and 1.4 are new implementations of both levels from their patched sources, in folders of their own
