@@ -80,7 +80,7 @@ $(PNR_DIR)/$(1)/6_groute.digest: flow/groute.tcl flow/$(1).cfg.tcl $(FLOW_COMMON
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/5_cts.odb $(2)
 $(PNR_DIR)/$(1)/7_route.digest: flow/route.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/6_groute.odb $(2)
-$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/port_balance.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
+$(PNR_DIR)/$(1)/8_eco.digest: flow/eco.tcl flow/port_balance.tcl flow/feedthrough.tcl flow/capture_delay.tcl $(ECO_ROUTED_HOOK) flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/7_route.odb $(2)
 $(PNR_DIR)/$(1)/9_final.digest: flow/final.tcl flow/$(1).cfg.tcl $(FLOW_COMMON) $(call level_sdc_base,$(1)) \
     $(call level_sdc,$(1)) $(PNR_DIR)/$(1)/8_eco.odb $(2)
@@ -96,7 +96,7 @@ $(ENGINE_DIR)/views.digest: flow/abstract.tcl flow/rto_engine.cfg.tcl $(FLOW_COM
 run_stage = \
 	start=$$(date +%s); \
 	$(4) FLOW_RELEASE=$(or $(RELEASE),1.0) DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
-	SDC=$(call level_sdc,$(1)) SLICE_VIEWS=$(SLICE_DIR) \
+	SDC=$(call level_sdc,$(1)) SLICE_VIEWS=$(SLICE_DIR) ECO_ROUTED_HOOK=$(ECO_ROUTED_HOOK) \
 	$(PNR_RUN) flow/$(2).tcl > $(PNR_DIR)/$(1)/$(3).log 2>&1 || { tail -20 $(PNR_DIR)/$(1)/$(3).log; exit 1; }; \
 	echo "$(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/$(1)/times.txt
 

@@ -69,6 +69,13 @@ if {!$balance && $setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_marg
 
   global_route -start_incremental
 
+  # Late feedthroughs from ports to slice pins get their repeaters planned again (feedthrough.tcl), for the levels
+  # whose settings ask for it
+  if {[info exists cfg(eco_feedthrough)]} {
+    source [file dirname [info script]]/feedthrough.tcl
+    feedthrough_repeaters {*}$cfg(eco_feedthrough)
+  }
+
   # The port registers' clocks against the slices' registers (port_balance.tcl), ahead of the repair, which then
   # sees the data paths with the clocks moved
   if {$balance} {
@@ -91,6 +98,22 @@ if {!$balance && $setup >= $cfg(eco_setup_margin) && $hold >= $cfg(eco_hold_marg
 
   detailed_route -bottom_routing_layer $cfg(min_layer) -top_routing_layer $cfg(max_layer) \
     -output_drc $build_dir/8_eco_drc.rpt -verbose 1
+  extract_timing 8_eco
+}
+
+# Useful skew at the capture registers of the paths from input ports that still miss (capture_delay.tcl), for the
+# levels whose settings ask for it
+if {[info exists cfg(eco_capture_delay)]} {
+  report_stage 8_eco_routed
+  source [file dirname [info script]]/capture_delay.tcl
+  capture_delay_routed 8_eco {*}$cfg(eco_capture_delay)
+}
+
+# Repair rounds on the routed layout, each routed and extracted again, for the levels whose settings ask for them.
+# The command is the layout tool's own, so its call stands with the tools (tools/README.rst).
+if {[info exists cfg(eco_routed_rounds)]} {
+  report_stage 8_eco_first
+  source $::env(ECO_ROUTED_HOOK)
   extract_timing 8_eco
 }
 
