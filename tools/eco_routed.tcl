@@ -3,7 +3,12 @@
 # laypnr's repair_routed_timing repairs setup, hold and the electrical limits on extracted parasitics, routes the
 # changed nets, extracts again, and takes back a round that does not gain. With -all_gains a round that gains at all
 # is routed, and a narrow miss also gets its late nets shortened and its late registers' clocks moved.
-repair_routed_timing -rounds $cfg(eco_routed_rounds) -all_gains \
+# cfg(eco_routed_options), if given, adds options of the command.
+set eco_routed_options {}
+if {[info exists cfg(eco_routed_options)]} {
+  set eco_routed_options $cfg(eco_routed_options)
+}
+repair_routed_timing -rounds $cfg(eco_routed_rounds) -all_gains {*}$eco_routed_options \
   -setup_margin $cfg(eco_setup_margin) -hold_margin $cfg(eco_hold_margin) \
   -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
   -repair_args $cfg(repair_setup_options) \
