@@ -21,7 +21,8 @@
 proc capture_delay_registers {slack_ps cell hold_keep hold_after skew_limit late_derate} {
   set mean [mean_clock_arrival clk [lindex $::cfg(modes) 0]_SS]
   set registers {}
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_ps]
+  set ends [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $slack_ps]
   foreach end $ends {
     set points [get_property $end points]
     if {![get_property [get_property [lindex $points 0] pin] is_port]} {

@@ -51,7 +51,8 @@ proc feedthrough_repeaters {slack_ps cell} {
   set offset 2000
   # The paths first, by name, since the edits below delete pins that later paths pass
   set plans {}
-  set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $slack_ps]
+  set ends [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $slack_ps]
   foreach end $ends {
     set points [get_property $end points]
     set start [get_property [lindex $points 0] pin]
