@@ -22,7 +22,8 @@ TIE = re.compile(r"^TIE(HI|LO)")
 
 # Names that the flow gives to the cells that it adds
 HOLD_BUFFER = re.compile(r"^hold\d+$")
-REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|fanout|split|wire|input|output|input_buffer)\d+$")
+# feed_start and feed_end: the repeaters that the ECO stage of release 1.4 plans again on late feedthroughs
+REPAIR_BUFFER = re.compile(r"^(rebuffer|load_slew|max_length|max_cap|fanout|split|wire|input|output|input_buffer|feed_start|feed_end)\d+$")
 SPARE = re.compile(r"^spare_\d+_")
 TREE_NAME = re.compile(r"^(clkbuf_|clk_trunk_|eco_clock_|eco_spare_clock_)")
 SYNTHESIZED = re.compile(r"^(eco_)?_\d+_$|^eco_term_")
@@ -336,7 +337,7 @@ def name_class(name):
     if SYNTHESIZED.match(name):
         return "synthesized, ``_N_``" if not name.startswith("eco") else "release 1.1 change, ``eco_``"
     match = re.match(r"^(clkbuf_leaf|clkbuf_macro|clkbuf|clk_trunk|eco_spare_clock|eco_clock|spare|"
-                     r"rebuffer|load_slew|max_length|max_cap|fanout|split|wire|input_buffer|input|output|hold|remap)", name)
+                     r"rebuffer|load_slew|max_length|max_cap|fanout|split|wire|input_buffer|input|output|hold|remap|feed_start|feed_end|capture_delay)", name)
     if match:
         return match.group(1)
     return "named in the RTL" if "$" in name or "." in name or name.startswith("u_") else "other"
