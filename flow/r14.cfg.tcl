@@ -35,7 +35,7 @@ if {$design eq "rto_engine"} {
   set cfg(eco_feedthrough) {20 BUFx12f_ASAP7_75t_SL}
   set cfg(eco_capture_delay) {10 BUFx2_ASAP7_75t_SL 25 10 30 1.05}
   set cfg(eco_routed_rounds) 4
-  set cfg(eco_routed_options) {-skip_design}
+  set cfg(eco_routed_timing_only) 1
 }
 
 # A trial's settings over these, for runs outside the release's own folders
