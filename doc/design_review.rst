@@ -516,8 +516,10 @@ them.
        ``u_core_reset_sync.second_stage`` through 253 ps of repeaters, ``ack_ready`` by 55.7 ps and ``rtx_data`` by
        24.2 ps. Launch at the late side (424.1 ps) against the reference's early side costs 54 ps.
      - high
-     - Repair on the new layout, with the synthesis figures of Q2 on the outputs too: on the layout of record the
-       east outputs and ``rtx_ready`` miss by 17.5 ps, within the open row of the top's setup.
+     - Repair on the new layout, with the synthesis figures of Q2 on the outputs too, and in the ECO stage delay
+       cells at the late capture registers' clocks and repair rounds on the routed layout: on the layout of record
+       (run 27) the top's worst path at sign-off is ``rtx_ready``'s, with 5.2 ps, so the east outputs keep at least
+       that; flat, the scan outputs and ``rtx_valid`` miss by up to 4.8 ps (pending row ``flat-timing-r14``).
      - Sign-off timing of ``rto_engine-r14``
    * - Q4
      - The port skew bound of 40 ps at SS (5% of 833 ps) leaves release 1.3's layout 1.6 ps (38.4 ps). The project's
@@ -540,9 +542,10 @@ them.
        slices' flops are timed although ``scan_en`` is held low. ``scan_in[13]`` to ``u_slice_1``'s scan input misses
        by 20.5 ps and ``u_slice_5`` to ``scan_out[12]`` by 103.8 ps.
      - medium
-     - No exception is added: each would need a proof. Repair on the new layout: on release 1.4's layout of record
-       the scan ports still miss by 3.7 ps at the top alone and 4.9 ps flat, inside the open row of the top's setup.
-       The chains' last flops were not moved.
+     - No exception is added: each would need a proof. Repair on the new layout, and in the ECO stage the late
+       scan-input feedthroughs get one repeater at each end over the slice: on release 1.4's layout of record (run
+       27) the scan ports meet at the top alone (2.2 ps in the flow) and three scan outputs miss by up to 4.8 ps
+       flat (pending row ``flat-timing-r14``). The chains' last flops were not moved.
      - Sign-off timing of ``rto_engine-r14`` in function mode
    * - Q7
      - Clock gate enables: about 30 of the slice's gates miss by 36 to 48 ps, one by 128.4 ps (the quantile's
@@ -566,8 +569,8 @@ them.
        there fails.
      - medium
      - The cause is the gated register's late clock against the input's reference, on the top's 400 to 440 ps tree
-       with 5% derates. Not fixed: on release 1.4's layout of record the top keeps 9.9 ps of hold at FF at sign-off
-       and 2.1 ps flat, on ``send_data[1]`` into ``u_distributor.send_skid_path[1]``. Gating none of the
+       with 5% derates. Not fixed: on release 1.4's layout of record (run 27) the top keeps 8.5 ps of hold at FF at
+       sign-off and 2.6 ps flat, on ``send_data[1]`` into ``u_distributor.send_skid_path[1]``. Gating none of the
        distributor's registers, and putting the short paths' hold delay at their own data pins, were tried and left
        out: the pins that missed hold were the counters' own (the run record of release 1.4).
      - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF

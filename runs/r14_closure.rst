@@ -146,7 +146,7 @@ The floorplan check. CI's floorplan check failed on run 18's placed top: 69 cell
 stood at the east edge, beside the east strip's box, where the plan keeps only the merge's request registers
 (``FAIL merge 897 of 1320 queue cells in the channel between u_slice_2 and u_slice_3, 69 in the west or east
 strip``). Run 19 puts soft blockages over the ends of both strips outside their boxes, and the check passes (8 of 8
-at the top). Run 19 is the layout of record.
+at the top). Run 19 was the layout of record until run 27 (below).
 
 What is left. Run 19's final layout misses setup by 17.7 ps (TNS -136.0 ps) on these endpoints, timed as sign-off
 reads the constraints (engine alone, with the slice's views):
@@ -213,6 +213,151 @@ therefore pass in every mode and corner at 852 ps (1.174 GHz), by the project's 
 at that period, since its limits hold 833 ps. The top's hold at FF is thin: 2.1 ps flat from ``send_data[1]`` into
 ``u_distributor.send_skid_path[1]``, through three hold buffers.
 
+The last 20 ps, on the routed top (runs 20 to 28)
+-------------------------------------------------
+
+Run 19's top missed by 17.7 ps in the flow and 20.4 ps at sign-off on two classes: ``rtx_ready`` into the merge's
+skid registers, whose enable tree of 10 cells ran 100 um south and back (142 ps of buffers, by the layout tool's
+path breakdown), and the distributor's send valids from ``ack_data[1]``; three scan-input feedthroughs into
+``u_slice_1``'s north pins followed at -3.8 ps. Run 20 changed the RTL once more; every later run starts from run 19's
+routed database (``7_route``, rebuilt byte for byte from the committed files) and changes only the ECO stage, so the
+runs compare one change at a time. Figures are the flow's at ``9_final`` (``8_eco`` for run 21), SS setup and FF
+hold in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 52 16 26
+
+   * - Run
+     - Change
+     - Final
+     - What was left
+   * - 20
+     - the merge's skid register loads on every move, so ``rtx_ready`` leaves its enable (RTL, proved equal to
+       release 1.3 in 87 s)
+     - -34.5 / 8.4
+     - the whole top moved (global route -97.3): credits, queue entries, register file; taken out
+   * - 21
+     - four repair rounds on the routed layout, each routed and extracted again (``tools/eco_routed.tcl``)
+     - -5.7 / 8.6
+     - skid registers (-5.7, -2.5, -2.2) and the three feedthroughs
+   * - 22
+     - the cells of the late paths moved to the mean of the pins they join (37 cells)
+     - -49.6 / 8.5
+     - the enable tree's buffers pulled off their other loads; taken out
+   * - 23
+     - the late feedthroughs from input ports to slice pins get two repeaters at their ends in place of four
+       (``flow/feedthrough.tcl``), with the rounds
+     - -5.7 / 8.5
+     - the skid registers alone
+   * - 24
+     - the capture registers of late paths from input ports get a delay cell at their clock pins
+       (``flow/capture_delay.tcl``), within 40 ps of the mean on the late arrival
+     - -2.7 / 6.2
+     - ``skid_request[6]`` and ``[4]``, left out by a bound that counted the 5% derate
+   * - 25
+     - the distance to the mean without the derate, bound 30 ps
+     - +3.6 / 8.5
+     - sign-off's slack check: -7.3 ps on four other feedthroughs that met by 4.6 to 9 ps in the flow
+   * - 26
+     - feedthroughs under 20 ps (14) and capture registers under 10 ps (26), both picked among the paths from the
+       inputs
+     - -39.0 / 8.5
+     - the first round mended the 1,412 pins that the layout tool counts over its limits and was kept for them
+   * - 27
+     - the same, with rounds that repair setup and hold only (``cfg(eco_routed_timing_only)``)
+     - +7.3 / 8.4
+     - flat: -4.8 ps on three scan outputs and ``rtx_valid``
+   * - 28
+     - feedthroughs under 60 ps (41), and a hold repair that keeps 10 ps of setup
+     - +7.2 / 8.4
+     - flat: -4.2 ps on two scan outputs and ``rtx_valid``; not taken
+
+Run 20's patch made the skid register load whenever the arbiter moves a record, since it is read only while
+``skid_valid`` is set, which only a move into a held output sets. The PDR proof of the merge against release 1.3
+needed the registers' agreement asserted beside the outputs (with the outputs alone it ran out at 600 s), and its
+first wrong copy, the skid register loading also under ``rtx_ready``, was proved equal as well: it overwrites the
+register only in the cycle that reads and clears it. The synthesized top then came out at -58.6 ps after routing,
+against run 19's -19.1 ps, on paths that the patch does not touch, so the patch, its proof and its wrong copy were
+taken out; the enable tree stays, and runs 24 to 27 close its paths by the capture clocks.
+
+Sign-off reads the top's input paths 8 to 12 ps worse than the flow. Its constraints take as the reference of the
+input budgets a register that it clocks 8.4 ps later than the flow's extraction does (``ack_skid_stamp[13]``, 420.3
+against 411.9 ps at SS), and its wires over the slices are slower: on run 25 the feedthrough from ``scan_in[21]``
+took 138.0 ps at sign-off and 130.3 ps in the flow. Runs 26 and 27 therefore plan the feedthroughs under 20 ps and
+delay the capture registers under 10 ps. With the limit repair left in, the first routed round traded setup for the
+layout tool's own limits (sharper edges over the slices than Liberty asks); sign-off's electrical check judged the
+limits on run 27 and passed. A run with capture registers only under 0 ps and the rest of run 27 gave +4.7 ps.
+
+The capture delay cells sit at 26 registers: the merge's skid registers (``skid_request``), the distributor's send
+and ACK valids and ready registers among them. Their data pins kept 25 ps of hold before the cell and 10 ps after it,
+and the scan inputs of the same registers got their hold from the repair that follows. Sign-off's port skew check
+passed on run 27 with its bound of 41.65 ps (below).
+
+Flat timing of run 27 misses by 4.8 ps on outputs alone: ``scan_out[30]``, ``[40]``, ``[33]`` and ``rtx_valid``.
+Flat, the constraints take a slice register as the reference of the output budgets, whose capture clock comes about
+50 ps before the launching register's at the top, and the same outputs read about 7 ps worse than on the top alone
+(``rtx_valid`` +7.0 ps alone, -0.4 ps flat). The scan outputs carry 50 to 80 ps of hold buffers for their hold at FF,
+on the same path as their setup. Run 28 kept 10 ps of setup in the ECO's hold repair and planned 41 feedthroughs;
+a version of the feedthrough step that also took paths from a slice's output to an output port found none that it
+could plan there, and was not kept. The scan outputs kept their hold buffers, and flat timing stayed 4.2 ps short.
+
+Sign-off of run 27, the layout of record
+----------------------------------------
+
+Run 27 is run 19 up to detailed routing, byte for byte, and the ECO stage of ``flow/r14.cfg.tcl``. Its slice is run
+18's, byte for byte; the slice's GDS was written anew by the rerun of its stages, so the slice was signed off again
+before the top. Both were run whole with ``--record`` (``make signoff-slice-r14`` and ``make signoff-engine-r14``, 6
+jobs each, 884 and 1,850 s, beside the clean-checkout run below):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rto_slice-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+   power_mw=19.616 setup_slack_ns=0.031907 hold_slack_ns=0.012602
+
+   SIGNOFF OPEN rto_engine-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+   power_mw=162.61 setup_slack_ns=0.005246 hold_slack_ns=0.008507
+   port_skew/func/SS/clk 0.028609 ns (at most 0.04165), u_distributor.slice_ack_valid[1]$_DFF_P_/CLK at 0.3657, mean 0.3943
+   port_skew/func/FF/clk 0.019347 ns (at most 0.04165), u_merge.skid_request[6]$_DFFE_PP_/CLK at 0.2652, mean 0.2458
+
+The top's slack check passes: +5.2 ps of setup at SS (``rtx_ready`` to ``u_merge.skid_request[13]``) and +8.5 ps of
+hold at FF, and its pending row is gone. Electrical, clocks, DRC, LVS, IR, power, frozen pins and outline, and the
+goals pass at both levels. The open items are the locked bench's run ``path_timeout`` and the checks that need it
+(bench, coverage, mutants, gate-level simulation) at both levels, and the top's levels check, which reads the slice's
+open report. A delayed skid register is the port register furthest from the mean at FF, 19.3 ps against 41.65 ps.
+
+.. code-block:: text
+
+   make flat-timing-r14
+   mode  corner  setup WNS setup TNS  top/slice  hold WNS  hold TNS  top/slice
+   func  SS          -4.8     -12.0       4/0       9.6       0.0       0/0
+   func  FF         101.4       0.0       0/0       2.6       0.0       0/0
+   shift SS         143.7       0.0       0/0       9.6       0.0       0/0
+   shift FF         440.6       0.0       0/0       2.6       0.0       0/0
+   bist  SS          -4.8     -12.0       4/0       9.6       0.0       0/0
+   bist  FF         101.4       0.0       0/0       2.6       0.0       0/0
+
+   make signoff-own-r14
+   check-scan: PASS, rto_engine: 52 chains, 38342 flops, 86 to 904 a chain, 0 spare flops
+   check-slvt: PASS, 5.9% SLVT (limit 35%), 12063 of 204525 standard cells
+   check-sram-slack: PASS, worst setup slack 108.0 ps (limit 40 ps)
+   check-ir-split: PASS, VDD 0.50 + 0.74 = 1.25%; VSS 0.63 + 0.40 = 1.03% (limits 1% slice, 2% top, 3% sum)
+   port-skew: PASS, skew 39.5 ps, at most 40.0 ps
+   port-skew: PASS, skew 25.9 ps, at most 30.0 ps
+   check-spares: PASS, build/pnr14/rto_engine/9_final.def: 50 groups (50 complete), 700 spare cells (50 scan flops), ...
+   check-own: 10 passed, 0 failed
+
+The shortest period of run 27. Flat timing, with the constraints' period and the max delays set to the period and
+everything else as committed (``scripts/flat/timing.tcl``, function and memory test modes at SS), gives +0.2 ps at
+838 ps and +2.2 ps at 840 ps; the top alone meets at 833 ps at sign-off. Run 27's layouts therefore pass in every mode
+and corner at 838 ps (1.193 GHz) by the project's timing; sign-off itself was not run at that period.
+
+The power on the workload rose from 162.56 to 162.61 mW with the ECO steps (the top's own cells 5.63 to 5.68 mW; its
+clock tree 1.888 to 1.940 mW with the 26 capture delay cells), within the envelope of 166.9 mW (``make
+power-breakdown-1.4``). Release 1.3's layouts of both levels, laid out again with the changed flow scripts into
+folders of their own, gave their final DEFs byte for byte; the steps of the ECO stage act only where the level's
+settings name them.
+
 The locked bench at 832 ps
 --------------------------
 
@@ -234,15 +379,33 @@ with coverage, gate-level simulation and the mutant draws, which need every run 
 engine's draws of release 1.4 are therefore not measured; release 1.3's draws (26 of 30 and 28 of 30) stand for the
 unchanged units, and the distributor's change has its proof against release 1.3 instead.
 
+A clean checkout of 84428f5
+---------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` was started on a clean checkout of 84428f5 (run 19's commit) with an empty
+build folder, on 8 cores beside the runs above. Releases 1.0 and 1.1 passed every step, and release 1.2's top gave
+SIGNOFF PASS::
+
+   SIGNOFF PASS rto_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   check-own: 8 passed, 0 failed
+   SIGNOFF PASS rto_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   check-own: 10 passed, 0 failed
+   SIGNOFF PASS rto_engine-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+Flat timing met on releases 1.0 and 1.1 (+21.0 and +18.0 ps at SS). The run then stopped, about two hours in: a
+command that stopped our own trial layouts by a pattern of their command line also matched the loop of ``make
+signoff``, whose command line names every step. Release 1.2's flat timing and own checks and releases 1.3 and 1.4 were
+not reached in that checkout.
+
 What was not done
 -----------------
 
 - Spine repeaters placed by script (design review, Q1) were not built; the hops pass with the slice's budgets.
-- Sign-off was not run at 852 ps.
-- ``make signoff`` was not run from a clean checkout. Releases 1.0 to 1.3 share flow scripts that release 1.4
-  changed behind settings of its own (``repair_setup_options``, ``constraints_after_extraction``,
-  ``strip_ends_blocked``); release 1.3's slice, laid out again with them into a folder of its own, gave its final
-  DEF byte for byte. The other layouts of releases 1.0 to 1.3 were not laid out again.
+- Sign-off was not run at 852 ps (run 19) or 838 ps (run 27).
+- The scan outputs and ``rtx_valid`` miss by up to 4.8 ps flat (run 27); no step of the ECO stage reached them.
+- The top's thin hold (design review, Q9) is not fixed at its cause: 8.5 ps at sign-off and 2.6 ps flat on run 27.
 - The second bad copy of the distributor proof (a credit count taken on the wrong selection) was not written.
 - CI's mutant steps stop at their first run, since ``path_timeout`` fails with no mutant on, and draw nothing.
 

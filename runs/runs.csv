@@ -101,3 +101,18 @@ r14_19_strip_ends,rto_engine,global route,-57.8,-2092.0,4.3,0,,,r14_closure.rst
 r14_19_strip_ends,rto_engine,final,-17.7,-136.0,8.5,,0,89097,r14_closure.rst
 r14_19_strip_ends,rto_engine,sign-off slack,-20.4,-206.9,9.9,,,,r14_closure.rst
 r14_19_strip_ends,rto_engine,flat,-13.7,-83.0,2.1,,,,r14_closure.rst
+r14_20_merge_skid,rto_engine,global route,-97.3,-6717.5,0.2,,,,r14_closure.rst
+r14_20_merge_skid,rto_engine,final,-34.5,-1258.7,8.4,,,88935,r14_closure.rst
+r14_21_routed_rounds,rto_engine,eco,-5.7,-20.0,8.6,,,89104,r14_closure.rst
+r14_22_straighten,rto_engine,final,-49.6,-389.1,8.5,,,89102,r14_closure.rst
+r14_23_feedthrough,rto_engine,final,-5.7,-12.1,8.5,,,89102,r14_closure.rst
+r14_24_capture_delay_late,rto_engine,final,-2.7,-2.7,6.2,,,89103,r14_closure.rst
+r14_25_capture_delay,rto_engine,final,3.6,0.0,8.5,,,89103,r14_closure.rst
+r14_25_capture_delay,rto_engine,sign-off slack,-7.3,-20.9,,,,,r14_closure.rst
+r14_25_capture_delay,rto_engine,flat,-0.9,-0.9,3.0,,,,r14_closure.rst
+r14_26_wider,rto_engine,final,-39.0,-336.1,8.5,,,89106,r14_closure.rst
+r14_27_timing_rounds,rto_engine,final,7.3,0.0,8.4,,,89096,r14_closure.rst
+r14_27_timing_rounds,rto_engine,sign-off slack,5.2,0.0,8.5,,,,r14_closure.rst
+r14_27_timing_rounds,rto_engine,flat,-4.8,-12.0,2.6,,,,r14_closure.rst
+r14_28_feedthrough60,rto_engine,final,7.2,0.0,8.4,,,89097,r14_closure.rst
+r14_28_feedthrough60,rto_engine,flat,-4.2,-6.9,2.6,,,,r14_closure.rst
