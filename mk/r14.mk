@@ -45,10 +45,14 @@ r14-all-layout: r14-src
 
 R14_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-signoff-slice-r14: r14-src
+# The frozen check compares each level's final DEF with release 1.3's, so those layouts are built first; in make
+# signoff they already stand, and the steps rerun nothing.
+signoff-slice-r14: r14-src r13-src
+	$(MAKE) --no-print-directory RELEASE=1.3 slice-final
 	signoff run signoff/rto_slice_r14.toml -j $(SIGNOFF_JOBS) $(R14_SIGNOFF_ARGS)
 
-signoff-engine-r14: r14-src
+signoff-engine-r14: r14-src r13-src
+	$(MAKE) --no-print-directory RELEASE=1.3 engine-final
 	signoff run signoff/rto_engine_r14.toml -j $(SIGNOFF_JOBS) $(R14_SIGNOFF_ARGS)
 
 flat-timing-r14:
