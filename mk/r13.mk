@@ -47,12 +47,13 @@ r13-all-layout: r13-src
 # record of a release is taken in a run of its own.
 R13_SIGNOFF_ARGS ?= $(SIGNOFF_ARGS)
 
-# The frozen check compares each level's final DEF with release 1.2's, so those layouts are built first; in make
+# The frozen check compares each level's final DEF with release 1.2's, so those layouts are built first (the top of
+# release 1.2 from that of release 1.1, which its stage reads without naming a rule for it); in make
 # signoff they already stand, and the steps rerun nothing.
 signoff-slice-r13: r13-src eco-slice
 	signoff run signoff/rto_slice_r13.toml -j $(SIGNOFF_JOBS) $(R13_SIGNOFF_ARGS)
 
-signoff-engine-r13: r13-src eco2-layout
+signoff-engine-r13: r13-src eco-engine eco2-layout
 	signoff run signoff/rto_engine_r13.toml -j $(SIGNOFF_JOBS) $(R13_SIGNOFF_ARGS)
 
 flat-timing-r13:
