@@ -399,6 +399,31 @@ command that stopped our own trial layouts by a pattern of their command line al
 signoff``, whose command line names every step. Release 1.2's flat timing and own checks and releases 1.3 and 1.4 were
 not reached in that checkout.
 
+Clean checkouts of 76485c6, releases 1.3 and 1.4
+------------------------------------------------
+
+Two clean checkouts of 76485c6 (the records of run 27), with empty build folders, ran ``make signoff-r13
+R13_SIGNOFF_ARGS=--release`` and ``make signoff-r14`` side by side, 6 jobs each, in 57 and 52 minutes. Every final
+DEF of both releases at both levels matched the working build's byte for byte. Every check passed or stood as in the
+working build, with the same figures, except ``frozen``, which found no earlier release to compare with::
+
+   SIGNOFF FAIL rto_slice-r13 (not signed off): 28 passed; failed: frozen
+   SIGNOFF FAIL rto_engine-r13 (not signed off): 28 passed; failed: frozen, levels
+   power_mw=16.307 setup_slack_ns=0.029561 hold_slack_ns=0.013087
+   power_mw=134.69 setup_slack_ns=0.032236 hold_slack_ns=0.005846
+   SIGNOFF FAIL rto_slice-r14 (not signed off): 24 passed; failed: frozen; open: bench, coverage, mutants, gatesim
+   SIGNOFF FAIL rto_engine-r14 (not signed off): 24 passed; failed: frozen, levels; open: bench, coverage, mutants, gatesim
+   power_mw=19.616 setup_slack_ns=0.031907 hold_slack_ns=0.012602
+   power_mw=162.61 setup_slack_ns=0.005246 hold_slack_ns=0.008507
+   error run: frozen.start: there is no file build/pnr13/rto_slice/9_final.def
+
+Flat timing met in every mode on release 1.3 (+24.4 ps at SS, +2.1 ps hold at FF) and gave run 27's -4.8 ps on
+release 1.4, and the own checks passed 10 of 10 on both. The per-release targets did not build the layouts that the
+frozen check reads, which ``make signoff`` builds in its earlier steps. From 38c4c8a and 3ea6112 they do.
+In the same checkouts, once those layouts stood, the frozen check alone (``signoff run ... --only frozen``) passed at
+all four configurations, 2 of 2 items each: release 1.3's against release 1.2's layouts and release 1.4's against
+release 1.3's.
+
 What was not done
 -----------------
 
@@ -417,4 +442,5 @@ sign-off run of the engine. Its steps on release 1.4 are placement of both level
 the slice's and the engine's lock, design, bench and mutant checks (the engine's with coverage), early sign-off on
 both placed layouts, the floorplan and scan check with its bad cases and the slice bench; release 1.3's lock, design
 and bench checks follow. The first clone, at 5f85b5c, failed the floorplan check on run 18's top (above) in 492 s.
-A fresh clone of 1d5b87e, with the hand-off and the records, passed 9 of 9 in 534 s.
+A fresh clone of 1d5b87e, with the hand-off and the records, passed 9 of 9 in 534 s. A fresh clone of 76485c6, with run 27's flow and
+records, passed 9 of 9 in 510 s.
