@@ -431,7 +431,6 @@ What was not done
 - Sign-off was not run at 852 ps (run 19) or 838 ps (run 27).
 - The scan outputs and ``rtx_valid`` miss by up to 4.8 ps flat (run 27); no step of the ECO stage reached them.
 - The top's thin hold (design review, Q9) is not fixed at its cause: 8.5 ps at sign-off and 2.6 ps flat on run 27.
-- The second bad copy of the distributor proof (a credit count taken on the wrong selection) was not written.
 - CI's mutant steps stop at their first run, since ``path_timeout`` fails with no mutant on, and draw nothing.
 
 CI on release 1.4
