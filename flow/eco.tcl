@@ -13,6 +13,39 @@ foreach {layers adjustment} $cfg(layer_adjustments) {
 extract_timing 8_eco_before
 report_stage 8_eco_before
 
+# Port budgets with margins, for the levels whose settings give them. Timed flat, the port budgets count from a slice
+# register, not from the top's own reference, so the top alone sees more setup on its outputs and more hold on its
+# inputs than flat timing does. While the ECO stage repairs, outputs clocked by clk take a margin over their budget
+# (cfg(eco_output_margin): margin, budget and ports), and inputs clocked by clk arrive earlier by a margin at the
+# fast side (cfg(eco_input_hold_margin): margin and ports). extract_timing reads the constraints again, and with
+# them the budgets alone.
+proc margin_ports {} {
+  if {![info exists ::cfg(eco_output_margin)] && ![info exists ::cfg(eco_input_hold_margin)]} {
+    return
+  }
+  source /opt/signoff/sdc.tcl
+  if {[info exists ::cfg(eco_output_margin)]} {
+    lassign $::cfg(eco_output_margin) margin budget ports
+    foreach mode {func bist} {
+      set_mode $mode
+      set_output_delay {*}[at_mean_arrival clk] -max [expr {$budget + $margin}] [get_ports $ports]
+    }
+    puts [format "eco: outputs with %g ps over their %g ps budget" $margin $budget]
+  }
+  if {[info exists ::cfg(eco_input_hold_margin)]} {
+    lassign $::cfg(eco_input_hold_margin) margin ports
+    foreach mode $::cfg(modes) {
+      set_mode $mode
+      set_input_delay {*}[at_mean_arrival clk] -min [expr {-$margin}] [get_ports $ports]
+    }
+    puts [format "eco: inputs %g ps early at the fast side" $margin]
+  }
+  set_mode [lindex $::cfg(modes) 0]
+  puts [format "eco: with the port margins, setup %.1f ps and hold %.1f ps" [sta::worst_slack -max] \
+    [sta::worst_slack -min]]
+}
+margin_ports
+
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set balance [info exists cfg(port_balance)]
@@ -113,6 +146,7 @@ if {[info exists cfg(eco_capture_delay)]} {
 # The command is the layout tool's own, so its call stands with the tools (tools/README.rst).
 if {[info exists cfg(eco_routed_rounds)]} {
   report_stage 8_eco_first
+  margin_ports
   source $::env(ECO_ROUTED_HOOK)
   extract_timing 8_eco
 }

@@ -38,6 +38,29 @@ if {$design eq "rto_engine"} {
   set cfg(eco_routed_timing_only) 1
 }
 
+# The top's ports clocked by clk repaired with margins over their budgets (flow/eco.tcl, margin_ports). Timed flat,
+# the budgets count from a slice register, which the top alone does not see, and the constraints' reference there
+# is earlier on the late side and later on the early side.
+# - Outputs with 24 ps over their 500 ps budget. On run 27's layouts scan_out[30]'s required time came 15.9 ps
+#   earlier flat than at the top alone (pessimism removal 7.7 against 16.3 ps, reference latency 350.5 against
+#   357.8 ps), and rtx_valid met by 7.0 ps alone and missed by 0.4 ps flat. Flat timing missed by 4.8 ps on three
+#   scan outputs and rtx_valid, each through a hold buffer after the output buffer with 88.8 ps of hold slack at FF,
+#   which the ECO stage did not take off, since the top alone met there by 10.7 ps. With 16 ps flat setup came to
+#   +8.1 ps, and with the input margin below to +2.0 ps on rtx_valid; with 24 ps to +7.9 ps.
+# - Inputs 8 ps early at the fast side, for hold. Run 27's hold at FF was 8.5 ps alone and 2.6 ps flat on
+#   send_data[1] into the distributor's send skid register (design review, Q9); with the margin, 12.1 ps alone in
+#   the flow and 10.1 ps flat.
+if {$design eq "rto_engine"} {
+  set r14_outputs {send_ready ack_ready rtx_valid rtx_data* bist_done bist_pass}
+  set r14_inputs {send_valid send_data* ack_valid ack_data* rtx_ready}
+  for {set r14_chain 0} {$r14_chain < 51} {incr r14_chain} {
+    lappend r14_outputs "scan_out\[$r14_chain\]"
+    lappend r14_inputs "scan_in\[$r14_chain\]"
+  }
+  set cfg(eco_output_margin) [list 24 500 $r14_outputs]
+  set cfg(eco_input_hold_margin) [list 8 $r14_inputs]
+}
+
 # A trial's settings over these, for runs outside the release's own folders
 if {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""} {
   source $::env(FLOW_TRIAL)
