@@ -39,7 +39,8 @@ POWER_BREAKDOWN = python3 scripts/power/breakdown.py --liberty $(call corner_lib
 # The macros' fixed power of the 1.2 GHz grade (its limits)
 POWER_MACROS_1.4 := --macro-mw fakeregfile_128x64=2.4 fakeregfile_64x64=1.44
 
-power-breakdown-%:
+# The Liberty list names the run-time macro views, which are built here when no synthesis has built them
+power-breakdown-%: $(MACRO_LIBS)
 	mkdir -p $(POWER_DIR)
 	$(POWER_BREAKDOWN) --slice $(POWER_SLICE_SIGNOFF_$*) --top $(POWER_ENGINE_SIGNOFF_$*) $(POWER_MACROS_$*) \
 	    $(if $(POWER_BANKS),--banks $(POWER_BANKS)) --title "Power breakdown of release $*" \
