@@ -518,9 +518,11 @@ them.
      - high
      - Repair on the new layout, with the synthesis figures of Q2 on the outputs too, and in the ECO stage delay
        cells at the late capture registers' clocks and repair rounds on the routed layout: on the layout of record
-       (run 27) the top's worst path at sign-off is ``rtx_ready``'s, with 5.2 ps, so the east outputs keep at least
-       that; flat, the scan outputs and ``rtx_valid`` miss by up to 4.8 ps (pending row ``flat-timing-r14``).
-     - Sign-off timing of ``rto_engine-r14``
+       (run 31) the top's worst path at sign-off is ``rtx_ready``'s, with 4.0 ps, and its outputs keep 56.6 ps at
+       sign-off. Flat, where the outputs' budgets count from a slice register, run 27's scan outputs and ``rtx_valid``
+       missed by up to 4.8 ps; the ECO stage now repairs the outputs with 24 ps over their budget, and run 31 meets
+       flat with 7.9 ps on ``rtx_valid``.
+     - Sign-off timing of ``rto_engine-r14``; ``make flat-timing-r14``
    * - Q4
      - The port skew bound of 40 ps at SS (5% of 833 ps) leaves release 1.3's layout 1.6 ps (38.4 ps). The project's
        check compares late with late at SS, while a hop's setup check sees the late launch against the early capture,
@@ -534,8 +536,8 @@ them.
        ``u_slice_7``'s ``path_timeout[8]`` to ``u_regs.u_reg_file.selected_timeout[8]`` misses by 67.6 ps flat, with
        516 ps of wire and a 91 ps select; ``latency_maximum`` by 134.8 ps.
      - medium
-     - Repair on the new layout: on release 1.4's layout of record the slices' paths into the top keep 144.2 ps, so
-       no register was added.
+     - Repair on the new layout: on release 1.4's layout of record (run 31) the slices' paths into the top keep
+       144.6 ps flat, so no register was added.
      - ``make flat-timing-r14``, section slices into the top
    * - Q6
      - The limits give every port in function mode the record budgets, the scan ports too, and the scan inputs of the
@@ -544,8 +546,9 @@ them.
      - medium
      - No exception is added: each would need a proof. Repair on the new layout, and in the ECO stage the late
        scan-input feedthroughs get one repeater at each end over the slice: on release 1.4's layout of record (run
-       27) the scan ports meet at the top alone (2.2 ps in the flow) and three scan outputs miss by up to 4.8 ps
-       flat (pending row ``flat-timing-r14``). The chains' last flops were not moved.
+       31) the scan ports meet at the top alone and flat, the paths from the slices to the ports with 15.3 ps and
+       from the ports into the slices with 24.5 ps flat at SS, after the output margin of Q3. The chains' last
+       flops were not moved.
      - Sign-off timing of ``rto_engine-r14`` in function mode
    * - Q7
      - Clock gate enables: about 30 of the slice's gates miss by 36 to 48 ps, one by 128.4 ps (the quantile's
@@ -568,11 +571,15 @@ them.
        clocked 30.6 ps after the reference's early side and the data path is 45.9 ps of RVT cells, so a faster flavour
        there fails.
      - medium
-     - The cause is the gated register's late clock against the input's reference, on the top's 400 to 440 ps tree
-       with 5% derates. Not fixed: on release 1.4's layout of record (run 27) the top keeps 8.5 ps of hold at FF at
-       sign-off and 2.6 ps flat, on ``send_data[1]`` into ``u_distributor.send_skid_path[1]``. Gating none of the
-       distributor's registers, and putting the short paths' hold delay at their own data pins, were tried and left
-       out: the pins that missed hold were the counters' own (the run record of release 1.4).
+     - The cause is the reference of the input budgets: at the top alone it is a top register, and flat it is a slice
+       register with a clock path of its own, so the same input paths read about 6 ps less hold flat than the top's
+       repair aimed at (run 27: 8.5 ps at sign-off, 2.6 ps flat on ``send_data[1]`` into
+       ``u_distributor.send_skid_path[1]``). Fixed
+       there: the top's ECO stage repairs hold with the inputs clocked by ``clk`` 8 ps early at the fast side
+       (``cfg(eco_input_hold_margin)``, run 30 of the run record of release 1.4). On the layout of record (run 31)
+       the top keeps 11.4 ps of hold at FF at sign-off, on a path inside the merge, and 10.1 ps flat, on
+       ``send_valid`` into ``u_distributor.send_credits[0][3]``. Gating none of the distributor's registers, and
+       putting the short paths' hold delay at their own data pins, were tried before and left out.
      - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF
    * - Q10
      - Mutants: the slice's draw of release 1.3 caught exactly 26 of 30, so one new survivor fails the bar, and an RTL

@@ -420,16 +420,16 @@ Release 1.4 is the 1.2 GHz grade of release 1.3: ``clk`` at 833 ps in function a
 release 1.3 cycle for cycle, and new layouts of both levels. Ports, pins, outlines, the register map, the interface
 and the record port budgets in picoseconds are those of release 1.3 (450 ps outside a west input, 500 ps outside an
 east output, 4.5 ns on APB), so the chip's wiring to the frozen pins does not change (sign-off check ``frozen`` of
-``rto_slice-r14`` and ``rto_engine-r14``: 0 changes). Release 1.4 is not signed off: its layout of record meets 833 ps at
-sign-off at both levels but misses by 4.8 ps flat on three scan outputs and ``rtx_valid``, and passes every mode and
-corner at 838 ps; the locked bench's run ``path_timeout`` cannot pass at the grade's period (README, Release 1.4). Take its views from ``make handoff`` only for planning at 1.2 GHz.
+``rto_slice-r14`` and ``rto_engine-r14``: 0 changes). Release 1.4 is not signed off: its layout of record meets 833 ps
+at sign-off at both levels and flat, in every mode at SS and FF, but the locked bench's run ``path_timeout`` cannot
+pass at the grade's period (README, Release 1.4). Take its views from ``make handoff`` only for planning at 1.2 GHz.
 
 What changes for the chip:
 
 - The timing views are those of 1.2 GHz: the slice's and the engine's Liberty come from the 833 ps constraints. A
   slice's input budget is 48% of the cycle and its output budget 40% (400 and 333 ps outside the slice), the same
   picoseconds as at 1.0 GHz (specification, Timing budget of a spine hop).
-- Power on the workload at 1.2 GHz is 162.61 mW, 8 x 19.62 mW in the slices and 5.68 mW in the top's own cells, within
+- Power on the workload at 1.2 GHz is 162.62 mW, 8 x 19.62 mW in the slices and 5.69 mW in the top's own cells, within
   the 166.9 mW that the chip carries for release 1.2 (figure power_mw of ``rto_engine-r14`` and ``rto_slice-r14`` in
   ``runs/signoff.csv``). The macros count 2.4 mW per 128x64 and 1.44 mW per 64x64 macro, 15.36 mW per slice
   (estimates scaled with the clock).
@@ -442,10 +442,11 @@ What changes for the chip:
 - The SRAM pin paths keep 108.0 ps of setup at 833 ps (an estimate on the macros' typical-only views).
 - Scan chains, spare groups and the BIST sequence are as in release 1.3: 52 chains of at most 904 flops (38,342 in
   all), 8 complete spare groups in a slice and 50 at the top, and a BIST run of 2,966 core cycles.
-- The top meets setup at SS by 5.2 ps at sign-off with the record budgets, but three scan outputs and ``rtx_valid``
-  fall 4.8 ps short when the slices' registers take part in the budget's reference (flat timing). The scan inputs
-  from the south edge to ``u_slice_1`` cross the slice with one repeater at each end, and 26 of the top's port
-  capture registers take their clock through a delay cell of their own.
+- The top meets setup at SS by 4.0 ps and hold at FF by 11.4 ps at sign-off with the record budgets, and flat, where
+  the slices' registers take part in the budgets' reference, by 7.9 ps and 10.1 ps (``make flat-timing-r14``). The
+  top's ports were repaired with 24 ps over the output budgets and 8 ps of input hold margin, which the views do not
+  carry. The scan inputs from the south edge to ``u_slice_1`` cross the slice with one repeater at each end, and 27
+  of the top's port capture registers take their clock through a delay cell of their own.
 
 Power
 =====

@@ -146,7 +146,7 @@ The floorplan check. CI's floorplan check failed on run 18's placed top: 69 cell
 stood at the east edge, beside the east strip's box, where the plan keeps only the merge's request registers
 (``FAIL merge 897 of 1320 queue cells in the channel between u_slice_2 and u_slice_3, 69 in the west or east
 strip``). Run 19 puts soft blockages over the ends of both strips outside their boxes, and the check passes (8 of 8
-at the top). Run 19 was the layout of record until run 27 (below).
+at the top). Run 19 was the layout of record until run 27, and run 27 until run 31 (below).
 
 What is left. Run 19's final layout misses setup by 17.7 ps (TNS -136.0 ps) on these endpoints, timed as sign-off
 reads the constraints (engine alone, with the slice's views):
@@ -213,7 +213,7 @@ therefore pass in every mode and corner at 852 ps (1.174 GHz), by the project's 
 at that period, since its limits hold 833 ps. The top's hold at FF is thin: 2.1 ps flat from ``send_data[1]`` into
 ``u_distributor.send_skid_path[1]``, through three hold buffers.
 
-The last 20 ps, on the routed top (runs 20 to 28)
+The last 20 ps, on the routed top (runs 20 to 31)
 -------------------------------------------------
 
 Run 19's top missed by 17.7 ps in the flow and 20.4 ps at sign-off on two classes: ``rtx_ready`` into the merge's
@@ -272,6 +272,18 @@ hold in ps.
      - feedthroughs under 60 ps (41), and a hold repair that keeps 10 ps of setup
      - +7.2 / 8.4
      - flat: -4.2 ps on two scan outputs and ``rtx_valid``; not taken
+   * - 29
+     - run 27, with the ECO stage's repair timing the outputs clocked by ``clk`` 16 ps over their 500 ps budget
+     - +7.3 / 8.5
+     - flat: +8.1 / +3.3 ps
+   * - 30
+     - run 29, and the inputs clocked by ``clk`` 8 ps early at the fast side
+     - +9.7 / 9.5
+     - flat: +2.0 / +9.5 ps, ``rtx_valid`` the worst setup
+   * - 31
+     - run 30, with the outputs 24 ps over their budget
+     - +5.9 / 12.1
+     - flat: +7.9 / +10.1 ps; the layout of record
 
 Run 20's patch made the skid register load whenever the arbiter moves a record, since it is read only while
 ``skid_valid`` is set, which only a move into a held output sets. The PDR proof of the merge against release 1.3
@@ -302,8 +314,79 @@ on the same path as their setup. Run 28 kept 10 ps of setup in the ECO's hold re
 a version of the feedthrough step that also took paths from a slice's output to an output port found none that it
 could plan there, and was not kept. The scan outputs kept their hold buffers, and flat timing stayed 4.2 ps short.
 
-Sign-off of run 27, the layout of record
+Runs 29 to 31 repair the top's ports against the reference that flat timing uses. On run 27's layouts,
+``scan_out[30]``'s required time came 15.9 ps earlier flat than at the top alone: the pessimism removed on the common
+clock path was 7.7 ps flat against 16.3 ps alone, and the reference's latency 350.5 against 357.8 ps. The path ran
+from the slice's scan output through a rebuffer and the output buffer into a hold buffer that global routing had put
+there, with 88.8 ps of hold slack at FF; the ECO stage takes hold buffers off failing setup paths only, and alone the
+path met by 10.7 ps. Hold at the inputs reads the other way, about 6 ps worse flat (8.5 ps alone, 2.6 ps flat on
+``send_data[1]``). So the ECO stage now sets the ports' delays with margins while it repairs (``margin_ports`` in
+``flow/eco.tcl``, from ``cfg(eco_output_margin)`` and ``cfg(eco_input_hold_margin)`` in ``flow/r14.cfg.tcl``), before
+its hold-buffer step and again before the routed rounds, and the next extraction reads the constraints as committed.
+With 16 ps on the outputs (run 29) the ECO stage took 50 hold buffers off 164 paths and flat setup came to +8.1 ps,
+hold +3.3 ps. With 8 ps of input hold margin as well (run 30) flat hold came to +9.5 ps and flat setup fell to
++2.0 ps on ``rtx_valid``, whose path the rounds left at the output margin. Run 31 takes 24 ps on the outputs: flat
++7.9 ps at SS (``rtx_valid``) and +10.1 ps at FF (``send_valid`` into ``u_distributor.send_credits[0][3]``), and
+the top alone +5.9 ps (``ack_data[1]`` into ``u_distributor.slice_send_valid[4]``) and 12.1 ps in the flow. The
+slice of runs 29 to 31 is run 18's, byte for byte, and run 31's final DEFs came out the same from ``make
+r14-all-layout`` on the committed settings as from the trial.
+
+Sign-off of run 31, the layout of record
 ----------------------------------------
+
+Run 31 is run 27 with the port margins of the ECO stage (above). Its slice is run 18's, byte for byte, and both
+levels were laid out anew from the committed settings (``make r14-all-layout``, 8 threads) and signed off whole with
+``--record`` (``make signoff-slice-r14`` and ``make signoff-engine-r14``, 6 jobs each, beside a clean-checkout run
+below):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rto_slice-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim
+   power_mw=19.616 setup_slack_ns=0.031907 hold_slack_ns=0.012602
+
+   SIGNOFF OPEN rto_engine-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels
+   power_mw=162.62 setup_slack_ns=0.004004 hold_slack_ns=0.011423
+   setup/func/SS 0.004004 ns (at least 0), rtx_ready to u_merge.output_request[43]$_DFFE_PP_/D
+   output_setup/func/SS 0.056561 ns (at least 0), u_merge.rtx_valid$_DFFE_PP_/QN to rtx_valid
+   hold/func/FF 0.011423 ns (at least 0), u_merge.skid_request[41]$_DFFE_PP_/QN to u_merge.output_request[33]$_DFFE_PP_/SI
+   port_skew/func/SS/clk 0.02878 ns (at most 0.04165), u_distributor.slice_ack_valid[1]$_DFF_P_/CLK at 0.3646, mean 0.3933
+   port_skew/func/FF/clk 0.01912 ns (at most 0.04165), u_merge.skid_request[6]$_DFFE_PP_/CLK at 0.2644, mean 0.2452
+
+The slack check passes at both levels, and the top's worst hold at FF is now a path inside the merge, not a west
+input. Electrical, clocks, DRC, LVS, IR, power, frozen pins and outline, and the goals pass at both levels; the open
+items are the locked bench's run ``path_timeout`` and the checks that need it, and the top's levels check, which
+reads the slice's open report. Sign-off's worst setup, +4.0 ps on ``rtx_ready``'s path, is 1.9 ps below the
+flow's worst (+5.9 ps, ``ack_data[1]`` into ``u_distributor.slice_send_valid[4]``).
+
+.. code-block:: text
+
+   make flat-timing-r14
+   mode  corner  setup WNS setup TNS  top/slice  hold WNS  hold TNS  top/slice
+   func  SS           7.9       0.0       0/0      26.5       0.0       0/0
+   func  FF         102.2       0.0       0/0      10.1       0.0       0/0
+   shift SS         143.5       0.0       0/0      26.5       0.0       0/0
+   shift FF         440.6       0.0       0/0      10.1       0.0       0/0
+   bist  SS           7.9       0.0       0/0      26.5       0.0       0/0
+   bist  FF         102.2       0.0       0/0      10.1       0.0       0/0
+
+   make signoff-own-r14
+   check-scan: PASS, rto_engine: 52 chains, 38342 flops, 86 to 904 a chain, 0 spare flops
+   check-slvt: PASS, 5.9% SLVT (limit 35%), 12059 of 204543 standard cells
+   check-sram-slack: PASS, worst setup slack 108.0 ps (limit 40 ps)
+   check-ir-split: PASS, VDD 0.50 + 0.74 = 1.25%; VSS 0.63 + 0.40 = 1.03% (limits 1% slice, 2% top, 3% sum)
+   port-skew: PASS, skew 39.5 ps, at most 40.0 ps
+   port-skew: PASS, skew 25.9 ps, at most 30.0 ps
+   check-spares: PASS, build/pnr14/rto_engine/9_final.def: 50 groups (50 complete), 700 spare cells (50 scan flops), ...
+   check-own: 10 passed, 0 failed
+
+Flat timing meets in every mode at SS and FF, and its pending row is gone: ``rtx_valid`` is the worst setup path
+(+7.9 ps) and ``send_valid`` into ``u_distributor.send_credits[0][3]`` the worst hold (+10.1 ps). The layouts of
+run 31 therefore pass in every mode and corner at 833 ps, alone and flat. Power on the workload is 162.62 mW (the
+top's own cells 5.69 mW, its clock tree 1.941 mW with 27 capture delay cells; ``make power-breakdown-1.4``), within
+the envelope of 166.9 mW. ``make handoff`` built release 1.4's views from these layouts, 12 of 12 steps.
+
+Sign-off of run 27
+------------------
 
 Run 27 is run 19 up to detailed routing, byte for byte, and the ECO stage of ``flow/r14.cfg.tcl``. Its slice is run
 18's, byte for byte; the slice's GDS was written anew by the rerun of its stages, so the slice was signed off again
@@ -428,9 +511,7 @@ What was not done
 -----------------
 
 - Spine repeaters placed by script (design review, Q1) were not built; the hops pass with the slice's budgets.
-- Sign-off was not run at 852 ps (run 19) or 838 ps (run 27).
-- The scan outputs and ``rtx_valid`` miss by up to 4.8 ps flat (run 27); no step of the ECO stage reached them.
-- The top's thin hold (design review, Q9) is not fixed at its cause: 8.5 ps at sign-off and 2.6 ps flat on run 27.
+- Sign-off was not run at 852 ps (run 19) or 838 ps (run 27), the shortest periods of those layouts.
 - CI's mutant steps stop at their first run, since ``path_timeout`` fails with no mutant on, and draw nothing.
 
 CI on release 1.4

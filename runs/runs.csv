@@ -116,3 +116,9 @@ r14_27_timing_rounds,rto_engine,sign-off slack,5.2,0.0,8.5,,,,r14_closure.rst
 r14_27_timing_rounds,rto_engine,flat,-4.8,-12.0,2.6,,,,r14_closure.rst
 r14_28_feedthrough60,rto_engine,final,7.2,0.0,8.4,,,89097,r14_closure.rst
 r14_28_feedthrough60,rto_engine,flat,-4.2,-6.9,2.6,,,,r14_closure.rst
+r14_29_output_margin16,rto_engine,final,7.3,0.0,8.5,,,89096,r14_closure.rst
+r14_29_output_margin16,rto_engine,flat,8.1,0.0,3.3,,,,r14_closure.rst
+r14_30_input_hold_margin8,rto_engine,final,9.7,0.0,9.5,,,89098,r14_closure.rst
+r14_30_input_hold_margin8,rto_engine,flat,2.0,0.0,9.5,,,,r14_closure.rst
+r14_31_output_margin24,rto_engine,final,5.9,0.0,12.1,,,89099,r14_closure.rst
+r14_31_output_margin24,rto_engine,flat,7.9,0.0,10.1,,,,r14_closure.rst

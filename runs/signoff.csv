@@ -96,19 +96,19 @@ rto_engine-r14,bench_held_runs_2,26
 rto_engine-r14,bench_held_runs_30_400,2
 rto_engine-r14,bench_held_runs_3_29,30
 rto_engine-r14,bench_send_rate_permille,1000
-rto_engine-r14,cell_area_um2,3030.06
+rto_engine-r14,cell_area_um2,3033.19
 rto_engine-r14,core_area_um2,110498
 rto_engine-r14,die_area_um2,111068
 rto_engine-r14,excepted_endpoints,1268
 rto_engine-r14,exceptions,13
-rto_engine-r14,hold_slack_ns,0.008507
+rto_engine-r14,hold_slack_ns,0.011423
 rto_engine-r14,max_delays_ns,0.833
 rto_engine-r14,period_ns,0.833
-rto_engine-r14,power_mw,162.609
-rto_engine-r14,setup_slack_ns,0.005246
+rto_engine-r14,power_mw,162.617
+rto_engine-r14,setup_slack_ns,0.004004
 rto_engine-r14,synth_cells,10558
 rto_engine-r14,timed_endpoints,24559
-rto_engine-r14,wire_length_um,446049
+rto_engine-r14,wire_length_um,445993
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
