@@ -8,6 +8,10 @@ EQUIV ?= eqcheck
 # The routed repair rounds of the layout's ECO stage, for the levels whose settings ask for them
 ECO_ROUTED_HOOK := tools/eco_routed.tcl
 
+# The kit's home, from the environment where it is set; the synthesis script and the sign-off configurations read it
+# from the environment too
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Releases 1.3 and 1.4 are new implementations of both levels from their patched sources, in folders of their own
