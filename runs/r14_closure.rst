@@ -507,11 +507,53 @@ In the same checkouts, once those layouts stood, the frozen check alone (``signo
 all four configurations, 2 of 2 items each: release 1.3's against release 1.2's layouts and release 1.4's against
 release 1.3's.
 
+A clean checkout of 8ce3ad9, release 1.4
+----------------------------------------
+
+A clean checkout of 8ce3ad9 (run 31's records), with an empty build folder, ran ``make signoff-r14 SIGNOFF_JOBS=6``
+in 97 minutes, beside other runs. Both final DEFs of release 1.4 matched the working build's byte for byte, and every
+check gave the working build's figures; the frozen check, with release 1.3's layouts now built by the target, passed
+at both levels::
+
+   SIGNOFF OPEN rto_slice-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN rto_engine-r14 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim, levels; not applicable: lock, antenna, rebuilt, faults
+   power_mw=19.616 setup_slack_ns=0.031907 hold_slack_ns=0.012602
+   power_mw=162.62 setup_slack_ns=0.004004 hold_slack_ns=0.011423
+   func  SS           7.9       0.0       0/0      26.5       0.0       0/0
+   func  FF         102.2       0.0       0/0      10.1       0.0       0/0
+   check-own: 10 passed, 0 failed
+   signoff-r14: 5 passed, 0 failed
+
+The target's steps pass where the sign-off command ends OPEN without ``--release``; the open items are those of
+``signoff/pending``.
+
+A clean checkout of a3f6aec, releases 1.0 to 1.3
+------------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of a3f6aec (run 27's records) with an empty build
+folder, on 8 cores beside the runs above. Releases 1.0, 1.1 and 1.2 passed every step::
+
+   SIGNOFF PASS rto_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   check-own: 8 passed, 0 failed
+   SIGNOFF PASS rto_slice-eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   check-own: 10 passed, 0 failed
+   SIGNOFF PASS rto_engine-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   check-own: 10 passed, 0 failed
+
+Flat timing met in every mode on all three (+21.0, +18.0 and +17.3 ps at SS). Release 1.3's slice gave SIGNOFF PASS
+(29 passed) and the run was still going at the time of this record. The ECO stage changed after a3f6aec (25703b0);
+the final DEFs of releases 1.0 to 1.3, laid out in the working build with the changed stage, matched those of this
+checkout byte for byte at every level (``rto_slice``, ``rto_engine``, ``rto_slice_eco``, ``rto_engine_eco``,
+``rto_engine_eco2`` and release 1.3's two).
+
 What was not done
 -----------------
 
 - Spine repeaters placed by script (design review, Q1) were not built; the hops pass with the slice's budgets.
 - Sign-off was not run at 852 ps (run 19) or 838 ps (run 27), the shortest periods of those layouts.
+- ``make signoff`` of releases 1.0 to 1.4 was not run from one clean checkout of the final commit.
 - CI's mutant steps stop at their first run, since ``path_timeout`` fails with no mutant on, and draw nothing.
 
 CI on release 1.4
@@ -522,5 +564,8 @@ sign-off run of the engine. Its steps on release 1.4 are placement of both level
 the slice's and the engine's lock, design, bench and mutant checks (the engine's with coverage), early sign-off on
 both placed layouts, the floorplan and scan check with its bad cases and the slice bench; release 1.3's lock, design
 and bench checks follow. The first clone, at 5f85b5c, failed the floorplan check on run 18's top (above) in 492 s.
-A fresh clone of 1d5b87e, with the hand-off and the records, passed 9 of 9 in 534 s. A fresh clone of 76485c6, with run 27's flow and
-records, passed 9 of 9 in 510 s.
+A fresh clone of 1d5b87e, with the hand-off and the records, passed 9 of 9 in 534 s. A fresh clone of 76485c6, with
+run 27's flow and records, passed 9 of 9 in 510 s. A fresh clone of 8ce3ad9, with run 31's flow and records, passed 9
+of 9 in 1,126 s beside two sign-off runs; a fresh clone of 08573d4 passed 9 of 9 in 921 s with no environment but
+``PATH`` and an empty ``HOME``, beside the same runs. A first clone of 8ce3ad9 run with that bare environment had
+failed 6 of 9 steps on the kit's home, which the make include now defaults.
