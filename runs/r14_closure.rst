@@ -531,7 +531,7 @@ A clean checkout of a3f6aec, releases 1.0 to 1.3
 ------------------------------------------------
 
 ``make signoff SIGNOFF_ARGS=--release`` ran on a clean checkout of a3f6aec (run 27's records) with an empty build
-folder, on 8 cores beside the runs above. Releases 1.0, 1.1 and 1.2 passed every step::
+folder, on 8 cores beside the runs above. Releases 1.0 to 1.3 passed every step::
 
    SIGNOFF PASS rto_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS rto_engine: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
@@ -541,9 +541,13 @@ folder, on 8 cores beside the runs above. Releases 1.0, 1.1 and 1.2 passed every
    check-own: 10 passed, 0 failed
    SIGNOFF PASS rto_engine-eco2: 30 passed; not applicable: lock, antenna, rebuilt, faults
    check-own: 10 passed, 0 failed
+   SIGNOFF PASS rto_slice-r13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-r13: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   check-own: 10 passed, 0 failed
 
-Flat timing met in every mode on all three (+21.0, +18.0 and +17.3 ps at SS). Release 1.3's slice gave SIGNOFF PASS
-(29 passed) and the run was still going at the time of this record. The ECO stage changed after a3f6aec (25703b0);
+Flat timing met in every mode on all four (+21.0, +18.0, +17.3 and +24.4 ps at SS; release 1.3's hold at FF +2.1 ps,
+as recorded for it). The run was then stopped in release 1.4's slice sign-off, since release 1.4 at a3f6aec is run
+27, which the clean checkout of 8ce3ad9 above replaces. The ECO stage changed after a3f6aec (25703b0);
 the final DEFs of releases 1.0 to 1.3, laid out in the working build with the changed stage, matched those of this
 checkout byte for byte at every level (``rto_slice``, ``rto_engine``, ``rto_slice_eco``, ``rto_engine_eco``,
 ``rto_engine_eco2`` and release 1.3's two).
@@ -568,4 +572,5 @@ A fresh clone of 1d5b87e, with the hand-off and the records, passed 9 of 9 in 53
 run 27's flow and records, passed 9 of 9 in 510 s. A fresh clone of 8ce3ad9, with run 31's flow and records, passed 9
 of 9 in 1,126 s beside two sign-off runs; a fresh clone of 08573d4 passed 9 of 9 in 921 s with no environment but
 ``PATH`` and an empty ``HOME``, beside the same runs. A first clone of 8ce3ad9 run with that bare environment had
-failed 6 of 9 steps on the kit's home, which the make include now defaults.
+failed 6 of 9 steps on the kit's home, which the make include now defaults. A fresh clone of c3d906f, whose files
+differ from the last commit's in records alone, passed 9 of 9 in 879 s beside the clean checkout of a3f6aec.
