@@ -139,7 +139,8 @@ equiv-slice-placed: $(PLACED_SLICE_NETLIST) $(SYNTH_DIR)/rto_slice/synth.v
 # One bench run in the four-state simulator
 # The simulator exits with 0 after a run whose checks failed, so the run's last line decides.
 # RANDOM_START=1 starts the design from a random two-state value instead of unknowns. BENCH_DESIGN=rto_engine_eco
-# runs the patched bench and RTL of release 1.1 (mk/eco.mk, make eco-src), and BENCH_DIR takes the logs elsewhere.
+# runs the patched bench and RTL of release 1.1 (mk/eco.mk, make eco-src), BENCH_DIR takes the logs elsewhere, and
+# BENCH_PLUSARGS adds plusargs such as +period_ns=0.832.
 KIT_SEQ_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_DESIGN ?= rto_engine
 BENCH_DIR ?= build/sim
@@ -149,12 +150,13 @@ BENCH_MODELS = $(addprefix $(dir $(firstword $(BENCH_FILES)))models/,fakeregfile
 TEST ?= workload
 SEED ?= 1
 RANDOM_START ?= 0
+BENCH_PLUSARGS ?=
 SIM_START = $(if $(filter 1,$(RANDOM_START)),--two-state=random:$(SEED) --two-state-module rto_engine,)
 
 sim-bench:
 	mkdir -p $(BENCH_DIR)
 	$(SIM) sim $(BENCH_FILES) $(BENCH_MODELS) $(KIT_SEQ_MODEL) --threads $(BENCH_THREADS) \
-	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) > $(BENCH_DIR)/$(TEST).log 2>&1 \
+	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) $(BENCH_PLUSARGS) > $(BENCH_DIR)/$(TEST).log 2>&1 \
 	    || (tail -20 $(BENCH_DIR)/$(TEST).log; exit 1)
 	tail -1 $(BENCH_DIR)/$(TEST).log
 	@test "$$(tail -1 $(BENCH_DIR)/$(TEST).log)" = "BENCH PASS" || { echo "sim-bench: run $(TEST) did not pass"; exit 1; }
