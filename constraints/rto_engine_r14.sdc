@@ -32,7 +32,8 @@ switch $rto_mode {
         set_case_analysis 1 [get_ports bist_mode]
     }
     shift {
-        # Scan: reset synchronizers bypassed and clock gates open, scan_en left free so that shift and capture are timed
+        # Scan: the logic's reset synchronizers bypassed (send_ready and ack_ready keep the synchronized core reset),
+        # scan_en left free so that shift and capture are timed. scan_en is every clock gate's test enable.
         set_case_analysis 1 [get_ports test_mode]
     }
     views {
@@ -82,8 +83,9 @@ set apb_scan_in {scan_in[51]}
 set apb_scan_out {scan_out[51]}
 
 if {$rto_mode eq "shift"} {
-    # Scan shift: every port has 3.0 ns of the tester's cycle, on the clock of its chain. The reset synchronizers are
-    # bypassed, so rst_n and presetn are timed like data, and scan_en reaches the flops of both clocks.
+    # Scan shift: every port has 3.0 ns of the tester's cycle, on the clock of its chain. The logic's reset
+    # synchronizers are bypassed, so rst_n and presetn are timed like data, and scan_en reaches the flops of both
+    # clocks.
     port_inputs $core 3000 {send_valid send_data* ack_valid ack_data* rtx_ready test_mode scan_en rst_n}
     port_outputs $core 3000 {send_ready ack_ready rtx_valid rtx_data* bist_done bist_pass}
     port_inputs $core 3000 $core_scan_in

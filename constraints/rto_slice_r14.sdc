@@ -30,7 +30,7 @@ switch $rto_mode {
         set_case_analysis 1 [get_ports bist_mode]
     }
     shift {
-        # Scan: clock gates open and scan_en left free, so that both shift and capture are timed
+        # Scan: scan_en left free, so that both shift and capture are timed. It is every clock gate's test enable.
         set_case_analysis 1 [get_ports test_mode]
     }
     views {
