@@ -234,7 +234,8 @@ Resets
 
 ``rst_n``, ``presetn``, ``bist_mode`` and ``bist_start`` are asynchronous and synchronized inside. Each reset can be asserted alone, and
 its effect on the other domain is given in the interface document (Resets). With ``test_mode`` high the reset
-synchronizers are bypassed, and the tester drives ``rst_n`` and ``presetn`` as data in step with the clocks.
+synchronizers of the logic are bypassed, while ``send_ready`` and ``ack_ready`` keep the synchronized core reset, and
+the tester drives ``rst_n`` and ``presetn`` as data in step with the clocks.
 
 Memory test
 ===========

@@ -31,7 +31,8 @@ All ports but the APB group and ``presetn`` are on ``clk``. The APB group is on 
    * - ``pclk``
      - in
      - 1
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. The core domain does not need it, so it may stop while no access
+       is in progress, and may start after the core
    * - ``presetn``
      - in
      - 1
@@ -67,11 +68,12 @@ All ports but the APB group and ``presetn`` are on ``clk``. The APB group is on 
    * - ``test_mode``
      - in
      - 1
-     - High for scan test; bypasses the reset synchronizers and opens the clock gates' test enables
+     - High for scan test, and then bypasses the reset synchronizers of the logic (``send_ready`` and ``ack_ready``
+       keep the synchronized core reset)
    * - ``scan_en``
      - in
      - 1
-     - Scan shift enable
+     - Scan shift enable, which also opens every clock gate
    * - ``scan_in``, ``scan_out``
      - in, out
      - 52 each
@@ -148,8 +150,10 @@ Three further rules keep the window exact:
 
 - An ACK counts for the window only if it moves 8 or more cycles after its own send. An ACK that moves sooner may
   reach the ring before the send is written, and then counts as stale. No real round trip is that short.
-- A core reset and the end of BIST discard every outstanding entry, and no request will follow for them. The sender
-  starts every path's window afresh at that point.
+- A core reset discards every outstanding entry, and no request will follow for them. When BIST ends, requests
+  decided before the slices clear still leave on ``rtx`` once it takes them, each naming its transmission by TSN and
+  age as usual. The clear discards the entries still in the rings, and no request follows for those. The sender starts
+  every path's window afresh at either point.
 - A request names TSN[11:0] only, and a late ACK can free the window while the request for the same TSN still waits
   on a held ``rtx``. The scheduler therefore matches a request to the transmission with those TSN bits that was sent
   ``age`` cycles before the request was decided, not to the most recent one.
@@ -161,10 +165,11 @@ local path p[7:3].
 Time base and ages
 ==================
 
-The engine counts core cycles in a 24-bit time base that starts at 0 when the core reset ends and wraps at 2^24. Each
-cycle has a count. A record is stamped with the count of the cycle in which it moved at the west port, so waiting
-inside the engine never changes a measured round-trip time. All ages and round-trip times are differences of counts
-modulo 2^24.
+The engine counts core cycles in a 24-bit time base that starts at 0 when the core reset ends and wraps at 2^24. Count 0
+is the third core cycle after the one in which ``rst_n`` rises at the pin, or the fourth when its synchronizer resolves
+late. Each cycle has a count. A record is stamped with the count of the cycle in which it moved at the west port, so
+waiting inside the engine never changes a measured round-trip time. All ages and round-trip times are differences of
+counts modulo 2^24.
 
 An entry's age in a cycle with count c is c minus its send stamp. The age field of a retransmit request is the age in
 the cycle in which the scanner decided to expire the entry (the decision cycle).
@@ -273,8 +278,8 @@ An ACK is cleared 5 cycles after it moves at the west port. It waits one cycle m
 scanner's in the cycle of its read: the scanner reads bank (c + 2) mod 4 in the cycle with count c, which is local
 path (c + 2) mod 32. The worst case, ack_clear_cycles, is 6 cycles. Both are within the bound of 7.
 
-ACK_LATENCY_MAX shows the longest ACK clear since the last counter clear, counted from the cycle in which the ACK
-moved at the west port to the cycle of its compare, both included (5 with no contention).
+ACK_LATENCY_MAX counts an ACK's clear from the cycle in which the ACK moved at the west port to the cycle of its
+compare, both included (5 with no contention).
 
 The engine accepts one send and one ACK in every cycle when records are spread over the paths. A slice accepts one
 send per cycle. One ring bank serves ACKs in three cycles of four, so ACKs that keep hitting one bank of one slice fill
@@ -295,16 +300,25 @@ So each octave above 2^s has two buckets, split at 1.5 times its lower edge. The
 for b = 0, 1.5 x 2^(s+(b-1)/2) for odd b, and 2^(s+b/2) for even b; for example with s = 10 bucket 5 holds samples
 from 4,096 to 6,143 and its edge is 6,144.
 
-The quantile unit visits each path in turn. It reads the path's 32 buckets, and with their sum N and the programmed
-quantile q (QUANTILE / 1024) finds the first bucket b whose running count C(b) meets 1024 x C(b) >= QUANTILE x N. The
-path's timeout becomes min(E(b) x MARGIN / 16, 2^23 - 1), rounded down. A path with N below MIN_SAMPLES (or N = 0), and
-every path while CTRL.FIXED_TIMEOUT is set, uses TIMEOUT_DEFAULT instead. Every path gets a fresh timeout at least
-every 2,048 cycles while the banks are not saturated with samples; PATH_TIMEOUT shows the current value of one path.
+The quantile unit visits each path in turn (a walk). It reads the path's 32 buckets, and with their sum N and the
+programmed quantile q (QUANTILE / 1024) finds the first bucket b whose running count C(b) meets
+1024 x C(b) >= QUANTILE x N. The path's timeout becomes min(E(b) x MARGIN / 16, 2^23 - 1), rounded down. A path with N
+below MIN_SAMPLES (or N = 0), and every path while CTRL.FIXED_TIMEOUT is set, uses TIMEOUT_DEFAULT instead. A write of
+CTRL.FIXED_TIMEOUT or TIMEOUT_DEFAULT acts on every path from a core cycle inside the access. QUANTILE, MARGIN and
+MIN_SAMPLES act at each path's next walk, and a walk in progress during the write may use the old or the new value of
+each. The walks go on while FIXED_TIMEOUT is set, so clearing it gives each path the result of its last walk. Every
+path gets a fresh timeout at least every 2,048 cycles while the banks are not saturated with samples; PATH_TIMEOUT
+shows the current value of one path.
 
 Every HALVE_PERIOD cycles (0 turns it off) every bucket of every path is halved, rounding down. After a core reset,
 after BIST, and after any write to HIST_SHIFT, every bucket is set to zero and every path uses TIMEOUT_DEFAULT until it
-has MIN_SAMPLES new samples. Samples that arrive while a HIST_SHIFT clear is in progress (about 70 cycles) are dropped;
-record traffic goes on.
+has MIN_SAMPLES new samples. A HIST_SHIFT clear starts two core cycles after the core serves the write and lasts 66
+cycles. Every round-trip sample that reaches the histograms meanwhile, or is already on its way through them, is
+dropped. Record traffic goes on, and the ACKs still clear their entries and count in ACKED. Seen at the ports, an ACK
+that moves at the west port from 13 core cycles before the write's setup phase to 36 core cycles after the write's
+``apb_ready`` rises may lose its sample. Every other sample counts, in the histogram before the clear or in the new
+one. For an ACK that clears within 8 cycles (counted as for ACK_LATENCY_MAX), the window starts no earlier than the
+setup phase.
 
 Registers
 =========
@@ -367,7 +381,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - HALVE_PERIOD
      - RW
      - 1,048,576
-     - [31:0] core cycles between halvings; 0 turns halving off
+     - [31:0] core cycles between halvings (0 turns halving off). A write restarts the count, so the next halving
+       comes that many cycles after it
    * - 0x030
      - SENT
      - RO
@@ -402,7 +417,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - ACK_LATENCY_MAX
      - RO
      - 0
-     - [7:0] longest ACK clear in cycles since the last counter clear, saturating at 255
+     - [7:0] longest clear, in cycles, of an ACK that cleared its entry since the last counter clear, saturating at
+       255 (counted as in `Latency and throughput`_)
    * - 0x04C
      - RTX_HELD
      - RO
@@ -428,7 +444,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - BIST_CTRL
      - WO
      - 0
-     - [0] START: starts a BIST run; refused with ``apb_slverr`` while BIST_MODE is low
+     - [0] START: writing 1 starts a BIST run. A write with START = 1 is refused with ``apb_slverr`` while BIST_MODE
+       is low, and one with START = 0 has no effect. Reads 0
    * - 0x064
      - BIST_STATUS
      - RO
@@ -520,14 +537,16 @@ Modes and memory test
      - both 100 MHz from the tester
 
 ``bist_mode`` is synchronized. While it is high the record ports are closed (``send_ready`` and ``ack_ready`` low),
-records already accepted are applied, and expiries still leave on ``rtx``. A BIST run starts on a rising edge of
-``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is high. It runs March C- over solid and checkerboard
-backgrounds and one element with alternating write masks on all 64 macros together, and takes 3,200 cycles or fewer
-(bound 10,000). ``bist_done`` then rises and stays high until the next start, ``bist_pass`` is high when no macro
-failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
+records already accepted are applied, and expiries still leave on ``rtx``. The scanner makes its last decision at most
+10 core cycles after ``bist_mode`` rises at the pin, and none after that until the slices have cleared after it falls. A
+BIST run starts on a rising edge of ``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is high. It runs
+March C- over solid and checkerboard backgrounds and one element with alternating write masks on all 64 macros together,
+and takes 3,200 cycles or fewer (bound 10,000). ``bist_done`` then rises and stays high until the next start,
+``bist_pass`` is high when no macro failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
 after a reset, and the record ports open again about 80 cycles later. Counters and registers keep their values.
+`Rules for the sender`_ gives the requests that still leave on ``rtx`` after the clear.
 
 While ``bist_mode`` is high the quantile walk keeps running over the March data in the histogram macros, and the
 timeouts that it learns last until the slices clear after ``bist_mode`` falls. From release 1.2 a read of
