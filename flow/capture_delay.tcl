@@ -17,9 +17,24 @@
 # cfg(eco_capture_delay): {slack_ps cell hold_before_ps hold_after_ps mean_skew_ps late_derate}: the paths under
 # slack_ps, the delay cell, the hold slack at the data pin before and after it, the distance to the mean, and the
 # constraints' late derate.
+#
+# Some of these registers also talk to a slice, and so fall under the port skew bound. Where the level's settings
+# give cfg(port_balance), such a register keeps its delay cell only while its skew against those slices' registers
+# stays inside the share of the bound that the port balance aims at (port_balance.tcl), at both corners.
 
 proc capture_delay_registers {slack_ps cell hold_keep hold_after skew_limit late_derate} {
   set mean [mean_clock_arrival clk [lindex $::cfg(modes) 0]_SS]
+
+  # Registers under the port skew bound
+  set port_registers {}
+  if {[info exists ::cfg(port_balance)]} {
+    lassign $::cfg(port_balance) ss_limit ff_limit aim_share
+    set ss_aim [expr {$aim_share * $ss_limit}]
+    set ff_aim [expr {$aim_share * $ff_limit}]
+    set slices [balance_slices $::env(SLICE_VIEWS)]
+    set port_registers [balance_registers]
+  }
+
   set registers {}
   set ends [find_timing_paths -path_delay max -from [all_inputs] -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $slack_ps]
@@ -53,10 +68,17 @@ proc capture_delay_registers {slack_ps cell hold_keep hold_after skew_limit late
       -buffer_name capture_delay -net_name capture_delay]
     set late [expr {[get_property $clock_pin arrival_max_rise] / $late_derate}]
     set hold [get_property [get_pins $data_pin] slack_min]
-    if {$late - $mean > $skew_limit || $hold < $hold_after} {
+    set port_skew ""
+    if {[dict exists $port_registers $name]} {
+      lassign [balance_skews $name [dict get $port_registers $name] $slices] late_low late_high early_low early_high
+      if {$late_high > $ss_aim || $early_high > $ff_aim} {
+        set port_skew [format "port skew %.1f ps at SS and %.1f ps at FF" $late_high $early_high]
+      }
+    }
+    if {$late - $mean > $skew_limit || $hold < $hold_after || $port_skew ne ""} {
       remove_buffers [list [get_full_name $buffer]]
-      puts [format "capture delay: %s taken back, clock %.1f ps after the mean, hold %.1f ps" $name \
-        [expr {$late - $mean}] $hold]
+      puts [format "capture delay: %s taken back, clock %.1f ps after the mean, hold %.1f ps %s" $name \
+        [expr {$late - $mean}] $hold $port_skew]
       continue
     }
     puts [format "capture delay: %s clock %.1f ps after the mean, hold %.1f ps at %s" $name [expr {$late - $mean}] \

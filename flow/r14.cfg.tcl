@@ -20,6 +20,12 @@ set cfg(repair_setup_options) {-skip_pin_swap -remap}
 # The ends of the west and east strips, outside the record pins' boxes, take no placed cells
 set cfg(strip_ends_blocked) 1
 
+# The top's port registers against the slices' registers (port_balance.tcl): the grade's port skew bound of 40 ps at
+# SS (5% of 833 ps) and 30 ps at FF, aimed at 80% of each. The capture delay cells below keep to the same aim.
+if {$design eq "rto_engine"} {
+  set cfg(port_balance) {40 30 0.8 BUFx2_ASAP7_75t_SL 2}
+}
+
 # The top's ECO stage on the routed layout (flow/eco.tcl)
 # - The feedthroughs from the scan inputs to the slices' north pins that have less than 20 ps get two repeaters at
 #   their ends in place of the four that went round the slice (feedthrough.tcl). Sign-off reads these paths about
