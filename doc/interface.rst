@@ -152,8 +152,9 @@ Three further rules keep the window exact:
   reach the ring before the send is written, and then counts as stale. No real round trip is that short.
 - A core reset discards every outstanding entry, and no request will follow for them. When BIST ends, requests
   decided before the slices clear still leave on ``rtx`` once it takes them, each naming its transmission by TSN and
-  age as usual. The clear discards the entries still in the rings, and no request follows for those. The sender starts
-  every path's window afresh at either point.
+  age as usual. The clear discards the entries still in the rings, and no request follows for those. Every record
+  accepted before ``send_ready`` and ``ack_ready`` rise again after the clear is discarded, and the sender starts every
+  path's window afresh there, as it does when a core reset ends.
 - A request names TSN[11:0] only, and a late ACK can free the window while the request for the same TSN still waits
   on a held ``rtx``. The scheduler therefore matches a request to the transmission with those TSN bits that was sent
   ``age`` cycles before the request was decided, not to the most recent one.
@@ -536,16 +537,19 @@ Modes and memory test
      - --
      - both 100 MHz from the tester
 
-``bist_mode`` is synchronized. While it is high the record ports are closed (``send_ready`` and ``ack_ready`` low),
-records already accepted are applied, and expiries still leave on ``rtx``. The scanner makes its last decision at most
-10 core cycles after ``bist_mode`` rises at the pin, and none after that until the slices have cleared after it falls. A
-BIST run starts on a rising edge of ``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is high. It runs
-March C- over solid and checkerboard backgrounds and one element with alternating write masks on all 64 macros together,
-and takes 3,200 cycles or fewer (bound 10,000). ``bist_done`` then rises and stays high until the next start,
-``bist_pass`` is high when no macro failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
+``bist_mode`` is synchronized. ``send_ready`` and ``ack_ready`` are low from the fourth core cycle after ``bist_mode``
+rises at the pin (the fifth when its synchronizer resolves late) until the slices have cleared after it falls, however
+short the pulse. Records already accepted are applied, and expiries still leave on ``rtx``. The scanner makes its last
+decision at most 10 core cycles after ``bist_mode`` rises at the pin, and none after that until the slices have cleared
+after it falls. A BIST run starts on a rising edge of ``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is
+high. It runs March C- over solid and checkerboard backgrounds and one element with alternating write masks on all 64
+macros together, and takes 3,200 cycles or fewer (bound 10,000). ``bist_done`` then rises and stays high until the next
+start, ``bist_pass`` is high when no macro failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
-after a reset, and the record ports open again about 80 cycles later. Counters and registers keep their values.
+after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices
+are still clearing after a core reset or an earlier pulse ends within that clear, and the ports open when it ends.
+Counters and registers keep their values.
 `Rules for the sender`_ gives the requests that still leave on ``rtx`` after the clear.
 
 While ``bist_mode`` is high the quantile walk keeps running over the March data in the histogram macros, and the
@@ -576,10 +580,9 @@ of wire each, and the core serves the access in the cycle after its synchronized
      - refused
 
 After the fall the refusal ends when READY rises. For a ``bist_mode`` pulse of 16 core cycles or more, a PATH_TIMEOUT
-read that starts after a STATUS read has returned READY = 1 is served, unless ``bist_mode`` has risen again or the
-core has been reset in between, and the table above holds. A shorter pulse may end before the slices have closed.
-READY can then read 1 again for up to three cycles before it falls for the clear, and a read served in those cycles
-is answered with the value learned from records, since no March run can have started. READY rises one cycle before
+read that starts after a STATUS read has returned READY = 1 is served, unless ``bist_mode`` has risen again or the core
+has been reset in between, and the table above holds. A shorter pulse may end before the slices have closed, and READY
+still stays 0 from its fall until the slices have cleared, as after a longer pulse. READY rises one cycle before
 ``send_ready`` and ``ack_ready`` when no record is waiting.
 
 A BIST start (``bist_start`` or BIST_CTRL.START) must come at least 100 core cycles after ``rst_n`` rises, after
