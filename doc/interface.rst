@@ -238,7 +238,9 @@ Where two events meet on one entry, the outcome is as follows. The testbench tes
    8 cycles of its own send is outside the sender's rules for this reason.
 5. Histogram words. Back-to-back samples on one word, a sample against the halving sweep, and a timeout computation
    that reads a word with a write pending all see the latest value. A timeout computation never straddles a halving
-   sweep: it sees all 32 buckets of a path either before or after a halving.
+   sweep: it sees all 32 buckets of a path either before or after a halving. From release 1.4 the N and every C(b) of
+   one computation come from one state of the histogram, so a sample that lands during the computation counts in both
+   or in neither.
 
 Two records in one cycle on one stream cannot occur. Expiries of different slices leave on ``rtx`` in round-robin
 order, and those of one slice in the order of their decisions.

@@ -189,6 +189,21 @@ bucket b with 1024 x C(b) >= QUANTILE x N, and stores min(E(b) x MARGIN / 16, 2^
 products are formed over several cycles, since a walk has about 64 cycles to spare per path. The clamp below 2^23 keeps
 every timeout within half the age range, so an age compare never meets a wrapped age.
 
+N and every C(b) must come from one state of the histogram, while samples keep landing in the path's words during the
+walk, since they take the bank's read port first. From release 1.4 the walk reads the words once, into a copy of the
+path's histogram (8 x 64 flip-flops). The histogram unit passes every count that it writes to the walked path on to
+the quantile unit, one edge after the bank takes it. Until the last word is in, the copy takes that count, and N gains
+one where the word was already read and the bucket was not saturated (the written count then differs from the copy in
+bit 0). The copy and N then hold the histogram as it stood in one cycle, and the search reads the copy alone. Releases
+1.0 to 1.3 read the words twice, for N and then for the search, so a sample landing in between was in C(b) but not in
+N. With one sample in bucket 17 and 30 in buckets 1 and 2, for example, QUANTILE 1023 gives bucket 17 in every state
+until the path holds 1,024 samples, but such a search stopped at bucket 2.
+
+A walk of release 1.4 takes 39 cycles, or 17 for a path below MIN_SAMPLES. Samples hold a bank's read port for at most
+three cycles in four, since the ring bank that they come from is the scanner's in the fourth, so a walk takes at most
+63 cycles. With one path sampled at that rate, a round of the slice's 32 paths takes at most 8 x 63 + 24 x 39 = 1,440
+cycles, and about 1,900 with a halving sweep in it, within the interface's 2,048.
+
 Expiry queue
 ------------
 
