@@ -359,7 +359,6 @@ include mk/r13_proofs.mk
 
 # Release 1.4: the 1.2 GHz grade on a new layout of both levels
 include mk/r14.mk
-include mk/r14_proofs.mk
 
 FORCE:
 

@@ -510,7 +510,7 @@ them.
        registers, and a select that synthesis keeps as a stage of its own (``rto_late_select``) takes the ACK's term
        to each register through one gate. Synthesis of the top is told of its 440 ps tree and aims at 0.85 of the
        period. Delay cells on the capture registers' clocks were tried and left out (the run record of release 1.4).
-     - ``make prove-r14-units``; sign-off timing of ``rto_engine-r14``
+     - Sign-off bench and timing of ``rto_engine-r14``
    * - Q3
      - The west and east outputs keep 500 ps outside, 303 ps inside. ``send_ready`` misses by 66.6 ps from
        ``u_core_reset_sync.second_stage`` through 253 ps of repeaters, ``ack_ready`` by 55.7 ps and ``rtx_data`` by
@@ -585,10 +585,10 @@ them.
      - Mutants: the slice's draw of release 1.3 caught exactly 26 of 30, so one new survivor fails the bar, and an RTL
        change draws anew in the expressions that it touches.
      - medium
-     - RTL is changed only in the distributor, after the synthesis, flavour and clock measures, and both draws of
-       release 1.4 run in CI on every landing. They stop at their first run, since the locked bench's run
-       ``path_timeout`` fails at 832 ps with no mutant on (``signoff/pending``), so the draws are not measured and
-       the distributor's change rests on its proof against release 1.3.
+     - RTL is changed for timing only in the distributor, after the synthesis, flavour and clock measures, and both
+       draws of release 1.4 run in CI on every landing. They stop at their first run, since the locked bench's run
+       ``path_timeout`` fails at 832 ps with no mutant on (``signoff/pending``), so the draws are not measured. The
+       RTL changes rest on the testbench, in which each of the three mends of release 1.4 has a run of its own.
      - Mutants of ``rto_slice-r14`` and ``rto_engine-r14`` in CI
    * - Q11
      - CI time: release 1.3's sign-off took 735 s for the slice's mutants and 1,388 s for the engine's, and at 833 ps

@@ -148,8 +148,10 @@ window rule every send is tracked. A send that breaks it can be refused (see `Ov
 
 Three further rules keep the window exact:
 
-- An ACK counts for the window only if it moves 8 or more cycles after its own send. An ACK that moves sooner may
-  reach the ring before the send is written, and then counts as stale. No real round trip is that short.
+- An ACK counts for the window only if it moves 8 or more cycles after its own send. In releases 1.0 to 1.3 an ACK
+  that moves sooner may reach the ring before the send is written, and then counts as stale. From release 1.4 only an
+  ACK that moves in the same cycle as its own send is stale, and one that moves 1 to 7 cycles after it may take up to
+  8 cycles to clear. No real round trip is that short.
 - A core reset discards every outstanding entry, and no request will follow for them. When BIST ends, requests
   decided before the slices clear still leave on ``rtx`` once it takes them, each naming its transmission by TSN and
   age as usual. The clear discards the entries still in the rings, and no request follows for those. Every record
@@ -227,15 +229,18 @@ Where two events meet on one entry, the outcome is as follows. The testbench tes
    looked at again 32 cycles later.
 2. A send that clears and re-arms a slot. An entry cleared by an ACK and re-armed by a send between the scanner's read
    and its decision is not expired, because the data that the scanner read is no longer that entry's. Likewise an ACK
-   whose slot is written by a send after the ACK's read is stale (see ACK above).
+   whose slot is written by a send after the ACK's read is stale (see ACK above). From release 1.4 no send writes a
+   slot between the read and the compare of an ACK for that slot (case 4).
 3. Expiry queue full. When ``rtx`` is held and the slice's expiry queue is full, the scanner leaves the entry valid and
    marks it pending for its path. At the next visit a pending entry expires without its age being compared again, so
    no request is lost and no age wraps, however long ``rtx`` is held. The mark names the slot, and it is removed when
    that entry is cleared by an ACK or by its expiry, so it never expires a younger entry.
 4. ACK and send for the same path and slot. A send never overtakes an ACK for its slot that moved at the west port in
-   the same cycle or earlier: the send is written after that ACK has been applied. An ACK that moves after the send of
-   the same slot may be applied before or after that send is written (the order is free); an ACK that moves within
-   8 cycles of its own send is outside the sender's rules for this reason.
+   the same cycle or earlier: the send is written after that ACK has been applied. In releases 1.0 to 1.3 an ACK that
+   moves after the send of the same slot may be applied before or after that send is written (the order is free), and
+   an ACK that moves within 8 cycles of its own send is outside the sender's rules for this reason. From release 1.4
+   an ACK that moves in a later cycle than a send of the same slot is applied after that send is written, however long
+   the send waits behind earlier ACKs, so an ACK never overtakes its own send.
 5. Histogram words. Back-to-back samples on one word, a sample against the halving sweep, and a timeout computation
    that reads a word with a write pending all see the latest value. A timeout computation never straddles a halving
    sweep: it sees all 32 buckets of a path either before or after a halving. From release 1.4 the N and every C(b) of
@@ -287,7 +292,8 @@ compare, both included (5 with no contention).
 The engine accepts one send and one ACK in every cycle when records are spread over the paths. A slice accepts one
 send per cycle. One ring bank serves ACKs in three cycles of four, so ACKs that keep hitting one bank of one slice fill
 its 8-entry queue, and ``ack_ready`` then falls until the queue drains. Sends are held back only by their own credits
-and by case 4.
+and by case 4. From release 1.4 ACKs are held back by case 4 as well, while a send of their slot that moved in an
+earlier cycle is still to be written or a send to their slice that moved in an earlier cycle waits for its credits.
 
 Timeouts and histograms
 =======================

@@ -100,6 +100,19 @@ the valid bit is set, the send is refused as an overrun. Else it is written thro
 bit is set and the path's head pointer becomes the next slot. The ring's write port serves only sends, so sends never
 wait for the scanner.
 
+Order of a slot's sends and ACKs. Releases 1.0 to 1.3 hold a send while any ACK of its slot is there, also one that
+moved after the send, and nothing holds an ACK for an older send. A send held by case 4 behind an ACK backlog was then
+written after its own ACK had read the slot, and the ACK counted as stale. From release 1.4 sends and ACKs of a slot
+reach the ring in the order of their stamps, an ACK first at equal stamps. A send waits only for ACKs of its slot
+stamped in its own cycle or earlier (in the ACK input register and the ACK queue) and for an ACK of its slot in the
+read stage. An ACK at the head of its queue waits while a send of its slot stamped before it is still to be written
+(in the send input register, the send queue, or the check or write stage). The bank's read enable leaves this hold
+out, so no new term reaches the macro's pins, and a held ACK makes a read that it does not use. The stamps are ordered
+by their low 10 bits modulo 1,024, which is exact while two records of one slice are stamped less than 512 cycles
+apart, and a record leaves its slice's queues within about 100 cycles of its stamp. Every wait points to a record
+stamped strictly earlier, or to the read stage, which never stalls, so the earliest record never waits for another
+and the rule cannot deadlock.
+
 ACKs. An ACK needs its bank's read port. The scanner owns one bank in every cycle, so an ACK to that bank waits a
 cycle. The ACK pipeline then reads the entry, registers it, and compares in the next cycle:
 
@@ -121,7 +134,8 @@ cycle. The ACK pipeline then reads the entry, registers it, and compares in the 
 
 An ACK clears the entry when the valid bit is set, the epoch matches, and no send has written the same slot since the
 ACK's read. The last condition keeps a late ACK from clearing a new entry that a send wrote between the ACK's read and
-its compare (the stale entry data it read would still match the old epoch). A clearing ACK without the resend flag
+its compare (the stale entry data it read would still match the old epoch). From release 1.4 the order of a slot's
+sends and ACKs keeps such a send from coming, and the condition only guards that order. A clearing ACK without the resend flag
 gives a round-trip sample of ACK stamp minus send stamp, which is dropped if bit 23 is set.
 
 Head pointer. The head pointer of a path is the slot after its most recent send. Because a path sends TSN n only after
@@ -222,7 +236,10 @@ credit counter per slice.
 A send is held while an ACK that moved in the same cycle or earlier is still in the distributor. Without this rule an
 ACK that waits for credits of a busy slice could be overtaken by a send for the same slot, which would find the slot
 valid and be refused. Sends and ACKs may be broadcast in the same cycle, and the slice's check then covers the ACK in
-its input register.
+its input register. From release 1.4 an ACK is also held while a send to its slice that moved in an earlier cycle
+waits in the skid register for a credit, since the ACK of a send held behind a full send queue could otherwise reach
+the slice first. A send that waits behind an ACK never holds that ACK, so the two rules cannot wait for each other,
+and each slice receives its records in the order of their stamps.
 
 Merge
 -----
@@ -476,12 +493,16 @@ not need keep every shape. The configuration ``rto_engine-eco2`` checks this aga
 bounds the number of nets whose wiring changed.
 
 Release 1.4 is the 1.2 GHz grade of release 1.3. Both levels are synthesized at 833 ps and laid out anew, with the
-function, ports, pins, outlines, register map and port budgets in picoseconds of release 1.3, so it is a drop-in at
-the chip. Synthesis and the layout's repairs choose among the RVT, LVT and SLVT flavours by slack. The RTL changes only
-where a path can't close by floorplan, constraints, clock, flavour or sizing. Such a change is a patch in
-``eco/1.4/``, applied after the release 1.3 patch, and each changed unit is proved equal to its release 1.3 version at
-every output in every cycle after reset. The sign-off configurations ``rto_slice-r14`` and ``rto_engine-r14``
-include the grade's limits.
+ports, pins, outlines, register map and port budgets in picoseconds of release 1.3, so it is a drop-in at the chip.
+Synthesis and the layout's repairs choose among the RVT, LVT and SLVT flavours by slack. Its function is that of
+release 1.3 except in three cases, where release 1.3 has a defect that release 1.4 mends: the quantile walk takes N
+and every C(b) from one state of the histogram (Quantile unit), the record ports stay closed after a ``bist_mode``
+pulse of one to three cycles until the slices have cleared (interface, Modes and memory test), and the sends and ACKs
+of a slot reach the ring in the order of their stamps (Ring manager, Distributor). The RTL also changes where a path
+can't close by floorplan, constraints, clock, flavour or sizing (the distributor's dispatch, the counters' next counts
+and a kept select at their registers). Each change is a patch in ``eco/1.4/``, applied after the release 1.3 patch,
+and each mend has a testbench run that fails on release 1.3's RTL. The sign-off configurations ``rto_slice-r14`` and
+``rto_engine-r14`` include the grade's limits.
 
 Spare cells
 -----------
