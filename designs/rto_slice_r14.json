@@ -61,7 +61,10 @@
       "+test=learning",
       "+test=rtx_telemetry",
       "+test=ack_burst",
-      "+test=path_timeout"
+      "+test=path_timeout",
+      "+test=quantile_walk",
+      "+test=bist_pulse_ports",
+      "+test=ack_backlog_order"
     ]
   },
   "spec": "doc/specification.rst",
