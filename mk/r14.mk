@@ -22,6 +22,27 @@ $(R14_SRC)/applied: $(R14_SRC)/sources.digest
 
 r14-src: $(R14_SRC)/applied
 
+# Each mend's testbench run on the sources with every patch but that mend, where it must fail
+R14_MENDS := quantile_walk:20-quantile-walk-rtl bist_pulse_ports:30-bist-pulse-ports-rtl ack_backlog_order:40-send-ack-order-rtl
+R14_UNMENDED := build/r14/unmended
+R14_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine_r14.json)
+
+bench-r14-unmended: $(R13_SRC)/applied
+	@for mend in $(R14_MENDS); do \
+	    run=$${mend%%:*}; patch_name=$${mend#*:}; source=$(R14_UNMENDED)/$$run; \
+	    test -f eco/1.4/$$patch_name.patch || { echo "bench-r14-unmended: no eco/1.4/$$patch_name.patch"; exit 1; }; \
+	    rm -rf $$source; mkdir -p $$source; cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model $$source/; \
+	    for patch in $(R14_PATCHES); do \
+	        test "$$patch" = "eco/1.4/$$patch_name.patch" && continue; \
+	        patch -d $$source -p1 -s --no-backup-if-mismatch < $$patch || { echo "bench-r14-unmended: $$patch does not apply"; exit 1; }; \
+	    done; \
+	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DIR=$$source/logs BENCH_PLUSARGS=+period_ns=0.832 \
+	        BENCH_FILES="$(subst $(R14_SRC),$$source,$(R14_BENCH_FILES))" > $$source/make.log 2>&1; \
+	    last="$$(tail -1 $$source/logs/$$run.log)"; \
+	    case "$$last" in "BENCH FAIL"*) echo "$$run without $$patch_name: $$last, as expected";; \
+	        *) echo "bench-r14-unmended: $$run without $$patch_name ended with: $$last"; exit 1;; esac; \
+	done
+
 # Any target of the Makefile on release 1.4, for example make r14-slice-place or make r14-layout
 r14-%: r14-src
 	$(MAKE) --no-print-directory RELEASE=1.4 $*
@@ -76,7 +97,7 @@ signoff-r14:
 	echo "signoff-r14: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
-.PHONY: r14-src r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
+.PHONY: r14-src bench-r14-unmended r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
 
 # Pictures of the release 1.4 layouts
 R14_IMAGES := doc/images/rto_slice_r14_routed.png doc/images/rto_engine_r14_routed.png
