@@ -9,10 +9,21 @@ MODEL_CC := cc -O2 -mcx16 -pthread
 
 MODELS := rto_messages rto_pipeline
 
-# Fault copies: each flips one design choice and must hit the named check.
+# The pipeline model checks release 1.4's order of a slot's sends and ACKs.
+# This edit gives the order of releases 1.0 to 1.3, and a copy with it alone
+# must pass as well.
+OLD_ORDER := s/^  STAMP_ORDER: true;/  STAMP_ORDER: false;/
+COPIES := pipe_order_13
+
+pipe_order_13.from := rto_pipeline
+pipe_order_13.sed := $(OLD_ORDER)
+
+# Fault copies: each must hit the named check. The pipeline faults found on
+# releases 1.0 to 1.3 flip one design choice under that order.
 FAULTS := msg_window_count msg_resend_same_tsn msg_no_epoch_check msg_bist_keeps_valid msg_bist_keeps_window \
           pipe_no_distributor_hold pipe_no_ack_send_check pipe_no_scanner_send_check pipe_no_scanner_ack_check \
-          pipe_pending_after_ack pipe_no_pending pipe_fast_ack
+          pipe_pending_after_ack pipe_no_pending pipe_fast_ack \
+          pipe_send_behind_own_ack pipe_no_ack_hold pipe_no_distributor_ack_hold
 
 msg_window_count.from := rto_messages
 msg_window_count.sed := s/^  WINDOW_BY_SLOT: true;/  WINDOW_BY_SLOT: false;/
@@ -35,39 +46,54 @@ msg_bist_keeps_window.sed := s/^  BIST_RELEASES_WINDOW: true;/  BIST_RELEASES_WI
 msg_bist_keeps_window.expect := deadlock
 
 pipe_no_distributor_hold.from := rto_pipeline
-pipe_no_distributor_hold.sed := s/^  DISTRIBUTOR_HOLD: true;/  DISTRIBUTOR_HOLD: false;/
+pipe_no_distributor_hold.sed := $(OLD_ORDER);s/^  DISTRIBUTOR_HOLD: true;/  DISTRIBUTOR_HOLD: false;/
 pipe_no_distributor_hold.expect := legal send refused as an overrun
 
 pipe_no_ack_send_check.from := rto_pipeline
-pipe_no_ack_send_check.sed := s/^  ACK_SEND_CHECK: true;/  ACK_SEND_CHECK: false;/
+pipe_no_ack_send_check.sed := $(OLD_ORDER);s/^  ACK_SEND_CHECK: true;/  ACK_SEND_CHECK: false;/
 pipe_no_ack_send_check.expect := ACK cleared another TSN's entry
 
 pipe_no_scanner_send_check.from := rto_pipeline
-pipe_no_scanner_send_check.sed := s/^  SCANNER_SEND_CHECK: true;/  SCANNER_SEND_CHECK: false;/
+pipe_no_scanner_send_check.sed := $(OLD_ORDER);s/^  SCANNER_SEND_CHECK: true;/  SCANNER_SEND_CHECK: false;/
 pipe_no_scanner_send_check.expect := request carries another entry's TSN
 
 pipe_no_scanner_ack_check.from := rto_pipeline
-pipe_no_scanner_ack_check.sed := s/^  SCANNER_ACK_CHECK: true;/  SCANNER_ACK_CHECK: false;/
+pipe_no_scanner_ack_check.sed := $(OLD_ORDER);s/^  SCANNER_ACK_CHECK: true;/  SCANNER_ACK_CHECK: false;/
 pipe_no_scanner_ack_check.expect := expiry overtook the entry's own ACK
 
 pipe_pending_after_ack.from := rto_pipeline
-pipe_pending_after_ack.sed := s/^  ACK_CLEARS_PENDING: true;/  ACK_CLEARS_PENDING: false;/
+pipe_pending_after_ack.sed := $(OLD_ORDER);s/^  ACK_CLEARS_PENDING: true;/  ACK_CLEARS_PENDING: false;/
 pipe_pending_after_ack.expect := pending flag expired a different, fresh entry
 
 pipe_no_pending.from := rto_pipeline
-pipe_no_pending.sed := s/^  PENDING_ON_FULL: true;/  PENDING_ON_FULL: false;/
+pipe_no_pending.sed := $(OLD_ORDER);s/^  PENDING_ON_FULL: true;/  PENDING_ON_FULL: false;/
 pipe_no_pending.expect := entry dropped without a request
 
+# The window counts an ACK that overtook its send. Without the stale ACK
+# check the copy runs on to the overrun that follows.
 pipe_fast_ack.from := rto_pipeline
-pipe_fast_ack.sed := s/^  SLOW_ACK: true;/  SLOW_ACK: false;/
+pipe_fast_ack.sed := $(OLD_ORDER);s/^  SLOW_ACK: true;/  SLOW_ACK: false;/;s/^  STALE_ACK_CHECK: true;/  STALE_ACK_CHECK: false;/
 pipe_fast_ack.expect := legal send refused as an overrun
+
+# Release 1.3's sender rule of 8 cycles in place of the model's assumption
+pipe_send_behind_own_ack.from := rto_pipeline
+pipe_send_behind_own_ack.sed := $(OLD_ORDER);s/^  SLOW_ACK: true;/  SLOW_ACK: false;/;s/^  ACK_GAP: 1;/  ACK_GAP: 2;/
+pipe_send_behind_own_ack.expect := ACK after its own send counted as stale
+
+pipe_no_ack_hold.from := rto_pipeline
+pipe_no_ack_hold.sed := s/^  ACK_HOLD: true;/  ACK_HOLD: false;/
+pipe_no_ack_hold.expect := ACK after its own send counted as stale
+
+pipe_no_distributor_ack_hold.from := rto_pipeline
+pipe_no_distributor_ack_hold.sed := s/^  DISTRIBUTOR_ACK_HOLD: true;/  DISTRIBUTOR_ACK_HOLD: false;/
+pipe_no_distributor_ack_hold.expect := ACK after its own send counted as stale
 
 .PHONY: model model-clean model-faults
 .SECONDARY:
 .SECONDEXPANSION:
 model: model-clean model-faults
 
-model-clean: $(MODELS:%=$(MODEL_BUILD)/%.pass)
+model-clean: $(MODELS:%=$(MODEL_BUILD)/%.pass) $(COPIES:%=$(MODEL_BUILD)/%.pass)
 
 model-faults: $(FAULTS:%=$(MODEL_BUILD)/%.caught)
 

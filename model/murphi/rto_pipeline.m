@@ -9,10 +9,21 @@
 -- against the ACKs in the slice in one cycle and writes the ring in the
 -- next. The age compare is a free choice at each decision, which covers
 -- every timeout setting, and so are the credit stalls at the distributor.
--- An ACK reaches the west port only after its own send was written, and no
--- ACK or request in the engine outlives 4 more TSNs of its path. Stamps, RTT
+-- No ACK or request in the engine outlives 4 more TSNs of its path. RTT
 -- samples, the resend flag, a second path and the other three banks are
 -- left out.
+--
+-- STAMP_ORDER selects the order of a slot's sends and ACKs. Release 1.3's
+-- holds a send behind every ACK of its slot in the slice, and its sender
+-- moves an ACK only after the ACK's own send was written. Release 1.4's
+-- orders them by stamp, and an ACK may move in any cycle after its send.
+-- A stamp here counts the cycles in which the west port takes a record,
+-- not every cycle, because credit stalls are unbounded in the model. The
+-- order compare reads only the order and the equality of two stamps, which
+-- this count keeps. Rather than count up, the model stamps a new record 0
+-- and steps every stamp in the engine back by one, modulo 16. No compare
+-- changes, states that differ only in the count become one, and most
+-- compares cross the wrap.
 
 const
   PATH_COUNT: 1;
@@ -23,6 +34,18 @@ const
   PERIOD: 4;
   ACK_RANGE: 3;
   WAIT_LIMIT: 12;
+  ACK_WAIT_LIMIT: 6;
+  STAMP_COUNT: 16;
+
+  -- Order rule, false for releases 1.0 to 1.3
+  STAMP_ORDER: true;
+
+  -- Sender. SLOW_ACK applies to release 1.3's order only. Else an ACK moves
+  -- ACK_GAP (1 or 2) or more cycles after its own send. An ACK 2 cycles
+  -- after its send reads the ring after the write when nothing stalls, so a
+  -- gap of 2 stands for release 1.3's rule of 8 cycles.
+  SLOW_ACK: true;
+  ACK_GAP: 1;
 
   -- Design choices. Each fault copy flips one of them.
   DISTRIBUTOR_HOLD: true;
@@ -31,7 +54,12 @@ const
   SCANNER_ACK_CHECK: true;
   ACK_CLEARS_PENDING: true;
   PENDING_ON_FULL: true;
-  SLOW_ACK: true;
+  ACK_HOLD: true;
+  DISTRIBUTOR_ACK_HOLD: true;
+
+  -- The fast-ACK copy runs without this check, so that it reaches the
+  -- overrun that a stale ACK counted by the window leads to.
+  STALE_ACK_CHECK: true;
 
 type
   path_t: 0..PATH_COUNT-1;
@@ -44,11 +72,14 @@ type
   pick_t: 0..ACK_RANGE;
   sent_t: 0..ACK_RANGE;
   wait_t: 0..WAIT_LIMIT;
+  ack_wait_t: 0..ACK_WAIT_LIMIT;
+  stamp_t: 0..STAMP_COUNT-1;
 
   record_t: record
     valid: boolean;
     path: path_t;
     tsn: tsn_t;
+    stamp: stamp_t;
   end;
 
   ack_read_t: record
@@ -98,6 +129,7 @@ var
   send_check: record_t;
   send_write: record_t;
   send_wait: wait_t;
+  ack_wait: ack_wait_t;
   scan_data: scan_read_t;
   scan_decide: scan_read_t;
   expiry_queue: record_t;
@@ -105,6 +137,7 @@ var
   -- sender, and checker state
   next_tsn: array[path_t] of tsn_t;
   sent: array[path_t] of sent_t;
+  fresh: array[path_t] of boolean;
   held: array[path_t] of array[slot_t] of boolean;
   ack_seen: array[path_t] of array[slot_t] of boolean;
 
@@ -168,10 +201,37 @@ begin
   return phase % 4 != 2;
 end;
 
+-- Stamps compare modulo their range, as in the design
+function stamped_before(first: stamp_t; second: stamp_t): boolean;
+begin
+  return (first + STAMP_COUNT - second) % STAMP_COUNT >= STAMP_COUNT / 2;
+end;
+
+-- ACK hold: the head waits for an older send of its slot still to be written
+function ack_behind_send(a: record_t): boolean;
+begin
+  if !STAMP_ORDER | !ACK_HOLD then
+    return false;
+  end;
+  return (send_check.valid & same(a.path, a.tsn, send_check.path, send_check.tsn) &
+          stamped_before(send_check.stamp, a.stamp)) |
+         (send_write.valid & same(a.path, a.tsn, send_write.path, send_write.tsn) &
+          stamped_before(send_write.stamp, a.stamp));
+end;
+
+function ack_held(): boolean;
+begin
+  if ack_count > 0 then
+    return ack_behind_send(ack_queue[0]);
+  else
+    return ack_in.valid & ack_behind_send(ack_in);
+  end;
+end;
+
 -- 0 no ACK read, 1 from the queue, 2 straight from the input register
 function issue_source(): 0..2;
 begin
-  if !bank_free() then
+  if !bank_free() | ack_held() then
     return 0;
   elsif ack_count > 0 then
     return 1;
@@ -195,22 +255,20 @@ begin
   return n;
 end;
 
-function ack_goes(hold: boolean): boolean;
+-- Send hold: wait for an ACK of the slot in the input register or the queue
+-- (under release 1.4's order one stamped no later than the send) or in the
+-- read stage. An ACK in its compare cycle clears before the write.
+function ack_blocks_send(a: record_t): boolean;
 begin
-  return west_ack.valid & !hold & count_after() < QUEUE_SIZE;
+  return a.valid & same(send_check.path, send_check.tsn, a.path, a.tsn) &
+         (!STAMP_ORDER | !stamped_before(send_check.stamp, a.stamp));
 end;
 
--- Send hold: wait for any ACK of the slot in the input register, the queue or
--- the read stage. An ACK in its compare cycle clears before the write.
 function send_blocked(): boolean;
-var p: path_t; t: tsn_t;
 begin
-  p := send_check.path;
-  t := send_check.tsn;
-  return (ack_in.valid & same(p, t, ack_in.path, ack_in.tsn)) |
-         (exists i: index_t do
-            i < ack_count & same(p, t, ack_queue[i].path, ack_queue[i].tsn) end) |
-         (ack_data.valid & same(p, t, ack_data.path, ack_data.tsn));
+  return ack_blocks_send(ack_in) |
+         (exists i: index_t do i < ack_count & ack_blocks_send(ack_queue[i]) end) |
+         (ack_data.valid & same(send_check.path, send_check.tsn, ack_data.path, ack_data.tsn));
 end;
 
 function send_advances(): boolean;
@@ -218,17 +276,28 @@ begin
   return send_check.valid & !send_blocked();
 end;
 
--- Distributor hold
-function send_goes(hold: boolean; ack_hold: boolean): boolean;
+-- Distributor holds. A send waits behind an older ACK, and under release
+-- 1.4's order an ACK waits behind an older send without a credit.
+function send_credit(hold: boolean): boolean;
 begin
-  return west_send.valid & !hold &
-         (!send_check.valid | send_advances()) &
-         (!DISTRIBUTOR_HOLD | !west_ack.valid | send_first | ack_goes(ack_hold));
+  return west_send.valid & !hold & (!send_check.valid | send_advances());
 end;
 
-function ack_ready(hold: boolean): boolean;
+function ack_goes(hold: boolean; send_hold: boolean): boolean;
 begin
-  return !west_ack.valid | ack_goes(hold);
+  return west_ack.valid & !hold & count_after() < QUEUE_SIZE &
+         !(STAMP_ORDER & DISTRIBUTOR_ACK_HOLD & west_send.valid & send_first & !send_credit(send_hold));
+end;
+
+function send_goes(hold: boolean; ack_hold: boolean): boolean;
+begin
+  return send_credit(hold) &
+         (!DISTRIBUTOR_HOLD | !west_ack.valid | send_first | ack_goes(ack_hold, hold));
+end;
+
+function ack_ready(hold: boolean; send_hold: boolean): boolean;
+begin
+  return !west_ack.valid | ack_goes(hold, send_hold);
 end;
 
 function send_ready(hold: boolean; ack_hold: boolean): boolean;
@@ -247,7 +316,13 @@ end;
 
 function ack_allowed(p: path_t; pick: pick_t): boolean;
 begin
-  return pick <= sent[p] & (!SLOW_ACK | !sending(p, pick_tsn(p, pick)));
+  if pick > sent[p] then
+    return false;
+  elsif !STAMP_ORDER & SLOW_ACK then
+    return !sending(p, pick_tsn(p, pick));
+  else
+    return ACK_GAP = 1 | pick > 1 | !fresh[p];
+  end;
 end;
 
 function send_allowed(p: path_t): boolean;
@@ -271,6 +346,13 @@ begin
   r.valid := false;
 end;
 
+procedure age_stamp(var r: record_t);
+begin
+  if r.valid then
+    r.stamp := (r.stamp + STAMP_COUNT - 1) % STAMP_COUNT;
+  end;
+end;
+
 startstate "reset"
 begin
   for p: path_t do
@@ -285,6 +367,7 @@ begin
     pending[p].valid := false;
     next_tsn[p] := 0;
     sent[p] := 0;
+    fresh[p] := false;
   end;
   phase := 0;
 
@@ -304,6 +387,7 @@ begin
   clear_record(send_check);
   clear_record(send_write);
   send_wait := 0;
+  ack_wait := 0;
   undefine scan_data;
   scan_data.valid := false;
   undefine scan_decide;
@@ -320,7 +404,7 @@ rule "cycle"
   (send_hold -> west_send.valid) &
   (overdue -> scan_decide.valid) &
   (rtx_ready -> expiry_queue.valid) &
-  (pick > 0 -> ack_allowed(ack_path, pick) & ack_ready(ack_hold)) &
+  (pick > 0 -> ack_allowed(ack_path, pick) & ack_ready(ack_hold, send_hold)) &
   (send_new -> window_open(send_path, pick, ack_path) & send_allowed(send_path) &
                send_ready(send_hold, ack_hold))
 ==>
@@ -346,11 +430,13 @@ var
   scan_path: path_t;
   count: count_t;
   blocker_arrives: boolean;
+  ack_waits: boolean;
 begin
   -- Decisions on the state before the edge
   old_valid := valid;
   source := issue_source();
-  ack_go := ack_goes(ack_hold);
+  ack_waits := ack_held();
+  ack_go := ack_goes(ack_hold, send_hold);
   advance := send_advances();
   send_go := send_goes(send_hold, ack_hold);
   clear_record(expired);
@@ -431,6 +517,13 @@ begin
     match := old_valid[p][s] & ack_compare.data = epoch_of(ack_compare.tsn);
     if ACK_SEND_CHECK then
       match := match & !ack_compare.wrote & !(writing & write_path = p & write_slot = s);
+    end;
+    -- An ACK that read its slot before its own send was written finds the
+    -- entry later, or still on its way.
+    if STALE_ACK_CHECK & !match then
+      t := ack_compare.tsn;
+      assert !sending(p, t) & !(old_valid[p][s] & entry_tsn(p, s) = t)
+        "ACK after its own send counted as stale";
     end;
     if match then
       assert entry_tsn(p, s) = ack_compare.tsn "ACK cleared another TSN's entry";
@@ -519,13 +612,19 @@ begin
   end;
   ack_count := count;
 
+  if ack_waits then
+    assert ack_wait < ACK_WAIT_LIMIT "ACK waits without end";
+    ack_wait := ack_wait + 1;
+  else
+    ack_wait := 0;
+  end;
+
   -- Broadcast from the distributor
   blocker_arrives := false;
   clear_record(ack_in);
   if ack_go then
     ack_in := west_ack;
-    blocker_arrives := send_check.valid & !advance &
-                       same(west_ack.path, west_ack.tsn, send_check.path, send_check.tsn);
+    blocker_arrives := send_check.valid & !advance & ack_blocks_send(west_ack);
     clear_record(west_ack);
   end;
 
@@ -553,12 +652,27 @@ begin
   end;
 
   -- West port, send window
+  if STAMP_ORDER & (pick > 0 | send_new) then
+    age_stamp(west_ack);
+    age_stamp(west_send);
+    age_stamp(ack_in);
+    for i: index_t do
+      if i < ack_count then
+        age_stamp(ack_queue[i]);
+      end;
+    end;
+    age_stamp(send_check);
+    age_stamp(send_write);
+  end;
   if pick > 0 then
     t := pick_tsn(ack_path, pick);
     release(ack_path, t);
     west_ack.valid := true;
     west_ack.path := ack_path;
     west_ack.tsn := t;
+    if STAMP_ORDER then
+      west_ack.stamp := 0;
+    end;
     send_first := west_send.valid;
   end;
   if send_new then
@@ -571,12 +685,20 @@ begin
     west_send.valid := true;
     west_send.path := send_path;
     west_send.tsn := t;
+    if STAMP_ORDER then
+      west_send.stamp := 0;
+    end;
     if pick = 0 & west_ack.valid then
       send_first := false;
     end;
   end;
   if !(west_ack.valid & west_send.valid) then
     send_first := false;
+  end;
+  if ACK_GAP > 1 then
+    for i: path_t do
+      fresh[i] := send_new & send_path = i;
+    end;
   end;
 
   -- Expiry queue and rtx
@@ -597,6 +719,19 @@ invariant "valid entries lie within one window of the newest send"
     valid[p][s] -> rank(p, s) < SLOT_COUNT
   end end;
 
+-- A stamp's age grows by at most one per cycle, so this holds the stamps of
+-- any two records in the engine less than half the range apart.
+function stamp_recent(r: record_t): boolean;
+begin
+  return !r.valid | (STAMP_COUNT - r.stamp) % STAMP_COUNT < STAMP_COUNT / 2;
+end;
+
+invariant "stamps in the engine lie within half their range"
+  !STAMP_ORDER |
+  (stamp_recent(west_ack) & stamp_recent(west_send) & stamp_recent(ack_in) &
+   stamp_recent(send_check) & stamp_recent(send_write) &
+   forall i: index_t do i < ack_count -> stamp_recent(ack_queue[i]) end);
+
 cover "send waits behind an ACK in the compare cycle"
   send_check.valid & ack_compare.valid & same(send_check.path, send_check.tsn, ack_compare.path, ack_compare.tsn);
 
@@ -605,3 +740,18 @@ cover "ACK read in the scanner's decision cycle"
 
 cover "pending flag set"
   exists p: path_t do pending[p].valid end;
+
+-- Release 1.4's covers hold trivially under the old order.
+cover "ACK waits for an older send of its slot"
+  !STAMP_ORDER | ack_wait > 0;
+
+cover "send passes a younger ACK of its slot"
+  !STAMP_ORDER |
+  (send_check.valid & ack_in.valid & send_advances() &
+   same(send_check.path, send_check.tsn, ack_in.path, ack_in.tsn));
+
+cover "send and ACK of one slot compared across the stamp wrap"
+  !STAMP_ORDER |
+  (send_check.valid & ack_in.valid &
+   same(send_check.path, send_check.tsn, ack_in.path, ack_in.tsn) &
+   (ack_in.stamp < send_check.stamp) != stamped_before(ack_in.stamp, send_check.stamp));

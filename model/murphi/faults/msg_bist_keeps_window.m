@@ -3,7 +3,7 @@
 --
 -- Sizes: one path, a ring of 4 slots per path (32 in the design) and
 -- epochs modulo 4 (128), so a TSN is modulo 16 (4096). The send window of
--- rule 1 is scaled to the ring (TSN n waits for TSN n-4). The network holds
+-- the send window is scaled to the ring (TSN n waits for TSN n-4). The network holds
 -- at most 2 ACKs per path. Ages are left out: any head may time out at any
 -- visit, which covers every timeout setting. Queueing inside the engine is
 -- left out too (each message acts on the ring in one step), since the
