@@ -21,9 +21,12 @@ set cfg(repair_setup_options) {-skip_pin_swap -remap}
 set cfg(strip_ends_blocked) 1
 
 # The top's port registers against the slices' registers (port_balance.tcl): the grade's port skew bound of 40 ps at
-# SS (5% of 833 ps) and 30 ps at FF, aimed at 80% of each. The capture delay cells below keep to the same aim.
+# SS (5% of 833 ps) and 30 ps at FF, aimed at 80% of each, up to three BUFx2 stages. The slice with the mends of
+# release 1.4 clocks its registers 26 to 39 ps later than run 31's, and on run 32's routed top the earliest port
+# registers stood 81.8 ps ahead of them, which two stages brought only to 44.3 ps. The capture delay cells below keep
+# to the same aim.
 if {$design eq "rto_engine"} {
-  set cfg(port_balance) {40 30 0.8 BUFx2_ASAP7_75t_SL 2}
+  set cfg(port_balance) {40 30 0.8 BUFx2_ASAP7_75t_SL 3}
 }
 
 # The top's ECO stage on the routed layout (flow/eco.tcl)
@@ -33,13 +36,15 @@ if {$design eq "rto_engine"} {
 #   slower, so those that met by 5 ps in the flow missed there.
 # - The capture registers of the paths from input ports with less than 10 ps get a delay cell ahead of their clock
 #   pins where their data pins keep 25 ps of hold before and 10 ps after it, and their clocks stay within 30 ps of the
-#   mean (capture_delay.tcl): the merge's skid registers and the distributor's send valids, among others.
+#   mean (capture_delay.tcl): the merge's skid registers and the distributor's send valids, among others. A register
+#   whose path still misses gets a second cell on the same terms. On run 32 the merge's skid registers came to the
+#   mean with one cell and still missed by up to 10.2 ps from rtx_ready.
 # - Four repair rounds, each routed and extracted again, for setup and hold only: the limits that the tool counts
 #   over the slices (1,400 pins) are sign-off's electrical check to judge, and a first round that mended them left
 #   setup at -39 ps.
 if {$design eq "rto_engine"} {
   set cfg(eco_feedthrough) {20 BUFx12f_ASAP7_75t_SL}
-  set cfg(eco_capture_delay) {10 BUFx2_ASAP7_75t_SL 25 10 30 1.05}
+  set cfg(eco_capture_delay) {10 BUFx2_ASAP7_75t_SL 25 10 30 1.05 2}
   set cfg(eco_routed_rounds) 4
   set cfg(eco_routed_timing_only) 1
 }
