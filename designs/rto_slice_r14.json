@@ -61,10 +61,7 @@
       "+test=learning",
       "+test=rtx_telemetry",
       "+test=ack_burst",
-      "+test=path_timeout",
-      "+test=quantile_walk",
-      "+test=bist_pulse_ports",
-      "+test=ack_backlog_order"
+      "+test=path_timeout"
     ]
   },
   "spec": "doc/specification.rst",

@@ -22,12 +22,25 @@ $(R14_SRC)/applied: $(R14_SRC)/sources.digest
 
 r14-src: $(R14_SRC)/applied
 
-# Each mend's testbench run on the sources with every patch but that mend, where it must fail
+# Each mend's testbench run, at the core clock period of the sign-off bench. The sign-off command takes at most 12
+# runs of a bench, which the locked bench's list fills, so these runs stand outside that list: bench-r14-mends runs
+# them on release 1.4's sources, where each must pass, and bench-r14-unmended on the sources with every patch but
+# that mend, where it must fail.
 R14_MENDS := quantile_walk:20-quantile-walk-rtl bist_pulse_ports:30-bist-pulse-ports-rtl ack_backlog_order:40-send-ack-order-rtl
+R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend))))
 R14_UNMENDED := build/r14/unmended
 R14_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine_r14.json)
+R14_BENCH_PERIOD_NS = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk"))' designs/rto_engine_r14.json)
+
+bench-r14-mends: r14-src
+	@test -n "$(R14_BENCH_PERIOD_NS)" || { echo "bench-r14-mends: no clk period in designs/rto_engine_r14.json"; exit 1; }
+	@for run in $(R14_MEND_RUNS); do \
+	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DESIGN=rto_engine_r14 BENCH_DIR=build/r14/mends \
+	        BENCH_PLUSARGS=+period_ns=$(R14_BENCH_PERIOD_NS) || exit 1; \
+	done
 
 bench-r14-unmended: $(R13_SRC)/applied
+	@test -n "$(R14_BENCH_PERIOD_NS)" || { echo "bench-r14-unmended: no clk period in designs/rto_engine_r14.json"; exit 1; }
 	@for mend in $(R14_MENDS); do \
 	    run=$${mend%%:*}; patch_name=$${mend#*:}; source=$(R14_UNMENDED)/$$run; \
 	    test -f eco/1.4/$$patch_name.patch || { echo "bench-r14-unmended: no eco/1.4/$$patch_name.patch"; exit 1; }; \
@@ -36,7 +49,7 @@ bench-r14-unmended: $(R13_SRC)/applied
 	        test "$$patch" = "eco/1.4/$$patch_name.patch" && continue; \
 	        patch -d $$source -p1 -s --no-backup-if-mismatch < $$patch || { echo "bench-r14-unmended: $$patch does not apply"; exit 1; }; \
 	    done; \
-	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DIR=$$source/logs BENCH_PLUSARGS=+period_ns=0.832 \
+	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DIR=$$source/logs BENCH_PLUSARGS=+period_ns=$(R14_BENCH_PERIOD_NS) \
 	        BENCH_FILES="$(subst $(R14_SRC),$$source,$(R14_BENCH_FILES))" > $$source/make.log 2>&1; \
 	    last="$$(tail -1 $$source/logs/$$run.log)"; \
 	    case "$$last" in "BENCH FAIL"*) echo "$$run without $$patch_name: $$last, as expected";; \
@@ -97,7 +110,7 @@ signoff-r14:
 	echo "signoff-r14: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
-.PHONY: r14-src bench-r14-unmended r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
+.PHONY: r14-src bench-r14-mends bench-r14-unmended r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
 
 # Pictures of the release 1.4 layouts
 R14_IMAGES := doc/images/rto_slice_r14_routed.png doc/images/rto_engine_r14_routed.png
