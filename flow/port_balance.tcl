@@ -173,15 +173,33 @@ proc port_balance {} {
       set probe [lindex $pins 0]
       set before_late [get_property $probe arrival_max_rise]
       set before_early [get_property $probe arrival_min_rise]
-      insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name port_balance_${stage}_$index \
-        -net_name port_balance_${stage}_$index
-      incr added
+      set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pins -buffer_name port_balance_${stage}_$index \
+        -net_name port_balance_${stage}_$index]
+      incr index
       if {$step_late eq ""} {
         set step_late [expr {[get_property $probe arrival_max_rise] - $before_late}]
         set step_early [expr {[get_property $probe arrival_min_rise] - $before_early}]
         puts [format "port balance: a %s stage adds %.1f ps at SS and %.1f ps at FF" $delay_cell $step_late $step_early]
       }
-      incr index
+
+      # A stage's delay grows with its load, so each group is read again and taken back where a register's late
+      # side has gone past the aim.
+      set over ""
+      foreach pin $pins {
+        set register [get_full_name [get_property $pin instance]]
+        lassign [balance_skews $register [dict get $registers $register] $slices] late_low late_high early_low early_high
+        if {$late_high > $ss_aim || $early_high > $ff_aim} {
+          set over [format "%s at %.1f ps at SS and %.1f ps at FF" $register $late_high $early_high]
+          break
+        }
+      }
+      if {$over ne ""} {
+        remove_buffers [list [get_full_name $buffer]]
+        incr held
+        puts "port balance: stage $stage, $net taken back, $over"
+        continue
+      }
+      incr added
     }
     puts "port balance: stage $stage, [dict size $groups] leaf groups delayed ($held held by their late side)"
   }
