@@ -604,3 +604,62 @@ them.
      - The engine's goal of 166.9 mW is the locked figure, and the slice's share is its own goal. A move of share
        between them is made from measured figures.
      - Sign-off power of both configurations of release 1.4
+
+Release 1.4 mends
+=================
+
+The three mends of release 1.4 (specification, Engineering changes) were reviewed from the requirements, the plan, the
+interface and the RTL patches, with cases worked cycle by cycle through the RTL and run on a review bench. Cases that
+showed none: a walk takes 39 cycles and at most 63 with one bank sampled at three reads in four, and a round of 32
+paths 1,440 cycles (1,704 with a halving sweep every 2,048 cycles); the walk's copy and N matched the histogram of
+their last cycle in all of 3,285 walks, 34 of them with a saturated bucket; no halving sweep starts during the copy;
+after pulses of 1 to 6 cycles no record is taken later than a cycle after the synchronized rise; the 10-bit stamp
+compares are complementary at every difference, 512 included, and a record waits only for up to 9 earlier records of
+its own slice and a credit loop; about 95,000 records with 14,000 ACKs one or two cycles after their sends cleared
+every ACK with no deadlock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A 1-cycle ``bist_mode`` pulse while slice 1's ACK head waits for an older send of its slot (the order mend)
+       stops slice 1's ACK credits for two cycles. A send to slice 0 that moves a cycle after the synchronized rise
+       then waits in the distributor behind the ACK held for slice 1, slice 0 clears, and the send lands after the
+       clear. Its entry is still valid when the ports reopen, and the sender's fresh TSN 0 on that path is refused as
+       an overrun. Release 1.3's RTL gave none in 25 pulse timings, since an ACK head there waits one cycle at most.
+     - medium
+     - Open in release 1.4. After ``bist_mode`` falls the top would keep the slices in test mode until every slice
+       is drained and the distributor holds nothing for it (one term on ``slice_bist_mode`` in ``rto_engine``), and
+       the review bench then found none, but the top laid out with that change missed setup by 11.8 ps against
+       1.9 ps without it (run record of the mends, run 35). The interface states the exception.
+     - Bench run ``bist_pulse_drain``, which fails on release 1.4 (``signoff/pending``)
+   * - D2
+     - No run exercised the distributor's new ACK hold: a copy without it passed every run. An ACK that moves a cycle
+       after a send held in the skid register for a credit is counted stale by that copy. The ring's terms for a send
+       written between an ACK's read and its compare no longer fire in any run, since the order rule keeps such a
+       send from coming.
+     - medium
+     - A run with a full send queue and the send's ACK 1 and 8 or more cycles behind it. The ring's terms stay as
+       the guard of the order, and the mutant draws of release 1.4 are not measured (Q10), so a survivor among them
+       is not yet known.
+     - Bench run ``ack_behind_held_send``
+   * - D3
+     - With HALVE_PERIOD 300 a path waited 4,200 cycles between two walks on an idle engine, and 2,486 cycles with
+       HALVE_PERIOD 700 and one bank sampled at three reads in four. The interface promised 2,048 whenever the banks
+       are not saturated. Release 1.3 gave 2,484 at HALVE_PERIOD 1,024.
+     - low
+     - The interface bounds the refresh for HALVE_PERIOD 0 or at least 2,048 (Timeouts and histograms).
+     - Review bench only
+   * - D4
+     - The order mend changes the distributor, so its proof of equality with release 1.3 no longer holds, and the
+       timing patch of the distributor is left without a proof of its own.
+     - low
+     - None: the distributor's function differs from release 1.3 on purpose, and the testbench covers the patch.
+       The proof ran last at 95d0ebd.
+     - Testbench of ``rto_engine-r14``

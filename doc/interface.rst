@@ -156,7 +156,10 @@ Three further rules keep the window exact:
   decided before the slices clear still leave on ``rtx`` once it takes them, each naming its transmission by TSN and
   age as usual. The clear discards the entries still in the rings, and no request follows for those. Every record
   accepted before ``send_ready`` and ``ack_ready`` rise again after the clear is discarded, and the sender starts every
-  path's window afresh there, as it does when a core reset ends.
+  path's window afresh there, as it does when a core reset ends. Release 1.4 has one exception: a send that the
+  distributor still holds for a credit when its slice clears (after a short pulse, behind an ACK that waits for an
+  older send of its slot in another slice) is written after the clear and tracked, so a send of its path and slot
+  after the reopen can be refused as an overrun (design review, D1).
 - A request names TSN[11:0] only, and a late ACK can free the window while the request for the same TSN still waits
   on a held ``rtx``. The scheduler therefore matches a request to the transmission with those TSN bits that was sent
   ``age`` cycles before the request was decided, not to the most recent one.
@@ -315,9 +318,10 @@ programmed quantile q (QUANTILE / 1024) finds the first bucket b whose running c
 below MIN_SAMPLES (or N = 0), and every path while CTRL.FIXED_TIMEOUT is set, uses TIMEOUT_DEFAULT instead. A write of
 CTRL.FIXED_TIMEOUT or TIMEOUT_DEFAULT acts on every path from a core cycle inside the access. QUANTILE, MARGIN and
 MIN_SAMPLES act at each path's next walk, and a walk in progress during the write may use the old or the new value of
-each. The walks go on while FIXED_TIMEOUT is set, so clearing it gives each path the result of its last walk. Every
-path gets a fresh timeout at least every 2,048 cycles while the banks are not saturated with samples; PATH_TIMEOUT
-shows the current value of one path.
+each. The walks go on while FIXED_TIMEOUT is set, so clearing it gives each path the result of its last walk. Every path
+gets a fresh timeout at least every 2,048 cycles while the banks are not saturated with samples and HALVE_PERIOD is 0 or
+at least 2,048 (with a shorter period a halving sweep can fall into every round of the walk, and with 300 a path waited
+up to 4,200 cycles); PATH_TIMEOUT shows the current value of one path.
 
 Every HALVE_PERIOD cycles (0 turns it off) every bucket of every path is halved, rounding down. After a core reset,
 after BIST, and after any write to HIST_SHIFT, every bucket is set to zero and every path uses TIMEOUT_DEFAULT until it
@@ -555,8 +559,8 @@ macros together, and takes 3,200 cycles or fewer (bound 10,000). ``bist_done`` t
 start, ``bist_pass`` is high when no macro failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
-after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices
-are still clearing after a core reset or an earlier pulse ends within that clear, and the ports open when it ends.
+after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices are
+still clearing after a core reset or an earlier pulse ends within that clear, and the ports open when it ends.
 Counters and registers keep their values.
 `Rules for the sender`_ gives the requests that still leave on ``rtx`` after the clear.
 
