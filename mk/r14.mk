@@ -27,10 +27,16 @@ r14-src: $(R14_SRC)/applied
 # them on release 1.4's sources, where each must pass, and bench-r14-unmended on the sources with every patch but
 # that mend, where it must fail.
 R14_MENDS := quantile_walk:20-quantile-walk-rtl bist_pulse_ports:30-bist-pulse-ports-rtl ack_backlog_order:40-send-ack-order-rtl
-R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend))))
+R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend)))) ack_behind_held_send
 R14_UNMENDED := build/r14/unmended
 R14_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine_r14.json)
 R14_BENCH_PERIOD_NS = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk"))' designs/rto_engine_r14.json)
+
+# Run bist_pulse_drain of the design review's D1, which release 1.4 fails (signoff/pending)
+bench-r14-drain: r14-src
+	@test -n "$(R14_BENCH_PERIOD_NS)" || { echo "bench-r14-drain: no clk period in designs/rto_engine_r14.json"; exit 1; }
+	$(MAKE) --no-print-directory sim-bench TEST=bist_pulse_drain BENCH_DESIGN=rto_engine_r14 BENCH_DIR=build/r14/mends \
+	    BENCH_PLUSARGS=+period_ns=$(R14_BENCH_PERIOD_NS)
 
 bench-r14-mends: r14-src
 	@test -n "$(R14_BENCH_PERIOD_NS)" || { echo "bench-r14-mends: no clk period in designs/rto_engine_r14.json"; exit 1; }
@@ -110,7 +116,7 @@ signoff-r14:
 	echo "signoff-r14: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
-.PHONY: r14-src bench-r14-mends bench-r14-unmended r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
+.PHONY: r14-src bench-r14-drain bench-r14-mends bench-r14-unmended r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
 
 # Pictures of the release 1.4 layouts
 R14_IMAGES := doc/images/rto_slice_r14_routed.png doc/images/rto_engine_r14_routed.png
