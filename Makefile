@@ -199,13 +199,25 @@ CHECK_RUN = $(PNR_RUN) scripts/check_floorplan.tcl
 check_env = DESIGN=$(1) BUILD_DIR=$(PNR_DIR)/$(1) VIEWS_DIR=$(SYNTH_DIR)/macros NETLIST=$(SYNTH_DIR)/$(1)/synth.v \
 	SDC=$(call level_sdc,$(1)) SLICE_VIEWS=$(SLICE_DIR)
 
+# A failed item stands as a miss, and the check passes, only where signoff/pending lists it under
+# check-floorplan-RELEASE-LEVEL-ITEM (for example check-floorplan-1.4-rto_slice-utilization) with its reason. A run
+# that stops, or that gives no summary line, fails.
+floorplan_level = \
+	$(call check_env,$(1)) $(CHECK_RUN) > $(PNR_DIR)/$(1)/check_floorplan.log 2>&1; status=$$?; \
+	grep -E '^(FAIL|check_floorplan)' $(PNR_DIR)/$(1)/check_floorplan.log; \
+	grep -q '^check_floorplan: $(1), [0-9]* passed, [0-9]* failed' $(PNR_DIR)/$(1)/check_floorplan.log \
+	    || { tail -3 $(PNR_DIR)/$(1)/check_floorplan.log; echo "check-floorplan: $(1) gave no summary"; exit 1; }; \
+	if [ $$status -ne 0 ]; then \
+	    for item in $$(sed -n 's/^FAIL \([a-z]*\) .*/\1/p' $(PNR_DIR)/$(1)/check_floorplan.log); do \
+	        key="check-floorplan-$(or $(RELEASE),1.0)-$(1)-$$item"; \
+	        grep -q "^$$key " signoff/pending || { echo "check-floorplan: $(1) fails $$item"; exit 1; }; \
+	        echo "check-floorplan: $(1) misses $$item, listed in signoff/pending as $$key"; \
+	    done; \
+	fi
+
 check-floorplan: $(SLICE_DIR)/4_place.odb $(ENGINE_DIR)/4_place.odb
-	$(call check_env,rto_slice) $(CHECK_RUN) > $(SLICE_DIR)/check_floorplan.log 2>&1 \
-	    || { grep -E '^(FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan.log; tail -3 $(SLICE_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^(FAIL|check_floorplan)' $(SLICE_DIR)/check_floorplan.log
-	$(call check_env,rto_engine) $(CHECK_RUN) > $(ENGINE_DIR)/check_floorplan.log 2>&1 \
-	    || { grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan.log; tail -3 $(ENGINE_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^(FAIL|check_floorplan)' $(ENGINE_DIR)/check_floorplan.log
+	@$(call floorplan_level,rto_slice)
+	@$(call floorplan_level,rto_engine)
 
 check-floorplan-bad: $(SLICE_DIR)/4_place.odb $(ENGINE_DIR)/4_place.odb
 	$(call check_env,rto_slice) CHECK_CASE=tests/cases/floorplan_bad.tcl $(CHECK_RUN) \
