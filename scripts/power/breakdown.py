@@ -45,7 +45,7 @@ TOP_UNITS = [
     ("registers", r"u_regs\."),
     ("time base", r"u_time_base\."),
     ("BIST controller", r"u_mbist_ctrl\.|u_bist_sync\."),
-    ("landing registers and resets", r"slice_\w+(\[\d+\])?\$|(core_reset_flop_n|ports_open|init_busy)\$|u_(core|apb)_reset_sync\."),
+    ("landing registers and resets", r"slice_\w+(\[\d+\])?\$|(core_reset_flop_n|ports_open|bist_mode_recent(\[\d+\])?|init_busy)\$|u_(core|apb)_reset_sync\."),
 ]
 # Output ports of the top by the unit that drives them
 TOP_PORT_UNITS = [
