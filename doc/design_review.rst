@@ -517,11 +517,11 @@ them.
        24.2 ps. Launch at the late side (424.1 ps) against the reference's early side costs 54 ps.
      - high
      - Repair on the new layout, with the synthesis figures of Q2 on the outputs too, and in the ECO stage delay
-       cells at the late capture registers' clocks and repair rounds on the routed layout: on the layout of record
-       (run 31) the top's worst path at sign-off is ``rtx_ready``'s, with 4.0 ps, and its outputs keep 56.6 ps at
-       sign-off. Flat, where the outputs' budgets count from a slice register, run 27's scan outputs and ``rtx_valid``
-       missed by up to 4.8 ps; the ECO stage now repairs the outputs with 24 ps over their budget, and run 31 meets
-       flat with 7.9 ps on ``rtx_valid``.
+       cells at the late capture registers' clocks and repair rounds on the routed layout: on run 31 the top's worst
+       path at sign-off was ``rtx_ready``'s, with 4.0 ps, and its outputs kept 56.6 ps at sign-off. Flat, where the
+       outputs' budgets count from a slice register, run 27's scan outputs and ``rtx_valid`` missed by up to 4.8 ps;
+       the ECO stage repairs the outputs with 24 ps over their budget. On the layout of record with the mends (run
+       34) the east outputs keep 5.8 ps (``make timing-report-1.4``) and flat timing meets with 3.0 ps.
      - Sign-off timing of ``rto_engine-r14``; ``make flat-timing-r14``
    * - Q4
      - The port skew bound of 40 ps at SS (5% of 833 ps) leaves release 1.3's layout 1.6 ps (38.4 ps). The project's
@@ -536,8 +536,8 @@ them.
        ``u_slice_7``'s ``path_timeout[8]`` to ``u_regs.u_reg_file.selected_timeout[8]`` misses by 67.6 ps flat, with
        516 ps of wire and a 91 ps select; ``latency_maximum`` by 134.8 ps.
      - medium
-     - Repair on the new layout: on release 1.4's layout of record (run 31) the slices' paths into the top keep
-       144.6 ps flat, so no register was added.
+     - Repair on the new layout: the slices' paths into the top keep 144.6 ps flat on run 31 and 84.0 ps on the
+       layout of record (run 34), so no register was added.
      - ``make flat-timing-r14``, section slices into the top
    * - Q6
      - The limits give every port in function mode the record budgets, the scan ports too, and the scan inputs of the
@@ -545,10 +545,10 @@ them.
        by 20.5 ps and ``u_slice_5`` to ``scan_out[12]`` by 103.8 ps.
      - medium
      - No exception is added: each would need a proof. Repair on the new layout, and in the ECO stage the late
-       scan-input feedthroughs get one repeater at each end over the slice: on release 1.4's layout of record (run
-       31) the scan ports meet at the top alone and flat, the paths from the slices to the ports with 15.3 ps and
-       from the ports into the slices with 24.5 ps flat at SS, after the output margin of Q3. The chains' last
-       flops were not moved.
+       scan-input feedthroughs get one repeater at each end over the slice: on run 31 the scan ports met at the top
+       alone and flat. On the layout of record with the mends (run 34) ``scan_in[26]`` misses by 3.7 ps into
+       ``u_slice_2`` at the top alone, since the slice budgets its scan inputs as hops and its arc there grew by 24
+       ps, and meets flat (``signoff/pending``). The chains' last flops were not moved.
      - Sign-off timing of ``rto_engine-r14`` in function mode
    * - Q7
      - Clock gate enables: about 30 of the slice's gates miss by 36 to 48 ps, one by 128.4 ps (the quantile's
@@ -576,9 +576,9 @@ them.
        repair aimed at (run 27: 8.5 ps at sign-off, 2.6 ps flat on ``send_data[1]`` into
        ``u_distributor.send_skid_path[1]``). Fixed
        there: the top's ECO stage repairs hold with the inputs clocked by ``clk`` 8 ps early at the fast side
-       (``cfg(eco_input_hold_margin)``, run 30 of the run record of release 1.4). On the layout of record (run 31)
-       the top keeps 11.4 ps of hold at FF at sign-off, on a path inside the merge, and 10.1 ps flat, on
-       ``send_valid`` into ``u_distributor.send_credits[0][3]``. Gating none of the distributor's registers, and
+       (``cfg(eco_input_hold_margin)``, run 30 of the run record of release 1.4). Run 31 kept 11.4 ps of hold at FF
+       at sign-off and 10.1 ps flat. The layout of record with the mends (run 34) keeps 5.2 ps at sign-off and 5.7
+       ps flat, on ``u_distributor.send_credits[6][3]`` into ``send_credit_return[5]``. Gating none of the distributor's registers, and
        putting the short paths' hold delay at their own data pins, were tried before and left out.
      - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF
    * - Q10
@@ -636,7 +636,7 @@ every ACK with no deadlock.
      - medium
      - Open in release 1.4. After ``bist_mode`` falls the top would keep the slices in test mode until every slice
        is drained and the distributor holds nothing for it (one term on ``slice_bist_mode`` in ``rto_engine``), and
-       the review bench then found none, but the top laid out with that change missed setup by 11.8 ps against
+       the review bench then found none, but the top laid out with that change missed setup by 12.0 ps against
        1.9 ps without it (run record of the mends, run 35). The interface states the exception.
      - Bench run ``bist_pulse_drain``, which fails on release 1.4 (``signoff/pending``)
    * - D2

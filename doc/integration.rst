@@ -417,37 +417,48 @@ What changes for the chip:
 Release 1.4
 ===========
 
-Release 1.4 is the 1.2 GHz grade of release 1.3: ``clk`` at 833 ps in function and memory test modes, the function of
-release 1.3 cycle for cycle, and new layouts of both levels. Ports, pins, outlines, the register map, the interface
-and the record port budgets in picoseconds are those of release 1.3 (450 ps outside a west input, 500 ps outside an
-east output, 4.5 ns on APB), so the chip's wiring to the frozen pins does not change (sign-off check ``frozen`` of
-``rto_slice-r14`` and ``rto_engine-r14``: 0 changes). Release 1.4 is not signed off: its layout of record meets 833 ps
-at sign-off at both levels and flat, in every mode at SS and FF, but the locked bench's run ``path_timeout`` cannot
-pass at the grade's period (README, Release 1.4). Take its views from ``make handoff`` only for planning at 1.2 GHz.
+Release 1.4 is the 1.2 GHz grade of release 1.3: ``clk`` at 833 ps in function and memory test modes, and new layouts
+of both levels. Ports, pins, outlines, the register map and the record port budgets in picoseconds are those of
+release 1.3 (450 ps outside a west input, 500 ps outside an east output, 4.5 ns on APB), so the chip's wiring to the
+frozen pins does not change (sign-off check ``frozen`` of ``rto_slice-r14`` and ``rto_engine-r14``: 0 changes).
+Release 1.4 carries the mends of three defects that releases 1.0 to 1.3 have, and its function differs from release
+1.3 in exactly these cases (Imperatriz-RTO interface, Timeouts and histograms, Modes and memory test, Rules for the
+sender, Hazards and order): a timeout learned while samples land during the walk, the record ports after a
+``bist_mode`` pulse of one to three cycles, and an ACK that moves after its own send while that send waits behind an
+ACK backlog (case 4), which release 1.4 clears and release 1.3 counts as stale. A send that the distributor still
+holds for a credit when its slice clears after a short pulse is tracked after the clear in release 1.4 (interface,
+Rules for the sender). Release 1.4 is not signed off: its layout of record meets 833 ps flat and at the slice in
+every mode at SS and FF, the top alone misses setup by 3.7 ps on one scan input feedthrough, and the locked bench's
+run ``path_timeout`` cannot pass at the grade's period (README, Release 1.4). Take its views from ``make handoff``
+only for planning at 1.2 GHz.
 
 What changes for the chip:
 
 - The timing views are those of 1.2 GHz: the slice's and the engine's Liberty come from the 833 ps constraints. A
   slice's input budget is 48% of the cycle and its output budget 40% (400 and 333 ps outside the slice), the same
   picoseconds as at 1.0 GHz (specification, Timing budget of a spine hop).
-- Power on the workload at 1.2 GHz is 162.62 mW, 8 x 19.62 mW in the slices and 5.69 mW in the top's own cells, within
+- Power on the workload at 1.2 GHz is 164.89 mW, 8 x 19.88 mW in the slices and 5.83 mW in the top's own cells, within
   the 166.9 mW that the chip carries for release 1.2 (figure power_mw of ``rto_engine-r14`` and ``rto_slice-r14`` in
   ``runs/signoff.csv``). The macros count 2.4 mW per 128x64 and 1.44 mW per 64x64 macro, 15.36 mW per slice
   (estimates scaled with the clock).
-- The static drop is 0.50% VDD and 0.63% VSS in a slice and 0.74% and 0.40% in the top, 1.25% and 1.03% together
+- The static drop is 0.45% VDD and 0.86% VSS in a slice and 0.74% and 0.46% in the top, 1.19% and 1.32% together
   (``make check-ir-split`` on both sign-off runs).
-- A slice's registers are clocked 415 to 430 ps after the engine's ``clk`` pin at SS and 221 to 231 ps at FF, the
-  slice's own insertion delay being 232 to 265 ps at SS and 119 to 137 ps at FF by its input slew (the slice's
-  timing views). The top's port registers and the slice registers they talk to lie within 39.5 ps of each other at
-  SS and 25.9 ps at FF (``make check-port-skew``, bounds of 40 and 30 ps).
-- The SRAM pin paths keep 108.0 ps of setup at 833 ps (an estimate on the macros' typical-only views).
-- Scan chains, spare groups and the BIST sequence are as in release 1.3: 52 chains of at most 904 flops (38,342 in
-  all), 8 complete spare groups in a slice and 50 at the top, and a BIST run of 2,966 core cycles.
-- The top meets setup at SS by 4.0 ps and hold at FF by 11.4 ps at sign-off with the record budgets, and flat, where
-  the slices' registers take part in the budgets' reference, by 7.9 ps and 10.1 ps (``make flat-timing-r14``). The
-  top's ports were repaired with 24 ps over the output budgets and 8 ps of input hold margin, which the views do not
-  carry. The scan inputs from the south edge to ``u_slice_1`` cross the slice with one repeater at each end, and 27
-  of the top's port capture registers take their clock through a delay cell of their own.
+- A slice's registers are clocked 419 to 455 ps after the engine's ``clk`` pin at SS and 224 to 244 ps at FF, the
+  slice's own insertion delay being 242 to 273 ps at SS and 124 to 141 ps at FF by its input slew (the slice's
+  timing views). The top's port registers and the slice registers they talk to lie within 32.0 ps of each other at
+  SS and 31.3 ps at FF (``make check-port-skew``, bounds of 40 and 30 ps; the FF figure is over its bound and stands
+  in ``signoff/pending``).
+- The SRAM pin paths keep 122.8 ps of setup at 833 ps (an estimate on the macros' typical-only views).
+- Scan chains hold at most 906 flops (52 chains, 43,002 flops), a slice has 7 complete spare groups and the top 51,
+  and a BIST run takes 2,966 core cycles, as in release 1.3.
+- The slice budgets its scan ports as spine hops, 48% of the cycle in and 40% out. A chip that wires the scan pins
+  through the top's feedthroughs, as this top does, should read their paths from the top's timing: at the top alone
+  ``scan_in[26]`` misses setup into ``u_slice_2`` by 3.7 ps, and flat timing meets on it.
+- The top meets hold at FF by 5.2 ps at sign-off with the record budgets, and flat, where the slices' registers take
+  part in the budgets' reference, meets setup by 3.0 ps and hold by 5.7 ps (``make flat-timing-r14``). The top's
+  ports were repaired with 24 ps over the output budgets and 8 ps of input hold margin, which the views do not carry.
+  25 scan input feedthroughs cross a slice with one repeater at each end, and 103 delay cells stand ahead of the
+  clock pins of the top's port capture registers.
 
 Power
 =====

@@ -122,3 +122,16 @@ r14_30_input_hold_margin8,rto_engine,final,9.7,0.0,9.5,,,89098,r14_closure.rst
 r14_30_input_hold_margin8,rto_engine,flat,2.0,0.0,9.5,,,,r14_closure.rst
 r14_31_output_margin24,rto_engine,final,5.9,0.0,12.1,,,89099,r14_closure.rst
 r14_31_output_margin24,rto_engine,flat,7.9,0.0,10.1,,,,r14_closure.rst
+r14_32_mends,rto_slice,global route,22.6,0.0,14.8,,,6136,r14_mends.rst
+r14_32_mends,rto_slice,final,32.3,0.0,13.7,,,6136,r14_mends.rst
+r14_32_mends,rto_engine,global route,-85.2,-4455.9,2.4,,,88939,r14_mends.rst
+r14_32_mends,rto_engine,final,-10.2,-57.0,5.8,,,88961,r14_mends.rst
+r14_33_scan_budgets,rto_slice,final,8.8,0.0,6.8,,,6117,r14_mends.rst
+r14_33_scan_budgets,rto_engine,global route,-137.5,-11351.8,15.0,,,89279,r14_mends.rst
+r14_33_scan_budgets,rto_engine,final,-87.4,-3818.9,7.8,,,89286,r14_mends.rst
+r14_33_tree_no_timing,rto_engine,final,-19.7,-104.5,5.9,,,,r14_mends.rst
+r14_34_balance3_capture2,rto_engine,final,-1.9,-1.9,5.7,,,88965,r14_mends.rst
+r14_34_balance3_capture2,rto_engine,sign-off,-3.7,-3.7,,,,,r14_mends.rst
+r14_34_balance3_capture2,rto_engine,flat,3.0,0.0,5.7,,,,r14_mends.rst
+r14_35_drain_hold,rto_engine,global route,-76.5,-3886.4,10.7,,,88834,r14_mends.rst
+r14_35_drain_hold,rto_engine,final,-12.0,-185.2,6.2,,,88876,r14_mends.rst

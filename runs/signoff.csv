@@ -91,24 +91,24 @@ rto_engine-r14,bench_ack_clear_cycles,6
 rto_engine-r14,bench_ack_rate_permille,1000
 rto_engine-r14,bench_bist_cycles,2966
 rto_engine-r14,bench_expiry_cycles,5
-rto_engine-r14,bench_held_runs_1,34
-rto_engine-r14,bench_held_runs_2,26
-rto_engine-r14,bench_held_runs_30_400,2
-rto_engine-r14,bench_held_runs_3_29,30
+rto_engine-r14,bench_held_runs_1,32
+rto_engine-r14,bench_held_runs_2,43
+rto_engine-r14,bench_held_runs_30_400,3
+rto_engine-r14,bench_held_runs_3_29,36
 rto_engine-r14,bench_send_rate_permille,1000
-rto_engine-r14,cell_area_um2,3033.19
+rto_engine-r14,cell_area_um2,2898.33
 rto_engine-r14,core_area_um2,110498
 rto_engine-r14,die_area_um2,111068
 rto_engine-r14,excepted_endpoints,1268
 rto_engine-r14,exceptions,13
-rto_engine-r14,hold_slack_ns,0.011423
+rto_engine-r14,hold_slack_ns,0.005194
 rto_engine-r14,max_delays_ns,0.833
 rto_engine-r14,period_ns,0.833
-rto_engine-r14,power_mw,162.617
-rto_engine-r14,setup_slack_ns,0.004004
-rto_engine-r14,synth_cells,10558
-rto_engine-r14,timed_endpoints,24559
-rto_engine-r14,wire_length_um,445993
+rto_engine-r14,power_mw,164.887
+rto_engine-r14,setup_slack_ns,-0.003655
+rto_engine-r14,synth_cells,10503
+rto_engine-r14,timed_endpoints,24584
+rto_engine-r14,wire_length_um,445207
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
@@ -175,20 +175,20 @@ rto_slice-r14,bench_ack_clear_cycles,6
 rto_slice-r14,bench_ack_rate_permille,1000
 rto_slice-r14,bench_bist_cycles,2966
 rto_slice-r14,bench_expiry_cycles,5
-rto_slice-r14,bench_held_runs_1,34
-rto_slice-r14,bench_held_runs_2,26
-rto_slice-r14,bench_held_runs_30_400,2
-rto_slice-r14,bench_held_runs_3_29,30
+rto_slice-r14,bench_held_runs_1,32
+rto_slice-r14,bench_held_runs_2,43
+rto_slice-r14,bench_held_runs_30_400,3
+rto_slice-r14,bench_held_runs_3_29,36
 rto_slice-r14,bench_send_rate_permille,1000
-rto_slice-r14,cell_area_um2,3595.09
+rto_slice-r14,cell_area_um2,4022.99
 rto_slice-r14,core_area_um2,10351.5
 rto_slice-r14,die_area_um2,10729.1
 rto_slice-r14,excepted_endpoints,0
 rto_slice-r14,exceptions,7
-rto_slice-r14,hold_slack_ns,0.012602
+rto_slice-r14,hold_slack_ns,0.013633
 rto_slice-r14,period_ns,0.833
-rto_slice-r14,power_mw,19.6164
-rto_slice-r14,setup_slack_ns,0.031907
-rto_slice-r14,synth_cells,19186
-rto_slice-r14,timed_endpoints,35543
-rto_slice-r14,wire_length_um,176861
+rto_slice-r14,power_mw,19.882
+rto_slice-r14,setup_slack_ns,0.037111
+rto_slice-r14,synth_cells,21527
+rto_slice-r14,timed_endpoints,39756
+rto_slice-r14,wire_length_um,186805
