@@ -111,10 +111,9 @@ it back: planning the feedthroughs under 32 ps with BUFx12f or BUFx16f at both e
 Run 33 gave the slice's scan ports the budgets of that route (590 ps outside an input, 71%, and 640 ps outside an
 output, 77%). The slice met them (worst +6.8 ps on ``scan_in[1]``), and its views changed only there, but the top
 laid out with them came out with a tree of 15 levels against 13, its registers' mean 58 ps later (484.4 against 425.7
-ps at SS), a skew of 162.5 ps against 97.4, and its port registers up to 80.4 ps after the slices', which no delay
-cell can mend::
+ps at SS), a skew of 162.5 ps against 97.4 by the tree builder's report, and its port registers up to 80.4 ps after
+the slices', which no delay cell can mend::
 
-   [WARNING CTS-0912] The tree of clk has a skew of 162.5 ps, and routing may add 27.1 ps. That passes -max_skew.
    port balance before: 1787 registers, skew at SS -1.4 to 80.4 ps, at FF 10.2 to 71.0 ps
    9_final: func_SS setup -87.4 (TNS -3818.9) hold 24.0 (TNS 0.0), func_FF setup 67.6 (TNS 0.0) hold 7.8 (TNS 0.0)
 
@@ -127,7 +126,7 @@ Trials on run 33's placed top, each from the tree on (ECO stage only where marke
    * - Trial
      - Tree skew
      - Top final
-   * - tree built without looking at the data paths (``-no_timing``)
+   * - tree built without looking at the data paths
      - 51.9
      - -19.7 (TNS -104.5)
    * - the same, hold buffers off failing setup paths down to 10 ps of hold (ECO)
@@ -139,10 +138,10 @@ Trials on run 33's placed top, each from the tree on (ECO stage only where marke
    * - the same, without the delay cell on the credit counters' clocks
      - 51.9
      - -46.5
-   * - the tree as in run 33, with ``-latency_for_inputs auto`` or ``-useful_skew 0``
+   * - the tree as in run 33, allowed to delay the capture registers of late inputs, or given no useful skew
      - 162.5
      - -90.8 at routing, as run 33
-   * - run 32's slice, top tree built with ``-no_timing``
+   * - run 32's slice, top tree built without looking at the data paths
      - not read
      - -19.3 (TNS -384.0)
 

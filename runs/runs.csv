@@ -129,7 +129,7 @@ r14_32_mends,rto_engine,final,-10.2,-57.0,5.8,,,88961,r14_mends.rst
 r14_33_scan_budgets,rto_slice,final,8.8,0.0,6.8,,,6117,r14_mends.rst
 r14_33_scan_budgets,rto_engine,global route,-137.5,-11351.8,15.0,,,89279,r14_mends.rst
 r14_33_scan_budgets,rto_engine,final,-87.4,-3818.9,7.8,,,89286,r14_mends.rst
-r14_33_tree_no_timing,rto_engine,final,-19.7,-104.5,5.9,,,,r14_mends.rst
+r14_33_tree_untimed,rto_engine,final,-19.7,-104.5,5.9,,,,r14_mends.rst
 r14_34_balance3_capture2,rto_engine,final,-1.9,-1.9,5.7,,,88965,r14_mends.rst
 r14_34_balance3_capture2,rto_engine,sign-off,-3.7,-3.7,,,,,r14_mends.rst
 r14_34_balance3_capture2,rto_engine,flat,3.0,0.0,5.7,,,,r14_mends.rst
