@@ -1,4 +1,5 @@
 diff --git a/model/rto_model_pkg.sv b/model/rto_model_pkg.sv
+index c2dc41b..cd758d9 100644
 --- a/model/rto_model_pkg.sv
 +++ b/model/rto_model_pkg.sv
 @@ -148,6 +148,10 @@ package rto_model_pkg;
@@ -50,6 +51,7 @@ diff --git a/model/rto_model_pkg.sv b/model/rto_model_pkg.sv
          if (values[i] == value)
            return 1;
 diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
+index fbc6c00..2087ab9 100644
 --- a/tb/rto_engine_tb.sv
 +++ b/tb/rto_engine_tb.sv
 @@ -142,6 +142,14 @@ module rto_engine_tb;
@@ -176,7 +178,7 @@ diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
  
      // No entry of a burst may expire, which it would 3,000 cycles after its send had its ACK been lost
      wait_cycles(3200);
-@@ -2839,6 +2912,484 @@ module rto_engine_tb;
+@@ -2839,6 +2912,524 @@ module rto_engine_tb;
      check_counters("age23");
    endtask
  
@@ -267,8 +269,31 @@ diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
 +
 +  // A bist_mode pulse and one read whose setup phase ends at a pclk edge chosen so that the pulse rises and falls
 +  // the given numbers of core cycles after that edge (negative: before it)
++  // Where pclk's period is not a whole number of core cycles, the edge at which a setup phase ends meets clk at a
++  // phase that moves from read to read. A read placed alike with an earlier one (pair_phase at or above 0) therefore
++  // waits for a pclk edge at the same phase, in ps after a clk rising edge, which comes back within the common multiple
++  // of the two periods (52 pclk cycles at 832 ps, one at 1 ns); pulse_phase gives the phase of each read.
++  // The phase is measured against clk as the simulator makes it, whose half periods are rounded to the time
++  // precision (a real becomes an integer rounded to the nearest).
++  longint pulse_phase;
++  realtime clk_rise_first;
++  realtime clk_rise_second;
++
++  initial begin
++    @(posedge clk);
++    clk_rise_first = $realtime;
++    @(posedge clk);
++    clk_rise_second = $realtime;
++  end
++
++  function automatic longint clk_phase_ps(realtime t);
++    longint period_ps;
++    period_ps = longint'((clk_rise_second - clk_rise_first) * 1000.0);
++    return longint'((t - clk_rise_first) * 1000.0) % period_ps;
++  endfunction
++
 +  task automatic pulse_read(int path, real rise, real fall, logic [11:0] address, string what, output bit served,
-+                            output logic [31:0] data);
++                            output logic [31:0] data, input longint pair_phase = -1);
 +    realtime setup;
 +    bit slverr;
 +    bit done;
@@ -278,6 +303,21 @@ diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
 +    while (5.0 + 10.0 * lead + rise * period_ns < 2.0)
 +      lead++;
 +    setup = $realtime + 5.0 + 10.0 * lead;
++    if (pair_phase >= 0) begin
++      longint align_start;
++      align_start = cycle;
++      for (int waited = 0; clk_phase_ps(setup) != pair_phase; waited++) begin
++        if (waited > 100000) begin
++          fail($sformatf("%s: no pclk edge at %0d ps after a clk edge", what, pair_phase));
++          break;
++        end
++        @(negedge pclk);
++        setup = $realtime + 5.0 + 10.0 * lead;
++      end
++      // the wait for the phase is the period ratio's, not the design's: the watchdog gives it back
++      watchdog_cycles += cycle - align_start;
++    end
++    pulse_phase = clk_phase_ps(setup);
 +    fork
 +      drive_pulse(setup + rise * period_ns, setup + fall * period_ns);
 +      begin
@@ -629,7 +669,9 @@ diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
 +      for (int offset = -8; offset <= 2; offset++) begin
 +        logic [31:0] status;
 +        real after_rise;
++        longint phase;
 +        pulse_read(path, offset, offset + length, ADDR_STATUS, "short pulse", served, status);
++        phase = pulse_phase;
 +        after_rise = (apb_setup_time - bist_rise_time) / period_ns;
 +        wait_ready(400, "short pulse");
 +
@@ -640,7 +682,7 @@ diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
 +          wait_cycles(2200);
 +        end
 +        pulse_read(path, offset, offset + length, ADDR_PATH_TIMEOUT, $sformatf("pulse of %0d cycles", length), served,
-+                   value);
++                   value, phase);
 +        wait_ready(400, "short pulse");
 +        if (served != status[0])
 +          fail($sformatf("pulse of %0d cycles, setup phase %0.1f cycles after the rise: READY %0d, PATH_TIMEOUT %s",
@@ -661,7 +703,7 @@ diff --git a/tb/rto_engine_tb.sv b/tb/rto_engine_tb.sv
    initial begin
      model = new();
      model.paths_per_slice = rto_pkg::PATHS_PER_SLICE;
-@@ -2871,6 +3422,8 @@ module rto_engine_tb;
+@@ -2871,6 +3462,8 @@ module rto_engine_tb;
        "rtx_telemetry": test_rtx_telemetry();
        "ack_burst": test_ack_burst();
        "rtx_age23": test_rtx_age23();

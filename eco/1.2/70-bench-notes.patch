@@ -1,4 +1,5 @@
 diff --git a/tb/README.rst b/tb/README.rst
+index 1211577..275b7c8 100644
 --- a/tb/README.rst
 +++ b/tb/README.rst
 @@ -140,9 +140,27 @@ Runs
@@ -31,7 +32,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  The interface bounds the ACK clear only without contention, so the bound of 24 cycles in a burst is the bench's own.
  It is the worst uncontended clear of 6 cycles, plus 12 cycles for the 9 ACKs that can stand ahead of one in its slice
-@@ -160,6 +178,75 @@ and RTX_HELD the held cycles. It took 8 minutes 38 seconds in Verilator and 89 s
+@@ -160,6 +178,77 @@ and RTX_HELD the held cycles. It took 8 minutes 38 seconds in Verilator and 89 s
  on two threads (8,391,413 cycles, largest age 8,390,435, RTX_HELD 8,390,112). The sign-off runs the bench in Verilator and
  gives all runs 40 seconds together, so this run is not in the sign-off list and is run by hand.
  
@@ -80,10 +81,12 @@ diff --git a/tb/README.rst b/tb/README.rst
 +
 +``+test=path_timeout_short`` sends ``bist_mode`` pulses of 1 to 8 cycles, shorter than the 16 cycles for which the
 +interface gives its windows. For each length and each setup phase ending 2 cycles before to 8 cycles after the rise,
-+one pulse comes with a STATUS read and one with a PATH_TIMEOUT read placed the same way. Both are served in the same
-+core cycle, so the PATH_TIMEOUT read must be refused exactly when READY reads 0. A served read must return a value
-+that the model allows, and before each read that READY says is served more than a cycle after the rise, traffic
-+teaches the path again, so that the read must return a learned value.
++one pulse comes with a STATUS read and one with a PATH_TIMEOUT read placed the same way, its setup phase ending at the
++same phase of ``clk`` as the STATUS read's. Where pclk's period is not a whole number of core cycles, that phase comes
++back only after a common multiple of the two periods (52 pclk cycles at 832 ps), and the second read waits for it.
++Both are served in the same core cycle, so the PATH_TIMEOUT read must be refused exactly when READY reads 0. A served
++read must return a value that the model allows, and before each read that READY says is served more than a cycle after
++the rise, traffic teaches the path again, so that the read must return a learned value.
 +
 +.. list-table::
 +   :header-rows: 1
@@ -107,7 +110,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  Bad expectations
  ----------------
  
-@@ -216,10 +303,41 @@ bad expectation, chosen with ``+fault=NAME``, or on a changed copy of the RTL:
+@@ -216,10 +305,41 @@ bad expectation, chosen with ``+fault=NAME``, or on a changed copy of the RTL:
       - An ACK queue whose storage moves whenever the next entry is valid (``ACK_QUEUE_SED`` of
         ``mk/slice_bench.mk``, applied where ``WIDTH`` is the ACK record's 41 bits).
       - ``path 64 TSN 1 expired at decision 3264 but its ACK moved in cycle 365``, ``ACKED reads 1, model -1``
@@ -151,7 +154,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  Memory faults and the BIST log
  ==============================
-@@ -477,6 +595,12 @@ the telemetry (the held tap stuck at 1), and ``bist`` caught it. The survivors a
+@@ -477,6 +597,12 @@ the telemetry (the held tap stuck at 1), and ``bist`` caught it. The survivors a
  patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1, and the shift of the ACK queue of
  ``u_slice_7`` held at 1, all three of kinds that the table below already lists.
  
@@ -164,7 +167,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  .. list-table::
     :header-rows: 1
     :widths: 35 65
-@@ -490,8 +614,8 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
+@@ -490,8 +616,8 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
         quantile walk goes on and its reads reach the histogram macros only when the March sequencer reads, so the
         walk learns timeouts from the March patterns, and an extra read changes which. A one-off slice run (not part
         of the bench) read path 8 at the same cycle of a run as 8,388,607 learned in the design and 65,536 not
@@ -175,7 +178,7 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - Extra BIST writes
       - In every cycle in which the March sequencer does not write, its bus to a 64-word collar holds a zero mask,
         an address above 63, which the collar ignores, or the word and mask that the address already holds or is
-@@ -508,8 +632,9 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
+@@ -508,8 +634,9 @@ patched copy), the read enable of a histogram macro of ``u_slice_1`` held at 1,
       - A send leaves its queue only while no ACK for its slot is in the slice's input register, ACK queue or read
         stage, so its write, two cycles later, never meets such an ACK in its compare stage.
     * - The upper entries of an ACK queue
@@ -187,7 +190,7 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - The BIST start as a slice drains
       - A slice's own drained flag lags its returned credits by a cycle or two, well within the eight cycles for
         which the start waits on every slice. Without the flag, a run after the last records of that slice starts
-@@ -521,7 +646,9 @@ Surviving mutants
+@@ -521,7 +648,9 @@ Surviving mutants
  
  The survivors of the last sign-off mutant runs of the engine and of the slice are handled as below.
  ``make prove-survivors`` (``mk/slice_bench.mk``, 8.5 minutes on 4 cores) runs every proof and test marked proven or caught
@@ -198,7 +201,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  
  The equivalence checker matches registers and compares the macros at their pins, so it reports an extra read as
  a difference at the macro's read enable (``tools/README.rst`` keeps its lines). The open tools stand in for it here.
-@@ -567,14 +694,28 @@ followed at one address that the solver picks, and returns a free word elsewhere
+@@ -567,14 +696,28 @@ followed at one address that the solver picks, and returns a free word elsewhere
       - The engine bench's ``bist_faults`` run plants a fault in every macro, so a collar that never compares fails
         it. With the range held at 0 in every 64-word collar: ``bist_pass 1 with expected flags 8000000000000000``.
     * - ACK queue ``shift`` held at 1 for the storage move (engine run)
@@ -235,7 +238,7 @@ diff --git a/tb/README.rst b/tb/README.rst
     * - ``slice_drained_landed`` held at 1 in the BIST drained check (engine run)
       - open
       - The BIST start as a slice drains (table above): a run may start a cycle or two sooner, inside the time that
-@@ -605,10 +746,14 @@ unchecked.
+@@ -605,10 +748,14 @@ unchecked.
  Scan and ``test_mode`` are held low, so it is unchecked that the telemetry counts nothing in scan mode.
  RTX_HELD counts through the start of BIST mode in ``bist``, where ``rtx`` is held as ``bist_mode`` rises.
  
