@@ -10,6 +10,8 @@ ECO_SLICE_DIR := $(PNR_DIR)/rto_slice_eco
 ECO_ENGINE_DIR := $(PNR_DIR)/rto_engine_eco
 
 # Patched sources
+# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
+# sources built on them.
 $(ECO_SRC)/sources.digest: $(ECO_PATCHES) $(ECO_BASE_FILES)
 
 $(ECO_SRC)/applied: $(ECO_SRC)/sources.digest
@@ -18,7 +20,7 @@ $(ECO_SRC)/applied: $(ECO_SRC)/sources.digest
 	for patch in $(ECO_PATCHES); do \
 	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
 	done
-	touch $@
+	cd $(ECO_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
 
 eco-src: $(ECO_SRC)/applied
 

@@ -7,6 +7,8 @@ ECO2_SRC := build/eco2/src
 ECO2_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
 
 # Patched sources
+# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
+# sources built on them.
 $(ECO2_SRC)/sources.digest: $(ECO2_PATCHES) $(ECO_SRC)/applied
 
 $(ECO2_SRC)/applied: $(ECO2_SRC)/sources.digest
@@ -15,7 +17,7 @@ $(ECO2_SRC)/applied: $(ECO2_SRC)/sources.digest
 	for patch in $(ECO2_PATCHES); do \
 	    patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco2-src: $$patch does not apply"; exit 1; }; \
 	done
-	touch $@
+	cd $(ECO2_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
 
 eco2-src: $(ECO2_SRC)/applied
 

@@ -10,6 +10,8 @@ R13_SLICE_DIR := build/pnr13/rto_slice
 R13_ENGINE_DIR := build/pnr13/rto_engine
 
 # Patched sources
+# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
+# sources built on them.
 $(R13_SRC)/sources.digest: $(R13_PATCHES) $(ECO2_SRC)/applied
 
 $(R13_SRC)/applied: $(R13_SRC)/sources.digest
@@ -18,7 +20,7 @@ $(R13_SRC)/applied: $(R13_SRC)/sources.digest
 	for patch in $(R13_PATCHES); do \
 	    patch -d $(R13_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r13-src: $$patch does not apply"; exit 1; }; \
 	done
-	touch $@
+	cd $(R13_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
 
 r13-src: $(R13_SRC)/applied
 

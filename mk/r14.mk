@@ -10,6 +10,8 @@ R14_SLICE_DIR := build/pnr14/rto_slice
 R14_ENGINE_DIR := build/pnr14/rto_engine
 
 # Patched sources
+# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
+# sources built on them.
 $(R14_SRC)/sources.digest: $(R14_PATCHES) $(R13_SRC)/applied
 
 $(R14_SRC)/applied: $(R14_SRC)/sources.digest
@@ -18,7 +20,7 @@ $(R14_SRC)/applied: $(R14_SRC)/sources.digest
 	for patch in $(R14_PATCHES); do \
 	    patch -d $(R14_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r14-src: $$patch does not apply"; exit 1; }; \
 	done
-	touch $@
+	cd $(R14_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
 
 r14-src: $(R14_SRC)/applied
 
