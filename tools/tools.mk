@@ -56,6 +56,14 @@ endif
 SLICE_FILES := $(call design_files,rto_slice)
 ENGINE_FILES := $(call design_files,rto_engine)
 
+# Release 1.4's top is laid out from its sources without the patches that a metal-only change makes on its final
+# layout (R14_ECO_PATCHES in mk/r14.mk), and its sign-off reference is synthesized from all of them
+ifeq ($(RELEASE),1.4)
+ENGINE_LAYOUT_FILES := $(subst build/r14/src/,build/r14/layout_src/,$(ENGINE_FILES))
+else
+ENGINE_LAYOUT_FILES := $(ENGINE_FILES)
+endif
+
 # Slice timing view for the top's synthesis; none until the slice has been laid out
 SLICE_LIB ?= none
 
@@ -67,8 +75,16 @@ $(SYNTH_DIR)/rto_slice/synth.v: tools/synth.tcl designs/rto_slice.json $(SLICE_F
 	$(SYNTH_GATING) SYNTH_SDC=$(call level_sdc,rto_slice) $(SYNTH) tools/synth.tcl rto_slice $(@D) none "$(MACRO_LIBS)" $(SLICE_FILES) > $(@D)/synth.log 2>&1 \
 	    || (tail -20 $(@D)/synth.log; exit 1)
 
-$(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_FILES) constraints/rto_engine.sdc \
+$(SYNTH_DIR)/rto_engine/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_LAYOUT_FILES) constraints/rto_engine.sdc \
                                  $(call level_sdc,rto_engine) $(MACRO_LIBS)
+	mkdir -p $(@D)
+	rm -f $@
+	$(SYNTH_GATING) $(SYNTH_GATING_ENGINE) $(SYNTH_TIMING_ENGINE) SYNTH_SDC=$(or $(SYNTH_SDC_rto_engine),$(call level_sdc,rto_engine)) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_LAYOUT_FILES) > $(@D)/synth.log 2>&1 \
+	    || (tail -20 $(@D)/synth.log; exit 1)
+
+# Release 1.4's sign-off reference of the top (mk/r14.mk): every source, with the layout's settings
+$(SYNTH_DIR)/rto_engine_drain/synth.v: tools/synth.tcl designs/rto_engine.json $(ENGINE_FILES) constraints/rto_engine.sdc \
+                                       $(MACRO_LIBS)
 	mkdir -p $(@D)
 	rm -f $@
 	$(SYNTH_GATING) $(SYNTH_GATING_ENGINE) $(SYNTH_TIMING_ENGINE) SYNTH_SDC=$(or $(SYNTH_SDC_rto_engine),$(call level_sdc,rto_engine)) $(SYNTH) tools/synth.tcl rto_engine $(@D) $(SLICE_LIB) "$(MACRO_LIBS)" $(ENGINE_FILES) > $(@D)/synth.log 2>&1 \
