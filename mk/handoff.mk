@@ -1,10 +1,10 @@
 # Hand-off of both levels: views, macro, chain and register maps, port budgets, insertion delays, spare cells and
 # the BIST log
 
-# Release 1.4 comes from its layouts of both levels at 833 ps and patched sources (mk/r14.mk), 1.3 from its new
-# layouts of both levels and patched sources (mk/r13.mk), 1.2 from the metal-only top layout and its patched sources
-# (mk/eco2.mk) over release 1.1's slice, 1.1 from the ECO layouts and patched sources (mk/eco.mk), 1.0 from the frozen
-# layouts and sources. eco.mk, eco2.mk, r13.mk and r14.mk are read after this file, so their folders are taken in
+# Release 1.4 comes from its layouts of both levels at 833 ps, with the top's metal-only change, and patched sources
+# (mk/r14.mk), 1.3 from its new layouts of both levels and patched sources (mk/r13.mk), 1.2 from the metal-only top
+# layout and its patched sources (mk/eco2.mk) over release 1.1's slice, 1.1 from the ECO layouts and patched sources
+# (mk/eco.mk), 1.0 from the frozen layouts and sources. eco.mk, eco2.mk, r13.mk and r14.mk are read after this file, so their folders are taken in
 # recipes and deferred assignments only.
 HANDOFF_RELEASE ?= 1.4
 
@@ -21,14 +21,14 @@ HANDOFF_FLOW_RELEASE := 1.0
 ifeq ($(HANDOFF_RELEASE),1.4)
 HANDOFF_DIR := build/handoff
 HANDOFF_SLICE = $(R14_SLICE_DIR)
-HANDOFF_ENGINE = $(R14_ENGINE_DIR)
-HANDOFF_LAYOUT ?= r14-all-layout r14-engine-views
+HANDOFF_ENGINE = $(R14_DRAIN_DIR)
+HANDOFF_LAYOUT ?= r14-all-layout r14-drain-views
 HANDOFF_SOURCES := r14-src
 HANDOFF_RTL = $(R14_SRC)/rtl
 HANDOFF_BENCH := rto_engine_r14
 HANDOFF_BENCH_SOURCES = bench and RTL of $(R14_SRC) with $(notdir $(ECO_PATCHES) $(ECO2_PATCHES) $(R13_PATCHES) \
     $(R14_PATCHES))
-HANDOFF_SPARES_USED :=
+HANDOFF_SPARES_USED = $(R14_DRAIN_DIR)/spares_used.txt
 HANDOFF_NO_SPARES :=
 HANDOFF_SYNTH := build/synth14
 HANDOFF_SDC_rto_slice := rto_slice_r14

@@ -22,7 +22,7 @@ POWER_ENGINE_SDC_1.3 ?= constraints/rto_engine_r13.func.sdc
 POWER_SLICE_SIGNOFF_1.4 ?= build/signoff/rto_slice-r14
 POWER_ENGINE_SIGNOFF_1.4 ?= build/signoff/rto_engine-r14
 POWER_SLICE_PNR_1.4 ?= build/pnr14/rto_slice
-POWER_ENGINE_PNR_1.4 ?= build/pnr14/rto_engine
+POWER_ENGINE_PNR_1.4 ?= build/pnr14/rto_engine_drain
 POWER_SLICE_SDC_1.4 ?= constraints/rto_slice_r14.func.sdc
 POWER_ENGINE_SDC_1.4 ?= constraints/rto_engine_r14.func.sdc
 

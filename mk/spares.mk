@@ -49,13 +49,14 @@ check-spares-r13-bad:
 	@$(call expect_failure,$(SPARE_R13_CHECK) $(SPARES_R13_BAD_DIR)/gated_clock.def,spare_3_SDFF_0/CLK is behind clock gate)
 	@echo "check-spares-r13-bad: every bad case failed as expected"
 
-# Release 1.4: the same rules on its layouts
+# Release 1.4: the same rules on its layouts. The top's final layout has the spares that the hold of the slices in
+# test mode took into use (mk/r14.mk), which the list written by that stage names.
 SPARE_R14_LEFS = $(KIT_LEFS) $(R14_SLICE_DIR)/rto_slice.lef
 SPARE_R14_CHECK = python3 scripts/checks/spares.py $(addprefix --lef ,$(SPARE_R14_LEFS))
 
 check-spares-r14:
-	$(MAKE) --no-print-directory check-spares SPARE_SLICE_DEF=$(R14_SLICE_DIR)/9_final.def \
-	    SPARE_ENGINE_DEF=$(R14_ENGINE_DIR)/9_final.def SPARE_LEFS="$(SPARE_R14_LEFS)"
+	$(SPARE_R14_CHECK) $(R14_SLICE_DIR)/9_final.def
+	$(SPARE_R14_CHECK) --used $(R14_DRAIN_DIR)/spares_used.txt $(R14_DRAIN_DIR)/9_final.def
 
 SPARES_R14_BAD_DIR ?= $(R14_SLICE_DIR)/spares_bad
 

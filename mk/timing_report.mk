@@ -78,7 +78,7 @@ timing-report-1.3-at-833:
 # Release 1.4's final layouts, timed the same way
 timing-report-1.4:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-report TIMING_DIR=build/timing14 TIMING_SLICE_BUILD=build/pnr14/rto_slice \
-	    TIMING_ENGINE_BUILD=build/pnr14/rto_engine TIMING_SLICE_SDC=rto_slice_r14 TIMING_ENGINE_SDC=rto_engine_r14 \
+	    TIMING_ENGINE_BUILD=build/pnr14/rto_engine_drain TIMING_SLICE_SDC=rto_slice_r14 TIMING_ENGINE_SDC=rto_engine_r14 \
 	    TIMING_SYNTH_DIR=build/synth14
 
 # Bad inputs

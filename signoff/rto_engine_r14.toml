@@ -1,13 +1,16 @@
 # Engine top level of release 1.4: the 1.2 GHz grade on a new layout of both levels, with the function, ports, pins and
-# outline of release 1.3
+# outline of release 1.3 and the mends of release 1.4. The hold of the slices in test mode after bist_mode falls is a
+# metal-only change on the top's final layout of run 34, from one spare group.
 include = "signoff/rto_engine_1g2.limits.toml"
 name = "rto_engine-r14"
 design = "designs/rto_engine_r14.json"
 
+# The reference is synthesized from every source of release 1.4; the layout's own synthesis is that of its sources
+# without the metal-only change (mk/r14.mk)
 [files]
-synth = "build/synth14/rto_engine/synth.v"
-def = "build/pnr14/rto_engine/9_final.def"
-gds = "build/pnr14/rto_engine/rto_engine.gds"
+synth = "build/synth14/rto_engine_drain/synth.v"
+def = "build/pnr14/rto_engine_drain/9_final.def"
+gds = "build/pnr14/rto_engine_drain/rto_engine.gds"
 
 [[mode]]
 name = "func"
