@@ -78,8 +78,8 @@ bench-r14-unmended: $(R13_SRC)/applied
 	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DIR=$$source/logs BENCH_PLUSARGS=+period_ns=$(R14_BENCH_PERIOD_NS) \
 	        BENCH_FILES="$(subst $(R14_SRC),$$source,$(R14_BENCH_FILES))" > $$source/make.log 2>&1; \
 	    last="$$(tail -1 $$source/logs/$$run.log)"; \
-	    case "$$last" in "BENCH FAIL"*) echo "$$run without $$patch_name: $$last, as expected";; \
-	        *) echo "bench-r14-unmended: $$run without $$patch_name ended with: $$last"; exit 1;; esac; \
+	    case "$$last" in "BENCH FAIL"*) echo "$$run without $$patch_name$${also:+ and $$also}: $$last, as expected";; \
+	        *) echo "bench-r14-unmended: $$run without $$patch_name$${also:+ and $$also} ended with: $$last"; exit 1;; esac; \
 	done
 
 # Any target of the Makefile on release 1.4, for example make r14-slice-place or make r14-layout
