@@ -22,7 +22,8 @@ set cells_before [llength [$block getInsts]]
 
 # The patch
 # Entries: group, spare kind, output name, and the nets of its inputs, where eco: names an output of this patch.
-# slice_bist_mode takes sync | recent[0] | recent[1] | recent[2] | (slice_bist_mode & !drained) under the core reset:
+# slice_bist_mode takes stay = sync | recent[0] | recent[1] | recent[2] | (slice_bist_mode & !drained) under the core
+# reset, as the NOR2 of !stay and the reset's inverse, in the old next state's form:
 #   net11822  !bist_mode_sync, a repeater's copy that passes the group on its way north to the port state
 #   _02452_, _02453_, _02454_  !bist_mode_recent[0], [1] and [2] (the flops' QN), 22 um south of the group
 #   _10626_   !(&drained_q), the memory test controller's OR of its drained flags' QN
@@ -36,8 +37,9 @@ set patch {
   44 NAND2_1 recent12      {A _02453_ B _02454_}
   44 NOR2_0  quiet         {A eco:sync_recent0 B eco:recent12}
   44 INV_0   drained       {A _10626_}
-  44 OAI21_0 hold_n        {A1 _02619_ A2 eco:drained B eco:quiet}
-  44 NOR2_1  mode_next     {A eco:hold_n B net4034}
+  44 OAI21_0 stay          {A1 _02619_ A2 eco:drained B eco:quiet}
+  44 INV_1   stay_n        {A eco:stay}
+  44 NOR2_1  mode_next     {A eco:stay_n B net4034}
 }
 # Loads: instance, pin, and its new net. A pin still on a net is taken off it, and that net must be one that the
 # patch touches, so that it is routed again.
