@@ -49,7 +49,9 @@ r14-src: $(R14_SRC)/applied $(R14_LAYOUT_SRC)/applied
 # the hold of the slices in test mode reads the bist_mode history that the mend of the record ports adds.
 R14_MENDS := quantile_walk:20-quantile-walk-rtl bist_pulse_ports:30-bist-pulse-ports-rtl:60-bist-drain-rtl \
     ack_backlog_order:40-send-ack-order-rtl bist_pulse_drain:60-bist-drain-rtl
-R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend)))) ack_behind_held_send
+# ack_behind_held_send covers the distributor's ACK hold, and histogram_edges buckets that the locked runs leave
+# empty and samples on one bucket in back-to-back cycles; neither has a mend of its own.
+R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend)))) ack_behind_held_send histogram_edges
 R14_UNMENDED := build/r14/unmended
 R14_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine_r14.json)
 R14_BENCH_PERIOD_NS = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk"))' designs/rto_engine_r14.json)
@@ -218,6 +220,18 @@ doc/images/rto_engine_r14_routed.png: $(R14_DRAIN_DIR)/9_final.odb $(R14_SLICE_D
 	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R14_DRAIN_DIR)/9_final.def IMAGE_LEFS=$(R14_SLICE_DIR)/rto_slice.lef \
 	    IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 openroad -no_splash -exit flow/image.tcl > $(R14_DRAIN_DIR)/image_routed.log 2>&1 \
 	    || { tail $(R14_DRAIN_DIR)/image_routed.log; exit 1; }
+
+# The metal-only change on the top: the spares taken into use in bright green, the other spares in yellow and the
+# change's routed nets in dark green, round spare group 44 and the port state's registers
+doc/images/rto_engine_r14_drain_change.png: $(R14_DRAIN_DIR)/9_final.odb $(R14_SLICE_DIR)/rto_slice.lef flow/image_eco2.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R14_DRAIN_DIR)/9_final.def IMAGE_LEFS=$(R14_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_USED=$(R14_DRAIN_DIR)/spares_used.txt IMAGE_NETS=$(R14_DRAIN_DIR)/drain_eco_nets.txt \
+	    IMAGE_WINDOW="112 40 160 88" IMAGE_PNG=$@ IMAGE_RESOLUTION=0.04 \
+	    openroad -no_splash -exit flow/image_eco2.tcl > $(R14_DRAIN_DIR)/image_change.log 2>&1 \
+	    || { tail $(R14_DRAIN_DIR)/image_change.log; exit 1; }
+
+R14_IMAGES += doc/images/rto_engine_r14_drain_change.png
 
 images-r14: $(R14_IMAGES)
 

@@ -126,9 +126,9 @@ max = 6
 figure = "bench_expiry_cycles"
 max = 5
 
-# Release 1.4's mend runs (make bench-r14-mends), for which the locked list of 12 runs leaves no room. As a second
+# Release 1.4's own runs (make bench-r14-mends), for which the locked list of 12 runs leaves no room. As a second
 # bench of the same top they count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/r14/src/model/rto_model_pkg.sv", "build/r14/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send"]
+plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]
