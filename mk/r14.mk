@@ -95,16 +95,23 @@ R14_CI_STEPS := $(addprefix r14-,ci-place ci-equiv ci-signoff-slice ci-signoff-e
 $(R14_CI_STEPS): r14-src
 	$(MAKE) --no-print-directory RELEASE=1.4 $(patsubst r14-%,%,$@)
 
-# The top's hold of the slices in test mode, in metal on the final layout of run 34
-# The start is the top's final DEF from the layout sources. A cut takes slice_bist_mode's D pin off the old next state
-# with only the wiring that led to it, the ECO routes the touched and new nets in a scratch database in which every
-# other net is held, and the splice puts their wiring into the start DEF. The final stage extracts and reports the
-# result without placing anything. The reference of sign-off's equivalence check is synthesized from every source.
+# The top's ECO stages on the final layout of run 34
+# The start is the top's final DEF from the layout sources. First the hold of the slices in test mode, in metal: a cut
+# takes slice_bist_mode's D pin off the old next state with only the wiring that led to it, the ECO routes the touched
+# and new nets in a scratch database in which every other net is held, and the splice puts their wiring into the
+# start DEF. Then the first repeater of the scan_in[26] feedthrough moves beside its pin, with its two nets routed
+# the same way and the fill around both sites placed again. The final stage extracts and reports the result without
+# placing anything. The reference of sign-off's equivalence check is synthesized from every source.
 R14_SYNTH_DIR := build/synth14
 R14_DRAIN_DIR := build/pnr14/rto_engine_drain
 R14_DRAIN_START_DEF := $(R14_ENGINE_DIR)/9_final.def
 R14_DRAIN_CUTS := net4333/slice_bist_mode$$_DFF_P_/D
 R14_DRAIN_LAYERS := ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M6
+# The scan input feedthrough's moved repeater: its two nets from M5 up, so that the 48 um from the pin's column to
+# the climb over the slice run on M6. With M2 allowed that run took M2 and the path missed by 3.2 ps in the flow;
+# from M4 it met by 8.7 ps (0.4 ps at sign-off), and from M5 by 21.0 ps.
+R14_FEED_LAYERS := ECO_BOTTOM_LAYER=M5 ECO_TOP_LAYER=M7
+R14_FEED_CELL := feed_start18017
 R14_SLICE_VIEWS := $(R14_SLICE_DIR)/rto_slice.lef $(foreach corner,SS TT FF,$(R14_SLICE_DIR)/rto_slice_$(corner).lib)
 R14_DRAIN_STAGE = FLOW_RELEASE=1.4 DESIGN=rto_engine BUILD_DIR=$(R14_DRAIN_DIR) VIEWS_DIR=$(R14_SYNTH_DIR)/macros \
     NETLIST=$(R14_SYNTH_DIR)/rto_engine_drain/synth.v SDC=constraints/rto_engine_r14.func.sdc SLICE_VIEWS=$(R14_SLICE_DIR)
@@ -112,7 +119,9 @@ R14_DRAIN_STAGE = FLOW_RELEASE=1.4 DESIGN=rto_engine BUILD_DIR=$(R14_DRAIN_DIR) 
 $(R14_SYNTH_DIR)/rto_engine_drain/synth.v: $(R14_SRC)/applied $(R14_SLICE_DIR)/rto_slice_SS.lib \
     constraints/rto_engine_r14.func.sdc constraints/rto_engine_r14.sdc
 
+# mk/r14.mk holds the stages' cut, layers and cell, so it counts among their inputs
 $(R14_DRAIN_DIR)/8_eco.digest: flow/eco2_prune.py flow/r14_drain_rto_engine.tcl flow/eco2_splice.py flow/spares.tcl \
+    flow/r14_feed_rto_engine.tcl flow/r14_feed_splice.py mk/r14.mk \
     flow/rto_engine.cfg.tcl flow/kit.tcl flow/chip.cfg.tcl flow/r13.cfg.tcl flow/r14.cfg.tcl $(R14_DRAIN_START_DEF) \
     $(R14_SLICE_VIEWS) | $(R14_ENGINE_DIR)/9_final.odb
 $(R14_DRAIN_DIR)/9_final.digest: flow/eco2_final.tcl flow/rto_engine.cfg.tcl flow/kit.tcl flow/chip.cfg.tcl \
@@ -125,10 +134,14 @@ $(R14_DRAIN_DIR)/8_eco.def: $(R14_DRAIN_DIR)/8_eco.digest
 	    $(R14_DRAIN_START_DEF) $(@D)/8_eco_cut.def > $(@D)/8_eco.log 2>&1 || { cat $(@D)/8_eco.log; exit 1; }; \
 	$(R14_DRAIN_LAYERS) ECO_THREADS=$(PNR_THREADS) START_DEF=$(@D)/8_eco_cut.def $(R14_DRAIN_STAGE) \
 	    $(PNR_RUN) flow/r14_drain_rto_engine.tcl >> $(@D)/8_eco.log 2>&1 || { tail -20 $(@D)/8_eco.log; exit 1; }; \
-	python3 flow/eco2_splice.py $(@D)/8_eco_cut.def $@ $(@D)/8_eco_scratch1.def $(@D)/drain_eco_nets.txt \
+	python3 flow/eco2_splice.py $(@D)/8_eco_cut.def $(@D)/8_eco_drain.def $(@D)/8_eco_scratch1.def $(@D)/drain_eco_nets.txt \
 	    >> $(@D)/8_eco.log 2>&1 || { tail -5 $(@D)/8_eco.log; exit 1; }; \
+	$(R14_FEED_LAYERS) ECO_THREADS=$(PNR_THREADS) START_DEF=$(@D)/8_eco_drain.def $(R14_DRAIN_STAGE) \
+	    $(PNR_RUN) flow/r14_feed_rto_engine.tcl >> $(@D)/8_eco.log 2>&1 || { tail -20 $(@D)/8_eco.log; exit 1; }; \
+	python3 flow/r14_feed_splice.py $(@D)/8_eco_drain.def $@ $(@D)/8_eco_feed_scratch.def $(@D)/feed_eco_nets.txt \
+	    $(R14_FEED_CELL) >> $(@D)/8_eco.log 2>&1 || { tail -5 $(@D)/8_eco.log; exit 1; }; \
 	echo "rto_engine_drain 8_eco: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/times.txt
-	@grep -E '^(drain_eco|eco2_prune|eco2_splice)' $(@D)/8_eco.log
+	@grep -E '^(drain_eco|feed_eco|eco2_prune|eco2_splice|r14_feed_splice)' $(@D)/8_eco.log
 
 $(R14_DRAIN_DIR)/9_final.odb: $(R14_DRAIN_DIR)/9_final.digest
 	@start=$$(date +%s); $(R14_DRAIN_STAGE) $(PNR_RUN) flow/eco2_final.tcl > $(@D)/9_final.log 2>&1 \
