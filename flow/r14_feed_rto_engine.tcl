@@ -1,5 +1,5 @@
-# Release 1.4's top: the first repeater of a scan input feedthrough moved beside its pin, on the final layout with the
-# hold of the slices in test mode
+# Release 1.4's top: the first repeater of a scan input feedthrough moved beside its pin, and one clock leaf buffer
+# upsized, on the final layout with the hold of the slices in test mode
 #
 # scan_in[26] enters at the south edge and reaches u_slice_2's north pin scan_in[2] through two repeaters. The first
 # stood 68 um from the pin, in the channel west of the slice, so that the input port drove 9.5 fF of wire and the path
@@ -8,6 +8,11 @@
 # taken out, the repeater alone is legalized, and the fill goes back. Every net but the two of the repeater is turned
 # into a special net with its wires held, so that the router routes only those two. The routed nets and the new
 # placement are spliced into the start DEF afterwards (flow/r14_feed_splice.py); this session's database is scratch.
+#
+# The merge's u_merge.queue_count[0][2], a port register that talks to u_slice_0, hangs 36 um from its leaf buffer
+# clkbuf_leaf_88_clk and clocked 254.5 ps at FF, 31.3 ps after the slice registers, against the port skew bound of
+# 30 ps. The leaf buffer becomes a BUFx12f in its own place (the fill beside it gives way), and its net is routed
+# again with the feedthrough's: the register then clocks at 250.2 ps.
 
 source [file dirname [info script]]/kit.tcl
 
@@ -26,6 +31,8 @@ set feed_port scan_in[26]
 set feed_buffer feed_start18017
 set feed_slice u_slice_2
 set target_height 3.0
+set leaf_buffer clkbuf_leaf_88_clk
+set leaf_master BUFx12f_ASAP7_75t_SL
 
 set bterm [$block findBTerm $feed_port]
 set inst [$block findInst $feed_buffer]
@@ -38,7 +45,11 @@ if {[[$inst findITerm A] getNet] ne $port_net} {
   error "feed_eco: $feed_buffer/A is not on $feed_port's net"
 }
 set out_net [[$inst findITerm Y] getNet]
-set touched [list [$port_net getName] [$out_net getName]]
+set leaf [$block findInst $leaf_buffer]
+if {$leaf eq "NULL"} {
+  error "feed_eco: no $leaf_buffer"
+}
+set touched [list [$port_net getName] [$out_net getName] [[[$leaf findITerm Y] getNet] getName]]
 set pin_box [$bterm getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 lassign [$inst getLocation] old_x old_y
@@ -46,8 +57,29 @@ lassign [$inst getLocation] old_x old_y
 # The legalizer of the routed layout keeps a cell off the held wiring's pin access and took the repeater back to its
 # old site, so the repeater goes straight onto the site of the row nearest the target, in the row's orientation, and
 # the router must then reach its pins with no violation.
+proc overlaps {block inst} {
+  set box [$inst getBBox]
+  foreach other [$block getInsts] {
+    if {$other ne $inst} {
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] && [$other_box yMin] < [$box yMax]
+          && [$other_box yMax] > [$box yMin]} {
+        return [$other getName]
+      }
+    }
+  }
+  return ""
+}
+
 set width [[$inst getMaster] getWidth]
 remove_fillers
+set old_master [[$leaf getMaster] getName]
+$leaf swapMaster [[ord::get_db] findMaster $leaf_master]
+set hit [overlaps $block $leaf]
+if {$hit ne ""} {
+  error "feed_eco: $leaf_buffer as $leaf_master overlaps $hit"
+}
+puts "feed_eco: $leaf_buffer from $old_master to $leaf_master"
 set target_y [expr {round($target_height * $dbu)}]
 set best ""
 foreach row [$block getRows] {
@@ -65,14 +97,9 @@ set new_y [$row_box yMin]
 $inst setOrient [$row getOrient]
 $inst setLocation $new_x $new_y
 $inst setPlacementStatus PLACED
-foreach other [$block getInsts] {
-  if {$other ne $inst} {
-    set box [$other getBBox]
-    if {[$box xMin] < $new_x + $width && [$box xMax] > $new_x && [$box yMin] < $new_y + [[$inst getMaster] getHeight]
-        && [$box yMax] > $new_y} {
-      error "feed_eco: $feed_buffer at ($new_x, $new_y) overlaps [$other getName]"
-    }
-  }
+set hit [overlaps $block $inst]
+if {$hit ne ""} {
+  error "feed_eco: $feed_buffer at ($new_x, $new_y) overlaps $hit"
 }
 if {$new_y + [[$inst getMaster] getHeight] > [[$slice getBBox] yMin]} {
   error "feed_eco: $feed_buffer was placed at y [expr {double($new_y) / $dbu}], over $feed_slice"

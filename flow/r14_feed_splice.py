@@ -1,9 +1,9 @@
 #!/usr/bin/env python3
-"""Splices the moved repeater, the new fill and the two rerouted nets of release 1.4's feedthrough change into the
-start DEF.
+"""Splices the moved repeater, the resized cells, the new fill and the rerouted nets of release 1.4's feedthrough
+change into the start DEF.
 
-The components come from the ECO's scratch DEF, where every cell but the moved one and the fill must stand as in the
-start DEF. The routed nets come from the scratch DEF too, in which the held nets were special; every held net must
+The components come from the ECO's scratch DEF, where every cell but the moved one, the resized ones (each in its own
+place with the master named) and the fill must stand as in the start DEF. The routed nets come from the scratch DEF too, in which the held nets were special; every held net must
 keep its connections. Every other line is the start DEF's.
 """
 
@@ -60,9 +60,10 @@ def replace_section(text, name, body, count):
 
 
 def main():
-    if len(sys.argv) != 6:
-        raise SpliceError("usage: r14_feed_splice.py START_DEF OUT_DEF SCRATCH_DEF NETS MOVED_CELL")
-    start_path, out_path, scratch_path, nets_path, moved = sys.argv[1:]
+    if len(sys.argv) < 6:
+        raise SpliceError("usage: r14_feed_splice.py START_DEF OUT_DEF SCRATCH_DEF NETS MOVED_CELL [CELL=MASTER ...]")
+    start_path, out_path, scratch_path, nets_path, moved = sys.argv[1:6]
+    resized = dict(item.split("=", 1) for item in sys.argv[6:])
     with open(start_path) as handle:
         start = handle.read()
     with open(scratch_path) as handle:
@@ -83,9 +84,17 @@ def main():
     if kept != scratch_kept:
         changed = sorted(kept ^ scratch_kept)
         raise SpliceError(f"cells other than fill differ, first {changed[0]}")
+    for name, new_master in resized.items():
+        if name not in start_components or name not in scratch_components:
+            raise SpliceError(f"no component {name}")
+        if master(scratch_components[name]) != new_master:
+            raise SpliceError(f"{name} is {master(scratch_components[name])}, not {new_master}")
+        old = start_components[name].replace(f" {master(start_components[name])} ", f" {new_master} ", 1)
+        if old != scratch_components[name]:
+            raise SpliceError(f"{name} moved as it was resized")
     for name in kept:
-        if name != moved and start_components[name] != scratch_components[name]:
-            raise SpliceError(f"{name} moved")
+        if name != moved and name not in resized and start_components[name] != scratch_components[name]:
+            raise SpliceError(f"{name} moved or changed")
     fill_start = {name for name in start_components if name not in kept}
     fill_scratch = {name for name in scratch_components if name not in scratch_kept}
 
@@ -107,7 +116,8 @@ def main():
     spliced = replace_section(spliced, "NETS", "".join(start_nets[name] for name in order), len(order))
     with open(out_path, "w") as handle:
         handle.write(spliced)
-    print(f"r14_feed_splice: {moved} moved, {len(routed)} nets spliced, fill {len(fill_start - fill_scratch)} "
+    print(f"r14_feed_splice: {moved} moved, {len(resized)} resized, {len(routed)} nets spliced, "
+          f"fill {len(fill_start - fill_scratch)} "
           f"cells out and {len(fill_scratch - fill_start)} in, every other cell in place")
 
 

@@ -99,8 +99,8 @@ $(R14_CI_STEPS): r14-src
 # The start is the top's final DEF from the layout sources. First the hold of the slices in test mode, in metal: a cut
 # takes slice_bist_mode's D pin off the old next state with only the wiring that led to it, the ECO routes the touched
 # and new nets in a scratch database in which every other net is held, and the splice puts their wiring into the
-# start DEF. Then the first repeater of the scan_in[26] feedthrough moves beside its pin, with its two nets routed
-# the same way and the fill around both sites placed again. The final stage extracts and reports the result without
+# start DEF. Then the first repeater of the scan_in[26] feedthrough moves beside its pin and the clock leaf buffer of
+# a late port register of the merge is upsized, with their nets routed the same way and the fill placed again. The final stage extracts and reports the result without
 # placing anything. The reference of sign-off's equivalence check is synthesized from every source.
 R14_SYNTH_DIR := build/synth14
 R14_DRAIN_DIR := build/pnr14/rto_engine_drain
@@ -112,6 +112,7 @@ R14_DRAIN_LAYERS := ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=M6
 # from M4 it met by 8.7 ps (0.4 ps at sign-off), and from M5 by 21.0 ps.
 R14_FEED_LAYERS := ECO_BOTTOM_LAYER=M5 ECO_TOP_LAYER=M7
 R14_FEED_CELL := feed_start18017
+R14_FEED_RESIZED := clkbuf_leaf_88_clk=BUFx12f_ASAP7_75t_SL
 R14_SLICE_VIEWS := $(R14_SLICE_DIR)/rto_slice.lef $(foreach corner,SS TT FF,$(R14_SLICE_DIR)/rto_slice_$(corner).lib)
 R14_DRAIN_STAGE = FLOW_RELEASE=1.4 DESIGN=rto_engine BUILD_DIR=$(R14_DRAIN_DIR) VIEWS_DIR=$(R14_SYNTH_DIR)/macros \
     NETLIST=$(R14_SYNTH_DIR)/rto_engine_drain/synth.v SDC=constraints/rto_engine_r14.func.sdc SLICE_VIEWS=$(R14_SLICE_DIR)
@@ -139,7 +140,7 @@ $(R14_DRAIN_DIR)/8_eco.def: $(R14_DRAIN_DIR)/8_eco.digest
 	$(R14_FEED_LAYERS) ECO_THREADS=$(PNR_THREADS) START_DEF=$(@D)/8_eco_drain.def $(R14_DRAIN_STAGE) \
 	    $(PNR_RUN) flow/r14_feed_rto_engine.tcl >> $(@D)/8_eco.log 2>&1 || { tail -20 $(@D)/8_eco.log; exit 1; }; \
 	python3 flow/r14_feed_splice.py $(@D)/8_eco_drain.def $@ $(@D)/8_eco_feed_scratch.def $(@D)/feed_eco_nets.txt \
-	    $(R14_FEED_CELL) >> $(@D)/8_eco.log 2>&1 || { tail -5 $(@D)/8_eco.log; exit 1; }; \
+	    $(R14_FEED_CELL) $(R14_FEED_RESIZED) >> $(@D)/8_eco.log 2>&1 || { tail -5 $(@D)/8_eco.log; exit 1; }; \
 	echo "rto_engine_drain 8_eco: $$(( $$(date +%s) - start )) s" | tee -a $(@D)/times.txt
 	@grep -E '^(drain_eco|feed_eco|eco2_prune|eco2_splice|r14_feed_splice)' $(@D)/8_eco.log
 
