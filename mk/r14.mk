@@ -245,7 +245,20 @@ doc/images/rto_engine_r14_drain_change.png: $(R14_DRAIN_DIR)/9_final.odb $(R14_S
 	    openroad -no_splash -exit flow/image_eco2.tcl > $(R14_DRAIN_DIR)/image_change.log 2>&1 \
 	    || { tail $(R14_DRAIN_DIR)/image_change.log; exit 1; }
 
-R14_IMAGES += doc/images/rto_engine_r14_drain_change.png
+# The moved repeater of scan_in[26] and the upsized clock leaf, with their routed nets, beside the south edge
+$(R14_DRAIN_DIR)/feed_eco_cells.txt: $(R14_DRAIN_DIR)/9_final.odb
+	printf '%s\n' $(R14_FEED_CELL) $(firstword $(subst =, ,$(R14_FEED_RESIZED))) > $@
+
+doc/images/rto_engine_r14_feed_change.png: $(R14_DRAIN_DIR)/9_final.odb $(R14_DRAIN_DIR)/feed_eco_cells.txt \
+    $(R14_SLICE_DIR)/rto_slice.lef flow/image_eco2.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(R14_DRAIN_DIR)/9_final.def IMAGE_LEFS=$(R14_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_USED=$(R14_DRAIN_DIR)/feed_eco_cells.txt IMAGE_NETS=$(R14_DRAIN_DIR)/feed_eco_nets.txt \
+	    IMAGE_WINDOW="255 0 375 120" IMAGE_PNG=$@ IMAGE_RESOLUTION=0.1 \
+	    openroad -no_splash -exit flow/image_eco2.tcl > $(R14_DRAIN_DIR)/image_feed.log 2>&1 \
+	    || { tail $(R14_DRAIN_DIR)/image_feed.log; exit 1; }
+
+R14_IMAGES += doc/images/rto_engine_r14_drain_change.png doc/images/rto_engine_r14_feed_change.png
 
 images-r14: $(R14_IMAGES)
 

@@ -96,19 +96,19 @@ rto_engine-r14,bench_held_runs_2,43
 rto_engine-r14,bench_held_runs_30_400,3
 rto_engine-r14,bench_held_runs_3_29,36
 rto_engine-r14,bench_send_rate_permille,1000
-rto_engine-r14,cell_area_um2,2898.33
+rto_engine-r14,cell_area_um2,2898.42
 rto_engine-r14,core_area_um2,110498
 rto_engine-r14,die_area_um2,111068
 rto_engine-r14,excepted_endpoints,1268
 rto_engine-r14,exceptions,13
-rto_engine-r14,hold_slack_ns,0.005194
+rto_engine-r14,hold_slack_ns,0.005193
 rto_engine-r14,max_delays_ns,0.833
 rto_engine-r14,period_ns,0.833
-rto_engine-r14,power_mw,164.887
-rto_engine-r14,setup_slack_ns,-0.003655
-rto_engine-r14,synth_cells,10503
+rto_engine-r14,power_mw,164.894
+rto_engine-r14,setup_slack_ns,0.002719
+rto_engine-r14,synth_cells,10641
 rto_engine-r14,timed_endpoints,24584
-rto_engine-r14,wire_length_um,445207
+rto_engine-r14,wire_length_um,445378
 rto_slice,bench_ack_clear_cycles,6
 rto_slice,bench_ack_rate_permille,1000
 rto_slice,bench_bist_cycles,2966
