@@ -320,8 +320,8 @@ CTRL.FIXED_TIMEOUT or TIMEOUT_DEFAULT acts on every path from a core cycle insid
 MIN_SAMPLES act at each path's next walk, and a walk in progress during the write may use the old or the new value of
 each. The walks go on while FIXED_TIMEOUT is set, so clearing it gives each path the result of its last walk. Every path
 gets a fresh timeout at least every 2,048 cycles while the banks are not saturated with samples and HALVE_PERIOD is 0 or
-at least 2,048 (with a shorter period a halving sweep can fall into every round of the walk, and with 300 a path waited
-up to 4,200 cycles); PATH_TIMEOUT shows the current value of one path.
+at least 2,048. With a shorter period a halving sweep can fall into every round of the walk, and the interval is then
+not bounded by 2,048 cycles. PATH_TIMEOUT shows the current value of one path.
 
 Every HALVE_PERIOD cycles (0 turns it off) every bucket of every path is halved, rounding down. After a core reset,
 after BIST, and after any write to HIST_SHIFT, every bucket is set to zero and every path uses TIMEOUT_DEFAULT until it
@@ -549,14 +549,16 @@ Modes and memory test
      - --
      - both 100 MHz from the tester
 
-``bist_mode`` is synchronized. ``send_ready`` and ``ack_ready`` are low from the fourth core cycle after ``bist_mode``
-rises at the pin (the fifth when its synchronizer resolves late) until the slices have cleared after it falls, however
-short the pulse. Records already accepted are applied, and expiries still leave on ``rtx``. The scanner makes its last
-decision at most 10 core cycles after ``bist_mode`` rises at the pin, and none after that until the slices have cleared
-after it falls. A BIST run starts on a rising edge of ``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is
-high. It runs March C- over solid and checkerboard backgrounds and one element with alternating write masks on all 64
-macros together, and takes 3,200 cycles or fewer (bound 10,000). ``bist_done`` then rises and stays high until the next
-start, ``bist_pass`` is high when no macro failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
+``bist_mode`` is synchronized. From release 1.4 ``send_ready`` and ``ack_ready`` are low from the fourth core cycle
+after ``bist_mode`` rises at the pin (the fifth when its synchronizer resolves late) until the slices have cleared after
+it falls, however short the pulse. In releases 1.0 to 1.3, after a pulse of one to three cycles, they open again for up
+to three cycles before they fall for the clear. Records already accepted are applied, and expiries still leave on
+``rtx``. The scanner makes its last decision at most 10 core cycles after ``bist_mode`` rises at the pin, and none after
+that until the slices have cleared after it falls. A BIST run starts on a rising edge of ``bist_start`` or by
+BIST_CTRL.START, only while ``bist_mode`` is high. It runs March C- over solid and checkerboard backgrounds and one
+element with alternating write masks on all 64 macros together, and takes 3,200 cycles or fewer (bound 10,000).
+``bist_done`` then rises and stays high until the next start, ``bist_pass`` is high when no macro failed, and
+BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
 after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices are
@@ -593,9 +595,10 @@ of wire each, and the core serves the access in the cycle after its synchronized
 
 After the fall the refusal ends when READY rises. For a ``bist_mode`` pulse of 16 core cycles or more, a PATH_TIMEOUT
 read that starts after a STATUS read has returned READY = 1 is served, unless ``bist_mode`` has risen again or the core
-has been reset in between, and the table above holds. A shorter pulse may end before the slices have closed, and READY
-still stays 0 from its fall until the slices have cleared, as after a longer pulse. READY rises one cycle before
-``send_ready`` and ``ack_ready`` when no record is waiting.
+has been reset in between, and the table above holds. From release 1.4 a shorter pulse may end before the slices have
+closed, and READY still stays 0 from its fall until the slices have cleared, as after a longer pulse. In releases 1.0 to
+1.3 the record ports and READY can read 1 again for up to three cycles before they fall for the clear. READY rises one
+cycle before ``send_ready`` and ``ack_ready`` when no record is waiting.
 
 A BIST start (``bist_start`` or BIST_CTRL.START) must come at least 100 core cycles after ``rst_n`` rises, after
 ``bist_mode`` rises and after ``bist_done`` rises, so that the slices have finished any clear and hand their macros
