@@ -3,6 +3,8 @@
 TIMING_DIR ?= build/timing
 TIMING_SLICE_BUILD ?= build/pnr13/rto_slice
 TIMING_ENGINE_BUILD ?= build/pnr13/rto_engine
+# The placed top, where the routed one comes from ECO stages in a folder of their own (release 1.4)
+TIMING_ENGINE_PLACE_BUILD ?= $(TIMING_ENGINE_BUILD)
 TIMING_SLICE_SDC ?= rto_slice_r14
 TIMING_ENGINE_SDC ?= rto_engine_r14
 TIMING_SYNTH_DIR ?= build/synth13
@@ -28,6 +30,8 @@ timing_sdc_flat = $(TIMING_ENGINE_SDC)
 timing_build_slice = $(TIMING_SLICE_BUILD)
 timing_build_engine = $(TIMING_ENGINE_BUILD)
 timing_build_flat = $(TIMING_ENGINE_BUILD)
+timing_place_build_slice = $(TIMING_SLICE_BUILD)
+timing_place_build_engine = $(TIMING_ENGINE_PLACE_BUILD)
 
 # $(call timing_env,LEVEL,STAGE,MODE,CORNER)
 timing_env = TIMING_LEVEL=$(1) TIMING_STAGE=$(2) TIMING_MODE=$(3) TIMING_CORNER=$(4) TIMING_TOP=$(timing_top_$(1)) \
@@ -35,14 +39,15 @@ timing_env = TIMING_LEVEL=$(1) TIMING_STAGE=$(2) TIMING_MODE=$(3) TIMING_CORNER=
     SLICE_LIB=$(TIMING_SLICE_BUILD)/rto_slice_$(4).lib \
     $(if $(filter routed,$(2)),TIMING_NETLIST=$(timing_build_$(1))/9_final.v TIMING_SPEF=$(timing_build_$(1))/9_final.spef) \
     $(if $(filter synth,$(2)),TIMING_NETLIST=$(TIMING_SYNTH_DIR)/$(timing_top_$(1))/synth.v) \
-    $(if $(filter place,$(2)),TIMING_DB=$(timing_build_$(1))/4_place.odb) \
+    $(if $(filter place,$(2)),TIMING_DB=$(timing_place_build_$(1))/4_place.odb) \
     $(if $(filter flat,$(1)),SLICE_NETLIST=$(TIMING_SLICE_BUILD)/9_final.v SLICE_SPEF=$(TIMING_SLICE_BUILD)/9_final.spef)
 
 # Layouts, netlists and views read
 # They are no prerequisites, so that the report never starts synthesis or a layout stage. Their digest, rewritten
 # only when a content or a path changes, reruns the timing instead, and a missing file fails it.
 TIMING_SOURCES = $(TIMING_MACRO_LIBS) $(foreach corner,SS FF,$(TIMING_SLICE_BUILD)/rto_slice_$(corner).lib) \
-    $(foreach build,$(TIMING_SLICE_BUILD) $(TIMING_ENGINE_BUILD),$(build)/9_final.v $(build)/9_final.spef $(build)/4_place.odb) \
+    $(foreach build,$(TIMING_SLICE_BUILD) $(TIMING_ENGINE_BUILD),$(build)/9_final.v $(build)/9_final.spef) \
+    $(foreach build,$(TIMING_SLICE_BUILD) $(TIMING_ENGINE_PLACE_BUILD),$(build)/4_place.odb) \
     $(TIMING_SYNTH_DIR)/rto_slice/synth.v $(TIMING_SYNTH_DIR)/rto_engine/synth.v
 TIMING_CONSTRAINTS = constraints/$(TIMING_SLICE_SDC).sdc constraints/$(TIMING_ENGINE_SDC).sdc \
     $(foreach mode,func bist shift,constraints/$(TIMING_SLICE_SDC).$(mode).sdc constraints/$(TIMING_ENGINE_SDC).$(mode).sdc)
@@ -78,8 +83,8 @@ timing-report-1.3-at-833:
 # Release 1.4's final layouts, timed the same way
 timing-report-1.4:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) timing-report TIMING_DIR=build/timing14 TIMING_SLICE_BUILD=build/pnr14/rto_slice \
-	    TIMING_ENGINE_BUILD=build/pnr14/rto_engine_drain TIMING_SLICE_SDC=rto_slice_r14 TIMING_ENGINE_SDC=rto_engine_r14 \
-	    TIMING_SYNTH_DIR=build/synth14
+	    TIMING_ENGINE_BUILD=build/pnr14/rto_engine_drain TIMING_ENGINE_PLACE_BUILD=build/pnr14/rto_engine \
+	    TIMING_SLICE_SDC=rto_slice_r14 TIMING_ENGINE_SDC=rto_engine_r14 TIMING_SYNTH_DIR=build/synth14
 
 # Bad inputs
 # A run's file cut before its hold section, and one with a line that the report cannot read, must both be refused.
