@@ -546,9 +546,9 @@ them.
      - medium
      - No exception is added: each would need a proof. Repair on the new layout, and in the ECO stage the late
        scan-input feedthroughs get one repeater at each end over the slice: on run 31 the scan ports met at the top
-       alone and flat. On the layout of record with the mends (run 34) ``scan_in[26]`` misses by 3.7 ps into
-       ``u_slice_2`` at the top alone, since the slice budgets its scan inputs as hops and its arc there grew by 24
-       ps, and meets flat (``signoff/pending``). The chains' last flops were not moved.
+       alone and flat. With the mends the slice's arc at its scan inputs grew by 24 ps, since it budgets them as
+       hops, and on the layout of record (run 36) the ECO stages moved ``scan_in[26]``'s first repeater beside its
+       pin; the scan input paths keep 2.7 ps at the top alone. The chains' last flops were not moved.
      - Sign-off timing of ``rto_engine-r14`` in function mode
    * - Q7
      - Clock gate enables: about 30 of the slice's gates miss by 36 to 48 ps, one by 128.4 ps (the quantile's
@@ -577,7 +577,7 @@ them.
        ``u_distributor.send_skid_path[1]``). Fixed
        there: the top's ECO stage repairs hold with the inputs clocked by ``clk`` 8 ps early at the fast side
        (``cfg(eco_input_hold_margin)``, run 30 of the run record of release 1.4). Run 31 kept 11.4 ps of hold at FF
-       at sign-off and 10.1 ps flat. The layout of record with the mends (run 34) keeps 5.2 ps at sign-off and 5.7
+       at sign-off and 10.1 ps flat. The layout of record with the mends (run 36) keeps 5.2 ps at sign-off and 5.7
        ps flat, on ``u_distributor.send_credits[6][3]`` into ``send_credit_return[5]``. Gating none of the distributor's registers, and
        putting the short paths' hold delay at their own data pins, were tried before and left out.
      - Sign-off hold of ``rto_engine-r14``; ``make flat-timing-r14`` at FF
@@ -586,16 +586,18 @@ them.
        change draws anew in the expressions that it touches.
      - medium
      - RTL is changed for timing only in the distributor, after the synthesis, flavour and clock measures, and both
-       draws of release 1.4 run in CI on every landing. They stop at their first run, since the locked bench's run
-       ``path_timeout`` fails at 832 ps with no mutant on (``signoff/pending``), so the draws are not measured. The
-       RTL changes rest on the testbench, in which each of the three mends of release 1.4 has a run of its own.
+       draws of release 1.4 run in CI on every landing. With the locked runs alone the slice's draw over all modules
+       catches 23 of 30, since the mends draw anew in their own expressions. Release 1.4's own runs, a run for each
+       mend and ``histogram_edges`` as the better test for two survivors, count as a second bench, and with them it
+       catches 27 of 30; the release bars do not count that bench. The engine's draws pass with the locked runs.
      - Mutants of ``rto_slice-r14`` and ``rto_engine-r14`` in CI
    * - Q11
      - CI time: release 1.3's sign-off took 735 s for the slice's mutants and 1,388 s for the engine's, and at 833 ps
        a pclk cycle spans 12 core cycles, so the APB runs take up to 20% more cycles.
      - medium
      - The slice's draw joins CI with 12 jobs beside the engine's. The first CI runs of release 1.4 took 492 to 584 s,
-       short because the mutant steps stop at their first run (the run record of release 1.4).
+       short because the mutant steps stopped at their first run; with the draws measured CI takes longer (the run
+       record of run 36).
      - CI time in the run record of release 1.4
    * - Q12
      - Power: the split in the plan adds up (122.88 + 8 x 4.84 + 5.3 = 166.9 mW), but scaled from release 1.3 the top
@@ -608,15 +610,15 @@ them.
 Release 1.4 mends
 =================
 
-The three mends of release 1.4 (specification, Engineering changes) were reviewed from the requirements, the plan, the
-interface and the RTL patches, with cases worked cycle by cycle through the RTL and run on a review bench. Cases that
-showed none: a walk takes 39 cycles and at most 63 with one bank sampled at three reads in four, and a round of 32
-paths 1,440 cycles (1,704 with a halving sweep every 2,048 cycles); the walk's copy and N matched the histogram of
-their last cycle in all of 3,285 walks, 34 of them with a saturated bucket; no halving sweep starts during the copy;
-after pulses of 1 to 6 cycles no record is taken later than a cycle after the synchronized rise; the 10-bit stamp
-compares are complementary at every difference, 512 included, and a record waits only for up to 9 earlier records of
-its own slice and a credit loop; about 95,000 records with 14,000 ACKs one or two cycles after their sends cleared
-every ACK with no deadlock.
+The first three mends of release 1.4 (specification, Engineering changes) were reviewed from the requirements, the plan,
+the interface and the RTL patches, with cases worked cycle by cycle through the RTL and run on a review bench. Cases
+that showed none: a walk takes 39 cycles and at most 63 with one bank sampled at three reads in four, and a round of 32
+paths 1,440 cycles (1,704 with a halving sweep every 2,048 cycles); the walk's copy and N matched the histogram of their
+last cycle in all of 3,285 walks, 34 of them with a saturated bucket; no halving sweep starts during the copy; after
+pulses of 1 to 6 cycles no record is taken later than a cycle after the synchronized rise; the 10-bit stamp compares are
+complementary at every difference, 512 included, and a record waits only for up to 9 earlier records of its own slice
+and a credit loop; about 95,000 records with 14,000 ACKs one or two cycles after their sends cleared every ACK with no
+deadlock.
 
 .. list-table::
    :header-rows: 1
@@ -634,11 +636,15 @@ every ACK with no deadlock.
        clear. Its entry is still valid when the ports reopen, and the sender's fresh TSN 0 on that path is refused as
        an overrun. Release 1.3's RTL gave none in 25 pulse timings, since an ACK head there waits one cycle at most.
      - medium
-     - Open in release 1.4. After ``bist_mode`` falls the top would keep the slices in test mode until every slice
-       is drained and the distributor holds nothing for it (one term on ``slice_bist_mode`` in ``rto_engine``), and
-       the review bench then found none, but the top laid out with that change missed setup by 12.0 ps against
-       1.9 ps without it (run record of the mends, run 35). The interface states the exception.
-     - Bench run ``bist_pulse_drain``, which fails on release 1.4 (``signoff/pending``)
+     - Mended in release 1.4 (``eco/1.4/60-bist-drain-rtl.patch``). After ``bist_mode`` falls the top keeps the
+       slices in test mode (``slice_bist_mode``) while ``bist_mode_recent`` is set and then until the memory test
+       controller's registered drained flags show every slice drained with nothing held for it in the distributor.
+       The three cycles of ``bist_mode_recent`` cover the flags' two cycles of lag and the records taken before the
+       ports closed. INIT_BUSY reads the synchronized ``bist_mode``, so that it also covers the hold. The change is
+       made in metal on the top's final layout, from one spare group. The mend was not taken through the worked
+       cases above; the bench runs and sign-off's equivalence check of the final netlist cover it.
+     - Bench run ``bist_pulse_drain`` (``make bench-r14-mends``, in CI), which fails on the sources without the
+       patch (``make bench-r14-unmended``)
    * - D2
      - No run exercised the distributor's new ACK hold: a copy without it passed every run. An ACK that moves a cycle
        after a send held in the skid register for a credit is counted stale by that copy. The ring's terms for a send

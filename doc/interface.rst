@@ -156,10 +156,7 @@ Three further rules keep the window exact:
   decided before the slices clear still leave on ``rtx`` once it takes them, each naming its transmission by TSN and
   age as usual. The clear discards the entries still in the rings, and no request follows for those. Every record
   accepted before ``send_ready`` and ``ack_ready`` rise again after the clear is discarded, and the sender starts every
-  path's window afresh there, as it does when a core reset ends. Release 1.4 has one exception: a send that the
-  distributor still holds for a credit when its slice clears (after a short pulse, behind an ACK that waits for an
-  older send of its slot in another slice) is written after the clear and tracked, so a send of its path and slot
-  after the reopen can be refused as an overrun (design review, D1).
+  path's window afresh there, as it does when a core reset ends.
 - A request names TSN[11:0] only, and a late ACK can free the window while the request for the same TSN still waits
   on a held ``rtx``. The scheduler therefore matches a request to the transmission with those TSN bits that was sent
   ``age`` cycles before the request was decided, not to the most recent one.
@@ -364,7 +361,7 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - STATUS
      - RO
      - --
-     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: the slices are clearing after a core reset or after BIST, while BIST_MODE is 0
+     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: the slices are clearing after a core reset or after BIST, while BIST_MODE is 0 (from release 1.4 also while they stay in test mode after BIST_MODE falls, until no record is held for them)
    * - 0x010
      - QUANTILE
      - RW
@@ -563,7 +560,9 @@ BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
 after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices are
 still clearing after a core reset or an earlier pulse ends within that clear, and the ports open when it ends.
-Counters and registers keep their values.
+From release 1.4 the slices stay in test mode after ``bist_mode`` falls, applying the records that they are sent, until
+every slice has drained and the distributor holds nothing for any of them, and only then clear, so that no record
+accepted before the ports closed reaches a slice after its clear. Counters and registers keep their values.
 `Rules for the sender`_ gives the requests that still leave on ``rtx`` after the clear.
 
 While ``bist_mode`` is high the quantile walk keeps running over the March data in the histogram macros, and the
