@@ -425,19 +425,19 @@ Release 1.4 carries the mends of three defects that releases 1.0 to 1.3 have, an
 1.3 in exactly these cases (Imperatriz-RTO interface, Timeouts and histograms, Modes and memory test, Rules for the
 sender, Hazards and order): a timeout learned while samples land during the walk, the record ports after a
 ``bist_mode`` pulse of one to three cycles, and an ACK that moves after its own send while that send waits behind an
-ACK backlog (case 4), which release 1.4 clears and release 1.3 counts as stale. A send that the distributor still
-holds for a credit when its slice clears after a short pulse is tracked after the clear in release 1.4 (interface,
-Rules for the sender). Release 1.4 is not signed off: its layout of record meets 833 ps flat and at the slice in
-every mode at SS and FF, the top alone misses setup by 3.7 ps on one scan input feedthrough, and the locked bench's
-run ``path_timeout`` cannot pass at the grade's period (README, Release 1.4). Take its views from ``make handoff``
-only for planning at 1.2 GHz.
+ACK backlog (case 4), which release 1.4 clears and release 1.3 counts as stale. After ``bist_mode`` falls its slices
+also stay in test mode until the distributor holds no record for them, so after a short pulse that left records
+waiting for a credit the record ports open again later than they would have, with STATUS.INIT_BUSY at 1 for that
+time (interface, Modes and memory test). Its layout of record, run 36, gives SIGNOFF PASS at both levels and meets
+833 ps flat in every mode at SS and FF; the release bars, under which the bench runs of release 1.4's mends do not
+count, have not been applied to it (README, Release 1.4).
 
 What changes for the chip:
 
 - The timing views are those of 1.2 GHz: the slice's and the engine's Liberty come from the 833 ps constraints. A
   slice's input budget is 48% of the cycle and its output budget 40% (400 and 333 ps outside the slice), the same
   picoseconds as at 1.0 GHz (specification, Timing budget of a spine hop).
-- Power on the workload at 1.2 GHz is 164.89 mW, 8 x 19.88 mW in the slices and 5.83 mW in the top's own cells, within
+- Power on the workload at 1.2 GHz is 164.89 mW, 8 x 19.88 mW in the slices and 5.84 mW in the top's own cells, within
   the 166.9 mW that the chip carries for release 1.2 (figure power_mw of ``rto_engine-r14`` and ``rto_slice-r14`` in
   ``runs/signoff.csv``). The macros count 2.4 mW per 128x64 and 1.44 mW per 64x64 macro, 15.36 mW per slice
   (estimates scaled with the clock).
@@ -446,16 +446,17 @@ What changes for the chip:
 - A slice's registers are clocked 419 to 455 ps after the engine's ``clk`` pin at SS and 224 to 244 ps at FF, the
   slice's own insertion delay being 242 to 273 ps at SS and 124 to 141 ps at FF by its input slew (the slice's
   timing views). The top's port registers and the slice registers they talk to lie within 32.0 ps of each other at
-  SS and 31.3 ps at FF (``make check-port-skew``, bounds of 40 and 30 ps; the FF figure is over its bound and stands
-  in ``signoff/pending``).
+  SS and 29.6 ps at FF (``make check-port-skew``, bounds of 40 and 30 ps).
 - The SRAM pin paths keep 122.8 ps of setup at 833 ps (an estimate on the macros' typical-only views).
-- Scan chains hold at most 906 flops (52 chains, 43,002 flops), a slice has 7 complete spare groups and the top 51,
-  and a BIST run takes 2,966 core cycles, as in release 1.3.
+- Scan chains hold at most 906 flops (52 chains, 43,002 flops), and a BIST run takes 2,966 core cycles, as in release
+  1.3. A slice has 7 complete spare groups. The top has 51, one of them in use for the hold of the slices in test
+  mode (seven of its cells, ``spare_list.txt``), and the other 50 reach every cell within 44.7 um.
 - The slice budgets its scan ports as spine hops, 48% of the cycle in and 40% out. A chip that wires the scan pins
   through the top's feedthroughs, as this top does, should read their paths from the top's timing: at the top alone
-  ``scan_in[26]`` misses setup into ``u_slice_2`` by 3.7 ps, and flat timing meets on it.
-- The top meets hold at FF by 5.2 ps at sign-off with the record budgets, and flat, where the slices' registers take
-  part in the budgets' reference, meets setup by 3.0 ps and hold by 5.7 ps (``make flat-timing-r14``). The top's
+  the worst of them, ``scan_in[2]`` into ``u_slice_0``, keeps 2.7 ps of setup.
+- The top meets setup at SS by 2.7 ps and hold at FF by 5.2 ps at sign-off with the record budgets, and flat, where
+  the slices' registers take part in the budgets' reference, meets setup by 10.4 ps and hold by 5.7 ps (``make
+  flat-timing-r14``). The top's
   ports were repaired with 24 ps over the output budgets and 8 ps of input hold margin, which the views do not carry.
   25 scan input feedthroughs cross a slice with one repeater at each end, and 103 delay cells stand ahead of the
   clock pins of the top's port capture registers.

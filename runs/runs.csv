@@ -135,3 +135,10 @@ r14_34_balance3_capture2,rto_engine,sign-off,-3.7,-3.7,,,,,r14_mends.rst
 r14_34_balance3_capture2,rto_engine,flat,3.0,0.0,5.7,,,,r14_mends.rst
 r14_35_drain_hold,rto_engine,global route,-76.5,-3886.4,10.7,,,88834,r14_mends.rst
 r14_35_drain_hold,rto_engine,final,-12.0,-185.2,6.2,,,88876,r14_mends.rst
+r14_36_drain_eco,rto_engine,final,-1.9,-1.9,5.7,,0,88965,r14_drain.rst
+r14_36_feed_from_m2,rto_engine,final,-3.2,-3.2,5.7,,0,88965,r14_drain.rst
+r14_36_feed_from_m4,rto_engine,final,5.4,0.0,5.7,,0,88965,r14_drain.rst
+r14_36_feed_from_m4,rto_engine,sign-off,0.4,0.0,5.2,,,,r14_drain.rst
+r14_36_feed_leaf,rto_engine,final,5.4,0.0,5.7,,0,88965,r14_drain.rst
+r14_36_feed_leaf,rto_engine,sign-off,2.7,0.0,5.2,,,,r14_drain.rst
+r14_36_feed_leaf,rto_engine,flat,10.4,0.0,5.7,,,,r14_drain.rst
