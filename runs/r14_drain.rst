@@ -124,10 +124,17 @@ to fail on release 1.2's layout (``make check-spares-used-bad``) and were not ru
 (``make power-breakdown-1.4``) and the path classes (``make timing-report-1.4``) of the README come from the same
 checkout.
 
+Hand-off and CI
+---------------
+
+``make handoff`` in the same checkout built release 1.4's views from run 36 and passed its 12 checks, among them
+``spare-list: PASS, release 1.4: rto_engine 51 groups (50 complete), 7 cells used as listed`` and ``bist-log: PASS,
+14 runs: 8 clean (longest 2974 cycles), 6 with a planted fault``. CI at 1cdd4f6, from a clean clone with an empty
+home, passed 10 of 10 steps in 1,332 s; with the draws measured, the engine's mutant step is most of it.
+
 Not run
 -------
 
-``make handoff`` on run 36's layouts, the release bars (``--release``), and ``make signoff`` of releases 1.0 to 1.4
-from one clean checkout. Releases 1.2 and 1.3 take the locked bench's new ``path_timeout`` too; CI runs release 1.3's
+The release bars (``--release``), and ``make signoff`` of releases 1.0 to 1.4 from one clean checkout. Releases 1.2 and 1.3 take the locked bench's new ``path_timeout`` too; CI runs release 1.3's
 bench with it, and their sign-off was not run again. The protocol models take BIST as one step and do not model the
 hold.
