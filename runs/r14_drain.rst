@@ -124,17 +124,31 @@ to fail on release 1.2's layout (``make check-spares-used-bad``) and were not ru
 (``make power-breakdown-1.4``) and the path classes (``make timing-report-1.4``) of the README come from the same
 checkout.
 
+Release 1.3 with the new bench
+------------------------------
+
+Releases 1.2 and 1.3 take the locked bench's new ``path_timeout`` as well. In the same checkout, at 9677b1a, ``make
+signoff-r13 R13_SIGNOFF_ARGS=--release`` built releases 1.0 to 1.3 and signed off release 1.3 under the release bars
+in 3,077 s::
+
+   SIGNOFF PASS rto_slice-r13: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rto_engine-r13: 30 passed; not applicable: lock, antenna, rebuilt, faults
+   func  SS          24.4       0.0       0/0      20.7       0.0       0/0       11    1.4  meets
+   func  FF         239.4       0.0       0/0       2.1       0.0       0/0        9    1.4  meets
+   check-own: 10 passed, 0 failed
+
 Hand-off and CI
 ---------------
 
 ``make handoff`` in the same checkout built release 1.4's views from run 36 and passed its 12 checks, among them
 ``spare-list: PASS, release 1.4: rto_engine 51 groups (50 complete), 7 cells used as listed`` and ``bist-log: PASS,
-14 runs: 8 clean (longest 2974 cycles), 6 with a planted fault``. CI at 1cdd4f6, from a clean clone with an empty
-home, passed 10 of 10 steps in 1,332 s; with the draws measured, the engine's mutant step is most of it.
+14 runs: 8 clean (longest 2974 cycles), 6 with a planted fault``. CI, from a clean clone with an empty home, passed 10
+of 10 steps at 1cdd4f6 in 1,332 s and at 9677b1a in 1,438 s; with the draws measured, the engine's mutant step is
+most of it.
 
 Not run
 -------
 
-The release bars (``--release``), and ``make signoff`` of releases 1.0 to 1.4 from one clean checkout. Releases 1.2 and 1.3 take the locked bench's new ``path_timeout`` too; CI runs release 1.3's
-bench with it, and their sign-off was not run again. The protocol models take BIST as one step and do not model the
-hold.
+The release bars (``--release``) on release 1.4, ``make signoff`` of releases 1.0 to 1.4 from one clean checkout, and
+release 1.2's sign-off with the locked bench's new ``path_timeout``. The protocol models take BIST as one step and do
+not model the hold.
