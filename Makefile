@@ -278,7 +278,7 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 # release 1.4 (mk/r14.mk), and of the released designs only release 1.3's lock, design and bench checks, to keep
 # within the time; make signoff rebuilds and signs off them all.
 CI_STEPS := r14-ci-place r14-ci-equiv r14-ci-signoff-slice r14-ci-signoff-engine r14-ci-early-slice \
-    r14-ci-early-engine r14-ci-check r14-bench-slice bench-r14-mends ci-signoff-engine-r13
+    r14-ci-early-engine r14-ci-check r14-bench-slice bench-r14-mends bench-r14-faults ci-signoff-engine-r13
 
 # From release 1.4 the slice's own draw of mutants runs too, since an RTL patch can move either draw.
 ifeq ($(RELEASE),1.4)

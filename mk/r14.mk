@@ -49,9 +49,11 @@ r14-src: $(R14_SRC)/applied $(R14_LAYOUT_SRC)/applied
 # the hold of the slices in test mode reads the bist_mode history that the mend of the record ports adds.
 R14_MENDS := quantile_walk:20-quantile-walk-rtl bist_pulse_ports:30-bist-pulse-ports-rtl:60-bist-drain-rtl \
     ack_backlog_order:40-send-ack-order-rtl bist_pulse_drain:60-bist-drain-rtl
-# ack_behind_held_send covers the distributor's ACK hold, and histogram_edges buckets that the locked runs leave
-# empty and samples on one bucket in back-to-back cycles; neither has a mend of its own.
-R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend)))) ack_behind_held_send histogram_edges
+# ack_behind_held_send covers the distributor's ACK hold, histogram_edges buckets that the locked runs leave empty and
+# samples on one bucket in back-to-back cycles, and bist_core_reset a core reset during a BIST run; none has a mend of
+# its own.
+R14_MEND_RUNS := $(foreach mend,$(R14_MENDS),$(firstword $(subst :, ,$(mend)))) ack_behind_held_send histogram_edges \
+    bist_core_reset
 R14_UNMENDED := build/r14/unmended
 R14_BENCH_FILES = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(" ".join(d["files"] + d["bench"]["files"]))' designs/rto_engine_r14.json)
 R14_BENCH_PERIOD_NS = $(shell python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(next(c["period_ns"] for c in d["clocks"] if c["port"] == "clk"))' designs/rto_engine_r14.json)
@@ -83,6 +85,28 @@ bench-r14-unmended: $(R13_SRC)/applied
 	    case "$$last" in "BENCH FAIL"*) echo "$$run without $$patch_name$${also:+ and $$also}: $$last, as expected";; \
 	        *) echo "bench-r14-unmended: $$run without $$patch_name$${also:+ and $$also} ended with: $$last"; exit 1;; esac; \
 	done
+
+# Faults that only one run can see, each on a copy of release 1.4's sources, where that run must fail with its own
+# message. The memory test controller's state without its reset: after a core reset in a BIST run the controller
+# still waits for the drain, and then runs without a start, or for the slices' done, and then ignores the next start.
+R14_FAULTS := build/r14/faults
+R14_STATE_RESET_SED := s/^      state <= IDLE;$$/      ;/
+
+bench-r14-faults: r14-src
+	@test -n "$(R14_BENCH_PERIOD_NS)" || { echo "bench-r14-faults: no clk period in designs/rto_engine_r14.json"; exit 1; }
+	rm -rf $(R14_FAULTS)/mbist_state_reset
+	mkdir -p $(R14_FAULTS)/mbist_state_reset
+	cp -r $(R14_SRC)/rtl $(R14_SRC)/tb $(R14_SRC)/model $(R14_FAULTS)/mbist_state_reset/
+	sed -i '$(R14_STATE_RESET_SED)' $(R14_FAULTS)/mbist_state_reset/rtl/rto_mbist_ctrl.sv
+	test $$(diff $(R14_SRC)/rtl/rto_mbist_ctrl.sv $(R14_FAULTS)/mbist_state_reset/rtl/rto_mbist_ctrl.sv | grep -c '^>') -eq 1
+	$(MAKE) --no-print-directory sim-bench TEST=bist_core_reset BENCH_DIR=$(R14_FAULTS)/mbist_state_reset/logs \
+	    BENCH_PLUSARGS=+period_ns=$(R14_BENCH_PERIOD_NS) \
+	    BENCH_FILES="$(subst $(R14_SRC),$(R14_FAULTS)/mbist_state_reset,$(R14_BENCH_FILES))" \
+	    > $(R14_FAULTS)/mbist_state_reset/make.log 2>&1; \
+	log=$(R14_FAULTS)/mbist_state_reset/logs/bist_core_reset.log; \
+	case "$$(tail -1 $$log)" in "BENCH FAIL"*) ;; \
+	    *) echo "bench-r14-faults: bist_core_reset on the state without reset ended with: $$(tail -1 $$log)"; exit 1;; esac; \
+	grep -m 1 'bist_core_reset/drain+0: bist_done rose' $$log && grep -m 1 'bist_core_reset/run+200: no bist_done' $$log
 
 # Any target of the Makefile on release 1.4, for example make r14-slice-place or make r14-layout
 r14-%: r14-src
@@ -218,7 +242,7 @@ signoff-r14:
 	echo "signoff-r14: $$passed passed, $$(echo $$failed | wc -w) failed"; \
 	test -z "$$failed"
 
-.PHONY: r14-src bench-r14-mends bench-r14-unmended r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
+.PHONY: r14-src bench-r14-mends bench-r14-unmended bench-r14-faults r14-all-layout signoff-slice-r14 signoff-engine-r14 flat-timing-r14 signoff-own-r14 signoff-r14
 
 # Pictures of the release 1.4 layouts
 R14_IMAGES := doc/images/rto_slice_r14_routed.png doc/images/rto_engine_r14_routed.png

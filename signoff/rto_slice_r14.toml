@@ -82,4 +82,4 @@ max = 20.2
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/r14/src/model/rto_model_pkg.sv", "build/r14/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]
+plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges", "+test=bist_core_reset"]
