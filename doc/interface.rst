@@ -555,7 +555,8 @@ that until the slices have cleared after it falls. A BIST run starts on a rising
 BIST_CTRL.START, only while ``bist_mode`` is high. It runs March C- over solid and checkerboard backgrounds and one
 element with alternating write masks on all 64 macros together, and takes 3,200 cycles or fewer (bound 10,000).
 ``bist_done`` then rises and stays high until the next start, ``bist_pass`` is high when no macro failed, and
-BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro.
+BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro. A core reset ends a run in progress. After it ``bist_done`` and
+``bist_pass`` are low and the BIST registers read 0 until a new start, which runs in full.
 
 When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
 after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices are

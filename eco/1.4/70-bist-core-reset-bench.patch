@@ -131,3 +131,41 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish_run();
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -212,6 +212,13 @@
+        of one path of every slice in consecutive cycles and their ACKs 600 cycles after each, so that four samples
+        land on bucket 19 back to back: each path must learn 768. Every read must also match the model.
+      -
++   * - ``bist_core_reset``
++     - Release 1.4. With ``bist_mode`` high throughout, a clean BIST run, then six trials, each a start from the port
++       and a 16-cycle core reset 0, 3 or 6 cycles after it (while the controller waits for the slices to drain) or
++       200, 1,000 or 2,000 cycles after it (in the March run). After each reset STATUS must read 2, and
++       ``bist_done`` must stay low and BIST_STATUS read 0 for 10,000 cycles, the bound of a run. A new start must
++       then run in full and pass. The ports then open and traffic runs, and the counters must match.
++     - a ``BIST_LOG`` line for each of the seven runs that end
+ 
+ The interface bounds the ACK clear only without contention, so the bound of 24 cycles in a burst is the bench's own.
+ It is the worst uncontended clear of 6 cycles, plus 12 cycles for the 9 ACKs that can stand ahead of one in its slice
+@@ -458,13 +465,20 @@
+        selected (``sp_b_select[0]`` held at 0); ``hazards`` passes on it.
+      - ``histogram_edges, four samples back to back in bucket 19: PATH_TIMEOUT of path 160 reads 00007530,
+        expected a learned 768`` on every path
++   * - ``bist_core_reset`` on a changed RTL
++     - The memory test controller's state without its reset (``state <= IDLE`` left out of the reset branch).
++     - ``bist_core_reset/drain+0: bist_done rose 2971 cycles after the core reset with no start`` in each drain
++       trial, and ``bist_core_reset/run+200: no bist_done within 10000 cycles of the start after the core reset``,
++       after which the controller takes no start
+ 
+ These runs are not in the sign-off list. ``make bench-faults-eco`` builds the patched bench in Verilator and runs
+ the release 1.1 ones but the long ``rtx_age23`` and the changed RTL, and fails unless each ends with ``BENCH FAIL``
+ and its error. ``make bench-faults-eco2`` (``mk/bench_eco2.mk``) does the same for the release 1.2 ones, and ``make
+ bench-path-timeout-r11`` builds the release 1.1 sources with the release 1.2 bench patch and fails unless
+ ``path_timeout`` ends with ``BENCH FAIL`` and its error. The changed RTL of the ACK queue, of the distributor, of the
+-quantile unit and of the histogram, and the release 1.4 sources without their changes were run by hand.
++quantile unit and of the histogram were run by hand. ``make bench-r14-unmended`` runs each release 1.4 change's run
++on the sources without that change, and ``make bench-r14-faults`` runs ``bist_core_reset`` on the controller without
++its state reset, and each fails unless the run ends with ``BENCH FAIL``.
+ 
+ Memory faults and the BIST log
+ ==============================
