@@ -142,3 +142,5 @@ r14_36_feed_from_m4,rto_engine,sign-off,0.4,0.0,5.2,,,,r14_drain.rst
 r14_36_feed_leaf,rto_engine,final,5.4,0.0,5.7,,0,88965,r14_drain.rst
 r14_36_feed_leaf,rto_engine,sign-off,2.7,0.0,5.2,,,,r14_drain.rst
 r14_36_feed_leaf,rto_engine,flat,10.4,0.0,5.7,,,,r14_drain.rst
+r14_36_core_reset_bench,rto_slice,sign-off,37.1,0.0,13.6,,,,r14_core_reset_bench.rst
+r14_36_core_reset_bench,rto_engine,sign-off,2.7,0.0,5.2,,,,r14_core_reset_bench.rst
