@@ -109,7 +109,9 @@ check took 2,688 s against 1,879 s. Their survivors, none of which has a better 
 - engine, control: the ring's ``compare_write_hit`` stuck at 0 (proved equivalent in run 36's draw, not in this
   one), the ACK queue shift of ``u_slice_7`` stuck at 1, and the walk copy's load term inverted.
 
-Flat timing, the project's own checks and the hand-off were not run again, since neither layout changed.
+Flat timing, the project's own checks and the hand-off were not run again, since neither layout changed. CI, from a
+clean clone of 970325d with an empty home, passed 11 of 11 steps in 1,866 s (run 36's 10 steps took 1,332 to 1,516
+s); its mutant steps took 410 s on the slice and 810 s on the engine.
 
 .. image:: ../doc/images/rto_engine_r14_routed.png
    :width: 480
