@@ -14,6 +14,9 @@ FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+# Release 1.0's sources: rtl/, tb/ and model/ with the release's mends (mk/sources.mk)
+R10_SRC := build/r10/src
+
 # Releases 1.3 and 1.4 are new implementations of both levels from their patched sources, in folders of their own
 # (mk/r13.mk and mk/r14.mk call make with RELEASE=1.3 or 1.4). Their synthesis turns conditional loads into clock gates.
 ifeq ($(RELEASE),1.4)
@@ -33,7 +36,7 @@ SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOC
 SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_*"
 else
 SYNTH_DIR := build/synth
-SOURCE_ROOT :=
+SOURCE_ROOT := $(R10_SRC)/
 SYNTH_GATING :=
 SYNTH_GATING_ENGINE :=
 endif
@@ -47,12 +50,16 @@ $(SYNTH_DIR)/macros/%.lib: $(KIT_LIB_DIR)/%.lib scripts/macro_liberty.tcl
 
 macro-libs: $(MACRO_LIBS)
 
-# Sources, as the design files list them; release 1.4's own design files name its sources with their folder
+# Sources, as the design files list them; release 1.4's own design files name its sources with their folder.
+# SLICE_NAMES and ENGINE_NAMES are the same files within any release's source tree.
+design_names = $(patsubst $(R10_SRC)/%,%,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
 ifeq ($(RELEASE),1.4)
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1)_r14.json)
 else
-design_files = $(addprefix $(SOURCE_ROOT),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json))
+design_files = $(addprefix $(SOURCE_ROOT),$(call design_names,$(1)))
 endif
+SLICE_NAMES := $(call design_names,rto_slice)
+ENGINE_NAMES := $(call design_names,rto_engine)
 SLICE_FILES := $(call design_files,rto_slice)
 ENGINE_FILES := $(call design_files,rto_engine)
 
@@ -169,7 +176,7 @@ RANDOM_START ?= 0
 BENCH_PLUSARGS ?=
 SIM_START = $(if $(filter 1,$(RANDOM_START)),--two-state=random:$(SEED) --two-state-module rto_engine,)
 
-sim-bench:
+sim-bench: $(BENCH_FILES)
 	mkdir -p $(BENCH_DIR)
 	$(SIM) sim $(BENCH_FILES) $(BENCH_MODELS) $(KIT_SEQ_MODEL) --threads $(BENCH_THREADS) \
 	    --top rto_engine_tb --seed $(SEED) $(SIM_START) +test=$(TEST) $(BENCH_PLUSARGS) > $(BENCH_DIR)/$(TEST).log 2>&1 \
@@ -208,7 +215,7 @@ sim-slice-bench:
 .PHONY: sim-slice-bench
 
 # Synthesis of the patched sources of release 1.1 (mk/eco.mk), against the slice views of release 1.0
-ECO_ENGINE_FILES = $(addprefix $(ECO_SRC)/,$(ENGINE_FILES))
+ECO_ENGINE_FILES = $(addprefix $(ECO_SRC)/,$(ENGINE_NAMES))
 
 # mk/eco.mk adds the patched sources and the slice view, which are known only once it is read.
 $(SYNTH_DIR)/rto_engine_eco/synth.v: tools/synth.tcl constraints/rto_engine.sdc constraints/rto_engine.func.sdc \
@@ -223,7 +230,7 @@ synth-engine-eco: $(SYNTH_DIR)/rto_engine_eco/synth.v
 .PHONY: synth-engine-eco
 
 # Synthesis of the patched sources of release 1.2 (mk/eco2.mk), the reference of its equivalence check
-ECO2_ENGINE_FILES = $(addprefix $(ECO2_SRC)/,$(ENGINE_FILES))
+ECO2_ENGINE_FILES = $(addprefix $(ECO2_SRC)/,$(ENGINE_NAMES))
 
 $(SYNTH_DIR)/rto_engine_eco2/synth.v: tools/synth.tcl constraints/rto_engine.sdc constraints/rto_engine.func.sdc \
                                       $(MACRO_LIBS)
