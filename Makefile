@@ -1,6 +1,7 @@
 # Imperatriz-RTO: synthesis, layout stages, checks and pictures
 
 include tools/tools.mk
+include mk/sources.mk
 include mk/bist_log.mk
 include mk/slice_bench.mk
 include mk/model.mk
@@ -287,12 +288,12 @@ else
 CI_SLICE_CHECKS := lock,design,bench
 endif
 
-ci-signoff-slice:
+ci-signoff-slice: $(SOURCE_ROOT)applied
 	signoff run $(SLICE_CONFIG) --only $(CI_SLICE_CHECKS)
 
 # The engine's bench covers the slices where they stand, so its coverage and mutants take in the modules of both
 # levels. Coverage joined at the RTL freeze.
-ci-signoff-engine:
+ci-signoff-engine: $(SOURCE_ROOT)applied
 	signoff run $(ENGINE_CONFIG) --only lock,design,bench,coverage,mutants -j 12
 
 ci-place: slice-place engine-place
@@ -333,10 +334,10 @@ SIGNOFF_STEPS := layout signoff-slice signoff-engine flat-timing signoff-own \
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS ?=
 
-signoff-slice:
+signoff-slice: r10-src
 	signoff run signoff/rto_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-signoff-engine:
+signoff-engine: r10-src
 	signoff run signoff/rto_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 signoff-own:

@@ -1,19 +1,19 @@
 {
   "top": "rto_slice",
   "files": [
-    "rtl/rto_pkg.sv",
-    "rtl/rto_clock_gate.sv",
-    "rtl/rto_sram_128x64.sv",
-    "rtl/rto_sram_64x64.sv",
-    "rtl/rto_sram_collar.sv",
-    "rtl/rto_mbist_seq.sv",
-    "rtl/rto_slice_inq.sv",
-    "rtl/rto_ring.sv",
-    "rtl/rto_head_scanner.sv",
-    "rtl/rto_histogram.sv",
-    "rtl/rto_quantile.sv",
-    "rtl/rto_slice_outq.sv",
-    "rtl/rto_slice.sv"
+    "build/r10/src/rtl/rto_pkg.sv",
+    "build/r10/src/rtl/rto_clock_gate.sv",
+    "build/r10/src/rtl/rto_sram_128x64.sv",
+    "build/r10/src/rtl/rto_sram_64x64.sv",
+    "build/r10/src/rtl/rto_sram_collar.sv",
+    "build/r10/src/rtl/rto_mbist_seq.sv",
+    "build/r10/src/rtl/rto_slice_inq.sv",
+    "build/r10/src/rtl/rto_ring.sv",
+    "build/r10/src/rtl/rto_head_scanner.sv",
+    "build/r10/src/rtl/rto_histogram.sv",
+    "build/r10/src/rtl/rto_quantile.sv",
+    "build/r10/src/rtl/rto_slice_outq.sv",
+    "build/r10/src/rtl/rto_slice.sv"
   ],
   "inc": [],
   "clocks": [
@@ -31,18 +31,18 @@
   "bench": {
     "top": "rto_engine_tb",
     "files": [
-      "rtl/rto_sync.sv",
-      "rtl/rto_reset_sync.sv",
-      "rtl/rto_time_base.sv",
-      "rtl/rto_distributor.sv",
-      "rtl/rto_merge.sv",
-      "rtl/rto_apb_slave.sv",
-      "rtl/rto_reg_file.sv",
-      "rtl/rto_regs.sv",
-      "rtl/rto_mbist_ctrl.sv",
-      "rtl/rto_engine.sv",
-      "model/rto_model_pkg.sv",
-      "tb/rto_engine_tb.sv"
+      "build/r10/src/rtl/rto_sync.sv",
+      "build/r10/src/rtl/rto_reset_sync.sv",
+      "build/r10/src/rtl/rto_time_base.sv",
+      "build/r10/src/rtl/rto_distributor.sv",
+      "build/r10/src/rtl/rto_merge.sv",
+      "build/r10/src/rtl/rto_apb_slave.sv",
+      "build/r10/src/rtl/rto_reg_file.sv",
+      "build/r10/src/rtl/rto_regs.sv",
+      "build/r10/src/rtl/rto_mbist_ctrl.sv",
+      "build/r10/src/rtl/rto_engine.sv",
+      "build/r10/src/model/rto_model_pkg.sv",
+      "build/r10/src/tb/rto_engine_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -61,7 +61,7 @@
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/rto_model_pkg.sv",
+  "model": "build/r10/src/model/rto_model_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"

@@ -61,7 +61,7 @@ define xprop_bad_run
 	cp -r rtl $(1)/
 	cd $(1) && patch -p1 -s < $(CURDIR)/$(CHECK_CASES)/$(2)
 	XPROP_CASES="$(3)" SIM_COMMAND="$(CHECK_SIM)" $(CHECK_SCRIPTS)/xprop.sh $(1)/run \
-	    $(addprefix $(1)/,$(ENGINE_FILES) $(MACRO_MODELS)) $(XPROP_KIT_MODELS) > $(1)/result.txt; \
+	    $(addprefix $(1)/,$(ENGINE_NAMES) $(MACRO_MODELS)) $(XPROP_KIT_MODELS) > $(1)/result.txt; \
 	    status=$$?; cat $(1)/result.txt; test $$status -ne 0
 endef
 

@@ -1,28 +1,10 @@
 # Release 1.1: engineering changes on the final databases of release 1.0
 #
-# The release 1.0 sources and layout scripts stay as they are. The patches in eco/ are applied in name order to a
-# copy of rtl/, tb/ and model/, and each level's ECO stage starts from its 1.0 final database.
+# The release 1.0 layout scripts stay as they are. The sources are those of release 1.0 with the patches in eco/ and
+# the release's mends (mk/sources.mk), and each level's ECO stage starts from its 1.0 final database.
 
-ECO_SRC := build/eco/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_BASE_FILES := $(sort $(wildcard rtl/*.sv rtl/models/*.v tb/* model/*.sv))
 ECO_SLICE_DIR := $(PNR_DIR)/rto_slice_eco
 ECO_ENGINE_DIR := $(PNR_DIR)/rto_engine_eco
-
-# Patched sources
-# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
-# sources built on them.
-$(ECO_SRC)/sources.digest: $(ECO_PATCHES) $(ECO_BASE_FILES)
-
-$(ECO_SRC)/applied: $(ECO_SRC)/sources.digest
-	rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model
-	cp -r rtl tb model $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do \
-	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco-src: $$patch does not apply"; exit 1; }; \
-	done
-	cd $(ECO_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
-
-eco-src: $(ECO_SRC)/applied
 
 # Synthesis of the patched sources (tools.mk)
 $(SYNTH_DIR)/rto_engine_eco/synth.v: $(ECO_SRC)/applied $(SLICE_LIB)
@@ -113,7 +95,7 @@ eco-layout: eco-slice eco-engine
 # The same steps as release 1.0 on the ECO layouts: the sign-off command on the slice and then on the engine, flat
 # timing across both levels, and the project's own checks with the spare check among them.
 ECO_CHECK_SETTINGS = CHECK_STAGE=9_final SLICE_DIR=$(ECO_SLICE_DIR) ENGINE_DIR=$(ECO_ENGINE_DIR) \
-    CHECKS_DIR=build/checks_eco ENGINE_FILES="$(addprefix $(ECO_SRC)/,$(ENGINE_FILES))" \
+    CHECKS_DIR=build/checks_eco ENGINE_FILES="$(addprefix $(ECO_SRC)/,$(ENGINE_NAMES))" \
     IR_SPLIT_REPORTS="build/signoff/rto_slice-eco/report.json build/signoff/rto_engine-eco/report.json" \
     OWN_CHECKS="$(OWN_CHECKS) check-spares check-spares-bad"
 

@@ -1,27 +1,10 @@
 # Release 1.2: a metal-only change on the final top database of release 1.1
 #
-# The release 1.1 sources and scripts stay as they are. The patches in eco/1.2/ are applied in name order to a copy of
-# the release 1.1 sources, and the top's ECO stage starts from the release 1.1 final DEF. The slice is release 1.1's.
+# The release 1.1 scripts stay as they are. The sources are those of release 1.1 with the patches in eco/1.2/ and the
+# release's mends (mk/sources.mk), and the top's ECO stage starts from the release 1.1 final DEF. The slice is
+# release 1.1's.
 
-ECO2_SRC := build/eco2/src
-ECO2_PATCHES := $(sort $(wildcard eco/1.2/*.patch))
 
-# Patched sources
-# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
-# sources built on them.
-$(ECO2_SRC)/sources.digest: $(ECO2_PATCHES) $(ECO_SRC)/applied
-
-$(ECO2_SRC)/applied: $(ECO2_SRC)/sources.digest
-	rm -rf $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model
-	cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_SRC)/model $(ECO2_SRC)/
-	for patch in $(ECO2_PATCHES); do \
-	    patch -d $(ECO2_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco2-src: $$patch does not apply"; exit 1; }; \
-	done
-	cd $(ECO2_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
-
-eco2-src: $(ECO2_SRC)/applied
-
-.PHONY: eco2-src
 
 # Synthesis of the patched sources (tools.mk): the reference netlist of sign-off's equivalence check
 $(SYNTH_DIR)/rto_engine_eco2/synth.v: $(ECO2_SRC)/applied $(SLICE_LIB)
@@ -71,7 +54,7 @@ eco2-layout: eco-slice $(ECO2_ENGINE_DIR)/rto_engine.gds $(SYNTH_DIR)/rto_engine
 # The sign-off command on the top (the slice is release 1.1's, signed off in signoff-slice-eco), flat timing across
 # both levels, and the project's own checks with the spare check in its mode for spares in use.
 ECO2_CHECK_SETTINGS = CHECK_STAGE=9_final SLICE_DIR=$(ECO_SLICE_DIR) ENGINE_DIR=$(ECO2_ENGINE_DIR) \
-    CHECKS_DIR=build/checks_eco2 ENGINE_FILES="$(addprefix $(ECO2_SRC)/,$(ENGINE_FILES))" \
+    CHECKS_DIR=build/checks_eco2 ENGINE_FILES="$(addprefix $(ECO2_SRC)/,$(ENGINE_NAMES))" \
     IR_SPLIT_REPORTS="build/signoff/rto_slice-eco/report.json build/signoff/rto_engine-eco2/report.json" \
     OWN_CHECKS="$(OWN_CHECKS) check-spares-used check-spares-used-bad"
 

@@ -1,28 +1,11 @@
 # Release 1.3: power recovery on a new layout of both levels
 #
-# The sources of releases 1.0 to 1.2 stay as they are. The patches in eco/1.3/ are applied in name order to a copy
-# of the release 1.2 sources, and both levels are synthesized with clock gates and laid out anew by the stages of the
-# Makefile, called with RELEASE=1.3, into build/synth13 and build/pnr13. Outline and pins are those of release 1.2.
+# The sources are those of release 1.2 with the patches in eco/1.3/ and the release's mends (mk/sources.mk). Both
+# levels are synthesized with clock gates and laid out anew by the stages of the Makefile, called with RELEASE=1.3,
+# into build/synth13 and build/pnr13. Outline and pins are those of release 1.2.
 
-R13_SRC := build/r13/src
-R13_PATCHES := $(sort $(wildcard eco/1.3/*.patch))
 R13_SLICE_DIR := build/pnr13/rto_slice
 R13_ENGINE_DIR := build/pnr13/rto_engine
-
-# Patched sources
-# The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
-# sources built on them.
-$(R13_SRC)/sources.digest: $(R13_PATCHES) $(ECO2_SRC)/applied
-
-$(R13_SRC)/applied: $(R13_SRC)/sources.digest
-	rm -rf $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model
-	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(ECO2_SRC)/model $(R13_SRC)/
-	for patch in $(R13_PATCHES); do \
-	    patch -d $(R13_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r13-src: $$patch does not apply"; exit 1; }; \
-	done
-	cd $(R13_SRC) && find rtl tb model -type f | LC_ALL=C sort | xargs sha256sum > applied.new && mv applied.new applied
-
-r13-src: $(R13_SRC)/applied
 
 # Any target of the Makefile on release 1.3, for example make r13-slice-place or make r13-layout
 r13-%: r13-src

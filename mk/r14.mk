@@ -1,8 +1,9 @@
 # Release 1.4: the 1.2 GHz grade on a new layout of both levels
 #
-# The sources of release 1.3 stay as they are. The patches in eco/1.4/, if any, are applied in name order to a copy
-# of the release 1.3 sources, and both levels are synthesized at 833 ps and laid out anew by the stages of the
-# Makefile, called with RELEASE=1.4, into build/synth14 and build/pnr14. Outline and pins are those of release 1.3.
+# The patches in eco/1.4/ are applied in name order to a copy of the release 1.3 sources without that release's
+# mends (R13_BASE in mk/sources.mk), since release 1.4 carries mends of its own. Both levels are synthesized at
+# 833 ps and laid out anew by the stages of the Makefile, called with RELEASE=1.4, into build/synth14 and
+# build/pnr14. Outline and pins are those of release 1.3.
 
 R14_SRC := build/r14/src
 R14_PATCHES := $(sort $(wildcard eco/1.4/*.patch))
@@ -12,11 +13,11 @@ R14_ENGINE_DIR := build/pnr14/rto_engine
 # Patched sources
 # The marker holds the digest of every patched file, so that a change in an earlier release's patches reaches the
 # sources built on them.
-$(R14_SRC)/sources.digest: $(R14_PATCHES) $(R13_SRC)/applied
+$(R14_SRC)/sources.digest: $(R14_PATCHES) $(R13_BASE)/applied
 
 $(R14_SRC)/applied: $(R14_SRC)/sources.digest
 	rm -rf $(R14_SRC)/rtl $(R14_SRC)/tb $(R14_SRC)/model
-	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model $(R14_SRC)/
+	cp -r $(R13_BASE)/rtl $(R13_BASE)/tb $(R13_BASE)/model $(R14_SRC)/
 	for patch in $(R14_PATCHES); do \
 	    patch -d $(R14_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r14-src: $$patch does not apply"; exit 1; }; \
 	done
@@ -29,11 +30,11 @@ R14_ECO_PATCHES := eco/1.4/60-bist-drain-rtl.patch
 R14_LAYOUT_SRC := build/r14/layout_src
 R14_LAYOUT_PATCHES := $(filter-out $(R14_ECO_PATCHES),$(R14_PATCHES))
 
-$(R14_LAYOUT_SRC)/sources.digest: $(R14_LAYOUT_PATCHES) $(R13_SRC)/applied
+$(R14_LAYOUT_SRC)/sources.digest: $(R14_LAYOUT_PATCHES) $(R13_BASE)/applied
 
 $(R14_LAYOUT_SRC)/applied: $(R14_LAYOUT_SRC)/sources.digest
 	rm -rf $(R14_LAYOUT_SRC)/rtl $(R14_LAYOUT_SRC)/tb $(R14_LAYOUT_SRC)/model
-	cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model $(R14_LAYOUT_SRC)/
+	cp -r $(R13_BASE)/rtl $(R13_BASE)/tb $(R13_BASE)/model $(R14_LAYOUT_SRC)/
 	for patch in $(R14_LAYOUT_PATCHES); do \
 	    patch -d $(R14_LAYOUT_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "r14-src: $$patch does not apply"; exit 1; }; \
 	done
@@ -65,7 +66,7 @@ bench-r14-mends: r14-src
 	        BENCH_PLUSARGS=+period_ns=$(R14_BENCH_PERIOD_NS) || exit 1; \
 	done
 
-bench-r14-unmended: $(R13_SRC)/applied
+bench-r14-unmended: $(R13_BASE)/applied
 	@test -n "$(R14_BENCH_PERIOD_NS)" || { echo "bench-r14-unmended: no clk period in designs/rto_engine_r14.json"; exit 1; }
 	@for mend in $(R14_MENDS); do \
 	    run=$$(echo $$mend | cut -d: -f1); patch_name=$$(echo $$mend | cut -d: -f2); also=$$(echo $$mend | cut -d: -f3); \
@@ -73,7 +74,7 @@ bench-r14-unmended: $(R13_SRC)/applied
 	    for name in $$patch_name $$also; do \
 	        test -f eco/1.4/$$name.patch || { echo "bench-r14-unmended: no eco/1.4/$$name.patch"; exit 1; }; \
 	    done; \
-	    rm -rf $$source; mkdir -p $$source; cp -r $(R13_SRC)/rtl $(R13_SRC)/tb $(R13_SRC)/model $$source/; \
+	    rm -rf $$source; mkdir -p $$source; cp -r $(R13_BASE)/rtl $(R13_BASE)/tb $(R13_BASE)/model $$source/; \
 	    for patch in $(R14_PATCHES); do \
 	        test "$$patch" = "eco/1.4/$$patch_name.patch" && continue; \
 	        test -n "$$also" && test "$$patch" = "eco/1.4/$$also.patch" && continue; \

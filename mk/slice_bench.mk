@@ -51,8 +51,8 @@ bench-slice: $(SLICE_BENCH_BIN)
 # induction over the matched signals (formal/mutant_equiv.tcl). Each also runs once on a mutant of the same place
 # that is seen at the ports, and that run must fail with unproven signals.
 PROOF_DIR := $(SLICE_BENCH_DIR)/proofs
-HIST_PROOF_SOURCES := rtl/rto_pkg.sv rtl/rto_histogram.sv formal/hist_reads_copy.sv
-RING_PROOF_SOURCES := rtl/rto_pkg.sv rtl/rto_ring.sv rtl/rto_head_scanner.sv formal/ring_reads_copy.sv
+HIST_PROOF_SOURCES := $(SOURCE_ROOT)rtl/rto_pkg.sv $(SOURCE_ROOT)rtl/rto_histogram.sv formal/hist_reads_copy.sv
+RING_PROOF_SOURCES := $(SOURCE_ROOT)rtl/rto_pkg.sv $(SOURCE_ROOT)rtl/rto_ring.sv $(SOURCE_ROOT)rtl/rto_head_scanner.sv formal/ring_reads_copy.sv
 
 # $(call mutant_proof,NAME,SOURCES,TOP,MUTANT_PARAMETERS,BLACKLIST,SEQ)
 mutant_proof = mkdir -p $(PROOF_DIR); rm -f $(PROOF_DIR)/$(1).status; start=$$(date +%s); \
@@ -118,7 +118,7 @@ test-ack-queue-shift:
 	cp -r rtl $(ACK_QUEUE_MUTANT)/
 	sed -i '$(ACK_QUEUE_SED)' $(ACK_QUEUE_MUTANT)/rtl/rto_slice_inq.sv
 	! cmp -s rtl/rto_slice_inq.sv $(ACK_QUEUE_MUTANT)/rtl/rto_slice_inq.sv
-	$(SLICE_BENCH_VERILATOR) --Mdir $(ACK_QUEUE_MUTANT)/obj $(addprefix $(ACK_QUEUE_MUTANT)/,$(SLICE_FILES) \
+	$(SLICE_BENCH_VERILATOR) --Mdir $(ACK_QUEUE_MUTANT)/obj $(addprefix $(ACK_QUEUE_MUTANT)/,$(SLICE_NAMES) \
 	    $(SLICE_BENCH_MODELS)) $(SLICE_BENCH_CELLS) $(shell cat tb/rto_slice_tb.f) > $(ACK_QUEUE_MUTANT)/build.log 2>&1 \
 	    || { tail -20 $(ACK_QUEUE_MUTANT)/build.log; exit 1; }
 	timeout 60 $(ACK_QUEUE_MUTANT)/obj/Vrto_slice_tb +test=ack_burst > $(ACK_QUEUE_MUTANT)/run.log 2>&1; \
@@ -129,7 +129,7 @@ test-ack-queue-shift:
 # plants a fault in every macro, must fail on it. The read range is held at 0 in every 64-word collar.
 COLLAR_RANGE_MUTANT := $(PROOF_DIR)/collar_read_range
 COLLAR_RANGE_SED := s/assign test_read_in_range = test_read_address\[6:ADDRESS_BITS\] == '0;/assign test_read_in_range = 1'b0;/
-ENGINE_BENCH_SOURCES = $(ENGINE_FILES) $(SLICE_BENCH_MODELS)
+ENGINE_BENCH_SOURCES = $(ENGINE_NAMES) $(SLICE_BENCH_MODELS)
 
 test-collar-read-range:
 	rm -rf $(COLLAR_RANGE_MUTANT)
@@ -161,10 +161,10 @@ ack_bound_proof = cd $(ACK_BOUND_DIR) && timeout 1800 sby -j 1 -f ack_queue_boun
 prove-ack-queue-bound:
 	rm -rf $(ACK_BOUND_DIR)
 	mkdir -p $(ACK_BOUND_DIR)
-	sed -e "$(ACK_BOUND_NINE_SED)" rtl/rto_distributor.sv > $(ACK_BOUND_DIR)/nine_credits.sv
-	test $$(diff rtl/rto_distributor.sv $(ACK_BOUND_DIR)/nine_credits.sv | grep -c '^>') -eq 1
+	sed -e "$(ACK_BOUND_NINE_SED)" $(SOURCE_ROOT)rtl/rto_distributor.sv > $(ACK_BOUND_DIR)/nine_credits.sv
+	test $$(diff $(SOURCE_ROOT)rtl/rto_distributor.sv $(ACK_BOUND_DIR)/nine_credits.sv | grep -c '^>') -eq 1
 	printf '%s\n' $(addprefix $(CURDIR)/,$(ENGINE_FILES)) > $(ACK_BOUND_DIR)/engine.f
-	sed -e 's#^$(CURDIR)/rtl/rto_distributor.sv$$#$(CURDIR)/$(ACK_BOUND_DIR)/nine_credits.sv#' \
+	sed -e 's#^$(CURDIR)/$(SOURCE_ROOT)rtl/rto_distributor.sv$$#$(CURDIR)/$(ACK_BOUND_DIR)/nine_credits.sv#' \
 	    $(ACK_BOUND_DIR)/engine.f > $(ACK_BOUND_DIR)/nine_credits.f
 	test $$(diff $(ACK_BOUND_DIR)/engine.f $(ACK_BOUND_DIR)/nine_credits.f | grep -c '^>') -eq 1
 	sed -e 's#^FORMAL/#$(CURDIR)/formal/#' -e 's#^PROOF/##' formal/ack_queue_bound.sby \
