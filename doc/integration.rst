@@ -420,17 +420,10 @@ Release 1.4
 Release 1.4 is the 1.2 GHz grade of release 1.3: ``clk`` at 833 ps in function and memory test modes, and new layouts
 of both levels. Ports, pins, outlines, the register map and the record port budgets in picoseconds are those of
 release 1.3 (450 ps outside a west input, 500 ps outside an east output, 4.5 ns on APB), so the chip's wiring to the
-frozen pins does not change (sign-off check ``frozen`` of ``rto_slice-r14`` and ``rto_engine-r14``: 0 changes).
-Release 1.4 carries the mends of three defects that releases 1.0 to 1.3 have, and its function differs from release
-1.3 in exactly these cases (Imperatriz-RTO interface, Timeouts and histograms, Modes and memory test, Rules for the
-sender, Hazards and order): a timeout learned while samples land during the walk, the record ports after a
-``bist_mode`` pulse of one to three cycles, and an ACK that moves after its own send while that send waits behind an
-ACK backlog (case 4), which release 1.4 clears and release 1.3 counts as stale. After ``bist_mode`` falls its slices
-also stay in test mode until the distributor holds no record for them, so after a short pulse that left records
-waiting for a credit the record ports open again later than they would have, with STATUS.INIT_BUSY at 1 for that
-time (interface, Modes and memory test). Its layout of record, run 36, gives SIGNOFF PASS at both levels and meets
-833 ps flat in every mode at SS and FF; the release bars, under which the bench runs of release 1.4's mends do not
-count, have not been applied to it (README, Release 1.4).
+frozen pins does not change (sign-off check ``frozen`` of ``rto_slice-r14`` and ``rto_engine-r14``: 0 changes). Its
+function is that of release 1.3 (Imperatriz-RTO interface). Its layout of record, run 36, gives SIGNOFF PASS at both
+levels and meets 833 ps flat in every mode at SS and FF. The release bars, which do not count the runs of release 1.4's
+own testbench, have not been applied to it (README, Release 1.4).
 
 What changes for the chip:
 

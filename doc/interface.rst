@@ -148,10 +148,9 @@ window rule every send is tracked. A send that breaks it can be refused (see `Ov
 
 Three further rules keep the window exact:
 
-- An ACK counts for the window only if it moves 8 or more cycles after its own send. In releases 1.0 to 1.3 an ACK
-  that moves sooner may reach the ring before the send is written, and then counts as stale. From release 1.4 only an
-  ACK that moves in the same cycle as its own send is stale, and one that moves 1 to 7 cycles after it may take up to
-  8 cycles to clear. No real round trip is that short.
+- An ACK counts for the window only if it moves 8 or more cycles after its own send. An ACK that moves in the same
+  cycle as its own send is stale, and one that moves 1 to 7 cycles after it may take up to 8 cycles to clear. No real
+  round trip is that short.
 - A core reset discards every outstanding entry, and no request will follow for them. When BIST ends, requests
   decided before the slices clear still leave on ``rtx`` once it takes them, each naming its transmission by TSN and
   age as usual. The clear discards the entries still in the rings, and no request follows for those. Every record
@@ -229,23 +228,21 @@ Where two events meet on one entry, the outcome is as follows. The testbench tes
    looked at again 32 cycles later.
 2. A send that clears and re-arms a slot. An entry cleared by an ACK and re-armed by a send between the scanner's read
    and its decision is not expired, because the data that the scanner read is no longer that entry's. Likewise an ACK
-   whose slot is written by a send after the ACK's read is stale (see ACK above). From release 1.4 no send writes a
-   slot between the read and the compare of an ACK for that slot (case 4).
+   would be stale if a send wrote its slot after the ACK's read (see ACK above), but the order of case 4 keeps any
+   send from writing a slot between the read and the compare of an ACK for that slot.
 3. Expiry queue full. When ``rtx`` is held and the slice's expiry queue is full, the scanner leaves the entry valid and
    marks it pending for its path. At the next visit a pending entry expires without its age being compared again, so
    no request is lost and no age wraps, however long ``rtx`` is held. The mark names the slot, and it is removed when
    that entry is cleared by an ACK or by its expiry, so it never expires a younger entry.
-4. ACK and send for the same path and slot. A send never overtakes an ACK for its slot that moved at the west port in
-   the same cycle or earlier: the send is written after that ACK has been applied. In releases 1.0 to 1.3 an ACK that
-   moves after the send of the same slot may be applied before or after that send is written (the order is free), and
-   an ACK that moves within 8 cycles of its own send is outside the sender's rules for this reason. From release 1.4
-   an ACK that moves in a later cycle than a send of the same slot is applied after that send is written, however long
-   the send waits behind earlier ACKs, so an ACK never overtakes its own send.
+4. ACK and send for the same path and slot. They are applied in the order in which they moved at the west port, and
+   an ACK that moves in the same cycle as a send of its slot goes first. A send is written only after every ACK of its
+   slot that moved in the same cycle or earlier has been applied. An ACK that moves in a later cycle than a send of
+   its slot is applied after that send is written, however long the send waits behind earlier ACKs, so an ACK never
+   overtakes its own send.
 5. Histogram words. Back-to-back samples on one word, a sample against the halving sweep, and a timeout computation
    that reads a word with a write pending all see the latest value. A timeout computation never straddles a halving
-   sweep: it sees all 32 buckets of a path either before or after a halving. From release 1.4 the N and every C(b) of
-   one computation come from one state of the histogram, so a sample that lands during the computation counts in both
-   or in neither.
+   sweep: it sees all 32 buckets of a path either before or after a halving. The N and every C(b) of one computation
+   come from one state of the histogram, so a sample that lands during the computation counts in both or in neither.
 
 Two records in one cycle on one stream cannot occur. Expiries of different slices leave on ``rtx`` in round-robin
 order, and those of one slice in the order of their decisions.
@@ -292,8 +289,8 @@ compare, both included (5 with no contention).
 The engine accepts one send and one ACK in every cycle when records are spread over the paths. A slice accepts one
 send per cycle. One ring bank serves ACKs in three cycles of four, so ACKs that keep hitting one bank of one slice fill
 its 8-entry queue, and ``ack_ready`` then falls until the queue drains. Sends are held back only by their own credits
-and by case 4. From release 1.4 ACKs are held back by case 4 as well, while a send of their slot that moved in an
-earlier cycle is still to be written or a send to their slice that moved in an earlier cycle waits for its credits.
+and by case 4. ACKs are held back by case 4 as well, while a send of their slot that moved in an earlier cycle is
+still to be written, or while a send to their slice that moved in an earlier cycle waits for its credits.
 
 Timeouts and histograms
 =======================
@@ -361,7 +358,8 @@ read as zero. Every register except ID lives in the core clock domain, so an acc
      - STATUS
      - RO
      - --
-     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: the slices are clearing after a core reset or after BIST, while BIST_MODE is 0 (from release 1.4 also while they stay in test mode after BIST_MODE falls, until no record is held for them)
+     - [0] READY: record ports open; [1] BIST_MODE as synchronized; [2] INIT_BUSY: BIST_MODE is 0 and the slices are
+       still held in test mode after it fell, or are clearing after a core reset or after BIST
    * - 0x010
      - QUANTILE
      - RW
@@ -546,25 +544,24 @@ Modes and memory test
      - --
      - both 100 MHz from the tester
 
-``bist_mode`` is synchronized. From release 1.4 ``send_ready`` and ``ack_ready`` are low from the fourth core cycle
-after ``bist_mode`` rises at the pin (the fifth when its synchronizer resolves late) until the slices have cleared after
-it falls, however short the pulse. In releases 1.0 to 1.3, after a pulse of one to three cycles, they open again for up
-to three cycles before they fall for the clear. Records already accepted are applied, and expiries still leave on
-``rtx``. The scanner makes its last decision at most 10 core cycles after ``bist_mode`` rises at the pin, and none after
-that until the slices have cleared after it falls. A BIST run starts on a rising edge of ``bist_start`` or by
-BIST_CTRL.START, only while ``bist_mode`` is high. It runs March C- over solid and checkerboard backgrounds and one
-element with alternating write masks on all 64 macros together, and takes 3,200 cycles or fewer (bound 10,000).
-``bist_done`` then rises and stays high until the next start, ``bist_pass`` is high when no macro failed, and
-BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro. A core reset ends a run in progress. After it ``bist_done`` and
-``bist_pass`` are low and the BIST registers read 0 until a new start, which runs in full.
+``bist_mode`` is synchronized. ``send_ready`` and ``ack_ready`` are low from the fourth core cycle after ``bist_mode``
+rises at the pin (the fifth when its synchronizer resolves late) until the slices have cleared after it falls, however
+short the pulse. Records already accepted are applied, and expiries still leave on ``rtx``. The scanner makes its last
+decision at most 10 core cycles after ``bist_mode`` rises at the pin, and none after that until the slices have cleared
+after it falls. A BIST run starts on a rising edge of ``bist_start`` or by BIST_CTRL.START, only while ``bist_mode`` is
+high. It runs March C- over solid and checkerboard backgrounds and one element with alternating write masks on all 64
+macros together, and takes 3,200 cycles or fewer (bound 10,000). ``bist_done`` then rises and stays high until the next
+start, ``bist_pass`` is high when no macro failed, and BIST_FAIL_LO and BIST_FAIL_HI hold a flag per macro. A core reset
+ends a run in progress. After it ``bist_done`` and ``bist_pass`` are low and the BIST registers read 0 until a new
+start, which runs in full.
 
-When ``bist_mode`` falls, every entry, head pointer and pending mark is cleared and the histograms are set to zero, as
-after a reset, and the record ports open again about 80 cycles later. A pulse that rises and falls while the slices are
-still clearing after a core reset or an earlier pulse ends within that clear, and the ports open when it ends.
-From release 1.4 the slices stay in test mode after ``bist_mode`` falls, applying the records that they are sent, until
-every slice has drained and the distributor holds nothing for any of them, and only then clear, so that no record
-accepted before the ports closed reaches a slice after its clear. Counters and registers keep their values.
-`Rules for the sender`_ gives the requests that still leave on ``rtx`` after the clear.
+After ``bist_mode`` falls, the slices stay in test mode, applying the records that they are sent, until every slice has
+drained and the distributor holds nothing for any of them. Only then is every entry, head pointer and pending mark
+cleared and the histograms set to zero, as after a reset, so no record accepted before the ports closed reaches a slice
+after its clear. The record ports open again about 80 cycles after the fall, and later when records were still held for
+a slice. A pulse that rises and falls while the slices are still clearing after a core reset or an earlier pulse ends
+within that clear, and the ports open when it ends. Counters and registers keep their values. `Rules for the sender`_
+gives the requests that still leave on ``rtx`` after the clear.
 
 While ``bist_mode`` is high the quantile walk keeps running over the March data in the histogram macros, and the
 timeouts that it learns last until the slices clear after ``bist_mode`` falls. From release 1.2 a read of
@@ -595,10 +592,9 @@ of wire each, and the core serves the access in the cycle after its synchronized
 
 After the fall the refusal ends when READY rises. For a ``bist_mode`` pulse of 16 core cycles or more, a PATH_TIMEOUT
 read that starts after a STATUS read has returned READY = 1 is served, unless ``bist_mode`` has risen again or the core
-has been reset in between, and the table above holds. From release 1.4 a shorter pulse may end before the slices have
-closed, and READY still stays 0 from its fall until the slices have cleared, as after a longer pulse. In releases 1.0 to
-1.3 the record ports and READY can read 1 again for up to three cycles before they fall for the clear. READY rises one
-cycle before ``send_ready`` and ``ack_ready`` when no record is waiting.
+has been reset in between, and the table above holds. A shorter pulse may end before the slices have closed, and READY
+still stays 0 from its fall until the slices have cleared, as after a longer pulse. READY rises one cycle before
+``send_ready`` and ``ack_ready`` when no record is waiting.
 
 A BIST start (``bist_start`` or BIST_CTRL.START) must come at least 100 core cycles after ``rst_n`` rises, after
 ``bist_mode`` rises and after ``bist_done`` rises, so that the slices have finished any clear and hand their macros

@@ -72,6 +72,9 @@ The main figures for P = 32:
    * - Timeout table
      - 32 x 23 bits
      - flip-flops in the quantile unit
+   * - Walk copy
+     - 8 x 64 bits
+     - flip-flops in the quantile unit, one path's histogram
    * - Head pointers and pending marks
      - 32 x (5 + 6) bits
      -
@@ -94,24 +97,21 @@ A ring entry holds the send stamp (24 bits), the epoch TSN[11:5] (7 bits) and th
 64-bit word, and the write mask selects the half. A path's ring lies in one bank, bank = local path[1:0], at words
 {local path[4:2], slot[4:1]}.
 
-Sends. A send at the head of the send queue is checked against every ACK in the slice for the same path and slot (the
-ACK input register, the ACK queue and the ACK pipeline before its compare). It waits while one is there. Otherwise, if
-the valid bit is set, the send is refused as an overrun. Else it is written through the bank's write port, its valid
-bit is set and the path's head pointer becomes the next slot. The ring's write port serves only sends, so sends never
-wait for the scanner.
+Sends. A send at the head of the send queue waits while the slice holds an ACK for the same path and slot that is
+stamped in the send's own cycle or earlier (in the ACK input register or the ACK queue), or that is in the read stage.
+An ACK in its compare stage clears before the send looks at the valid bit a cycle later. Once no such ACK is there, the
+send is refused as an overrun if the valid bit is set. Else it is written through the bank's write port, its valid bit
+is set and the path's head pointer becomes the next slot. The ring's write port serves only sends, so sends never wait
+for the scanner.
 
-Order of a slot's sends and ACKs. Releases 1.0 to 1.3 hold a send while any ACK of its slot is there, also one that
-moved after the send, and nothing holds an ACK for an older send. A send held by case 4 behind an ACK backlog was then
-written after its own ACK had read the slot, and the ACK counted as stale. From release 1.4 sends and ACKs of a slot
-reach the ring in the order of their stamps, an ACK first at equal stamps. A send waits only for ACKs of its slot
-stamped in its own cycle or earlier (in the ACK input register and the ACK queue) and for an ACK of its slot in the
-read stage. An ACK at the head of its queue waits while a send of its slot stamped before it is still to be written
-(in the send input register, the send queue, or the check or write stage). The bank's read enable leaves this hold
-out, so no new term reaches the macro's pins, and a held ACK makes a read that it does not use. The stamps are ordered
-by their low 10 bits modulo 1,024, which is exact while two records of one slice are stamped less than 512 cycles
-apart, and a record leaves its slice's queues within about 100 cycles of its stamp. Every wait points to a record
-stamped strictly earlier, or to the read stage, which never stalls, so the earliest record never waits for another
-and the rule cannot deadlock.
+Order of a slot's sends and ACKs. Sends and ACKs of a slot reach the ring in the order of their stamps, an ACK first at
+equal stamps. The send's side of the rule is the wait above. An ACK at the head of its queue waits while a send of its
+slot stamped before it is still to be written (in the send input register, the send queue, or the check or write stage).
+The bank's read enable leaves this hold out, so no new term reaches the macro's pins, and a held ACK makes a read that
+it does not use. The stamps are ordered by their low 10 bits modulo 1,024, which is exact while two records of one slice
+are stamped less than 512 cycles apart, and a record leaves its slice's queues within about 100 cycles of its stamp.
+Every wait points to a record stamped strictly earlier, or to the read stage, which never stalls, so the earliest record
+never waits for another and the rule cannot deadlock.
 
 ACKs. An ACK needs its bank's read port. The scanner owns one bank in every cycle, so an ACK to that bank waits a
 cycle. The ACK pipeline then reads the entry, registers it, and compares in the next cycle:
@@ -134,9 +134,9 @@ cycle. The ACK pipeline then reads the entry, registers it, and compares in the 
 
 An ACK clears the entry when the valid bit is set, the epoch matches, and no send has written the same slot since the
 ACK's read. The last condition keeps a late ACK from clearing a new entry that a send wrote between the ACK's read and
-its compare (the stale entry data it read would still match the old epoch). From release 1.4 the order of a slot's
-sends and ACKs keeps such a send from coming, and the condition only guards that order. A clearing ACK without the resend flag
-gives a round-trip sample of ACK stamp minus send stamp, which is dropped if bit 23 is set.
+its compare (the stale entry data it read would still match the old epoch). The order of a slot's sends and ACKs
+keeps such a send from coming, so the condition only guards that order. A clearing ACK without the resend flag gives a
+round-trip sample of ACK stamp minus send stamp, which is dropped if bit 23 is set.
 
 Head pointer. The head pointer of a path is the slot after its most recent send. Because a path sends TSN n only after
 TSN n-32 is done (the interface's window rule), the valid entries of a path always lie within the 32 TSNs that end at
@@ -204,19 +204,19 @@ products are formed over several cycles, since a walk has about 64 cycles to spa
 every timeout within half the age range, so an age compare never meets a wrapped age.
 
 N and every C(b) must come from one state of the histogram, while samples keep landing in the path's words during the
-walk, since they take the bank's read port first. From release 1.4 the walk reads the words once, into a copy of the
-path's histogram (8 x 64 flip-flops). The histogram unit passes every count that it writes to the walked path on to
-the quantile unit, one edge after the bank takes it. Until the last word is in, the copy takes that count, and N gains
-one where the word was already read and the bucket was not saturated (the written count then differs from the copy in
-bit 0). The copy and N then hold the histogram as it stood in one cycle, and the search reads the copy alone. Releases
-1.0 to 1.3 read the words twice, for N and then for the search, so a sample landing in between was in C(b) but not in
-N. With one sample in bucket 17 and 30 in buckets 1 and 2, for example, QUANTILE 1023 gives bucket 17 in every state
-until the path holds 1,024 samples, but such a search stopped at bucket 2.
+walk, since they take the bank's read port first. The walk therefore reads the words once, into a copy of the path's
+histogram (8 x 64 flip-flops). The histogram unit passes every count that it writes to the walked path on to the
+quantile unit, one edge after the bank takes it. Until the last word is in, the copy takes that count, and N gains one
+where the word was already read and the bucket was not saturated (the written count then differs from the copy in
+bit 0). The copy and N then hold the histogram as it stood in one cycle, and the search reads the copy alone. For
+example, with one sample in bucket 17 and 30 in buckets 1 and 2, QUANTILE 1023 gives bucket 17 in every state until the
+path holds 1,024 samples. A search whose running count took a sample in bucket 1 or 2 that its N had missed would stop
+at bucket 2, a timeout 192 times too short.
 
-A walk of release 1.4 takes 39 cycles, or 17 for a path below MIN_SAMPLES. Samples hold a bank's read port for at most
-three cycles in four, since the ring bank that they come from is the scanner's in the fourth, so a walk takes at most
-63 cycles. With one path sampled at that rate, a round of the slice's 32 paths takes at most 8 x 63 + 24 x 39 = 1,440
-cycles, and about 1,900 with a halving sweep in it, within the interface's 2,048.
+A walk takes 39 cycles, or 17 for a path below MIN_SAMPLES. Samples hold a bank's read port for at most three cycles in
+four, since the ring bank that they come from is the scanner's in the fourth, so a walk takes at most 63 cycles. With
+one path sampled at that rate, a round of the slice's 32 paths takes at most 8 x 63 + 24 x 39 = 1,440 cycles, and about
+1,900 with a halving sweep in it, within the interface's 2,048.
 
 Expiry queue
 ------------
@@ -236,10 +236,10 @@ credit counter per slice.
 A send is held while an ACK that moved in the same cycle or earlier is still in the distributor. Without this rule an
 ACK that waits for credits of a busy slice could be overtaken by a send for the same slot, which would find the slot
 valid and be refused. Sends and ACKs may be broadcast in the same cycle, and the slice's check then covers the ACK in
-its input register. From release 1.4 an ACK is also held while a send to its slice that moved in an earlier cycle
-waits in the skid register for a credit, since the ACK of a send held behind a full send queue could otherwise reach
-the slice first. A send that waits behind an ACK never holds that ACK, so the two rules cannot wait for each other,
-and each slice receives its records in the order of their stamps.
+its input register. An ACK is also held while a send to its slice that moved in an earlier cycle waits in the skid
+register for a credit, since the ACK of a send held behind a full send queue could otherwise reach the slice first. A
+send that waits behind an ACK never holds that ACK, so the two rules cannot wait for each other, and each slice receives
+its records in the order of their stamps.
 
 Merge
 -----
@@ -432,8 +432,16 @@ and one element with alternating write masks: about 2 x 10 x 128 + 3 x 128 = 2,9
 the bound of 10,000.
 
 Raising ``bist_mode`` closes the record ports and lets the slices apply what they hold. The controller starts the
-sequencers once every slice is drained. When ``bist_mode`` falls, the slices clear their valid bits, head pointers and
-pending marks and zero the histograms before the ports open, because BIST has left March data in both memories.
+sequencers once every slice is drained. After ``bist_mode`` falls, the slices clear their valid bits, head pointers
+and pending marks and zero the histograms before the ports open, because BIST has left March data in both memories.
+
+The clear waits until no record is held for any slice. A record that the distributor still holds must not reach its
+slice after the clear, where it would leave a valid entry behind. The top therefore keeps the slices in test mode
+(``slice_bist_mode``) for three cycles after the synchronized ``bist_mode`` falls, and then until the controller's
+registered drained flags show every slice drained with nothing held for it in the distributor. The three cycles cover
+the two by which those flags lag and the records taken before the ports closed. The record ports stay closed over the
+same three cycles, because the landed ``slice_ready`` flags lag the synchronized ``bist_mode`` by that much, and after
+a short pulse they would otherwise open the ports while the slices go on to clear.
 
 Scan
 ====
@@ -495,14 +503,17 @@ bounds the number of nets whose wiring changed.
 Release 1.4 is the 1.2 GHz grade of release 1.3. Both levels are synthesized at 833 ps and laid out anew, with the
 ports, pins, outlines, register map and port budgets in picoseconds of release 1.3, so it is a drop-in at the chip.
 Synthesis and the layout's repairs choose among the RVT, LVT and SLVT flavours by slack. Its function is that of
-release 1.3 except in three cases, where release 1.3 has a defect that release 1.4 mends: the quantile walk takes N
-and every C(b) from one state of the histogram (Quantile unit), the record ports stay closed after a ``bist_mode``
-pulse of one to three cycles until the slices have cleared (interface, Modes and memory test), and the sends and ACKs
-of a slot reach the ring in the order of their stamps (Ring manager, Distributor). The RTL also changes where a path
-can't close by floorplan, constraints, clock, flavour or sizing (the distributor's dispatch, the counters' next counts
-and a kept select at their registers). Each change is a patch in ``eco/1.4/``, applied after the release 1.3 patch,
-and each mend has a testbench run that fails on release 1.3's RTL. The sign-off configurations ``rto_slice-r14`` and
-``rto_engine-r14`` include the grade's limits.
+release 1.3. The RTL changes only where a path can't close by floorplan, constraints, clock, flavour or sizing (the
+distributor's dispatch, the counters' next counts and a kept select at their registers). Each change is a patch in
+``eco/1.4/``, applied after the release 1.3 patch. The sign-off configurations ``rto_slice-r14`` and ``rto_engine-r14``
+include the grade's limits.
+
+Every release has the same order of a slot's sends and ACKs (Ring manager, Distributor), the same quantile walk
+(Quantile unit), and the same closing of the record ports and hold of the slices in test mode around ``bist_mode``
+(Memory test). Releases 1.0 to 1.3 take these as patches in ``eco/mend/``, one folder per release, applied to the
+release's own sources. Release 1.4 builds on release 1.3's sources without them and carries them among its own patches
+in ``eco/1.4/``, with the distributor's part written onto its late select. Release 1.4's own testbench has a run for
+each.
 
 Spare cells
 -----------
