@@ -272,6 +272,41 @@ proc spare_cover_targets {block all_points uncovered keepouts {chosen {}} {tried
       }
     }
   }
+
+  # A bin whose cells have no room beside them, such as a lone repeater in a full channel, takes the nearest free
+  # bin that still reaches it, outside the soft blockages where one does
+  foreach inside {0 1} {
+    dict for {key value} $bins {
+      if {![dict exists $bins $key]} {
+        continue
+      }
+      lassign $value count x0 y0 x1 y1
+      set best ""
+      dict for {free_key area} $free {
+        lassign [split $free_key ,] i j
+        set cx [expr {$i * $bin + $bin / 2}]
+        set cy [expr {$j * $bin + $bin / 2}]
+        set distance [expr {max(abs($x0 - $cx), abs($x1 - $cx)) + max(abs($y0 - $cy), abs($y1 - $cy))}]
+        if {$distance <= $reach && [spare_inside $cx $cy $keepouts] == $inside && "$i,$j" ni $tried
+            && [spare_room $free $cx $cy] >= $need && ($best eq "" || $distance < $best_distance)} {
+          set best [list $cx $cy]
+          set best_distance $distance
+        }
+      }
+      if {$best ne ""} {
+        puts [format "spares: free room %.1f um from a bin of %d cells that no cell's bin reaches" \
+          [expr {$best_distance / double($dbu)}] $count]
+        lappend targets $best
+        foreach {other other_value} $bins {
+          lassign $other_value other_count ox0 oy0 ox1 oy1
+          lassign $best cx cy
+          if {max(abs($ox0 - $cx), abs($ox1 - $cx)) + max(abs($oy0 - $cy), abs($oy1 - $cy)) <= $reach} {
+            dict unset bins $other
+          }
+        }
+      }
+    }
+  }
   if {[dict size $bins] > 0} {
     error "spares: [dict size $bins] bins of cells out of reach of any target"
   }
