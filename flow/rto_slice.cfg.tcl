@@ -13,6 +13,8 @@ set cfg(extra_libs) {}
 # The pins sit in the 1.08 um above the rows, clear of the supply straps. The south margin is a multiple of both the
 # row height and the M4 pitch, so that the macro row is flush with the core edge and its pins are on M4 tracks.
 set cfg(utilization) 0.52
+# The outline of the first layout stays whatever a later netlist's area, since the chip holds the slices' pins
+set cfg(core_size) {116.532 88.830}
 set cfg(margin_x) 0.0
 set cfg(margin_south) 2.16
 set cfg(margin_north) 1.08
