@@ -276,10 +276,11 @@ early-engine: $(ENGINE_DIR)/4_place.odb
 # Continuous integration
 # Each step runs even when an earlier one failed, so that a run shows every miss; the target fails if any did.
 # Layout comes first, since the engine's configuration reads the slice's views. CI checks the design under work,
-# release 1.4 (mk/r14.mk), and of the released designs only release 1.3's lock, design and bench checks, to keep
-# within the time; make signoff rebuilds and signs off them all.
+# release 1.4 (mk/r14.mk), and of the released designs release 1.3's lock, design and bench checks and the mend runs
+# of releases 1.0 to 1.3 (mk/mends.mk), to keep within the time; make signoff rebuilds and signs off them all.
 CI_STEPS := r14-ci-place r14-ci-equiv r14-ci-signoff-slice r14-ci-signoff-engine r14-ci-early-slice \
-    r14-ci-early-engine r14-ci-check r14-bench-slice bench-r14-mends bench-r14-faults ci-signoff-engine-r13
+    r14-ci-early-engine r14-ci-check r14-bench-slice bench-r14-mends bench-r14-faults ci-signoff-engine-r13 \
+    bench-mends bench-unmended
 
 # From release 1.4 the slice's own draw of mutants runs too, since an RTL patch can move either draw.
 ifeq ($(RELEASE),1.4)
@@ -372,6 +373,9 @@ include mk/r13_proofs.mk
 
 # Release 1.4: the 1.2 GHz grade on a new layout of both levels
 include mk/r14.mk
+
+# Mend runs of releases 1.0 to 1.3
+include mk/mends.mk
 
 FORCE:
 
