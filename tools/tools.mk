@@ -19,6 +19,7 @@ R10_SRC := build/r10/src
 
 # Releases 1.3 and 1.4 are new implementations of both levels from their patched sources, in folders of their own
 # (mk/r13.mk and mk/r14.mk call make with RELEASE=1.3 or 1.4). Their synthesis turns conditional loads into clock gates.
+# Release 1.2's top is laid out anew on release 1.1's slice (mk/eco2.mk calls make with RELEASE=1.2), without them.
 ifeq ($(RELEASE),1.4)
 SYNTH_DIR := build/synth14
 SOURCE_ROOT := build/r14/src/
@@ -34,6 +35,11 @@ SOURCE_ROOT := build/r13/src/
 SYNTH_GATING := CLOCK_GATING=1 CLOCK_GATE_MIN_BITS=4 CLOCK_GATE_MAX_BITS=64 CLOCK_GATE_NOT_NESTED=1
 # The merge's registers in the east strip keep an ungated clock, as the merge's floorplan assumes
 SYNTH_GATING_ENGINE := CLOCK_GATE_EXCEPT="u_merge.output_* u_merge.skid_*"
+else ifeq ($(RELEASE),1.2)
+SYNTH_DIR := build/synth12
+SOURCE_ROOT := build/eco2/src/
+SYNTH_GATING :=
+SYNTH_GATING_ENGINE :=
 else
 SYNTH_DIR := build/synth
 SOURCE_ROOT := $(R10_SRC)/
