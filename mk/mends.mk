@@ -1,9 +1,12 @@
 # Mend runs of releases 1.0 to 1.3
 #
-# Each release's mends (eco/mend/RELEASE) carry a bench patch with the runs below. bench-mends runs them on every
+# Each release's mends (eco/mend/RELEASE) carry bench patches with the runs below. bench-mends runs them on every
 # release's mended sources, where each must pass, and bench-unmended on a copy of each release's sources as they
-# were before the mends, with only the bench patches applied, where each must fail.
+# were before the mends, with only the bench patches applied, where each mend run must fail. histogram_edges, for
+# buckets that the locked runs leave empty and samples on one bucket in back-to-back cycles, has no mend of its own
+# and passes before the mends too.
 MEND_RUNS := quantile_walk bist_pulse_ports ack_backlog_order ack_behind_held_send bist_pulse_drain
+MEND_EXTRA_RUNS := histogram_edges
 MEND_RELEASES := 1.0 1.1 1.2 1.3
 MEND_DIR := build/mends
 
@@ -27,7 +30,7 @@ design_period_ns = $(shell python3 -c 'import json, sys; d = json.load(open(sys.
 # $(call mend_release_runs,RELEASE)
 define mend_release_runs
 	@test -n "$(call mend_bench_patches,$(1))" || { echo "bench-mends: no bench patch in eco/mend/$(1)"; exit 1; }
-	@for run in $(MEND_RUNS); do \
+	@for run in $(MEND_RUNS) $(MEND_EXTRA_RUNS); do \
 	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DESIGN=$(mend_design_$(1)) BENCH_DIR=$(MEND_DIR)/$(1)/mended \
 	        BENCH_PLUSARGS=+period_ns=$(call design_period_ns,$(mend_design_$(1))) > $(MEND_DIR)/$(1)/make_$$run.log 2>&1; \
 	    last="$$(tail -1 $(MEND_DIR)/$(1)/mended/$$run.log 2>/dev/null)"; \

@@ -77,9 +77,9 @@ reason = "a new implementation of every layer with the function of release 1.1's
 figure = "power_mw"
 max = 17.0
 
-# The mend runs (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
+# The mend runs and histogram_edges (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
 # the same top they count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/r13/src/model/rto_model_pkg.sv", "build/r13/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send"]
+plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]
