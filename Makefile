@@ -16,10 +16,17 @@ ifeq ($(RELEASE),1.4)
 PNR_DIR := build/pnr14
 else ifeq ($(RELEASE),1.3)
 PNR_DIR := build/pnr13
+else ifeq ($(RELEASE),1.2)
+PNR_DIR := build/pnr12
 else
 PNR_DIR := build/pnr
 endif
+# Release 1.2's top is laid out on release 1.1's slice, which make builds outside RELEASE=1.2 (mk/eco.mk)
+ifeq ($(RELEASE),1.2)
+SLICE_DIR := build/pnr/rto_slice_eco
+else
 SLICE_DIR := $(PNR_DIR)/rto_slice
+endif
 ENGINE_DIR := $(PNR_DIR)/rto_engine
 
 # The top is synthesized and laid out against the slice's own views
@@ -149,17 +156,21 @@ define stream_gds
 	@tail -1 $(2:.gds=.log) | cut -c1-200
 endef
 
+ifneq ($(RELEASE),1.2)
 $(SLICE_DIR)/rto_slice.gds: $(SLICE_DIR)/9_final.odb flow/gds.py
 	$(call stream_gds,$(SLICE_DIR)/9_final.def,$@,,)
+endif
 
 # Each corner's view in a session of its own
 $(ENGINE_DIR)/rto_engine.gds: $(ENGINE_DIR)/9_final.odb $(SLICE_DIR)/rto_slice.gds flow/gds.py
 	$(call stream_gds,$(ENGINE_DIR)/9_final.def,$@,$(SLICE_LEF),$(SLICE_DIR)/rto_slice.gds)
 
+ifneq ($(RELEASE),1.2)
 $(SLICE_VIEWS) &: $(SLICE_DIR)/views.digest
 	@$(call run_stage,rto_slice,abstract,views_SS,CORNER=SS)
 	@$(call run_stage,rto_slice,abstract,views_TT,CORNER=TT)
 	@$(call run_stage,rto_slice,abstract,views_FF,CORNER=FF)
+endif
 
 ENGINE_VIEWS := $(ENGINE_DIR)/rto_engine.lef $(foreach corner,SS TT FF,$(ENGINE_DIR)/rto_engine_$(corner).lib)
 
@@ -362,9 +373,8 @@ include mk/eco.mk
 include mk/spares.mk
 include mk/bench_eco.mk
 
-# Release 1.2 engineering change
+# Release 1.2: a new top over release 1.1's slice
 include mk/eco2.mk
-include mk/spares_used.mk
 include mk/bench_eco2.mk
 
 # Release 1.3: power recovery on a new layout of both levels

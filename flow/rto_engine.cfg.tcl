@@ -82,3 +82,9 @@ set cfg(eco_setup_margin) 0
 set cfg(eco_hold_margin) 5
 # Hold slack, above the margin, that a hold buffer taken off a failing setup path must leave
 set cfg(eco_hold_keep) 10
+
+# Release 1.2 is laid out anew on release 1.1's slices, with the spare groups that release 1.1 brought placed with
+# the layout
+if {[info exists ::env(FLOW_RELEASE)] && $::env(FLOW_RELEASE) eq "1.2"} {
+  set cfg(spares_at_place) 1
+}

@@ -2,9 +2,9 @@
 # the BIST log
 
 # Release 1.4 comes from its layouts of both levels at 833 ps, with the top's metal-only change, and patched sources
-# (mk/r14.mk), 1.3 from its new layouts of both levels and patched sources (mk/r13.mk), 1.2 from the metal-only top
+# (mk/r14.mk), 1.3 from its new layouts of both levels and patched sources (mk/r13.mk), 1.2 from its new top
 # layout and its patched sources (mk/eco2.mk) over release 1.1's slice, 1.1 from the ECO layouts and patched sources
-# (mk/eco.mk), 1.0 from the frozen layouts and sources. eco.mk, eco2.mk, r13.mk and r14.mk are read after this file, so their folders are taken in
+# (mk/eco.mk), 1.0 from its layouts and mended sources. eco.mk, eco2.mk, r13.mk and r14.mk are read after this file, so their folders are taken in
 # recipes and deferred assignments only.
 HANDOFF_RELEASE ?= 1.4
 
@@ -64,8 +64,10 @@ HANDOFF_SOURCES := eco2-src
 HANDOFF_RTL = $(ECO2_SRC)/rtl
 HANDOFF_BENCH := rto_engine_eco2
 HANDOFF_BENCH_SOURCES = bench and RTL of $(ECO2_SRC) with $(notdir $(ECO_PATCHES) $(ECO2_PATCHES)) and $(call mend_patches,1.2)
-HANDOFF_SPARES_USED = $(ECO2_ENGINE_DIR)/spares_used.txt
+HANDOFF_SPARES_USED :=
 HANDOFF_NO_SPARES :=
+HANDOFF_SYNTH_rto_engine := build/synth12
+HANDOFF_FLOW_RELEASE := 1.2
 HANDOFF_SIGNOFF_rto_slice := rto_slice-eco
 HANDOFF_SIGNOFF_rto_engine := rto_engine-eco2
 else ifeq ($(HANDOFF_RELEASE),1.1)
@@ -114,7 +116,7 @@ handoff_views = $(HANDOFF_BUILD_$(1))/$(1).lef \
 
 # $(call handoff_env,LEVEL[,SLICE_VIEWS]): the layout scripts' settings for one level of the release
 handoff_env = FLOW_RELEASE=$(HANDOFF_FLOW_RELEASE) DESIGN=$(1) BUILD_DIR=$(HANDOFF_BUILD_$(1)) \
-	VIEWS_DIR=$(HANDOFF_SYNTH)/macros NETLIST=$(HANDOFF_SYNTH)/$(1)/synth.v \
+	VIEWS_DIR=$(HANDOFF_SYNTH)/macros NETLIST=$(or $(HANDOFF_SYNTH_$(1)),$(HANDOFF_SYNTH))/$(1)/synth.v \
 	SDC=constraints/$(HANDOFF_SDC_$(1)).func.sdc SLICE_VIEWS=$(or $(2),$(HANDOFF_SLICE))
 
 # $(call handoff_log,COMMAND,LOG): runs a generator into its log, shows its verdict, and fails with it

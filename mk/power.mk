@@ -8,7 +8,7 @@ POWER_STA = sta -no_init -no_splash -exit
 POWER_SLICE_SIGNOFF_1.2 ?= build/signoff/rto_slice-eco
 POWER_ENGINE_SIGNOFF_1.2 ?= build/signoff/rto_engine-eco2
 POWER_SLICE_PNR_1.2 ?= build/pnr/rto_slice_eco
-POWER_ENGINE_PNR_1.2 ?= build/pnr/rto_engine_eco2
+POWER_ENGINE_PNR_1.2 ?= build/pnr12/rto_engine
 POWER_SLICE_SDC_1.2 ?= constraints/rto_slice.func.sdc
 POWER_ENGINE_SDC_1.2 ?= constraints/rto_engine.func.sdc
 

@@ -128,6 +128,7 @@ $(R14_CI_STEPS): r14-src
 # a late port register of the merge is upsized, with their nets routed the same way and the fill placed again. The final stage extracts and reports the result without
 # placing anything. The reference of sign-off's equivalence check is synthesized from every source.
 R14_SYNTH_DIR := build/synth14
+R14_KIT_CELL_LEFS := $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 R14_DRAIN_DIR := build/pnr14/rto_engine_drain
 R14_DRAIN_START_DEF := $(R14_ENGINE_DIR)/9_final.def
 R14_DRAIN_CUTS := net4333/slice_bist_mode$$_DFF_P_/D
@@ -156,7 +157,7 @@ $(R14_DRAIN_DIR)/9_final.digest: flow/eco2_final.tcl flow/rto_engine.cfg.tcl flo
 
 $(R14_DRAIN_DIR)/8_eco.def: $(R14_DRAIN_DIR)/8_eco.digest
 	@start=$$(date +%s); mkdir -p $(@D); \
-	python3 flow/eco2_prune.py $(addprefix --lef ,$(ECO2_KIT_CELL_LEFS)) $(foreach cut,$(R14_DRAIN_CUTS),--cut '$(cut)') \
+	python3 flow/eco2_prune.py $(addprefix --lef ,$(R14_KIT_CELL_LEFS)) $(foreach cut,$(R14_DRAIN_CUTS),--cut '$(cut)') \
 	    $(R14_DRAIN_START_DEF) $(@D)/8_eco_cut.def > $(@D)/8_eco.log 2>&1 || { cat $(@D)/8_eco.log; exit 1; }; \
 	$(R14_DRAIN_LAYERS) ECO_THREADS=$(PNR_THREADS) START_DEF=$(@D)/8_eco_cut.def $(R14_DRAIN_STAGE) \
 	    $(PNR_RUN) flow/r14_drain_rto_engine.tcl >> $(@D)/8_eco.log 2>&1 || { tail -20 $(@D)/8_eco.log; exit 1; }; \

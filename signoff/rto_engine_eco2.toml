@@ -1,14 +1,13 @@
-# Engine top level of release 1.2: the release 1.1 layout with PATH_TIMEOUT refused while READY is low, made from
-# spare cells in metal alone
+# Engine top level of release 1.2: PATH_TIMEOUT refused while READY is low, on a new layout of the top over release
+# 1.1's slice
 include = "signoff/rto_engine.limits.toml"
 name = "rto_engine-eco2"
 design = "designs/rto_engine_eco2.json"
 
-# The reference is the patched sources' synthesized netlist
 [files]
-synth = "build/synth/rto_engine_eco2/synth.v"
-def = "build/pnr/rto_engine_eco2/9_final.def"
-gds = "build/pnr/rto_engine_eco2/rto_engine.gds"
+synth = "build/synth12/rto_engine/synth.v"
+def = "build/pnr12/rto_engine/9_final.def"
+gds = "build/pnr12/rto_engine/rto_engine.gds"
 
 [[mode]]
 name = "func"
@@ -109,15 +108,13 @@ what = "constant_output"
 names = ["rtx_data[44]", "rtx_data[45]", "rtx_data[46]", "rtx_data[47]"]
 reason = "zero bits of the retransmit request format"
 
-# Unchanged since the final layout of release 1.1: every cell in its place (fill too), the pins, the outline and the
-# clock tree, and the wiring and cuts above M6, which the change does not need
+# Drop-in for release 1.1 at the chip: the same pins and outline, and nothing else kept
 [frozen]
 start = "build/pnr/rto_engine_eco/9_final.def"
-keep = ["base_layers", "pins", "outline", "clock_tree"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a metal-only change: spare cells of release 1.1 are rewired on M1 to M6 and V1 to V5"
+keep = ["pins", "outline"]
+reason = "a new layout of the top with the function of release 1.2 over release 1.1's slice"
 
-# Targets of the change: both latency bounds as they were, and no cell added, moved, removed or resized
+# Both latency bounds as they were
 [[goal]]
 figure = "bench_ack_clear_cycles"
 max = 6
@@ -126,31 +123,9 @@ max = 6
 figure = "bench_expiry_cycles"
 max = 5
 
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The five new nets, the eight touched nets routed again and the cut net4167; any other net whose wiring moved
-# would raise the count
-[[goal]]
-figure = "nets_rerouted"
-max = 14
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-# The mend runs (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
+# The mend runs and histogram_edges (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
 # the same top they count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/eco2/src/model/rto_model_pkg.sv", "build/eco2/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send"]
+plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]

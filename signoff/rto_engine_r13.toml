@@ -110,7 +110,7 @@ reason = "zero bits of the retransmit request format"
 
 # Drop-in for release 1.2 at the chip: the same pins and outline, and nothing else kept
 [frozen]
-start = "build/pnr/rto_engine_eco2/9_final.def"
+start = "build/pnr12/rto_engine/9_final.def"
 keep = ["pins", "outline"]
 reason = "a new implementation of every layer of both levels with the function of release 1.2"
 
@@ -128,9 +128,9 @@ max = 5
 figure = "power_mw"
 max = 140.3
 
-# The mend runs (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
+# The mend runs and histogram_edges (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
 # the same top they count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/r13/src/model/rto_model_pkg.sv", "build/r13/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send"]
+plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]
