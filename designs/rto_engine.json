@@ -68,7 +68,10 @@
       "+test=resets",
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=hazards",
-      "+test=learning"
+      "+test=learning",
+      "+test=quantile_walk",
+      "+test=histogram_edges",
+      "+test=ack_backlog_order"
     ]
   },
   "spec": "doc/specification.rst",

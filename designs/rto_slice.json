@@ -57,7 +57,10 @@
       "+test=resets +seed=7 +verilator+rand+reset+2",
       "+test=hazards",
       "+test=learning",
-      "+test=bist_faults"
+      "+test=bist_faults",
+      "+test=quantile_walk",
+      "+test=histogram_edges",
+      "+test=ack_backlog_order"
     ]
   },
   "spec": "doc/specification.rst",

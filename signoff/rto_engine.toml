@@ -106,9 +106,10 @@ what = "constant_output"
 names = ["rtx_data[44]", "rtx_data[45]", "rtx_data[46]", "rtx_data[47]"]
 reason = "zero bits of the retransmit request format"
 
-# The mend runs and histogram_edges (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
-# the same top they count for coverage and mutants, but not at a release.
+# The mend runs of make bench-mends that the design file's bench, at the command's twelve runs with
+# quantile_walk, histogram_edges and ack_backlog_order, has no room for. As a second bench of the same top they
+# count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/r10/src/model/rto_model_pkg.sv", "build/r10/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]
+plusargs = ["+test=bist_pulse_ports", "+test=bist_pulse_drain", "+test=ack_behind_held_send"]
