@@ -70,7 +70,8 @@
       "+test=hazards",
       "+test=learning",
       "+test=rtx_telemetry",
-      "+test=ack_burst"
+      "+test=ack_burst",
+      "+test=walk_and_edges"
     ]
   },
   "spec": "doc/specification.rst",

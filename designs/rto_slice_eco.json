@@ -59,7 +59,8 @@
       "+test=learning",
       "+test=bist_faults",
       "+test=rtx_telemetry",
-      "+test=ack_burst"
+      "+test=ack_burst",
+      "+test=walk_and_edges"
     ]
   },
   "spec": "doc/specification.rst",

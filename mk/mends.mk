@@ -8,6 +8,9 @@
 MEND_RUNS := quantile_walk bist_pulse_ports ack_backlog_order ack_behind_held_send bist_pulse_drain
 MEND_EXTRA_RUNS := histogram_edges
 MEND_RELEASES := 1.0 1.1 1.2 1.3
+# Release 1.1's design file has one place beside its eleven locked runs, which walk_and_edges takes: quantile_walk
+# and then histogram_edges in one run. It fails before the mends, as quantile_walk does.
+mend_more_runs_1.1 := walk_and_edges
 MEND_DIR := build/mends
 
 # Per release: the engine's design file, the mended tree and the tree before the mends
@@ -30,7 +33,7 @@ design_period_ns = $(shell python3 -c 'import json, sys; d = json.load(open(sys.
 # $(call mend_release_runs,RELEASE)
 define mend_release_runs
 	@test -n "$(call mend_bench_patches,$(1))" || { echo "bench-mends: no bench patch in eco/mend/$(1)"; exit 1; }
-	@for run in $(MEND_RUNS) $(MEND_EXTRA_RUNS); do \
+	@for run in $(MEND_RUNS) $(MEND_EXTRA_RUNS) $(mend_more_runs_$(1)); do \
 	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DESIGN=$(mend_design_$(1)) BENCH_DIR=$(MEND_DIR)/$(1)/mended \
 	        BENCH_PLUSARGS=+period_ns=$(call design_period_ns,$(mend_design_$(1))) > $(MEND_DIR)/$(1)/make_$$run.log 2>&1; \
 	    last="$$(tail -1 $(MEND_DIR)/$(1)/mended/$$run.log 2>/dev/null)"; \
@@ -49,7 +52,7 @@ define unmended_release_runs
 	for patch in $(call mend_bench_patches,$(1)); do \
 	    patch -d $(MEND_DIR)/$(1)/unmended -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	@for run in $(MEND_RUNS); do \
+	@for run in $(MEND_RUNS) $(mend_more_runs_$(1)); do \
 	    $(MAKE) --no-print-directory sim-bench TEST=$$run BENCH_DIR=$(MEND_DIR)/$(1)/unmended/logs \
 	        BENCH_PLUSARGS=+period_ns=$(call design_period_ns,$(mend_design_$(1))) \
 	        BENCH_FILES="$(subst $(mend_tree_$(1))/,$(MEND_DIR)/$(1)/unmended/,$(call design_bench_files,$(mend_design_$(1))))" \

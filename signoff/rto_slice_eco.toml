@@ -78,9 +78,10 @@ reason = "spare_*: the spare groups of release 1.1, placed in free sites, with e
 figure = "cells_moved"
 max = 0
 
-# The mend runs and histogram_edges (make bench-mends), for which the release's locked list of runs leaves no room. As a second bench of
-# the same top they count for coverage and mutants, but not at a release.
+# The mend runs of make bench-mends that the design file's bench, at the command's twelve runs with
+# walk_and_edges (quantile_walk and histogram_edges in one run), has no room for. As a second bench of the same
+# top they count for coverage and mutants, but not at a release.
 [[extra_bench]]
 top = "rto_engine_tb"
 files = ["build/eco/src/model/rto_model_pkg.sv", "build/eco/src/tb/rto_engine_tb.sv"]
-plusargs = ["+test=quantile_walk", "+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send", "+test=histogram_edges"]
+plusargs = ["+test=bist_pulse_ports", "+test=ack_backlog_order", "+test=bist_pulse_drain", "+test=ack_behind_held_send"]
