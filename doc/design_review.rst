@@ -641,8 +641,9 @@ deadlock.
        controller's registered drained flags show every slice drained with nothing held for it in the distributor.
        The three cycles of ``bist_mode_recent`` cover the flags' two cycles of lag and the records taken before the
        ports closed. INIT_BUSY reads the synchronized ``bist_mode``, so that it also covers the hold. The change is
-       made in metal on the top's final layout, from one spare group. The mend was not taken through the worked
-       cases above; the bench runs and sign-off's equivalence check of the final netlist cover it.
+       made in metal on the top's final layout, from one spare group. Releases 1.0 to 1.3 carry the same hold in
+       their sources (``eco/mend/RELEASE/60-bist-drain-rtl.patch``) and in their new layouts. The mend was not taken
+       through the worked cases above; the bench runs and sign-off's equivalence check of the final netlist cover it.
      - Bench run ``bist_pulse_drain`` (``make bench-r14-mends``, in CI), which fails on the sources without the
        patch (``make bench-r14-unmended``)
    * - D2
@@ -666,6 +667,7 @@ deadlock.
      - The order mend changes the distributor, so its proof of equality with release 1.3 no longer holds, and the
        timing patch of the distributor is left without a proof of its own.
      - low
-     - None: the distributor's function differs from release 1.3 on purpose, and the testbench covers the patch.
-       The proof ran last at 95d0ebd.
+     - None: the testbench covers the patch. The proof ran last at 95d0ebd, against release 1.3's distributor
+       before its mends. That distributor now carries the same order mend (``eco/mend/1.3``), and the proof has not
+       been run against it.
      - Testbench of ``rto_engine-r14``
