@@ -654,15 +654,21 @@ foreach net [spares_add $block {u_regs/u_reg_file u_merge u_distributor}] {
 }
 
 # Each spare flop takes the nearest ungated leaf through a clock buffer of its own beside that leaf's nearest flop,
-# so the leaf carries one pin more and the buffer drives the wire to the spare.
+# so the leaf carries one pin more and the buffer drives the wire to the spare. Past 40 um of wire a BUFx2 leaves
+# the spare's clock slew over the 60 ps bound at TT (69.5 ps over 81 um in group 22), so those get a BUFx4.
 set spare_buffers {}
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_DFF_} [$inst getName] -> group]} {
     continue
   }
   set neighbour [leaf_flop_near [center_um $inst]]
-  set net [clock_buffer eco_spare_clock_$group [[$neighbour findITerm CLK] getNet] [center_um $neighbour] \
-    BUFx2_ASAP7_75t_SL]
+  set reach [distance [center_um $inst] [center_um $neighbour]]
+  set master BUFx2_ASAP7_75t_SL
+  if {$reach > 40.0} {
+    set master BUFx4_ASAP7_75t_SL
+    puts [format "eco: spare group %s clocked over %.1f um, through a BUFx4" $group $reach]
+  }
+  set net [clock_buffer eco_spare_clock_$group [[$neighbour findITerm CLK] getNet] [center_um $neighbour] $master]
   $inst setDoNotTouch 0
   connect $inst CLK $net
   $inst setDoNotTouch 1
