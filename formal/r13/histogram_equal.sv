@@ -26,6 +26,10 @@ module histogram_equal
     logic                             walk_hold;
     logic                             walk_data_valid;
     logic [63:0]                      walk_data;
+    logic                             walk_write_valid;
+    logic [2:0]                       walk_write_word;
+    logic [3:0]                       walk_write_lane;
+    logic [BUCKET_BITS-1:0]           walk_write_count;
     logic                             quantile_init;
     logic [HIST_BANKS-1:0]            bank_read_enable;
     logic [HIST_BANKS-1:0][5:0]       bank_read_address;
@@ -54,6 +58,10 @@ module histogram_equal
     .walk_hold         (g_release[0].walk_hold),
     .walk_data_valid   (g_release[0].walk_data_valid),
     .walk_data         (g_release[0].walk_data),
+    .walk_write_valid  (g_release[0].walk_write_valid),
+    .walk_write_word   (g_release[0].walk_write_word),
+    .walk_write_lane   (g_release[0].walk_write_lane),
+    .walk_write_count  (g_release[0].walk_write_count),
     .quantile_init     (g_release[0].quantile_init),
     .bank_read_enable  (g_release[0].bank_read_enable),
     .bank_read_address (g_release[0].bank_read_address),
@@ -83,6 +91,10 @@ module histogram_equal
     .walk_hold         (g_release[1].walk_hold),
     .walk_data_valid   (g_release[1].walk_data_valid),
     .walk_data         (g_release[1].walk_data),
+    .walk_write_valid  (g_release[1].walk_write_valid),
+    .walk_write_word   (g_release[1].walk_write_word),
+    .walk_write_lane   (g_release[1].walk_write_lane),
+    .walk_write_count  (g_release[1].walk_write_count),
     .quantile_init     (g_release[1].quantile_init),
     .bank_read_enable  (g_release[1].bank_read_enable),
     .bank_read_address (g_release[1].bank_read_address),
@@ -133,9 +145,16 @@ module histogram_equal
 `define SAME(name) (g_release[0].name == g_release[1].name)
 
   logic outputs_agree;
+  logic walk_write_agree;
+
+  // The walked path's writes come from the history registers of stage E, which release 1.3 loads only for a
+  // sample, so we compare them while their valid is set, the only cycles in which the quantile unit uses them.
+  assign walk_write_agree = `SAME(walk_write_valid)
+                            && (!g_release[0].walk_write_valid
+                                || (`SAME(walk_write_word) && `SAME(walk_write_lane) && `SAME(walk_write_count)));
 
   assign outputs_agree = `SAME(init_busy) && `SAME(walk_accept) && `SAME(walk_hold) && `SAME(walk_data_valid)
-                         && `SAME(walk_data) && `SAME(quantile_init) && `SAME(bank_read_enable)
+                         && `SAME(walk_data) && walk_write_agree && `SAME(quantile_init) && `SAME(bank_read_enable)
                          && `SAME(bank_read_address) && `SAME(bank_write_enable) && `SAME(bank_write_address)
                          && `SAME(bank_write_data) && `SAME(bank_write_mask);
 

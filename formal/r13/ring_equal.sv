@@ -18,6 +18,7 @@ module ring_equal
   input  logic [LOCAL_PATH_BITS-1:0]    ack_path,
   input  logic [TSN_BITS-1:0]           ack_tsn,
   input  logic [TIME_BITS-1:0]          ack_stamp,
+  input  logic                          ack_key_queued,
   input  logic [RING_BANKS-1:0]         scan_owned_bank,
   input  logic                          scan_read_enable,
   input  logic [6:0]                    scan_read_address,
@@ -33,6 +34,7 @@ module ring_equal
     logic                          send_pop;
     logic [KEY_BITS-1:0]           send_key;
     logic                          ack_pop;
+    logic [KEY_BITS-1:0]           ack_key;
     logic [SLOTS-1:0]              snapshot_valid;
     logic [4:0]                    snapshot_head;
     logic                          snapshot_pending;
@@ -79,6 +81,8 @@ module ring_equal
     .ack_tsn              (ack_tsn),
     .ack_stamp            (ack_stamp),
     .ack_pop              (g_release[0].ack_pop),
+    .ack_key              (g_release[0].ack_key),
+    .ack_key_queued       (ack_key_queued),
     .scan_owned_bank      (scan_owned_bank),
     .scan_read_enable     (scan_read_enable),
     .scan_read_address    (scan_read_address),
@@ -133,6 +137,8 @@ module ring_equal
     .ack_tsn              (ack_tsn),
     .ack_stamp            (ack_stamp),
     .ack_pop              (g_release[1].ack_pop),
+    .ack_key              (g_release[1].ack_key),
+    .ack_key_queued       (ack_key_queued),
     .scan_owned_bank      (scan_owned_bank),
     .scan_read_enable     (scan_read_enable),
     .scan_read_address    (scan_read_address),
@@ -197,14 +203,15 @@ module ring_equal
 
   logic outputs_agree;
 
-  assign outputs_agree = `SAME(send_pop) && `SAME(send_key) && `SAME(ack_pop) && `SAME(snapshot_valid)
-                         && `SAME(snapshot_head) && `SAME(snapshot_pending) && `SAME(snapshot_pending_slot)
-                         && `SAME(read_valid) && `SAME(read_key) && `SAME(compare_valid) && `SAME(compare_key)
-                         && `SAME(compare_clear) && `SAME(write_valid) && `SAME(write_key) && `SAME(bank_read_enable)
-                         && `SAME(bank_read_address) && `SAME(bank_write_enable) && `SAME(bank_write_address)
-                         && `SAME(bank_write_data) && `SAME(bank_write_mask) && `SAME(sample_valid)
-                         && `SAME(sample_path) && `SAME(sample_rtt) && `SAME(event_sent) && `SAME(event_overrun)
-                         && `SAME(event_acked) && `SAME(event_stale) && `SAME(event_ack_latency) && `SAME(busy);
+  assign outputs_agree = `SAME(send_pop) && `SAME(send_key) && `SAME(ack_pop) && `SAME(ack_key)
+                         && `SAME(snapshot_valid) && `SAME(snapshot_head) && `SAME(snapshot_pending)
+                         && `SAME(snapshot_pending_slot) && `SAME(read_valid) && `SAME(read_key) && `SAME(compare_valid)
+                         && `SAME(compare_key) && `SAME(compare_clear) && `SAME(write_valid) && `SAME(write_key)
+                         && `SAME(bank_read_enable) && `SAME(bank_read_address) && `SAME(bank_write_enable)
+                         && `SAME(bank_write_address) && `SAME(bank_write_data) && `SAME(bank_write_mask)
+                         && `SAME(sample_valid) && `SAME(sample_path) && `SAME(sample_rtt) && `SAME(event_sent)
+                         && `SAME(event_overrun) && `SAME(event_acked) && `SAME(event_stale)
+                         && `SAME(event_ack_latency) && `SAME(busy);
 
 `undef SAME
 
