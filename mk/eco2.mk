@@ -53,3 +53,14 @@ check-spares-r12:
 	    SPARE_ENGINE_DEF=$(ECO2_ENGINE_DIR)/9_final.def
 
 .PHONY: check-spares-r12
+
+# Picture of the routed top
+doc/images/rto_engine_r12_routed.png: $(ECO2_ENGINE_DIR)/9_final.odb $(ECO_SLICE_DIR)/rto_slice.lef flow/image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(ECO2_ENGINE_DIR)/9_final.def IMAGE_LEFS=$(ECO_SLICE_DIR)/rto_slice.lef \
+	    IMAGE_PNG=$@ IMAGE_RESOLUTION=1.0 openroad -no_splash -exit flow/image.tcl > $(ECO2_ENGINE_DIR)/image_routed.log 2>&1 \
+	    || { tail $(ECO2_ENGINE_DIR)/image_routed.log; exit 1; }
+
+images-eco2: doc/images/rto_engine_r12_routed.png
+
+.PHONY: images-eco2
