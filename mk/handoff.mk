@@ -68,6 +68,8 @@ HANDOFF_SPARES_USED :=
 HANDOFF_NO_SPARES :=
 HANDOFF_SYNTH_rto_engine := build/synth12
 HANDOFF_FLOW_RELEASE := 1.2
+# The new top places its spare groups with a scan flop on a chain, and the slice keeps release 1.1's plain flops
+HANDOFF_SPARE_SCAN := --scan-levels rto_engine
 HANDOFF_SIGNOFF_rto_slice := rto_slice-eco
 HANDOFF_SIGNOFF_rto_engine := rto_engine-eco2
 else ifeq ($(HANDOFF_RELEASE),1.1)
@@ -265,7 +267,7 @@ handoff-register-map: $(HANDOFF_SOURCES)
 # Spare cells of both levels, free or in use, held to the release's list of spares that its ECO took into use
 # Release 1.1 added the groups and uses none of them. Release 1.0 has none, and the step passes once it has found no
 # spare cell in either layout.
-SPARE_LIST = python3 $(HANDOFF_SCRIPTS)/spare_list.py --release $(HANDOFF_RELEASE)
+SPARE_LIST = python3 $(HANDOFF_SCRIPTS)/spare_list.py --release $(HANDOFF_RELEASE) $(HANDOFF_SPARE_SCAN)
 SPARE_LIST_DEFS = --engine $(HANDOFF_ENGINE)/9_final.def --slice $(HANDOFF_SLICE)/9_final.def
 SPARE_LIST_USED = $(HANDOFF_NO_SPARES) $(if $(HANDOFF_SPARES_USED),--used rto_engine=$(HANDOFF_SPARES_USED))
 

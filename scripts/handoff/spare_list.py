@@ -216,6 +216,8 @@ def main():
     parser.add_argument("--used", action="append", default=[], metavar="LEVEL=LIST",
                         help="spare cells of a level taken into use, one instance name a line")
     parser.add_argument("--no-spares", action="store_true", help="the release has no spare cells")
+    parser.add_argument("--scan-levels", help="levels whose groups hold a scan flop, comma-separated; default: both "
+                        "from release 1.3, none before")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -230,16 +232,22 @@ def main():
             raise ListError("a release without spare cells has no used list")
         if not re.fullmatch(r"\d+(\.\d+)*", arguments.release):
             raise ListError(f"release {arguments.release} is not a release number such as 1.1")
-        scan_spares = tuple(int(part) for part in arguments.release.split(".")) >= SCAN_RELEASE
-        mix = SCAN_MIX if scan_spares else MIX
-        kind_order = list(mix)
+        if arguments.scan_levels is None:
+            scan_levels = set(LEVELS) if tuple(int(part) for part in arguments.release.split(".")) >= SCAN_RELEASE \
+                else set()
+        else:
+            scan_levels = set(filter(None, arguments.scan_levels.split(",")))
+            if not scan_levels <= set(LEVELS):
+                raise ListError(f"--scan-levels {arguments.scan_levels} names a level other than {', '.join(LEVELS)}")
+        scan_spares = bool(scan_levels)
+        mixes = {level: SCAN_MIX if level in scan_levels else MIX for level in LEVELS}
         layouts = {"rto_engine": arguments.engine, "rto_slice": arguments.slice}
-        levels = {level: read_def(path, level, mix) for level, path in layouts.items()}
+        levels = {level: read_def(path, level, mixes[level]) for level, path in layouts.items()}
         listed = {level: read_used(path) for level, path in used_lists.items()}
 
         # The top's chains pass through the slice copies
         blocks = {"rto_slice": {}}
-        if scan_spares:
+        if "rto_engine" in scan_levels:
             lengths = segments(levels["rto_slice"])
             blocks["rto_engine"] = {instance: lengths for instance, master in levels["rto_engine"]["masters"].items()
                                     if master == "rto_slice"}
@@ -257,6 +265,8 @@ def main():
         layout = levels[level]
         cells = layout["cells"]
         names = listed.get(level, [])
+        mix = mixes[level]
+        kind_order = list(mix)
 
         # Release without spares
         if arguments.no_spares:
