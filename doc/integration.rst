@@ -349,38 +349,31 @@ read STATUS and try again once READY is 1. A BIST start must come at least 100 c
 ``bist_mode`` and ``bist_done`` rise. Ports, pins, outline, record traffic and both latency bounds are those of
 release 1.1, and the LEF abstracts are unchanged.
 
-The change is in the metal of the top alone (run record of the release 1.2 ECO). Five spare cells are in use:
-``spare_20_NAND2_0`` and ``spare_20_BUF_0`` in the channel west of ``u_slice_1``, and ``spare_25_NAND2_0``,
-``spare_25_NOR2_0`` and ``spare_25_AOI21_0`` in the channel east of ``u_slice_1``. Every base layer, fill included,
-and V6 to M9 are as in release 1.1. M1 to M6 and V1 to V5 changed: M1 to M4 with V1 to V3 for the new nets and the
-nets tapped, and V4, M5, V5 and M6 for the one run of 124 um east through the spine, which needs M6 to meet the slew
-limit. Groups 20 and 25 no longer hold the full mix. The other 35 groups at the top and the 6 in each slice are
-complete, and every standard cell still has one within 44.1 um, so a later fix has the same reach as before except
-at those two groups. ``spare_list.txt`` in the hand-off lists each spare as free or used.
-
-Release 1.2 is commit 1ac9b8d, signed off from a clean checkout together with releases 1.0 and 1.1 (README,
-Sign-off status). The sign-off of the 1.2 top reports no cell added, moved, removed or resized, fill and tie cells
-included, and 14 nets whose wiring changed: the five new nets, eight nets tapped or cut and routed again, and the
-cut reset net. Every other net keeps its 1.1 wiring. Timing moves by less than 2 ps:
+The top is laid out anew from the mended sources of release 1.2 over release 1.1's slice, within release 1.1's
+pins and outline (sign-off check ``frozen`` of ``rto_engine-eco2``: 0 changes), so every view of the top is new
+while the slice's views are release 1.1's. Its 44 spare groups are placed with the layout, each with the full mix,
+and every standard cell has one within 43.5 um. ``spare_list.txt`` in the hand-off lists the spares.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - Setup at SS / hold at FF
+   * - Figure
      - Release 1.1
      - Release 1.2
-   * - Top (sign-off of ``rto_engine-eco`` and ``rto_engine-eco2``)
-     - +14.7 / +9.6 ps
-     - +13.1 / +9.6 ps
+   * - Top setup at SS / hold at FF (sign-off of ``rto_engine-eco`` and ``rto_engine-eco2``)
+     - +8.7 / +5.0 ps
+     - +25.8 / +13.7 ps
    * - Flat over both levels, every mode (``make flat-timing-eco``, ``make flat-timing-eco2``)
-     - +18.0 / +10.4 ps
-     - +17.3 / +10.4 ps
+     - +1.7 / +9.4 ps
+     - +28.7 / +14.4 ps
+   * - Power on the workload (figure power_mw)
+     - 176.1 mW
+     - 175.9 mW
 
-Power (166.9 mW) and the static drop (0.71% VDD, 0.49% VSS at the top) are those of release 1.1. What stays open:
-the interface forbids a BIST start sooner than 100 core cycles after ``rst_n``, ``bist_mode`` or ``bist_done``
-rises, since such a start with a fall of ``bist_mode`` during the run leaves March data in the histograms and the
-fix would be in the slice. The rest of the list below is unchanged.
+What stays open: the interface forbids a BIST start sooner than 100 core cycles after ``rst_n``, ``bist_mode`` or
+``bist_done`` rises, since such a start with a fall of ``bist_mode`` during the run leaves March data in the
+histograms and the fix would be in the slice. The rest of the list below is unchanged.
 
 Release 1.3
 ===========
@@ -390,13 +383,12 @@ budgets, the register map and the interface are those of release 1.2, so the eng
 unchanged, and the LEF abstracts keep their pins and outline (sign-off check ``frozen`` of ``rto_slice-r13`` and
 ``rto_engine-r13``: 0 changes). Everything behind the pins is new: cells, clock tree, wiring, timing views, netlists,
 SPEF, spare groups and scan chain lengths. Take every view of release 1.3 from ``build/handoff_1.3`` in place of release
-1.2's. Release 1.3 is signed off at 4e8f613 (README, Release 1.3).
+1.2's. Its sign-off stands in the README (Sign-off status).
 
 What changes for the chip:
 
-- Power on the workload falls from 166.9 mW to 134.7 mW, 8 x 16.3 mW in the slices and 4.2 mW in the top's own
-  cells; the standard cells of the engine draw half of release 1.2's (figure power_mw of ``rto_engine-r13`` and
-  ``rto_slice-r13`` in ``runs/signoff.csv``). Most registers sit behind clock gates, so power
+- Power on the workload falls from 175.9 mW to 136.5 mW, with 8 x 16.5 mW in the slices (figure power_mw of
+  ``rto_engine-r13`` and ``rto_slice-r13`` in ``runs/signoff.csv``). Most registers sit behind clock gates, so power
   follows record traffic more closely than before.
 - The static drop of a slice is 0.47% VDD and 0.67% VSS (release 1.2: 0.40% and 0.50%), and the top's 0.63% and
   0.47% (0.71% and 0.49%), 1.10% and 1.14% together (sign-off of both configurations, added up by ``make
@@ -495,7 +487,8 @@ What the views leave out
 Layout figures
 ==============
 
-These figures belong to the final layouts of release 1.1, the ECO layouts of both levels. Each names the run or the
+These figures belong to the final layouts of release 1.1, the ECO layouts of both levels on release 1.0's mended
+layouts. Each names the run or the
 make target that produced it; ``make handoff HANDOFF_RELEASE=1.0`` gives release 1.0's views, whose figures stand in
 the README's section on release 1.0.
 
@@ -510,35 +503,33 @@ the README's section on release 1.0.
      - 528.066 x 210.330 um, 116.532 x 92.070 um
      - LEF abstracts (``make handoff``)
    * - ``clk`` insertion delay of the engine, min to max, at 20 ps input slew
-     - SS 257.3 to 339.9 ps, TT 200.9 to 260.0 ps, FF 169.6 to 223.6 ps (the maximum is a telemetry flop behind its
-       clock buffer; release 1.0 had 314.0, 244.9 and 207.9 ps)
+     - SS 232.3 to 314.0 ps, TT 181.9 to 245.8 ps, FF 154.7 to 210.8 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - ``pclk`` insertion delay of the engine, same conditions
-     - SS 56.0 to 63.8 ps, TT 42.6 to 53.0 ps, FF 34.9 to 47.3 ps
+     - SS 51.0 to 69.7 ps, TT 39.4 to 56.4 ps, FF 32.8 to 49.0 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - ``clk`` insertion delay of a slice, same conditions
-     - SS 106.5 to 134.2 ps, TT 81.2 to 104.4 ps, FF 66.5 to 88.7 ps
+     - SS 122.0 to 142.8 ps, TT 92.1 to 110.8 ps, FF 75.2 to 93.7 ps
      - ``clock_insertion.txt`` (``make handoff``)
    * - Worst slack over both levels, every mode
-     - +18.0 ps setup at SS, +10.4 ps hold at FF (estimate, typical-only macro views)
+     - +1.7 ps setup at SS, +9.4 ps hold at FF (estimate, typical-only macro views)
      - ``make flat-timing-eco``
    * - Worst setup slack of the spine hops at SS
-     - top to slice +216.0 ps, slice to top +196.5 ps
+     - top to slice +203.0 ps, slice to top +180.8 ps
      - ``make flat-timing`` on the 1.0 layouts
    * - Skew between the top's port registers and the slice registers they talk to
-     - 43.3 ps at SS, 25.2 ps at FF
+     - 23.8 ps at SS, 10.8 ps at FF
      - ``make check-port-skew`` in ``make signoff-own-eco``
    * - Scan chains
-     - 52 chains, 38,228 flops; 369 or 370 a segment, two segments a chain through the slices, 854, 930 and 878 in the
-       top's ``clk`` chains, 86 in the ``pclk`` chain; every chain non-inverting (chain 48 inverted in release 1.0);
-       85 spare flops apart from the chains, 6 in each slice and 37 at the top
+     - 52 chains, 42,895 flops; 418 or 419 a segment, two segments a chain through the slices, at most 927 in the
+       top's ``clk`` chains, 86 in the ``pclk`` chain; 87 spare flops apart from the chains
      - ``chain_map.txt`` (``make handoff``), matched by ``make check-scan``
    * - One BIST run over all 64 macros
      - 2,966 cycles, clean on every macro
      - bench run ``bist`` (figure bench_bist_cycles of both sign-off runs in ``runs/signoff.csv``; ``bist_log.txt``)
    * - Power on the sustained workload (run ``workload``, func, TT)
-     - 166.9 mW, of which 8 x 20.3 mW in the slices (estimate, macro power as specified)
+     - 176.1 mW, of which 8 x 21.46 mW in the slices (estimate, macro power as specified)
      - figure power_mw of the engine and slice sign-off runs in ``runs/signoff.csv``
    * - Static IR drop, VDD and VSS
-     - slice 0.40% and 0.50%, top 0.71% and 0.49%, together 1.10% and 0.99%
+     - slice 0.37% and 0.52%, top 0.78% and 0.53%, together 1.15% and 1.04%
      - slice and engine sign-off runs, added up by ``make check-ir-split``

@@ -455,9 +455,10 @@ global placement, and a scan shift simulation flushes every chain.
 Engineering changes
 ===================
 
-Release 1.0 (commit 475b343) is frozen. Its RTL, bench and layout scripts stay as they are, so that ``make`` still
-rebuilds its databases, and a change asked for after its layout is made as an engineering change order (ECO) on those
-databases. An RTL or bench change is a patch in ``eco/`` that make applies to a copy of the sources, and the copy is
+Release 1.0's sources as first signed off (``rtl/``, ``tb/``, ``model/``) stay as they are, and a change asked for
+after its layout is made as an engineering change order (ECO) on its databases. A mend of a defect in a released
+design is a patch in ``eco/mend/RELEASE`` on top of that release's sources, and the release is laid out again from
+the mended sources within its frozen outline and pins. An RTL or bench change is a patch in ``eco/`` that make applies to a copy of the sources, and the copy is
 synthesized as the reference of the change. Each level then has an ECO stage that reads its 1.0 final database,
 leaves every placed cell where it stands, adds the new cells in the free sites nearest their loads, routes the touched
 nets incrementally, and ends with fill and the final stages of release 1.0. Fill is taken out before the new cells
@@ -481,8 +482,9 @@ of what must stay unchanged since the 1.0 database.
 Release 1.1 is such an ECO: the retransmit port telemetry (Retransmit port telemetry) at the top, and spare cells at
 both levels.
 
-Release 1.2 is a metal-only ECO of the top on the final database of release 1.1, made from its spare cells. While
-``bist_mode`` is high the quantile walk learns timeouts from the March data in the histogram macros, and they last
+Release 1.2 changes the top alone. It was first made as a metal-only ECO on the final database of release 1.1, from
+its spare cells, and with its mends the top is laid out anew over release 1.1's slice within release 1.1's pins and
+outline. While ``bist_mode`` is high the quantile walk learns timeouts from the March data in the histogram macros, and they last
 until the slices clear after ``bist_mode`` falls. A driver that polls PATH_TIMEOUT could not tell them from real ones,
 so a read of PATH_TIMEOUT that the core serves while READY (``ports_open``) is low now ends with an error. The term
 belongs to the register file's error decode: the response flop's error input gains
@@ -491,14 +493,11 @@ reads, so a refused read and a STATUS read in the same serving cycle see the sam
 while the acknowledge is high as before. The decode may use part of the address, since every unmapped address ends
 with an error already: among mapped addresses, bits 6, 4 and 2 all high select 0x054 alone.
 
-Release 1.1's flow rerouted untouched neighbours, so this change holds them. A net that only loses a pin is cut:
-the pin goes, with only the stub of wiring that served it. The ECO then routes the new nets, and routes again, whole,
-each existing net that gains a pin and each tie net that loses one, in a scratch database in which every other net is
-special, with its wires as special wires that the router must leave. The routed nets are spliced into the release 1.1
-DEF. An existing net is taken as a tap only where all its wiring lies in layers that the change needs anyway, since
-its old wiring goes. No cell is added, moved, removed or resized, fill included, and the layers that the change does
-not need keep every shape. The configuration ``rto_engine-eco2`` checks this against the release 1.1 database and
-bounds the number of nets whose wiring changed.
+The metal-only ECO, whose stage runs at commit 1ac9b8d, kept the wiring of untouched nets. A net that only lost a
+pin was cut, the new nets and each existing net that gained a pin were routed in a scratch database in which every
+other net was held as special wiring, and the routed nets were spliced into the release 1.1 DEF, with no cell added,
+moved, removed or resized. The new layout of the top needs none of this, and ``rto_engine-eco2`` freezes release
+1.1's pins and outline of the top.
 
 Release 1.4 is the 1.2 GHz grade of release 1.3. Both levels are synthesized at 833 ps and laid out anew, with the
 ports, pins, outlines, register map and port budgets in picoseconds of release 1.3, so it is a drop-in at the chip.

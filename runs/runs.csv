@@ -144,3 +144,13 @@ r14_36_feed_leaf,rto_engine,sign-off,2.7,0.0,5.2,,,,r14_drain.rst
 r14_36_feed_leaf,rto_engine,flat,10.4,0.0,5.7,,,,r14_drain.rst
 r14_36_core_reset_bench,rto_slice,sign-off,37.1,0.0,13.6,,,,r14_core_reset_bench.rst
 r14_36_core_reset_bench,rto_engine,sign-off,2.7,0.0,5.2,,,,r14_core_reset_bench.rst
+mends_1_0,rto_slice,sign-off,52.0,0.0,7.1,,0,4021.7,mends_1_0_to_1_3.rst
+mends_1_0,rto_engine,sign-off,11.1,0.0,14.3,,0,2687.9,mends_1_0_to_1_3.rst
+mends_1_0,rto_engine,flat,1.5,0.0,14.5,,,,mends_1_0_to_1_3.rst
+mends_1_1,rto_slice,sign-off,52.0,0.0,7.6,,0,4030.2,mends_1_0_to_1_3.rst
+mends_1_1,rto_engine,flat,1.7,0.0,9.4,,,,mends_1_0_to_1_3.rst
+mends_1_2,rto_engine,sign-off,25.8,0.0,13.7,,0,2752.0,mends_1_0_to_1_3.rst
+mends_1_2,rto_engine,flat,28.7,0.0,14.4,,,,mends_1_0_to_1_3.rst
+mends_1_3,rto_slice,sign-off,65.4,0.0,9.6,,0,3925.0,mends_1_0_to_1_3.rst
+mends_1_3,rto_engine,sign-off,29.7,0.0,12.2,,0,2697.6,mends_1_0_to_1_3.rst
+mends_1_3,rto_engine,flat,25.6,0.0,12.7,,,,mends_1_0_to_1_3.rst
