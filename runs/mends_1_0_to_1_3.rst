@@ -112,9 +112,9 @@ Releases 1.2 and 1.3 have twelve locked runs, so the mend runs stay a second ben
 Sign-off
 --------
 
-Each configuration ran once with ``SIGNOFF_ARGS=--record`` on eight cores, one at a time, and wrote its figures to
-``runs/signoff.csv``. Flat timing (``make flat-timing``, ``-eco``, ``-eco2``, ``-r13``) and the own checks
-(``make signoff-own``, ``-eco``, ``-eco2``, ``-r13``) ran on the same layouts::
+Each configuration ran with ``SIGNOFF_ARGS=--record`` on eight cores, one at a time (``rto_engine-eco`` twice,
+below), and wrote its figures to ``runs/signoff.csv``. Flat timing (``make flat-timing``, ``-eco``, ``-eco2``,
+``-r13``) and the own checks (``make signoff-own``, ``-eco``, ``-eco2``, ``-r13``) ran on the same layouts::
 
    SIGNOFF PASS rto_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
    SIGNOFF PASS rto_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
